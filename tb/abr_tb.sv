@@ -107,6 +107,7 @@ module abr_tb;
   bit armed = 1'b0;
   real core_released = -1.0e9;
   real core_asserted = -1.0e9;
+  real port_asserted = -1.0e9;
   real port_released = -1.0e9;
   bit bist_phase = 1'b0;
   bit init_watch = 1'b0;
@@ -292,8 +293,16 @@ module abr_tb;
     if (armed && !port_rst_n) begin
       if (tx_word >= 0) tx_cut_cells++;
       tx_word = -1;
-      if (tx_enb_n !== 1'b1) fail("tx_enb_n is not high during the port reset");
-      if (tx_soc !== 1'b0) fail("tx_soc is not low during the port reset");
+
+      // Skip the edge on which the reset pin fell. The pin is lowered in the
+      // same time step, so the asynchronous reset may not have reached the
+      // outputs yet. check_tx_idle judges them 2 ns after every assertion.
+      if ($realtime > port_asserted) begin
+        if (tx_enb_n !== 1'b1) fail("tx_enb_n is not high during the port reset");
+        if (tx_soc !== 1'b0) fail("tx_soc is not low during the port reset");
+        if (tx_data !== 16'h0000) fail($sformatf("tx_data is 0x%04h during the port reset", tx_data));
+        if (tx_addr !== 5'd31) fail($sformatf("tx_addr is %0d during the port reset", tx_addr));
+      end
     end else if (armed) begin
       if (tx_enb_n == 1'b0) begin
         if (tx_word < 0) begin
@@ -600,9 +609,15 @@ module abr_tb;
   // resets
   task automatic pulse_reset(input bit core, input bit port, input bit spi, input real length = 200.0);
     if (core) core_rst_n = 1'b0;
-    if (port) port_rst_n = 1'b0;
+    if (port) begin
+      port_asserted = $realtime;
+      port_rst_n = 1'b0;
+    end
     if (spi) spi_rst_n = 1'b0;
-    #(length);
+    fork
+      #(length);
+      if (port) check_tx_idle($sformatf("the port reset at %0.1f ns", port_asserted));
+    join
     if (spi) spi_rst_n = 1'b1;
     if (core) after_core_reset();
     if (port) begin
@@ -655,19 +670,22 @@ module abr_tb;
   endtask
 
   // transmit outputs shortly after a port reset is asserted
-  task automatic check_tx_low(input string when);
+  task automatic check_tx_idle(input string when);
     #2.0;
+    if (tx_enb_n !== 1'b1) fail({"tx_enb_n is not high 2 ns after ", when});
     if (tx_soc !== 1'b0) fail({"tx_soc is not low 2 ns after ", when});
     if (tx_data !== 16'h0000) fail($sformatf("tx_data is 0x%04h 2 ns after %s", tx_data, when));
+    if (tx_addr !== 5'd31) fail($sformatf("tx_addr is %0d 2 ns after %s", tx_addr, when));
   endtask
 
   task automatic power_up();
     spi_cs_n = 1'b1;
     core_rst_n = 1'b0;
+    port_asserted = $realtime;
     port_rst_n = 1'b0;
     spi_rst_n = 1'b0;
     armed = 1'b1;
-    check_tx_low("the first reset");
+    check_tx_idle("the first reset");
     if (spi_miso !== 1'b0) fail("spi_miso is not low in the first reset");
     #248.0;
     spi_rst_n = 1'b1;
@@ -1651,10 +1669,7 @@ module abr_tb;
     // misses stays high under it.
     wait (tx_word == 1);
     if (tx_soc !== 1'b1) fail("tx_soc is not high during the first word");
-    fork
-      pulse_reset(1'b0, 1'b1, 1'b0);
-      check_tx_low("a port reset in the first word");
-    join
+    pulse_reset(1'b0, 1'b1, 1'b0);
     wait_slots(100.0);
     wait (tx_word == 9);
     pulse_reset(1'b0, 1'b1, 1'b0);
