@@ -6,7 +6,7 @@ with the top cell ``abr_chip``. It runs ``make gds`` in three steps: the kit's
 seal ring is built to the die, ``flow/gds.py`` streams the DEF with the cell
 layouts and adds the seal ring, and ``flow/fill.py`` adds metal and active
 fill. Every added shape lies in ``abr_chip`` itself, in child cells named
-``abr_chip_sealring`` and ``abr_chip_fill_<layer>``, because sign-off rejects
+``abr_chip_sealring`` and ``abr_chip_fill_<pass>``, because sign-off rejects
 a wrapper cell above the design.
 
 Streaming
@@ -85,12 +85,14 @@ That leaves 33.6 um between the seal ring metal and the bond pads.
 Fill
 ----
 
-Fill is laid on a fixed grid of tiles over the area inside the seal ring,
-kept 6 um from its inner edge (the kit asks 4.9 um between active and the
-seal ring). A tile is kept only where it touches nothing blocked, and the
-kept tiles of a row are written as one array. Each pass also keeps its
-clearance from the fill of the passes before it. The passes are in
-``flow/fill.py``:
+Fill is added in two kinds of pass, both in ``flow/fill.py``. A tile pass
+lays a fixed grid of tiles over the area inside the seal ring, kept 6 um from
+its inner edge (the kit asks 4.9 um between active and the seal ring). A tile
+is kept only where it touches nothing blocked, and the kept tiles of a row are
+written as one array. The routed wires leave little room for a tile in the
+standard cell area, so a gap pass then fills the space between the wires on
+Metal2 to Metal4 with polygons cut from the free space itself. Each pass keeps
+its clearance from the fill of the passes before it.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +116,7 @@ clearance from the fill of the passes before it. The passes are in
    * - Metal2
      - 3.0 x 3.0
      - 3.5 x 3.5
-     - 0.6
-   * - Metal2, small
-     - 1.4 x 1.4
-     - 2.0 x 2.0
-     - 0.6
+     - 1.0
    * - Metal3 to Metal5
      - 2.6 x 2.6
      - 3.4 x 3.4
@@ -127,6 +125,10 @@ clearance from the fill of the passes before it. The passes are in
      - 6.0 x 6.0
      - 9.4 x 9.4
      - 3.4
+   * - Gaps on Metal2, Metal3 and Metal4
+     - polygons 1.0 to 5.0 wide
+     - lanes of 0.45 every 5.45
+     - 0.45
 
 The poly bar overhangs the active square by 0.2 um at each end, which meets
 the 0.18 um end cap that the kit asks when poly fill crosses active fill.
@@ -135,9 +137,40 @@ because the wells, contacts and poly of a cell reach its edge and the kit
 asks 1.0 um to 1.1 um from each. The standard cells leave Metal1 below its
 35% minimum, and the first Metal1 pass finds no room inside the rows, so the
 second pass follows the row grid and puts one tile between the rails of
-every empty stretch of row. Metal2 is denser than the upper metals because
-the 800 um windows that hold the monitor have no Metal2 under it and fall
-below the 25% local minimum otherwise.
+every empty stretch of row. Metal2 tiles are denser than those of the upper
+metals because the 800 um windows that hold the monitor have no Metal2 under
+it. They keep 1.0 um from the wires, because a tile squeezed in among the
+wires takes more room from the gap pass than it fills.
+
+The gap pass works on the area that is at least 0.45 um from every drawn
+shape, closed area and earlier fill of its layer. It cuts that area with
+0.45 um lanes at a 5.45 um pitch, counted from the die origin so that every
+cut lies on the 5 nm grid. The lanes first run across the routing direction
+(rows on Metal2 and Metal4, columns on Metal3). Lanes along it cut only the
+pieces that are still wider than 5.0 um, because a lane inside a routing
+channel would leave two halves under the 1.0 um minimum width. An opening
+with a 1.0 um square then removes every part narrower than that. The stage
+drops any shape that still has a width, space or grid marker of its own,
+about 2,400 of 78,000 on Metal2. These are the kit's fill rules that the
+passes are built to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - MFil.a1, least fill width
+     - 1.0 um
+   * - MFil.a2, largest fill width
+     - 5.0 um
+   * - MFil.b, fill to fill
+     - 0.42 um
+   * - MFil.c, fill to metal of the same layer
+     - 0.42 um
+   * - Mn.j and Mn.k, global density of Metal2 to Metal5
+     - 35% to 60%
+   * - MFil.h and MFil.k, any 800 um window of Metal1 to Metal5
+     - 25% to 75%
 
 No fill enters these areas, on any layer:
 
@@ -155,11 +188,14 @@ layout will replace the pin-only view, so fill there could not be checked
 against it. The 0.18 mm2 left open is 2% of the die and moves neither
 TopMetal density by more than about 1%.
 
+The stage takes about 9 minutes on one thread for the routed design, and the
+GDS grows from 126 MB to 139 MB with the gap fill.
+
 Checks
 ------
 
 You can run the kit's density deck alone on the result, as sign-off does,
-with four threads:
+with three or four threads:
 
 .. code-block:: shell
 
@@ -169,57 +205,91 @@ with four threads:
        -rd drc_json=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
        -rd drc_json_default=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-The figures below come from the placed design, which has the die, pads,
-macros, power grid and cells of the routed one but no signal wires. The deck
-ran its 37 rules in 20 minutes with 1.4 GB and left no marker. Routing adds
-wires on Metal2 to Metal5 and takes the fill's place around them, so you
-must run the deck again on the routed GDS, and watch Metal3 to Metal5 against
-their 60% maximum.
+The fill trial streamed the routed database of the first full sign-off again
+with the gap passes, into a GDS written on 2026-12-25, and ran the deck on it
+with three threads in 33 minutes. The GDS of that sign-off, written on
+2026-12-25 without the gap passes, was measured the same way for the first
+column. The deck gives the global figures and a marker for each window out of
+range. The lowest and highest windows below were summed from 100 um tiles
+over the deck's own window grid. Summed over the die, the same tiles give the
+deck's global figures to the last digit.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Global density
-     - Rule
+     - Global, sign-off GDS
+     - Global, fill trial
+     - Windows, fill trial
+     - Markers, sign-off GDS
+     - Markers, fill trial
    * - Activ
-     - 39.7%
-     - 35% to 55%
+     - 38.45%
+     - 38.45%
+     -
+     - none
+     - none
    * - GatPoly
-     - 17.8%
-     - at least 15%
+     - 19.34%
+     - 19.34%
+     -
+     - none
+     - none
    * - Metal1
-     - 42.3%
-     - 35% to 60%
+     - 42.20%
+     - 42.20%
+     - 32.08% to 54.42%
+     - none
+     - none
    * - Metal2
-     - 45.3%
-     - 35% to 60%
+     - 34.44%
+     - 40.82%
+     - 25.95% to 60.89%
+     - M2.j, M2Fil.h 8
+     - none
    * - Metal3
-     - 53.4%
-     - 35% to 60%
+     - 46.00%
+     - 52.94%
+     - 35.09% to 66.67%
+     - M3Fil.h 5
+     - none
    * - Metal4
-     - 54.3%
-     - 35% to 60%
+     - 48.94%
+     - 56.63%
+     - 42.21% to 66.11%
+     - M4Fil.h 1
+     - none
    * - Metal5
-     - 52.4%
-     - 35% to 60%
+     - 49.33%
+     - 49.33%
+     - 30.30% to 62.75%
+     - none
+     - none
    * - TopMetal1
-     - 45.6%
-     - 25% to 70%
+     - 45.63%
+     - 45.63%
+     -
+     - none
+     - none
    * - TopMetal2
-     - 40.6%
-     - 25% to 70%
+     - 40.64%
+     - 40.64%
+     -
+     - none
+     - none
 
-Every 800 um window also stayed between 25% and 65% for Activ and between
-25% and 75% for each metal. The lowest active window lies between the SRAM
-strips at about 26%, and the lowest Metal2 windows hold the monitor at about
-26%.
+The lowest Metal2 window of the sign-off GDS was 20.8% (1,600 um to
+2,400 um on both axes), and the lowest Metal3 window 18.5% in the same place.
+The lowest Metal2 window of the fill trial holds the monitor and the northeast
+I/O cells (2,000 um to 2,800 um on both axes) and has less than 1% to spare,
+so watch it when the routing or the monitor margin changes. Metal4 is 3.4%
+under its 60% global maximum.
 
-The fill and seal ring rules of the kit's main deck (tables ``activfiller``,
-``gatpolyfiller``, ``metalnfiller``, ``topmetal1filler``,
-``topmetal2filler`` and ``sealring``) ran on the whole die in 20 minutes
-with 2.5 GB and found nothing. The whole main deck ran only on windows of
-150 um to 200 um that hold fill beside the pad ring, the seal ring corner,
-the north cells and an SRAM edge. Its markers there lie on shapes cut at the
-window edge, or are NWell spacing across one-site gaps between placed cells, which the
-filler cells of the routed design are expected to close.
+On the same GDS the ``metalnfiller`` table of the kit's main deck (MFil.c and
+MFil.a2 of Metal1 to Metal5) ran in 9 minutes on one thread and found nothing.
+The width, space and grid rules of the extra rules (MFil.a1 and MFil.b) and
+an overlap of fill and metal were checked on Metal1 to Metal5 with the same
+KLayout functions, and found nothing either. That check flags each of those
+rules on a small layout drawn to break them. The whole main deck, the extra
+rules and LVS were not run on the fill trial, and the effect of the gap fill
+on the extracted capacitance was not measured.
