@@ -1,11 +1,11 @@
 First full sign-off
 ===================
 
-route-1 is the first detailed route of the whole chip, and signoff-1 the
+route-1 is the first detailed route of the whole chip, and signoff-2 the
 first complete ``signoff run signoff/abr_chip.toml`` on its GDS, in the three
-modes and at the slow, typical and fast corners. Both come from commit
-1f97fe4 (``make final gds``, then the command with ``-j 10 --record``); the
-project's own checks ran beside it on the same build.
+modes and at the slow, typical and fast corners. The layout comes from
+commit 1f97fe4 (``make final gds``); the project's own checks ran beside
+signoff-1 on the same build.
 
 Detailed routing
 ----------------
@@ -27,9 +27,18 @@ antenna repair of the global-route stage judged the global routes.
 Sign-off
 --------
 
-The run was started with ``--record``, but it had not ended when the session
-had to stop, so ``runs/signoff.csv`` was not written and the run has no
-verdict. The items that failed stand in ``signoff/pending``.
+signoff-1 was started with ``--record``, but it had not ended when the
+session had to stop, so it has no verdict. signoff-2 is the same command
+(``-j 8 --record``) on the same build, run from commit 2b412b3, whose flow
+files equal those of 1f97fe4. It ended with the verdict line::
+
+    SIGNOFF OPEN abr_chip (not signed off): 22 passed; open: gatesim, routing,
+    antenna, drc, slack, electrical, sdc
+
+``drc`` took 7,622 s, most of it in the first deck of the extra rules, which
+ran for about two hours on one thread and found nothing. The run wrote
+``runs/signoff.csv``. Every figure below is from signoff-2 and equals
+signoff-1's where both have one.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +62,7 @@ verdict. The items that failed stand in ``signoff/pending``.
    * - lvs
      - pass, 27 of 27 items
    * - drc
-     - density deck: 15 markers (M2.j 1, M2Fil.h 8, M3Fil.h 5, M4Fil.h 1); front-end, back-end and well rules clean apart from 965 Pad.fR markers at the bond pads, which sign-off notes and does not count; the extra rules clean in five of six decks, the sixth still running after 75 minutes when the session ended
+     - density deck: 15 markers (M2.j 1, M2Fil.h 8, M3Fil.h 5, M4Fil.h 1); front-end, back-end and well rules and all six decks of the extra rules clean, apart from 965 Pad.fR markers at the bond pads, which sign-off notes and does not count
 
 Static drop at the workload's power was 0.55% on VDD and 0.31% on VSS
 against the 1.6% limit, fed at the pads.
