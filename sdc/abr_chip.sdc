@@ -17,6 +17,11 @@ set_clock_uncertainty -setup 0.5 [get_clocks port_clk]
 set_clock_uncertainty -setup 2.0 [get_clocks spi_sck]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk port_clk spi_sck}]
 
+# Propagate the clocks once the trees are built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -47,9 +52,8 @@ switch $sdc_mode {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # UTOPIA receive and transmit ports
+# Board budgets are set against the clock at its pin, as the board sees it.
 # In shift, rx_data[5:0] and tx_data[5:0] carry the scan chains and are timed on their chains' clocks below.
 if {$sdc_mode eq "shift"} {
     set utopia_inputs [get_ports {rx_data[15] rx_data[14] rx_data[13] rx_data[12] rx_data[11] rx_data[10] rx_data[9] rx_data[8] rx_data[7] rx_data[6] rx_soc rx_enb_n rx_addr[*] tx_clav}]
@@ -58,7 +62,7 @@ if {$sdc_mode eq "shift"} {
     set utopia_inputs [get_ports {rx_data[*] rx_soc rx_enb_n rx_addr[*] tx_clav}]
     set utopia_outputs [get_ports {rx_clav tx_data[*] tx_soc tx_enb_n tx_addr[*]}]
 }
-set port_outside [at_mean_arrival port_clk]
+set port_outside {-clock port_clk}
 set_input_delay {*}$port_outside -max 9.0 $utopia_inputs
 set_input_delay {*}$port_outside -min 2.0 $utopia_inputs
 set_output_delay {*}$port_outside -max 8.0 $utopia_outputs
@@ -68,10 +72,10 @@ set_output_delay {*}$port_outside -min 0.0 $utopia_outputs
 if {$sdc_mode eq "shift"} {
     source sdc/scan_chains.sdc
     foreach chain {0 1 2 3 4 5} first $scan_chain_first_clocks last $scan_chain_last_clocks {
-        set chain_inside [at_mean_arrival $first]
+        set chain_inside [list -clock $first]
         set_input_delay {*}$chain_inside -max 9.0 [get_ports rx_data[$chain]]
         set_input_delay {*}$chain_inside -min 2.0 [get_ports rx_data[$chain]]
-        set chain_outside [at_mean_arrival $last]
+        set chain_outside [list -clock $last]
         set_output_delay {*}$chain_outside -max 8.0 [get_ports tx_data[$chain]]
         set_output_delay {*}$chain_outside -min 0.0 [get_ports tx_data[$chain]]
     }
@@ -80,7 +84,7 @@ if {$sdc_mode eq "shift"} {
 # SPI port
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set spi_outputs [get_ports spi_miso]
-set spi_outside [at_mean_arrival spi_sck]
+set spi_outside {-clock spi_sck}
 if {$sdc_mode eq "shift"} {
     set spi_input_range {2.0 9.0}
     set spi_output_range {0.0 8.0}
