@@ -18,7 +18,10 @@ SDC_FILES := sdc/abr_chip.sdc sdc/scan_chains.sdc sdc/func.sdc sdc/shift.sdc sdc
 VIEWS := views/pvt_monitor.lef views/pvt_monitor_slow.lib views/pvt_monitor_typ.lib views/pvt_monitor_fast.lib
 SETTINGS := flow/settings.tcl
 
-SYNTH_INPUTS := flow/synth.tcl $(SETTINGS) $(RTL_FILES) $(VIEWS)
+SYNTH_INPUTS := flow/synth.tcl flow/digest.tcl $(RTL_FILES) $(VIEWS)
+
+# Synthesis reads only these settings, so other settings edits leave the netlist alone
+SYNTH_SETTINGS := design_name kit_dir synth_corner core_period_ps dont_use_cells tie_high tie_low corner_libs
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) $(VIEWS) $(FLOW_BUILD)/synth.v
 PDN_INPUTS := flow/pdn.tcl $(SETTINGS) $(FLOW_BUILD)/floorplan.odb
 CTS_INPUTS := flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/place.odb
@@ -26,6 +29,7 @@ GRT_INPUTS := flow/grt.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/grt.odb
 ECO_INPUTS := flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
 FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
+GDS_INPUTS := flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
 PICTURE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT)/sg13g2_io/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(CURDIR)/views/pvt_monitor.lef
@@ -47,12 +51,12 @@ final: $(FLOW_BUILD)/final.odb
 # Content hashes of each stage's inputs; a stamp is rewritten only when its hash changes
 define stamp
 	@mkdir -p $(STAMPS)
-	@cat $(1) | sha256sum > $@.new
+	@{ cat $(1); $(if $(2),tclsh flow/digest.tcl $(2);) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(STAMPS)/floorplan.sha: $(FLOW_BUILD)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -77,6 +81,9 @@ $(STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
 
 $(STAMPS)/final.sha: $(FLOW_BUILD)/route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
+
+$(STAMPS)/gds.sha: $(FLOW_BUILD)/final.odb FORCE
+	$(call stamp,$(GDS_INPUTS))
 
 # Stages
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.sha
@@ -130,7 +137,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.gds: flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 	@echo "gds: seal ring, stream and fill"
 	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(FLOW_BUILD)/final.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \

@@ -101,8 +101,7 @@ check_placement -verbose
 
 # Report timing with global-route parasitics
 # Timing is not repaired here: with global-route parasitics every hold buffer rerouted its neighbourhood, and 370 endpoints took over 15 minutes. The last misses are mended on the routed database.
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_parasitics
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/grt_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/grt_timing.txt

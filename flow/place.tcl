@@ -17,9 +17,8 @@ if {[regexp {not found|no valid objects} $sdc_log]} {
     error "place: the SDC names an object that does not exist"
 }
 
-# Estimate wires on the middle layers
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+# Estimate wires from the fitted parasitics
+set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
@@ -224,8 +223,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
 # Allow long moves, because cells pulled toward the east and west pads can land over a macro's halo
 detailed_placement -max_displacement {1000 200}
 
-# Size up the drivers that repair_design left weak on long setup paths, then legalize again
-repair_timing -setup -repair_tns 0
+# Repair setup on every failing path, then legalize again
+repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 optimize_mirroring

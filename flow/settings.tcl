@@ -56,6 +56,37 @@ proc read_timing_views {} {
     }
 }
 
+# Wire parasitics for estimates, in kohm/um and pF/um at the slow corner
+# The technology LEF's Metal3 values gave 2.4 times less wire capacitance than sign-off's slow-corner extraction of the routed chip, which hid 3.9 ns of setup until routing. These values are fitted to that extraction, the clock values to the double-width trunk nets.
+set layer_rc {
+    Metal1 8.5e-03 2.1e-04
+    Metal2 2.5e-03 2.1e-04
+    Metal3 1.5e-03 2.3e-04
+    Metal4 6.3e-04 2.1e-04
+    Metal5 6.8e-04 1.1e-04
+}
+set via_resistance {Via1 2.0e-02 Via2 2.0e-02 Via3 2.0e-02 Via4 2.0e-02 TopVia1 4.0e-03 TopVia2 2.2e-03}
+set signal_rc {2.1e-03 2.2e-04}
+set clock_rc {1.4e-03 1.4e-04}
+
+# Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast one at 0.88.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc set_wire_parasitics {} {
+    global layer_rc via_resistance signal_rc clock_rc corner_cap_scale
+    foreach corner {slow fast} {
+        set scale [expr {[dict get $corner_cap_scale $corner] / [dict get $corner_cap_scale slow]}]
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} $via_resistance {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance [lindex $signal_rc 0] -capacitance [expr {[lindex $signal_rc 1] * $scale}]
+        set_wire_rc -corner $corner -clock -resistance [lindex $clock_rc 0] -capacitance [expr {[lindex $clock_rc 1] * $scale}]
+    }
+}
+
 # Synthesis
 set synth_corner slow
 set core_period_ps 8573
@@ -142,7 +173,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Final views
 set physical_only_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Power grid, widths and pitches in um
 set ring_width 20.0
@@ -156,13 +187,7 @@ set strap_m5_width 4.0
 set strap_m5_pitch 22.5
 set rail_width 0.44
 
-# Clock trees
-set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 150
-set hold_margin 0.05
+# Clock trunk rule
 set clock_ndr clock_double
 
 # Placement
