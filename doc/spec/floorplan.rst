@@ -295,13 +295,45 @@ single tie-high cell on the reset pins of all flip-flops without a reset
 fanout limit of 8. The test pins ``scan_en``, ``scan_mode`` and
 ``bist_mode`` are held by case analysis in every mode, which hides their
 nets from the repair, so their case analysis is lifted while it runs.
+Setup is then repaired on every failing path.
+
+Wire estimates
+--------------
+
+Every stage before extraction estimates wires from per-length values that
+were fitted to sign-off's slow-corner extraction of the first routed chip
+(route-1). The technology LEF's own values, which the first runs used, gave
+2.4 times less wire capacitance than that extraction on a sample of 597
+nets, so placement reported +0.2 ns where the routed chip missed by 3.9 ns.
+
+.. list-table:: Wire values of the estimates, slow corner
+   :header-rows: 1
+
+   * - Wires
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - Signal nets, placement estimate
+     - 2.1
+     - 0.22
+   * - Clock nets, placement estimate
+     - 1.4
+     - 0.14
+   * - Metal2, Metal3, Metal4, Metal5 (global-route estimate)
+     - 2.5, 1.5, 0.63, 0.68
+     - 0.21, 0.23, 0.21, 0.11
+
+The fitted capacitance matches the extraction within 2% on the sample. The
+signal resistance is the sample's mean with vias, 2.5 ohm/um, rounded down.
+Nets over 300 um averaged 1.2 ohm/um, so long nets are estimated
+pessimistically. The clock values come from the double-width trunk nets. The
+fast corner takes 0.88/1.12 of the capacitance, as sign-off does.
 
 Clock trees
 -----------
 
 Each clock's tree starts at the core-side output of its south pad. The
 tree builder makes an H-tree of ``sg13g2_buf_16`` roots and ``sg13g2_buf_4``
-to ``sg13g2_buf_16`` buffers every 150 um, with leaf clusters of at most 8
+to ``sg13g2_buf_16`` buffers every 300 um, with leaf clusters of at most 8
 sinks within 60 um, because the library's fanout limit of 8 also binds
 clock nets. The macros, the monitor and the clock gates form a tree of their
 own, which the builder does not balance against the flip-flops, so their
@@ -309,9 +341,25 @@ clock pins are reached about 2 ns earlier. That is kept, because it leaves
 more of the period to the SRAM reads, the longest paths into the central
 band, while the address and write paths into the macros have several
 nanoseconds to spare. After the tree the SDC is read again with
-``clock_tree_built`` set, so that the port budgets count from the built
-trees, and setup and then hold are repaired at the slow and fast corners
+``clock_tree_built`` set, so that the clocks are propagated, and slew and
+capacitance, setup and then hold are repaired at the slow and fast corners
 together.
+
+With buffers every 150 um the ``core_clk`` tree reached 3.84 ns at the slow
+corner on the fitted estimates, above the 3.5 ns limit. At 300 um the tree
+has half the levels and reached 3.18 ns. A ``sg13g2_buf_16`` drives 300 um
+of trunk in well under its own delay.
+
+The SPI output flop (``spi_miso_core``) and its clock inverter are clocked
+straight from the ``spi_sck`` pad, not through the tree, and are placed
+with the gates of their path to ``spi_miso`` between the ``spi_sck`` and
+``spi_miso`` pads. The output must be valid 8 ns after the falling edge at
+the pin, because the host samples it 50 ns later with 40 ns of its own
+budget. The output pad takes about 4.5 ns into 10 pF, which left too little
+for about 2.4 ns of tree latency and a path from the middle of the die
+(-1.08 ns after the tree). This flop's clock arrives about 1.4 ns before the
+mean of the ``spi_sck`` registers, inside the 2% of the 100 ns period that
+sign-off allows on port paths.
 
 .. list-table:: Latency from the clock pads at the slow corner, placement parasitics
    :header-rows: 1
@@ -356,8 +404,31 @@ with the capacity of Metal2 derated by 0.4, Metal3 by 0.3 and Metal4 and
 Metal5 by 0.1. Antenna ratios are repaired with diodes on the global routes.
 The rows are then filled with plain fill cells (no decap cells, which break
 the kit's M1.b rule) and the detailed router draws every net, using Metal1
-only to reach pins. The ECO stage extracts the routed design, repairs the
-remaining hold and setup misses, and routes the touched nets again.
+only to reach pins. ECO
+---
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) is written but is not yet part
+of the build: ``make final`` reads the routed database. The stage extracts
+the routed design with the kit's OpenRCX rules, scales the capacitance to
+each corner as sign-off does, and repairs slew, capacitance and fanout, then
+setup, then hold (margin 0.05 ns) on that extraction. Only the new and
+resized cells are legalized, with every other cell locked. On the extraction
+the resizer can only size gates and swap pins on setup paths (every
+rebuffering attempt fails), so the setup margin must come from placement.
+Every net whose pins changed, moved or were resized loses its wires, the
+global router gives the unrouted nets new guides, and the detailed router is
+meant to draw them while the others keep their wires.
+
+That last step does not work yet. The global router counts the standing
+wires as blockages, so the stage's derating is left out there. The detailed
+router misreads wires that have an extended point as non-orthogonal
+(DRT-1010) and stops, so those wires are routed again too. With both
+measures the detailed router ran, but its first iteration ended with 840,216
+violations on route-2 (mostly shorts on Metal3 and minimum-area markers on
+Metal2), against 35,846 for the whole first route, and the trial was
+stopped. An incremental global route of the loaded database instead spent
+over 40 minutes in maze routing. The record is in
+``runs/closure_first.rst``.
 
 Floorplan check
 ---------------
