@@ -132,9 +132,9 @@ Tools: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
 KLayout with its Python module, GNU make, `jq`, the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`, and the machine's sign-off command `signoff`, which
 is the project's sign-off. The flow reads the bond pad view and layout
-(`bondpad_70x70`) and the OpenRCX extraction rules from the IHP platform
-folder of the installed OpenROAD flow scripts (`$FLOW_HOME`), because the kit
-ships none.
+(`bondpad_70x70`) from the IHP platform folder of the installed OpenROAD flow
+scripts (`$FLOW_HOME`), because the kit ships none, and the OpenRCX
+extraction rules from the kit (`libs.tech/librelane/openrcx`).
 
 The test command, which CI runs through `.ci/run`:
 
@@ -156,7 +156,8 @@ of [doc/signoff_scripts.rst](doc/signoff_scripts.rst). It takes hours and
 is not part of CI.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
-`grt`, `route`, `final`, `gds`, and `bench` (the testbench alone), `unit`,
+`grt`, `route`, `final`, `gds`, the ECO trial `eco` (not part of the build,
+see [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
 `check-clock-width`, `check-insertion`. Each flow stage saves its database
 in `build/flow/` and reruns only when the content of its inputs changes.
