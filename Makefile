@@ -299,6 +299,22 @@ xcheck:
 xcheck-bad:
 	bash scripts/xcheck.sh --bad
 
+# The bench must fail when the transmit port leaves its reset at wrong idle levels
+bench-bad:
+	@echo "bench-bad: expecting a failure"
+	@rm -rf build/bench_bad && mkdir -p build/bench_bad
+	@cp -r rtl tb model scripts design.json build/bench_bad/
+	@sed -i -f tests/cases/bench_tx_idle_reset.sed build/bench_bad/rtl/utopia_tx.sv
+	@cmp -s rtl/utopia_tx.sv build/bench_bad/rtl/utopia_tx.sv && { echo "bench-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if bash build/bench_bad/scripts/bench.sh +test=resets > build/bench_bad/run.log 2>&1; then \
+	    echo "bench-bad: FAIL, the bench passed on wrong idle levels"; exit 1; \
+	elif grep -q -E '^ERROR.*(tx_data|tx_addr) is ' build/bench_bad/run.log; then \
+	    grep -m 2 '^ERROR' build/bench_bad/run.log; \
+	    echo "bench-bad: PASS, the bench rejected the wrong idle levels"; \
+	else \
+	    tail -5 build/bench_bad/run.log; echo "bench-bad: FAIL, the run stopped for another reason"; exit 1; \
+	fi
+
 xcheck-final: $(FLOW_BUILD)/final.odb
 	bash scripts/xcheck.sh --netlist $(FLOW_BUILD)/final.v
 
@@ -340,7 +356,7 @@ signoff: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+ci: lint unit bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: bench-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad

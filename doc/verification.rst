@@ -83,9 +83,16 @@ and for the first 512 core cycles after the core reset. The first answer of
 1 after a core reset dates ``INIT_DONE`` and must come 512 to 600 core
 cycles after the reset ends.
 
-Every run starts from random inputs with the clocks running, and 2 ns after
-the first reset is asserted ``tx_soc``, ``tx_data`` and ``spi_miso`` must be
-low.
+Every run starts from random inputs with the clocks running. 2 ns after the
+first reset is asserted ``spi_miso`` must be low, and 2 ns after every port
+reset is asserted the transmit port must be idle: ``tx_enb_n`` high,
+``tx_soc`` low, ``tx_data`` 0 and ``tx_addr`` 31. The port must stay idle on
+every falling edge of ``port_clk`` while the port reset lasts, except the
+edge on which the reset pin fell, because the asynchronous reset has not
+reached the outputs in that time step. ``make bench-bad`` runs ``resets``
+on a copy of the RTL whose transmit port leaves reset with wrong idle levels
+(``tests/cases/bench_tx_idle_reset.sed``) and passes only if the bench
+fails there.
 
 Runs
 ----
