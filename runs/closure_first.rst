@@ -85,5 +85,71 @@ violations, against 35,846 for the first iteration of the whole route::
     Short                0      2  37278      8 393137      5  84021      2  92064
 
 The trial on route-1 went the same way (711,771), and both were stopped.
+A last trial on route-2 that also dropped the stored guides of the kept nets
+(``clearGuides``) reached 232,424 violations at 30% of the first iteration
+and was stopped too.
 The cause is not found. ``make final`` therefore reads the routed database,
 and the hold and slew misses that the ECO was meant to mend stay open.
+
+Sign-off of route-2
+-------------------
+
+signoff-3 is ``signoff run signoff/abr_chip.toml -j 10 --record`` on route-2,
+built by ``make gds views`` at commit ad18ed3, every group in the three
+modes at the three corners. Beside it ran every own check of
+``make signoff``. It ended ``SIGNOFF FAIL abr_chip (not signed off): 22 passed; failed: drc, clocks, sdc; open: routing, antenna, slack, electrical``. ``drc`` (6,846 s) found no marker in any deck, density included, and failed only on its pending row, which the run read at its start, as did ``sdc`` with the row about the old port budgets. ``clocks`` failed on a clock-pin slew miss that had no row then. The list is updated, and a run of sdc, clocks, slack, electrical, antenna and routing with it ended with open items only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-2, signoff-3
+     - route-1, signoff-2
+   * - slack, setup (slow, func and bist)
+     - -1.388 ns, 22 endpoints, -9.046 ns in all
+     - -3.889 ns, 595 endpoints, -661.9 ns
+   * - slack, hold (fast, every mode)
+     - -0.029 ns, 12 endpoints (``u_rate3`` address pins)
+     - -0.125 ns, 55 endpoints
+   * - electrical, slow corner
+     - 282 slew and 37 capacitance pins
+     - 1,082 and 262
+   * - antenna
+     - 48 nets, worst ratio 256.05
+     - 79 nets, worst 325.6
+   * - clocks
+     - clock-pin slew 154.27 ps at the typical corner on 2 pins (limit 150)
+     - pass (120.9 ps)
+   * - sdc
+     - pass; only the stale pending row failed
+     - port budgets from the mean clock arrival
+   * - gatesim
+     - pass, 18 of 18
+     - synthesized netlist failed from the second random start
+   * - lvs
+     - pass, 27 of 27
+     - pass
+   * - drc
+     - 0 markers in every deck, density and extra rules included (bond pads' Pad.fR markers not counted)
+     - density deck 15 markers
+   * - ir, power, equiv, rtl, crossings, structure, bench, coverage, mutants
+     - pass (IR 0.55% VDD, 0.37% VSS)
+     - pass
+
+.. list-table:: Own checks on route-2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, four-state simulation on ``final.v``, floorplan and scan check
+     - pass
+   * - Electromigration at 1.25 times, 60% of the LEF limit
+     - pass, worst ratio 0.567 (VSS Metal1)
+   * - TopMetal2 spacing (TM2.bR)
+     - pass, closest long run 5.000 um
+   * - Insertion delay, slow corner
+     - pass, at most 2.621 ns (``core_clk``)
+   * - Signal layers
+     - pass
+   * - Clock-net width
+     - fail, 31 narrow segments away from pins and 1,685 pin-access segments

@@ -9,56 +9,61 @@ connection every 20 cycles of the 116.64 MHz core clock, 5.832 M cells/s.
 The host uses SPI. The chip is IHP SG13G2, one flat level with 80 pads and
 ten SRAM macros, and about 31,000 logic cells.
 
-![Placed chip](runs/place.png)
+![Routed chip](runs/route.png)
 
-The placed chip (place-12), 2,900 um square: rate and parameter macros in the west and
-east strips, the calendar macros at the top of the east strip, the monitor
-in the northeast corner and the logic (blue) in the central band.
+The routed chip (route-2), 2,900 um square: rate and parameter macros in the
+west and east strips, the calendar macros at the top of the east strip, the
+monitor in the northeast corner, and the logic (red) around the central
+band.
 
 ## Targets and results
 
-Figures come from commit 1f97fe4, built with `make final gds` and judged by
-one `signoff run signoff/abr_chip.toml` of every group in `func`, `shift`
-and `bist` at the slow, typical and fast corners (signoff-1), with the
-project's own checks beside it; earlier stages name their run.
-[runs/README.md](runs/README.md) has the records and
-[runs/signoff_first.rst](runs/signoff_first.rst) the sign-off run. The
-design is not signed off. Every check of the run ended except `drc`, one
-deck of whose extra rules was still running after 75 minutes when the
-session had to end, so the run has no verdict line; every miss stands with
-its figure in [signoff/pending](signoff/pending).
+The current layout, route-2, is built by this commit's flow with `make gds
+views` and judged by one `signoff run signoff/abr_chip.toml -j 10 --record`
+of every group in `func`, `shift` and `bist` at the slow, typical and fast
+corners (signoff-3, run on commit ad18ed3), with the project's own checks
+beside it. The last column gives the first layout, route-1 (flow of 1f97fe4),
+and its complete run signoff-2 (SIGNOFF OPEN). The design is not signed off.
+signoff-3 ended `SIGNOFF FAIL`, but no design check failed outside the pending list: `drc` (every deck clean, 0 markers) and `sdc` failed only on their pending rows, which nothing fails under any more and which the run read at its start (both rows are now removed), and `clocks` on a clock-pin slew miss that had no row then (now listed). A run of sdc, clocks, slack, electrical, antenna and routing with the updated list ended with open items only. Every miss stands with its figure in
+[signoff/pending](signoff/pending). [runs/README.md](runs/README.md) has the
+records, [runs/closure_first.rst](runs/closure_first.rst) the changes from
+route-1 to route-2 and [runs/signoff_first.rst](runs/signoff_first.rst) the
+first complete run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | route-2, signoff-3 | route-1, signoff-2 |
 |---|---|---|---|
-| Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 | synthesis |
-| Die | square, 80 pads, seal ring and fill | 2,900 um, 80 pads, kit seal ring, tiled fill | signoff-1 |
-| Utilization | 52% at start | 52% at floorplan, 53.9% placed | place-12 |
-| Setup and hold per mode and corner (WNS / TNS / worst hold, ns) | met | see the table below | signoff-1 |
-| Slew, capacitance, fanout | Liberty limits | 1,082 pins over slew, 262 over capacitance at the slow corner | signoff-1 |
-| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | place-12, scan shift |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 3.068 ns core, 2.665 ns port, 2.191 ns spi, every mode | check-insertion |
-| Clock nets, pad to last level above the leaves | twice minimum width | 859 trunk nets on the double-width rule; 24 narrow segments away from pins and 1,672 pin-access segments at minimum width | check-clock-width |
-| Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations; 79 antenna nets | grt-3, route-1 |
-| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.31% VSS | signoff-1 |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.522 of the allowed current | check-em |
-| TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | check-tm2 |
-| DRC, LVS | clean | DRC: front-end, back-end and well rules clean apart from the bond pads' Pad.fR markers, which sign-off does not count; 15 density markers; one deck of the extra rules had not finished when the session ended. LVS clean (27 of 27 items) | signoff-1 |
-| Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | signoff-1 bench |
-| Testbench, gate-level simulation | all runs pass | RTL 9 of 9; final netlist 9 of 9 from all starts; synthesized netlist fails from one random start | signoff-1 |
-| Line and branch coverage | 90% | 99.5%, 98.6% | signoff-1 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | signoff-1 |
-| Equivalence, RTL match, crossings, structure | pass | pass | signoff-1 |
-| Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | xcheck |
+| Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) | same |
+| Die | square, 80 pads, seal ring and fill | 2,900 um, 80 pads, kit seal ring, tiled and gap fill | same, tiled fill |
+| Utilization | 52% at start | 54.2% placed, 57.7% routed | 57.1% routed |
+| Setup and hold per mode and corner | met | see the table below | see the table below |
+| Slew and capacitance, slow corner | Liberty limits | 282 pins over slew (worst 3.546 ns against 2.507), 37 over capacitance | 1,082 and 262 |
+| Clock-pin slew, typical corner | at most 150 ps | 154.27 ps on 2 of 9,058 pins | 120.9 ps, met |
+| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.621 ns core, 2.364 ns port, 1.200 ns spi | 3.068, 2.665, 2.191 ns |
+| Clock nets, pad to last level above the leaves | twice minimum width | 776 trunk nets on the double-width rule; 31 narrow segments away from pins and 1,685 pin-access segments at minimum width | 859 nets; 24 and 1,672 |
+| Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations; 48 antenna nets | 0, 0; 79 antenna nets |
+| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.37% VSS | 0.55%, 0.31% |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.567 of the allowed current | 0.522 |
+| TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
+| DRC | clean | 0 markers in every deck, density and extra rules included (bond pads' Pad.fR markers not counted) | density deck 15 markers; front-end, back-end, well and extra rules clean (bond pads' Pad.fR markers not counted) |
+| LVS | clean | 27 of 27 items | 27 of 27 items |
+| Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
+| Testbench, gate-level simulation | all runs pass | RTL 9 of 9; synthesized and final netlists 18 of 18 from all starts | synthesized netlist failed from one random start |
+| Line and branch coverage | 90% | 99.5%, 98.65% | 99.5%, 98.6% |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | same |
+| Equivalence, RTL match, crossings, structure, SDC | pass | pass | SDC failed (port budgets) |
+| Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | same |
+
+Setup WNS and TNS and worst hold (ns) per mode and corner, signoff-3:
 
 | Mode | Slow: WNS, TNS, hold | Typical: WNS, hold | Fast: WNS, hold |
 |---|---|---|---|
-| `func` | -3.889, -661.9 (595 endpoints), +0.001 | +1.571, -0.076 (7 endpoints) | +4.134, -0.125 (55 endpoints, -2.32 in all) |
-| `shift` | +3.877, 0, +0.001 | +5.874, -0.076 | +6.997, -0.125 |
-| `bist` | -3.889, -661.9, +0.001 | +1.571, -0.076 | +4.134, -0.125 |
+| `func` | -1.388, -9.046 (22 endpoints), +0.183 | +2.666, +0.034 | +4.131, -0.029 (12 endpoints, -0.144 in all) |
+| `shift` | +4.421, 0, +0.183 | +6.168, +0.033 | +7.152, -0.029 |
+| `bist` | -1.388, -9.046, +0.183 | +2.666, +0.034 | +4.131, -0.029 |
 
-The `func` and `bist` figures include an output setup miss of -0.474 ns on
-`spi_miso` at the slow corner. The hold misses lie at the address and data
-pins of the SRAM `u_param3`.
+signoff-2 had -3.889 ns (TNS -661.9 ns over 595 endpoints) in `func` and
+`bist` at the slow corner and -0.125 ns of hold at the fast corner.
 
 ## RTL freeze
 
@@ -82,44 +87,49 @@ Done:
 - The whole RTL in `rtl/`, the reference model in `model/`, the
   self-checking testbench in `tb/` and a unit bench of the calendar and
   state access in `tb/unit/`.
-- Constraints for the three modes in `sdc/`, and the flow in `flow/`:
-  floorplan, pad ring, power grid, scan with six balanced chains and lockup
-  latches, placement, clock trees with double-width trunk nets, macro-pin
-  diodes, global routing, antenna repair, fill cells, detailed routing, the
-  final views, and the GDS with seal ring and tiled fill
-  ([doc/spec/gds.rst](doc/spec/gds.rst)).
+- Constraints for the three modes in `sdc/`, with the pad ports timed
+  against the clock at the pin, and the flow in `flow/`: floorplan, pad
+  ring, power grid, scan with six balanced chains and lockup latches,
+  placement on wire estimates fitted to sign-off's extraction, clock trees
+  with double-width trunk nets and the SPI output flop clocked from its pad,
+  macro-pin diodes, global routing, antenna repair, fill cells, detailed
+  routing, the final views, and the GDS with seal ring and fill that meets
+  the kit's density rules ([doc/spec/floorplan.rst](doc/spec/floorplan.rst),
+  [doc/spec/gds.rst](doc/spec/gds.rst)).
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
-  width and insertion delay. `make signoff` runs the command and all of
-  them.
-- CI: lint, the unit bench, the four-state simulation and its bad cases,
+  width, insertion delay and signal layers. `make signoff` runs the command
+  and all of them.
+- A complete sign-off run of the whole design in all three modes
+  (signoff-2), with every miss listed, and a second one on the current
+  layout (signoff-3).
+- CI: lint, the unit bench, the bench's bad case, the four-state
+  simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, `signoff` lock,
   design, bench, coverage and mutants, the flow through placement, the
   floorplan and scan check with two bad cases, and `signoff`'s early run.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- Timing closure on the routed database: setup, slew and capacitance
-  misses from long routed nets, hold at the SRAM pins, antenna repair on
-  the routed wires. The ECO stage (`flow/eco.tcl`) is written but stopped
-  in its first trial, so it is not part of the build yet
-  ([runs/signoff_first.rst](runs/signoff_first.rst)).
-- The SDC sets the pad ports' budgets from the mean clock arrival; sign-off
-  wants them against the clock at the pin.
-- The synthesized netlist fails gate-level simulation from one random
-  start, for a reason not found yet.
-- 24 clock trunk segments and the pin-access pieces of the trunk nets are at
-  minimum width.
+- Timing closure: 22 setup endpoints at the slow corner (-1.388 ns, in
+  `u_rate_engine` behind flops with heavy loads), 12 hold endpoints at the
+  SRAM pins (-0.029 ns), 282 slew and 37 capacitance pins, and 48 antenna
+  nets on the routed wires. The ECO stage that should mend these on the
+  routed database (`make eco`) is written but its detailed route does not
+  converge, so it is not part of the build
+  ([runs/closure_first.rst](runs/closure_first.rst)).
+- Clock-pin slew at the typical corner: 154.27 ps on 2 pins against 150 ps,
+  new with the 300 um tree.
+- 31 clock trunk segments away from pins and the pin-access pieces of the
+  trunk nets are at minimum width.
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, with the 10 pF
-  board load.
+  board load. Every tri-state pad of the kit has tables that end at 10 pF.
 - Sign-off's `top_layer` item counts the ports on their bond pads; the
   project's own signal-layer check stands in for it (a `tool:` row).
-- The fill misses the kit's density rules for Metal2 to Metal4 on the routed
-  design (15 markers of the density deck).
-- `make signoff` has not yet run end to end from a clean checkout. signoff-1
-  ran the same steps as separate make calls on one build: `make final gds`,
-  the command, then `views` and each own check.
+- `make signoff` has not yet run end to end from a clean checkout. signoff-3
+  ran the same steps on one build: the flow stages, `make gds views`, the
+  command, and each own check.
 - Three mutants survive: a swapped BIST write and read enable of
   `CAL_HEAD`, which the march cannot show; the monitor model's conversion
   time, which SPI is too slow to see; and a lost fill write when a
@@ -140,14 +150,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It lints the RTL, runs the unit bench, the four-state simulation and its
-bad cases, the electromigration and TopMetal2 checks' bad cases, `signoff
-run signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
+It lints the RTL, runs the unit bench, the bench on a bad copy of the RTL
+(`bench-bad`), the four-state simulation and its bad cases, the
+electromigration and TopMetal2 checks' bad cases, `signoff run
+signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 19 minutes in a clean clone of
-3e1e115.
+--early` on the placed database. CI took 23 minutes in a clean clone of
+b089345, while a sign-off run shared the machine.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlist,

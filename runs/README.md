@@ -22,5 +22,15 @@ of each run are in this folder.
 | grt-2 | same database, adjustments 0.4/0.3/0.1/0.1 | global route | | | | 0 | | | [route_first.rst](route_first.rst) |
 | grt-3 | 3e1e115 | global route, antennas | -0.523 | -10.673 | -0.147 (not repaired) | 0 | | | [route_first.rst](route_first.rst) |
 | route-1 | 1f97fe4 | detailed route | -2.906 (own extraction, func) | -511.6 | -0.185 | 0 | 0 router violations, 79 antenna nets | 0.93 placed | [signoff_first.rst](signoff_first.rst) |
-| signoff-1 | 1f97fe4 | GDS, full sign-off | -3.889 (func, bist) | -661.9 | -0.125 (fast) | 0 | see signoff_first.rst | 0.93 placed | [signoff_first.rst](signoff_first.rst) |
+| signoff-1 | 1f97fe4 | GDS, sign-off without verdict (drc unfinished) | -3.889 (func, bist) | -661.9 | -0.125 (fast) | 0 | see signoff_first.rst | 0.93 placed | [signoff_first.rst](signoff_first.rst) |
 | eco-1 | route-1 database, flow/eco.tcl trial | ECO | | | | | stopped at DRT-1010 | | [signoff_first.rst](signoff_first.rst) |
+| signoff-2 | 2b412b3 (layout of 1f97fe4) | GDS, complete sign-off, SIGNOFF OPEN | -3.889 (func, bist) | -661.9 | -0.125 (fast) | 0 | 15 density markers | 0.93 placed | [signoff_first.rst](signoff_first.rst) |
+| exp-1 to exp-7 | route-1 database | extraction read back, wire estimates fitted | -3.982 (sign-off's extraction) | -826.3 | -0.409 | | | | [closure_first.rst](closure_first.rst) |
+| eco-1 to eco-4 | route-1 database, flow/eco.tcl trials | ECO | -3.654 after sizing | | +0.05 (estimate) | 55 at global route | stopped: maze routing, congestion, DRT-1010, 711,771 violations | | [closure_first.rst](closure_first.rst) |
+| cts-4, cts-5 | fitted estimates, trees at 150 um and 300 um | clock trees | -1.082 (spi_miso), -1.001 | | +0.022, +0.024 | | | | [closure_first.rst](closure_first.rst) |
+| place-13 | 67761c0 | placement | +0.002 | 0 | not judged | | | 0.94 | [closure_first.rst](closure_first.rst) |
+| cts-6 | eb43f05 | clock trees | -0.005 | | +0.031 | | | | [closure_first.rst](closure_first.rst) |
+| grt-4 | eb43f05 | global route, antennas | -1.146 (estimate) | | -0.770 (not repaired) | 0 | | | [closure_first.rst](closure_first.rst) |
+| route-2 | eb43f05 | detailed route | -1.514 (own extraction, slow) | -13.7 | -0.074 | 0 | 0 router violations, 48 antenna nets | | [closure_first.rst](closure_first.rst) |
+| eco-5 | route-2 database | ECO | | | | 18 at global route | stopped: 840,216 violations in the first iteration | | [closure_first.rst](closure_first.rst) |
+| signoff-3 | ad18ed3 (layout route-2) | GDS, complete sign-off, SIGNOFF FAIL (two stale pending rows, clock-pin slew) | -1.388 (func, bist) | -9.046 | -0.029 (fast) | 0 | 0 markers | 0.94 | [closure_first.rst](closure_first.rst) |
