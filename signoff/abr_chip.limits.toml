@@ -139,3 +139,10 @@ density = true
 [[goal]]
 figure = "bench_release_rate_mcps"
 min = 5.83
+
+# Outline: a square core sized for 52% utilization at the start (standard
+# cells with scan, the ten macros and the monitor) inside a 380 um pad ring
+# with seal ring gives a die of 2,900 um on a side.
+[[goal]]
+figure = "die_area_um2"
+max = 8410000
