@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 
 source flow/settings.tcl
-set_thread_count $route_thread_count
+set_thread_count $eco_thread_count
+set start_time [clock seconds]
 
 # Read views and the routed design
 read_physical_views
@@ -14,33 +15,75 @@ set_dont_use $dont_use_cells
 set_wire_parasitics
 file mkdir $report_dir
 
-# Extract the routed wires and time both corners on them
-define_process_corner -ext_model_index 0 nominal
-proc extract_and_read {name} {
-    global build_dir rcx_rules corner_cap_scale
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build_dir/$name.spef
+# Extract a routed database in a session of its own and time both corners on it
+# OpenRCX rewrites the wires of the database that it extracts, dropping patches and extended points (2,968 extended wires of route-2 became 2,204). The detailed router then reads other shapes than it drew, so no wire that it keeps may pass through an extraction.
+proc extract_and_read {database name} {
+    global build_dir corner_cap_scale
+    set spef $build_dir/$name.spef
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
         set scaled $build_dir/${name}_$corner.spef
-        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $corner] PF/" $build_dir/$name.spef > $scaled
+        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_cap_scale $corner] PF/" $spef > $scaled
         read_spef -corner $corner $scaled
     }
 }
+
+# Write timing, electrical and antenna figures of one state
 proc report_figures {stage} {
-    global figures
+    global figures report_dir
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts $figures "${stage}_wns_ns $setup"
-    puts $figures "${stage}_tns_ns $tns"
-    puts $figures "${stage}_hold_ns $hold"
-    puts "eco: $stage, worst setup slack $setup ns, total $tns ns, worst hold slack $hold ns"
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set antennas [check_antennas -report_file $report_dir/eco_${stage}_antenna.rpt]
+    foreach {key value} [list wns_ns $setup tns_ns $tns hold_ns $hold slew_pins $slew capacitance_pins $capacitance \
+                             antenna_nets $antennas] {
+        puts $figures "${stage}_$key $value"
+    }
+    flush $figures
+    puts "eco: $stage, setup $setup ns (total $tns ns), hold $hold ns, $slew slew and $capacitance capacitance pins, $antennas antenna nets"
 }
 set figures [open $report_dir/eco_figures.txt w]
-extract_and_read eco_before
+extract_and_read $build_dir/route.odb eco_before
 report_figures before
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_before_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/eco_before_timing.txt
+
+# Record each instance's master and each net's pins, to find what the repair touches
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Lock every placed cell, so that legalization and diodes move only what the ECO adds
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Clear the derating that the global route stage stored in the database
+# The derating reserves tracks for a first route. Left in force beside the standing wires, it made the earlier full global route of the changed nets overflow.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
+
+# Put diodes on the nets that break antenna ratios on the standing wires
+repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
 
 # Find a wire that has a point with an extension
 proc has_extension {wire} {
@@ -57,106 +100,103 @@ proc has_extension {wire} {
     }
 }
 
-# Record each net's pins, to find the nets that the repair touches
-set block [ord::get_db_block]
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
+# Unroute every wire with an extended point, keeping its guides
+# The detailed router reads such wires back with other ends than it drew. On route-2 that gave 2,667 false spacing markers, mostly at the double-width clock nets, before any change, and on route-1 it stopped on DRT-1010.
+set extended 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set pins_before([$net getName]) [net_pins $net]
-    set routed_before([$net getName]) [expr {[$net getWire] ne "NULL"}]
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![has_extension $wire]} continue
+    odb::dbWire_destroy $wire
+    incr extended
 }
+puts "eco: $extended wires with extended points to route again"
+puts $figures "extended_wires_removed $extended"
+
+# Open the global routes for incremental changes
+# Nets that keep their wires keep their stored guides, and only the nets that the repair touches get new ones.
+global_route -start_incremental
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The resizer times each changed net by estimate and every other net by the extraction.
-remove_fillers
 repair_design
 repair_timing -setup -repair_tns 100
-set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells only
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
-    foreach iterm [$net getITerms] {
-        set fresh([[$iterm getInst] getName]) 1
-    }
-}
-set locked {}
+set fresh 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists fresh([$inst getName])]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
     }
+    incr fresh
 }
+puts "eco: $fresh new or resized cells"
+puts $figures "cells_changed $fresh"
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
-# Keep the wires of every routed net whose pins did not change, move or get resized
+# Unroute every net whose pins changed, moved or were resized
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[info exists pins_before($name)] && $routed_before($name) && $pins_before($name) eq [net_pins $net]} {
-        set kept($name) 1
-        continue
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
 puts $figures "nets_rerouted $rerouted"
 
-# Unroute every other net, and every standing wire with an extended point
-# The detailed router misreads such a wire from the database as non-orthogonal (DRT-1010) and stops. Every net that it reported had one, 3,024 nets of route-1 in all, so they are routed again.
-set extended 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {[info exists kept([$net getName])]} {
-        if {![has_extension $wire]} continue
-        incr extended
+# Route the changed nets globally inside the standing routes
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+
+# Drop guides that a net holds twice
+# After repair_antennas, the incremental global route writes the stored guides of nearly every net a second time (147,162 guides on route-2).
+proc remove_repeated_guides {} {
+    set repeated 0
+    foreach net [[ord::get_db_block] getNets] {
+        set seen [dict create]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set key [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $seen $key]} {
+                odb::dbGuide_destroy $guide
+                incr repeated
+            } else {
+                dict set seen $key 1
+            }
+        }
     }
-    odb::dbWire_destroy $wire
+    puts "eco: $repeated repeated guides removed"
 }
-puts "eco: $extended standing wires with extended points removed"
-puts $figures "extended_wires_removed $extended"
 
-# Route the unrouted nets globally for new guides
-# The global router skips nets that have wires and counts those wires as blockages, so the stage's derating would count them twice and is left out. Overflow left after 10 rounds goes to the detailed router, because 50 rounds took 15 minutes for an overflow of 55. An incremental global route instead spent over 40 minutes in maze routing on 4,366 nets.
-global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Route the changed nets, then repair antennas on the routed wires
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# Route them in detail, then repair antennas on the routed wires
+remove_repeated_guides
+detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas $antenna_cell -iterations 1
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+while {[check_antennas -report_file $report_dir/eco_antenna.rpt] && $rounds < $eco_antenna_rounds} {
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
+    remove_repeated_guides
+    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
     incr rounds
 }
-check_antennas -report_file $report_dir/eco_antenna.rpt
+puts $figures "antenna_rounds $rounds"
 
-# Fill the rows again and connect the supplies
+# Release the locks, fill the rows again and connect the supplies
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Report the result from a fresh extraction
-extract_and_read eco_after
-report_figures after
-report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_timing.txt
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/eco_timing.txt
+# Count what the router left
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set stream [open $report_dir/eco_drc.rpt]
@@ -164,7 +204,22 @@ if {[file exists $report_dir/eco_drc.rpt]} {
     close $stream
 }
 puts $figures "router_violations $violations"
-close $figures
-puts "eco: $violations violations left by the router"
 
-write_db $build_dir/eco.odb
+# Report the result from a fresh extraction of the written database
+set routed $build_dir/eco_routed.odb
+write_db $routed
+extract_and_read $routed eco_after
+report_figures after
+report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_timing.txt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/eco_timing.txt
+set minutes [expr {([clock seconds] - $start_time) / 60}]
+puts $figures "run_minutes $minutes"
+close $figures
+puts "eco: $violations violations left by the router after $minutes minutes"
+
+# Keep a database with router violations out of the build
+if {$violations > 0} {
+    file rename -force $routed $build_dir/eco_rejected.odb
+    error "eco: $violations router violations, database kept as eco_rejected.odb"
+}
+file rename -force $routed $build_dir/eco.odb
