@@ -28,7 +28,7 @@ CTS_INPUTS := flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/place.odb
 GRT_INPUTS := flow/grt.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/grt.odb
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
-FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
+FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/eco.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
@@ -79,7 +79,7 @@ $(STAMPS)/route.sha: $(FLOW_BUILD)/grt.odb FORCE
 $(STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-$(STAMPS)/final.sha: $(FLOW_BUILD)/route.odb FORCE
+$(STAMPS)/final.sha: $(FLOW_BUILD)/eco.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(STAMPS)/gds.sha: $(FLOW_BUILD)/final.odb FORCE
