@@ -404,31 +404,56 @@ with the capacity of Metal2 derated by 0.4, Metal3 by 0.3 and Metal4 and
 Metal5 by 0.1. Antenna ratios are repaired with diodes on the global routes.
 The rows are then filled with plain fill cells (no decap cells, which break
 the kit's M1.b rule) and the detailed router draws every net, using Metal1
-only to reach pins. ECO
+only to reach pins.
+
+ECO
 ---
 
-The ECO stage (``make eco``, ``flow/eco.tcl``) is written but is not yet part
-of the build: ``make final`` reads the routed database. The stage extracts
-the routed design with the kit's OpenRCX rules, scales the capacitance to
-each corner as sign-off does, and repairs slew, capacitance and fanout, then
-setup, then hold (margin 0.05 ns) on that extraction. Only the new and
-resized cells are legalized, with every other cell locked. On the extraction
-the resizer can only size gates and swap pins on setup paths (every
-rebuffering attempt fails), so the setup margin must come from placement.
-Every net whose pins changed, moved or were resized loses its wires, the
-global router gives the unrouted nets new guides, and the detailed router is
-meant to draw them while the others keep their wires.
+The ECO stage (``make eco``, ``flow/eco.tcl``) repairs the routed database
+and routes only what it changes, and ``make final`` reads its result
+(``eco.odb``). Timing is judged on the kit's OpenRCX extraction, with the
+capacitance scaled to each corner as sign-off does (1.12 slow, 0.88 fast).
+The extraction runs in a session of its own (``flow/extract.tcl``), because
+OpenRCX rewrites the wires that it extracts and drops the router's patches,
+and the detailed router must read back exactly the wires that it drew.
 
-That last step does not work yet. The global router counts the standing
-wires as blockages, so the stage's derating is left out there. The detailed
-router misreads wires that have an extended point as non-orthogonal
-(DRT-1010) and stops, so those wires are routed again too. With both
-measures the detailed router ran, but its first iteration ended with 840,216
-violations on route-2 (mostly shorts on Metal3 and minimum-area markers on
-Metal2), against 35,846 for the whole first route, and the trial was
-stopped. An incremental global route of the loaded database instead spent
-over 40 minutes in maze routing. The record is in
-``runs/closure_first.rst``.
+The stage runs these steps on 6 threads (``eco_thread_count``):
+
+#. Extract ``route.odb`` and report setup, hold, slew, capacitance and
+   antenna figures.
+#. Remove the fillers, lock every placed cell and set the derating that the
+   global route stage stored in the database to zero. Left in force beside
+   the standing wires, it made a global route of the changed nets overflow.
+#. Put diodes on the nets over the antenna ratio.
+#. Remove every wire that has an extended point, keeping its guides. The
+   router reads such wires back with other ends than it drew, which gave
+   false spacing markers on the double-width clock nets.
+#. Open the incremental global route, then repair slew and capacitance,
+   setup, and hold at a margin of 0.05 ns (``eco_hold_margin``).
+#. Legalize the new and resized cells, with every other cell locked.
+#. Remove the wires of every net whose pins changed, moved or were resized,
+   and close the incremental global route, which gives those nets new
+   guides.
+#. Remove guides that a net holds twice, then route in detail. Nets that
+   keep their wires are not ripped up in the router's first three
+   iterations.
+#. Check antennas, and repair them and route again for at most three rounds
+   (``eco_antenna_rounds``, margin ``eco_antenna_margin``).
+#. Fill the rows again, connect the supplies, and report the same figures
+   from an extraction of the written database.
+
+The stage fails, and keeps its result as ``eco_rejected.odb``, when the
+router leaves any violation. Its figures are in
+``build/flow/reports/eco_figures.txt``.
+
+On the extraction the resizer can only size gates and swap pins on setup
+paths (every rebuffering attempt fails, RSZ-0075), so the setup margin must
+come from placement.
+
+On route-2 (run eco-6, 109 minutes) the stage took setup at the slow corner
+from -1.514 to -0.136 ns, hold at the fast corner from -0.074 to -0.019 ns
+and the antenna nets from 48 to 0, and the router ended with no violation.
+The record is ``runs/eco_stage.rst``.
 
 Floorplan check
 ---------------

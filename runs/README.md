@@ -34,3 +34,5 @@ of each run are in this folder.
 | route-2 | eb43f05 | detailed route | -1.514 (own extraction, slow) | -13.7 | -0.074 | 0 | 0 router violations, 48 antenna nets | | [closure_first.rst](closure_first.rst) |
 | eco-5 | route-2 database | ECO | | | | 18 at global route | stopped: 840,216 violations in the first iteration | | [closure_first.rst](closure_first.rst) |
 | signoff-3 | ad18ed3 (layout route-2) | GDS, complete sign-off, SIGNOFF FAIL (two stale pending rows, clock-pin slew) | -1.388 (func, bist) | -9.046 | -0.029 (fast) | 0 | 0 markers | 0.94 | [closure_first.rst](closure_first.rst) |
+| eco-probes | route-2 database | detailed route probes (no edit; extended wires removed; old full global route) | | | | probe D stopped in overflow rounds | 2,667 and 5,550 in the first iteration | | [eco_stage.rst](eco_stage.rst) |
+| eco-6 | route-2 database, flow/eco.tcl of this record | ECO, eco.odb written | -0.136 (own extraction, slow) | -0.136 | -0.019 | 0 at global route | 0 router violations (9,501 in the first iteration), 0 antenna nets | | [eco_stage.rst](eco_stage.rst) |
