@@ -16,7 +16,7 @@ set_wire_parasitics
 file mkdir $report_dir
 
 # Extract a routed database in a session of its own and time both corners on it
-# OpenRCX rewrites the wires of the database that it extracts, dropping patches and extended points (2,968 extended wires of route-2 became 2,204). The detailed router then reads other shapes than it drew, so no wire that it keeps may pass through an extraction.
+# OpenRCX rewrites the wires of the database that it extracts, dropping patches and extended points. The detailed router then reads other shapes than it drew and stops on DRT-1010 or meets hundreds of thousands of markers, so no wire that it keeps may pass through an extraction.
 proc extract_and_read {database name} {
     global build_dir corner_cap_scale
     set spef $build_dir/$name.spef
@@ -101,7 +101,7 @@ proc has_extension {wire} {
 }
 
 # Unroute every wire with an extended point, keeping its guides
-# The detailed router reads such wires back with other ends than it drew. On route-2 that gave 2,667 false spacing markers, mostly at the double-width clock nets, before any change, and on route-1 it stopped on DRT-1010.
+# The detailed router reads such wires back with other ends than it drew. On route-2 that gave 2,667 false spacing markers, mostly at the double-width clock nets, before any change.
 set extended 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -29,6 +29,9 @@ first iteration, or at 30% of it where the run was stopped.
    * - D
      - as C, then the old stage's full ``global_route``
      - global route stopped after 13 minutes, 120 overflow rounds and 17 clock nets stripped of their rule (GRT-0273)
+   * - X
+     - ``extract_parasitics`` in the same session, nothing else
+     - stopped at 20% on DRT-1010 (non-orthogonal wire) on 24 Metal2 wires
    * - eco trial
      - the new recipe, but extraction in the same session
      - 230,145 at 30% (stopped)
@@ -63,16 +66,21 @@ operations to 4:
 The patch (``RECT``) that met the Metal2 minimum area is gone, so the
 router saw a layout that it had not drawn. Lost patches match the 151,697
 Metal2 minimum-area markers of eco-5's first pass. Its 393,137 Metal3 shorts
-were not traced one by one. The final stage never met this, because it
-writes its database before it extracts.
+were not traced one by one. Probe X shows the same rewrite alone: with an
+extraction and no other change, the router stopped on DRT-1010, as the
+route-1 trials did::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(541.44, 1095.67) end=(543.36, 1108.38), layer Metal2 on net net29296
+
+The final stage never met this, because it writes its database before it
+extracts.
 
 A second fault turned up in the probes. After ``repair_antennas``, the
 incremental global route wrote the stored guides of 51,088 nets a second
 time, and in the ECO trial the same sequence left 147,162 guides twice.
 Each guide that a net holds twice is now removed before the router runs.
-eco-6 removed both faults together. No run separates their shares of the
-ECO trial's markers, but the old stage ran no ``repair_antennas`` and still
-met 840,216.
+eco-6 removed both faults together. No run measured what the repeated
+guides alone do to the router.
 
 The old stage's full global route also overflowed (18 on route-2, 55 on
 route-1 after 50 rounds), and probe D had not ended after 13 minutes. The
