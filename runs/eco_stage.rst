@@ -77,9 +77,9 @@ extracts.
 
 A second fault turned up in the probes. After ``repair_antennas``, the
 incremental global route wrote the stored guides of 51,088 nets a second
-time, and in the ECO trial the same sequence left 147,162 guides twice.
-Each guide that a net holds twice is now removed before the router runs.
-eco-6 removed both faults together. No run measured what the repeated
+time. In eco-6 the same sequence left 147,162 guides twice, which the stage
+removed before the router ran. The ECO trial had the same repeated guides,
+and eco-6 removed both faults together. No run measured what the repeated
 guides alone do to the router.
 
 The old stage's full global route also overflowed (18 on route-2, 55 on
