@@ -150,15 +150,98 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 VIEW_DIR := $(FLOW_BUILD)/views
 
 views: $(FLOW_BUILD)/final.gds
+	rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_MODE=func openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
 	    grep -h "^views:" $(FLOW_BUILD)/views_$$corner.log; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(VIEW_DIR)/
-	cp $(SDC_FILES) $(VIEWS) views/pvt_monitor.cdl $(VIEW_DIR)/
-	@echo "views: $$(ls $(VIEW_DIR) | wc -l) files in $(VIEW_DIR)"
+	for mode in shift bist; do \
+	    VIEW_CORNER=typ VIEW_MODE=$$mode openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/views_$$mode.log; exit 1; }; \
+	    grep -h "^views:" $(FLOW_BUILD)/views_$$mode.log; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEW_DIR)/abr_chip.gds
+	cp $(FLOW_BUILD)/final.v $(VIEW_DIR)/abr_chip.v
+	cp $(FLOW_BUILD)/final_pg.v $(VIEW_DIR)/abr_chip_pg.v
+	@mkdir -p $(VIEW_DIR)/pvt_monitor
+	cp $(VIEWS) views/pvt_monitor.cdl rtl/pvt_monitor.sv $(VIEW_DIR)/pvt_monitor/
+	@echo "views: $$(find $(VIEW_DIR) -type f | wc -l) files in $(VIEW_DIR)"
+
+# Hand-off checks: IR and EM report, memory BIST on the final netlist, views against sign-off
+.PHONY: ir-em-report ir-em-report-bad bist-final bist-final-bad check-views check-views-bad
+
+IR_EM_REPORT := doc/ir_em_report.rst
+
+ir-em-report: check-em
+	openroad -no_splash -python -exit scripts/ir_em_report.py --run $(SIGNOFF_RUN) --em $(CHECKS)/em.txt \
+	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_REPORT)
+
+# The report must fail on a copy of the sign-off run whose VDD current file has lost its current column
+IR_EM_BAD := build/ir_em_bad
+
+ir-em-report-bad:
+	@echo "ir-em-report-bad: expecting a failure"
+	@rm -rf $(IR_EM_BAD) && mkdir -p $(IR_EM_BAD)/run
+	@for item in $(abspath $(SIGNOFF_RUN))/*; do [ "$${item##*/}" = ir ] || ln -s $$item $(IR_EM_BAD)/run/; done
+	@mkdir $(IR_EM_BAD)/run/ir
+	@for item in $(abspath $(SIGNOFF_RUN))/ir/*; do \
+	    [ "$${item##*/}" = VDD.current.csv ] || ln -s $$item $(IR_EM_BAD)/run/ir/; \
+	done
+	@sed -f tests/cases/ir_em_no_current.sed $(SIGNOFF_RUN)/ir/VDD.current.csv > $(IR_EM_BAD)/run/ir/VDD.current.csv
+	@if openroad -no_splash -python -exit scripts/ir_em_report.py --run $(IR_EM_BAD)/run --em $(CHECKS)/em.txt \
+	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_BAD)/ir_em_report.rst > $(IR_EM_BAD)/run.log 2>&1; then \
+	    echo "ir-em-report-bad: FAIL, the report was written without the current column"; exit 1; \
+	elif grep -q "^ir_em_report: FAIL .*VDD.current.csv:1: header is not" $(IR_EM_BAD)/run.log && \
+	    [ ! -e $(IR_EM_BAD)/ir_em_report.rst ]; then \
+	    grep "^ir_em_report: FAIL" $(IR_EM_BAD)/run.log; \
+	    echo "ir-em-report-bad: PASS, the missing column stopped the report"; \
+	else \
+	    tail -5 $(IR_EM_BAD)/run.log; \
+	    echo "ir-em-report-bad: FAIL, the report stopped for another reason"; exit 1; \
+	fi
+
+# The bench's bist run on the final netlist, judged macro by macro
+BIST_BUILD := build/bist_final
+
+bist-final: $(FLOW_BUILD)/final.v
+	BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(FLOW_BUILD)/final.v
+
+# With one read data bit of PARAM2 stuck, that macro alone must fail
+bist-final-bad: $(FLOW_BUILD)/final.v
+	@echo "bist-final-bad: expecting PARAM2 to fail"
+	@if BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(FLOW_BUILD)/final.v +bist_case \
+	    > $(BIST_BUILD)_bad.log 2>&1; then \
+	    echo "bist-final-bad: FAIL, the stuck bit passed"; exit 1; \
+	elif grep -q -E "^bist_final: u_param2 .* FAIL, read data differs" $(BIST_BUILD)_bad.log && \
+	    [ "$$(grep -c -E '^bist_final: u_[a-z_0-9]+ .* PASS$$' $(BIST_BUILD)_bad.log)" = 9 ]; then \
+	    grep -E "^bist_final: u_param2 |^bist_final: bench " $(BIST_BUILD)_bad.log; \
+	    echo "bist-final-bad: PASS, PARAM2 failed and the other nine macros passed"; \
+	else \
+	    tail -15 $(BIST_BUILD)_bad.log; \
+	    echo "bist-final-bad: FAIL, the run did not single out PARAM2"; exit 1; \
+	fi
+
+# Port timing of the hand-off Liberty against the sign-off run
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(SIGNOFF_RUN)/timing/func
+
+# The check must reject the slow timing model read as the fast one
+check-views-bad:
+	@echo "check-views-bad: expecting the fast corner to fail"
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(SIGNOFF_RUN)/timing/func \
+	    --case tests/cases/views_swapped_corner.toml > $(CHECKS)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad: FAIL, the swapped model passed"; exit 1; \
+	elif grep -q "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log && \
+	    ! grep -q "^check_views: \(slow\|typ\) .* over$$" $(CHECKS)/check_views_bad.log; then \
+	    grep -m 3 "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log; \
+	    echo "check-views-bad: PASS, the fast corner was rejected and the others passed"; \
+	else \
+	    tail -5 $(CHECKS)/check_views_bad.log; \
+	    echo "check-views-bad: FAIL, the check stopped for another reason"; exit 1; \
+	fi
 
 # Scan shift simulation through every chain, on the final netlist unless SCAN_INPUT names another netlist or database
 SCAN_INPUT ?= $(FLOW_BUILD)/final.v
