@@ -1,0 +1,2 @@
+# Drop the last field, the current, from every line
+s/,[^,]*$//
