@@ -75,6 +75,19 @@ set ``bist_mode`` low and pulse ``core_rst_n`` again. The core reset clears
 all tables, so load the connections again afterwards. The UTOPIA ports stay
 idle throughout.
 
+``make bist-final`` runs the testbench's ``bist`` run on the final netlist
+with the kit's SRAM and cell models, and watches the BIST port of each macro
+in the netlist. A macro passes when its march wrote and read each of its 512
+words five times (2,560 writes and 2,560 reads), every read returned what was
+last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
+march did not reach fails. On route-2 all ten macros passed, and
+``BIST_RESULT`` read 0x00010000. The Verilator build of the netlist took
+694 s on four cores, and each run 71 to 74 s on one core for 343 us of
+simulated time.
+``make bist-final-bad`` holds bit 17 of ``u_param2``'s read data at 0, and
+the run then fails that macro alone (1,024 wrong reads, ``BIST_RESULT``
+0x00010040).
+
 Scan
 ----
 
@@ -89,3 +102,121 @@ Process and temperature monitor
 The monitor in the northeast corner belongs to the analog team, which
 supplies its layout and characterization. The chip only starts it and holds
 its codes. Their meaning is given by the monitor's own documentation.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views``. Every timing view is written by ``flow/views.tcl`` in
+an OpenROAD session of its own that reads only one corner's libraries,
+because a session with several corners loaded writes the fast model with slow
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Corner or mode
+     - Use in chip integration
+   * - Layout
+     - ``abr_chip.gds``
+     - The GDS stage: the kit's cell layouts, the kit's seal ring and the
+       project's fill
+     - all
+     - Merged into the chip GDS, DRC and LVS of the chip
+   * - Abstract
+     - ``abr_chip.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - all
+     - Placement and top-level routing: 2,900 um by 2,900 um, 60 signal
+       pins and the VDD, VSS, IOVDD and IOVSS pins
+   * - Timing model
+     - ``abr_chip_slow.lib``, ``abr_chip_typ.lib``, ``abr_chip_fast.lib``
+     - ``write_timing_model`` with that corner's SPEF and the functional SDC
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``, ``func``
+     - Chip-level timing of the board ports and clocks
+   * - Netlist
+     - ``abr_chip.v``
+     - ``write_verilog`` without fill cells, pad fillers, pad corners and
+       bond pads
+     - all
+     - Gate-level simulation and equivalence
+   * - Netlist with physical cells
+     - ``abr_chip_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+     - all
+     - LVS of the chip and supply connectivity
+   * - Parasitics
+     - ``abr_chip_slow.spef``, ``abr_chip_typ.spef``, ``abr_chip_fast.spef``
+     - OpenRCX extraction of the final stage, capacitance scaled by 1.12,
+       1.0 and 0.88 as sign-off does
+     - slow, typical, fast
+     - Flat chip-level timing instead of the timing model
+   * - Constraints
+     - ``abr_chip_func.sdc``, ``abr_chip_shift.sdc``, ``abr_chip_bist.sdc``
+     - ``write_sdc`` after reading ``sdc/<mode>.sdc`` on the final netlist,
+       with propagated clocks
+     - ``func``, ``shift``, ``bist``
+     - Port budgets, case analysis and exceptions of each mode
+   * - Monitor views
+     - ``pvt_monitor/``: LEF, Liberty at three corners, CDL and the
+       black-box model
+     - Copied as the analog team delivered them
+     - slow, typical, fast
+     - The monitor inside the netlist, which holds it as a black box
+
+The timing models carry nominal delays without the 5% OCV that sign-off
+applies, and the board load of 10 pF lies inside their output tables. Apply
+the chip's own derating when you time against them. ``make check-views``
+compares the clock-to-output delay of every UTOPIA output at 10 pF, with
+sign-off's late derate applied, against the arrival that sign-off's run
+reports, and fails on a difference above 0.1 ns. The table gives the
+figures of route-2 against its sign-off run, signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slowest output, Liberty
+     - Same, derated by 1.05
+     - Sign-off arrival
+     - Largest difference, any output
+     - Slowest input setup, Liberty
+   * - slow
+     - 8.083 ns (``tx_data[4]``)
+     - 8.487 ns
+     - 8.468 ns
+     - +0.066 ns (``rx_clav``)
+     - 1.458 ns (``rx_addr[1]``)
+   * - typical
+     - 4.957 ns (``tx_data[4]``)
+     - 5.204 ns
+     - 5.188 ns
+     - +0.085 ns (``rx_clav``)
+     - 0.836 ns (``rx_addr[1]``)
+   * - fast
+     - 3.350 ns (``tx_data[3]``)
+     - 3.517 ns
+     - 3.503 ns
+     - +0.054 ns (``rx_clav``)
+     - 0.480 ns (``rx_addr[1]``)
+
+Input setup is not judged against sign-off, because its run lists an input
+only where it starts the worst path of some endpoint, which need not be that
+input's own worst path. For ``rx_data[0]`` at the typical corner the
+Liberty gives -0.044 ns and sign-off's listed path 0.034 ns. With the 8 ns
+output budget of the 20 ns ``port_clk`` period, sign-off leaves 3.0 ns of
+slack on the slowest output at the slow corner, and the Liberty leaves
+9.0 ns on the slowest input against its 9 ns budget. ``make check-views-bad`` reads the slow model as the fast one
+and is rejected on every output of the fast corner.
+
+Supply
+------
+
+The core supply takes 48.8 mW on VDD and VSS at the peak workload, 45.2 mA
+at 1.08 V, and the pads take 4.35 mW more (sign-off run signoff-3).
+``doc/ir_em_report.rst`` gives the static drop, the electromigration ratios
+and the derating, and is written by ``make ir-em-report``. Budget the I/O
+supply from the pad library, because the grid analysis leaves it out.

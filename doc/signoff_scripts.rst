@@ -920,3 +920,40 @@ check-signal-layers-bad`` draws a TopMetal1 stripe on the core clock's pad
 net (``tests/cases/signal_on_topmetal.tcl``) and passes only if the check
 rejects it. On the final database of commit 1f97fe4 the check read 47,785
 signal nets with 847,096 wire shapes and vias and found none above Metal5.
+
+
+Hand-off checks
+---------------
+
+Three more scripts judge what is handed to chip integration. They are not
+yet part of ``make signoff`` and are run by their own targets after it.
+
+``scripts/bist_final.sh`` (``make bist-final``) builds the testbench with
+the final netlist in Verilator and runs its ``bist`` run. The kit's cell
+models drive their internal delayed signals from their timing checks, which
+Verilator ignores, so the script writes a copy of the cell models in the
+build folder in which each delayed signal is assigned its pin and the
+specify blocks are left out. ``tb/bist_final_tb.sv`` watches the BIST port
+of each macro in the netlist and keeps a copy of what the march wrote. A
+macro passes when it saw 2,560 writes and 2,560 reads on all 512 words,
+every read matched the copy, and its flag in ``BIST_RESULT`` is clear. ``make
+bist-final-bad`` forces bit 17 of ``u_param2``'s read data to 0
+(``tests/cases/bist_stuck_bit.sv``, active with ``+bist_case``) and passes
+only when that macro fails and the other nine pass.
+
+``scripts/ir_em_report.py`` (``make ir-em-report``) runs ``make check-em``
+first and then writes ``doc/ir_em_report.rst`` from the sign-off run's
+report, power, activity and ``ir`` files. It rates the segments with the
+functions of ``scripts/check_em.py`` and stops when its worst ratio differs
+from the one in ``build/checks/em.txt``, when the layout is not the one that
+sign-off judged, or when any figure it quotes is missing. ``make
+ir-em-report-bad`` gives it a copy of the run whose VDD current file has
+lost its current column (``tests/cases/ir_em_no_current.sed``), and passes
+only when the report stops on that file and writes nothing.
+
+``scripts/check_views.py`` (``make check-views``) compares the
+clock-to-output delay of every UTOPIA output in the three Liberty views with
+sign-off's arrival at the same port, as described in
+:doc:`integration`. ``make check-views-bad`` reads the slow model as the
+fast one (``tests/cases/views_swapped_corner.toml``) and passes only when
+the fast corner alone is rejected.
