@@ -217,6 +217,6 @@ Supply
 
 The core supply takes 48.8 mW on VDD and VSS at the peak workload, 45.2 mA
 at 1.08 V, and the pads take 4.35 mW more (sign-off run signoff-3).
-``doc/ir_em_report.rst`` gives the static drop, the electromigration ratios
+:doc:`ir_em_report` gives the static drop, the electromigration ratios
 and the derating, and is written by ``make ir-em-report``. Budget the I/O
 supply from the pad library, because the grid analysis leaves it out.

@@ -161,8 +161,9 @@ pin), the floorplan and scan check with its two bad cases, and `signoff run
 b089345, while a sign-off run shared the machine.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
-hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlist,
-SPEF, SDC), runs `signoff run signoff/abr_chip.toml`, and then every script
+hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
+netlist with and without physical cells, SDC of each mode, the monitor's
+views; see [doc/integration.rst](doc/integration.rst)), runs `signoff run signoff/abr_chip.toml`, and then every script
 of [doc/signoff_scripts.rst](doc/signoff_scripts.rst). It takes hours and
 is not part of CI.
 
@@ -170,5 +171,8 @@ Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `final`, `gds`, the ECO trial `eco` (not part of the build,
 see [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
-`check-clock-width`, `check-insertion`. Each flow stage saves its database
+`check-clock-width`, `check-insertion`, and the hand-off checks
+`bist-final` (memory BIST on the final netlist), `ir-em-report` (writes
+[doc/ir_em_report.rst](doc/ir_em_report.rst)) and `check-views`, each with
+a `-bad` case. Each flow stage saves its database
 in `build/flow/` and reruns only when the content of its inputs changes.
