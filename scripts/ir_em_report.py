@@ -20,6 +20,7 @@ WORST_COUNT = 10
 REGION_MARGIN_UM = 50.0
 PAD_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 IR_LIMIT_AT_SCALE_PCT = 2.0
+GRID_FLOOR = "Metal4"
 
 
 def need(condition, message):
@@ -283,6 +284,9 @@ def build(args):
             rated = [result for result in results[net] if inside(result["x"], result["y"])]
             need(rated, f"no {net} segment lies within {REGION_MARGIN_UM:g} um of {name}")
             worst = max(rated, key=lambda result: result["ratio"])
+            upper = [result for result in rated if order.index(result["layer"]) > order.index(GRID_FLOOR)]
+            need(upper, f"no {net} grid segment above {GRID_FLOOR} lies within {REGION_MARGIN_UM:g} um of {name}")
+            grid = max(upper, key=lambda result: result["ratio"])
             pins = [row for row in drops[net]["pins"] if inside(row[2], row[3])]
             need(pins, f"no {net} pin lies within {REGION_MARGIN_UM:g} um of {name}")
             drop = max(supply - row[4] if net == "VDD" else row[4] for row in pins)
@@ -290,6 +294,7 @@ def build(args):
             pad = min(pads_of[net], key=lambda pad: abs(pad[1] - centre[0]) + abs(pad[2] - centre[1]))
             distance = abs(pad[1] - centre[0]) + abs(pad[2] - centre[1])
             near.append([f"``{name}``", net, f"{worst['ratio']:.3f} ({worst['layer']})",
+                         f"{grid['ratio']:.3f} ({grid['layer']})",
                          f"{100 * drop / supply:.3f} %", f"``{pad[0]}``, {distance:,.0f} um"])
 
     # Write the document
@@ -412,11 +417,13 @@ def build(args):
         "",
         f"The macros in the northeast quarter of the core and the monitor in the corner draw their current from "
         f"pads on the north and east sides, past the monitor. The table gives the worst ratio and the worst static "
-        f"drop of each rail within {REGION_MARGIN_UM:g} um of each outline, and the nearest pad of that rail "
+        f"drop of each rail within {REGION_MARGIN_UM:g} um of each outline, the worst ratio of the straps, "
+        f"stripes and ring above {GRID_FLOOR} that carry the current there, and the nearest pad of that rail "
         f"(distance from the outline's centre, along x plus y).",
         "",
     ]
-    lines += table(["Instance", "Rail", "Worst ratio (layer)", "Worst drop", "Nearest pad"], near)
+    lines += table(["Instance", "Rail", "Worst ratio (layer)", f"Worst above {GRID_FLOOR} (layer)", "Worst drop",
+                    "Nearest pad"], near)
 
     worst_net, worst = worst_all
     lines += [
