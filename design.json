@@ -66,6 +66,7 @@
     "top": "abr_tb",
     "files": [
       "model/abr_model.sv",
+      "tb/march_check.sv",
       "tb/abr_tb.sv"
     ],
     "inc": [],

@@ -1826,6 +1826,9 @@ module abr_tb;
     $display("INFO bist: BIST_RESULT 0x%08h after about %0d us", data, tries * 57);
     expect_equal("BIST_RESULT", data, 32'h0001_0000);
     expect_reg(REG_STATUS, 32'h6, 32'hE);
+    $display("INFO bist: %0d macros saw the whole March C- at their pins", march_check_pkg::marches_done);
+    if (march_check_pkg::marches_done != 10)
+      fail($sformatf("%0d of 10 macros saw the whole March C- at their pins", march_check_pkg::marches_done));
 
     // leave BIST and run traffic again
     $display("INFO bist: leaving BIST through a core reset");
@@ -2034,10 +2037,10 @@ module abr_tb;
     #2000.0;
     $display("INFO %0d tx cells, %0d tokens, %0d forward RM cells, %0d rx cells sent", cells_seen, tokens_seen,
              frms_seen, rx_cells_sent);
-    if (errors == 0) begin
+    if (errors == 0 && march_check_pkg::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("INFO %0d errors", errors);
+      $display("INFO %0d errors, %0d at the macro pins", errors, march_check_pkg::errors);
       $display("BENCH FAIL");
     end
     $finish;
