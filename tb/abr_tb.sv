@@ -497,6 +497,7 @@ module abr_tb;
 
   // SPI master
   real spi_read_time = 0.0;
+  real spi_write_time = 0.0;
 
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, input int clocks = 64);
@@ -510,6 +511,7 @@ module abr_tb;
       #50.0;
       if (index >= 32) read_data[63 - index] = spi_miso;
       if (index == 23) spi_read_time = $realtime;
+      if (index == 63) spi_write_time = $realtime;
       spi_sck = 1'b1;
       #50.0;
       spi_sck = 1'b0;
@@ -817,6 +819,33 @@ module abr_tb;
     if (int'(data) != rx_cells_sent - 187) fail("RX_BRM_CELLS does not match the cells sent");
   endtask
 
+  // Slow the core clock so that the read of MONITOR comes the given number
+  // of core cycles after the write that starts a conversion. At full speed
+  // SPI cannot read within 300 core cycles of a write.
+  task automatic conversion_time(input real cycles, input bit valid_wanted);
+    real full_period;
+    real gap;
+    logic [31:0] data;
+    full_period = core_period;
+    gap = 50.0 + 200.0 + 24.0 * 100.0 + 50.0;
+    core_period = gap / cycles;
+    wait_core(4);
+    reg_write(REG_MONITOR, 32'd1);
+    gap = spi_write_time;
+    reg_read(REG_MONITOR, data);
+    gap = (spi_read_time - gap) / core_period;
+    $display("INFO registers: MONITOR reads 0x%08h %0.1f core cycles after the start, core clock %0.2f ns", data,
+             gap, core_period);
+    if (gap < cycles - 0.5 || gap > cycles + 0.5)
+      fail($sformatf("MONITOR read %0.1f core cycles after the start, meant %0.1f", gap, cycles));
+    if (data[31] != valid_wanted)
+      fail($sformatf("MONITOR valid is %0d %0.1f core cycles after the start; the model converts in 64", data[31],
+                     gap));
+    core_period = full_period;
+    wait_core(4);
+    #(100.0 * core_period);
+  endtask
+
   // registers, tables and fill
   task automatic run_registers();
     logic [31:0] data;
@@ -1005,6 +1034,11 @@ module abr_tb;
     expect_reg(REG_MONITOR, MONITOR_MODEL_VALUE);
     table_read(TABLE_PARAM, 2047, word);
     expect_equal("parameter word 2047 after the full fill", word & ~(64'h7FF << 53), filled_param(11'd2047, param));
+
+    // conversion time, one read 60 and one 76 core cycles after the start
+    $display("INFO registers: monitor conversion time");
+    conversion_time(60.0, 1'b0);
+    conversion_time(76.0, 1'b1);
 
     // core reset clears registers and tables
     $display("INFO registers: core reset");
