@@ -1223,9 +1223,13 @@ module abr_tb;
   endtask
 
   // queue counts
+  localparam int FILL_FIRST = 1200;
+  localparam int FILL_LAST = 1247;
+
   task automatic run_queues();
     logic [63:0] word;
     logic [10:0][31:0] messages;
+    logic [10:0][31:0] padding;
     int least, most;
     int qa, qb, qd;
     cell_t bad;
@@ -1250,11 +1254,27 @@ module abr_tb;
     messages[7] = qc_message(1'b0, 11'd43, 12'd10);
     messages[8] = qc_message(1'b0, 11'd43, 12'd1);
 
-    // Start a fill of other connections from the same template first, so
-    // that the messages meet it.
-    reg_write(REG_FILL_RANGE, {5'd0, 11'd2047, 5'd0, 11'd1200});
-    reg_write(REG_FILL_COMMAND, 32'd1);
-    rx_queue(qc_cell(messages));
+    // Fill other connections from the same template in the middle of a
+    // stream of queue-count cells, so that messages and fill writes meet in
+    // one bank. Backlogs of 0 to connections in no list pad the stream on
+    // both sides of the cell above. The fill command takes effect 6.4 us
+    // into its frame, and the stream reaches the core from about 4.3 us on.
+    reg_write(REG_FILL_RANGE, {5'd0, 11'(FILL_LAST), 5'd0, 11'(FILL_FIRST)});
+    fork
+      reg_write(REG_FILL_COMMAND, 32'd1);
+      begin
+        #3500.0;
+        for (int index = 0; index < 7; index++) begin
+          if (index == 3) begin
+            rx_queue(qc_cell(messages));
+            continue;
+          end
+          for (int slot = 0; slot < 11; slot++)
+            padding[slot] = qc_message(1'b1, 11'(1300 + index * 11 + slot), 12'd0);
+          rx_queue(qc_cell(padding));
+        end
+      end
+    join
     rx_wait_idle();
     #3000.0;
     table_read(TABLE_PARAM, 41, word);
@@ -1264,7 +1284,7 @@ module abr_tb;
     table_read(TABLE_PARAM, 43, word);
     expect_equal("saturated queue count", param_queue(word), 4095);
     expect_reg(REG_QC_OVERFLOWS, 32'd2);
-    expect_reg(REG_RX_QC_MESSAGES, 32'd8);
+    expect_reg(REG_RX_QC_MESSAGES, 32'd74);
     messages = '0;
     messages[0] = qc_message(1'b1, 11'd41, 12'd0);
     messages[1] = qc_message(1'b1, 11'd42, 12'd0);
@@ -1283,11 +1303,15 @@ module abr_tb;
       expect_equal($sformatf("revolutions of connection %0d after a count of 0", c), param_revolutions(word), 7);
     end
 
-    // words of the fill that met the messages
-    table_read(TABLE_RATE, 1200, word);
-    expect_equal("rate word 1200 after the fill", word, rate_image(rate, rate, 16'h0, 16'h0));
-    table_read(TABLE_PARAM, 2047, word);
-    expect_equal("parameter word 2047 after the fill", word & ~(64'h7FF << 53), filled_param(11'd2047, param));
+    // every word of the fill that met the messages
+    $display("INFO queues: reading back the fill of %0d to %0d", FILL_FIRST, FILL_LAST);
+    for (int c = FILL_FIRST; c <= FILL_LAST; c++) begin
+      table_read(TABLE_RATE, c, word);
+      expect_equal($sformatf("rate word %0d after the fill", c), word, rate_image(rate, rate, 16'h0, 16'h0));
+      table_read(TABLE_PARAM, c, word);
+      expect_equal($sformatf("parameter word %0d after the fill", c), word & ~(64'h7FF << 53),
+                   filled_param(11'(c), param));
+    end
 
     // N cells give N tokens
     $display("INFO queues: N cells give N tokens, Nrm 8 and 256");
