@@ -128,6 +128,7 @@ module abr_tb;
   int surplus_allowed [2048];
   real last_event [2048];
   real first_event [2048];
+  real second_event [2048];
   logic [15:0] last_ccr [2048];
   int snapshot [2048];
 
@@ -168,6 +169,7 @@ module abr_tb;
       surplus_allowed[c] = 0;
       last_event[c] = -1.0;
       first_event[c] = -1.0;
+      second_event[c] = -1.0;
       last_ccr[c] = '0;
       snapshot[c] = 0;
       low_rate_conn[c] = 1'b0;
@@ -217,6 +219,7 @@ module abr_tb;
       end
     end
     if (first_event[connection] < 0.0) first_event[connection] = event_time;
+    else if (second_event[connection] < 0.0) second_event[connection] = event_time;
     last_event[connection] = event_time;
   endfunction
 
@@ -1589,6 +1592,12 @@ module abr_tb;
     real low_first;
     real low_last;
     int missing;
+    real visits_from;
+    real visits_to;
+    real window_from;
+    real window_to;
+    int second_visits;
+    int outside;
 
     param = fill_param(3'd2, 4'd0, 4'd1, 3'd0, 8'd8);
     low = rate_code(100.0);
@@ -1651,15 +1660,23 @@ module abr_tb;
           fail("low-rate release probability does not give ACR");
       end
       begin
-        // measure over the second visits, 7,168 slots after the first releases
-        #(low_first + 7208.0 * slot_ns - $realtime);
+        // Measure over the second visits. They come 7,168 slots after the
+        // first releases, which a token dates up to 32 slots early, and a
+        // drawn release may wait up to 8 slots in the due queue. Both
+        // counters are read before the earliest visit and after the last.
+        visits_from = low_first + 7168.0 * slot_ns;
+        visits_to = low_last + (7168.0 + 32.0 + 8.0) * slot_ns;
+        #(visits_from - 2.0 * 6700.0 - $realtime);
         counter_pair(REG_SLOTS, slots_0, unused);
-        counter_pair(REG_RELEASES, releases_0, unused);
-        #(low_last + 7128.0 * slot_ns - $realtime);
-        counter_pair(REG_SLOTS, slots_1, unused);
+        counter_pair(REG_RELEASES, releases_0, window_from);
+        #(visits_to - 2000.0 - $realtime);
+        counter_pair(REG_SLOTS, slots_1, window_to);
         counter_pair(REG_RELEASES, releases_1, unused);
-        $display("INFO lowrate: %0d releases in %0d slots over the second visits", releases_1 - releases_0,
-                 slots_1 - slots_0);
+        if (window_from > visits_from || window_to < visits_to)
+          fail("the line-full window does not cover the second visits");
+        $display("INFO lowrate: %0d releases in %0d slots over the second visits, window from %0.0f to %0.0f slots",
+                 releases_1 - releases_0, slots_1 - slots_0, (window_from - low_first) / slot_ns,
+                 (window_to - low_first) / slot_ns);
         if (real'(releases_1 - releases_0) < 0.995 * real'(slots_1 - slots_0)) begin
           fail("line not full with low-rate connections");
           counter_pair(REG_LOST_SLOTS, slots_0, unused);
@@ -1671,6 +1688,19 @@ module abr_tb;
         end
       end
     join
+
+    // Every release drawn at a second visit must lie in the window of both
+    // counters, allowing for the 32 slots by which a token can be dated early.
+    second_visits = 0;
+    outside = 0;
+    for (int c = 0; c < 2000; c++) begin
+      if (second_event[c] < 0.0 || second_event[c] - first_event[c] > 7400.0 * slot_ns) continue;
+      second_visits++;
+      if (second_event[c] < window_from - 32.0 * slot_ns || second_event[c] > window_to) outside++;
+    end
+    $display("INFO lowrate: %0d releases at second visits, %0d outside the window", second_visits, outside);
+    if (second_visits == 0 || outside > 0)
+      fail($sformatf("%0d of %0d releases at second visits fall outside the line-full window", outside, second_visits));
   endtask
 
   // resets
