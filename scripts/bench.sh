@@ -19,13 +19,34 @@ mapfile -t design_files < <(jq -r '.files[]' design.json)
 mapfile -t bench_files < <(jq -r '.bench.files[]' design.json)
 top=$(jq -r '.bench.top' design.json)
 period=$(jq -r '.clocks[0].period_ns' design.json)
+cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# A netlist named in BENCH_NETLIST replaces the RTL, with the monitor's
+# behavioural model because the netlist holds it as a black box, and an empty
+# model of the bond pad, which the kit lacks. Verilator drives the delayed_
+# nets of the kit's cell models from $setuphold but not from $recrem, which
+# leaves every flop in reset, so a copy of the models without their timing
+# checks is used. In that copy the flop primitive with reset becomes an
+# always block, because Verilator lets a primitive flop take the new value of
+# the flop ahead of it on the same edge. The latches and the flop with set
+# and reset keep their primitives.
+if [ -n "${BENCH_NETLIST:-}" ]; then
+  printf 'module bondpad_70x70 (inout pad);\nendmodule\n' > "$build/bondpad.v"
+  sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^\s*wire delayed_/d' -e 's/delayed_//g' "$cell_models" |
+    sed -E 's/^\tihp_dff_r \((\w+), notifier, (\w+), (\w+), (\w+), \w+\);/\treg \1_q;\n\talways @(posedge \2 or posedge \4) \1_q <= \4 ? 1'"'"'b0 : \3;\n\tassign \1 = \1_q;/' \
+    > "$build/kit_cells.v"
+  cell_models=$build/kit_cells.v
+  design_files=(rtl/pvt_monitor.sv "$build/bondpad.v" "$BENCH_NETLIST")
+  echo "bench: netlist $BENCH_NETLIST"
+fi
+
 kit_models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$build/kit_io.v"
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  -v "$cell_models"
 )
 
 # runs from the command line, else from design.json
@@ -36,7 +57,7 @@ else
 fi
 
 echo "bench: building $top with Verilator in $build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --timescale 1ns/1ps --top-module "$top" -Mdir "$build/obj" -o bench \
   "${kit_models[@]}" "${design_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1 || {
   grep -m 20 '%Error' "$build/build.log" || tail -20 "$build/build.log"

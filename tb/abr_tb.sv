@@ -87,10 +87,15 @@ module abr_tb;
   // error reporting
   int errors = 0;
   string test_name = "workload";
+  bit stop_at_error = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= 40) $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (stop_at_error) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void expect_equal(input string what, input longint seen, input longint wanted);
@@ -827,23 +832,27 @@ module abr_tb;
   // SPI cannot read within 300 core cycles of a write.
   task automatic conversion_time(input real cycles, input bit valid_wanted);
     real full_period;
-    real gap;
+    real started;
+    real seen;
     logic [31:0] data;
+
+    // 64th rising edge of the write to the 24th of the read
     full_period = core_period;
-    gap = 50.0 + 200.0 + 24.0 * 100.0 + 50.0;
-    core_period = gap / cycles;
+    core_period = (50.0 + 200.0 + 24.0 * 100.0 + 50.0) / cycles;
     wait_core(4);
     reg_write(REG_MONITOR, 32'd1);
-    gap = spi_write_time;
+    started = spi_write_time;
     reg_read(REG_MONITOR, data);
-    gap = (spi_read_time - gap) / core_period;
+    seen = (spi_read_time - started) / core_period;
     $display("INFO registers: MONITOR reads 0x%08h %0.1f core cycles after the start, core clock %0.2f ns", data,
-             gap, core_period);
-    if (gap < cycles - 0.5 || gap > cycles + 0.5)
-      fail($sformatf("MONITOR read %0.1f core cycles after the start, meant %0.1f", gap, cycles));
+             seen, core_period);
+    if (seen < cycles - 0.5 || seen > cycles + 0.5)
+      fail($sformatf("MONITOR read %0.1f core cycles after the start, meant %0.1f", seen, cycles));
     if (data[31] != valid_wanted)
       fail($sformatf("MONITOR valid is %0d %0.1f core cycles after the start; the model converts in 64", data[31],
-                     gap));
+                     seen));
+
+    // back to full speed
     core_period = full_period;
     wait_core(4);
     #(100.0 * core_period);
@@ -2096,6 +2105,7 @@ module abr_tb;
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    stop_at_error = $test$plusargs("stop_at_error");
     $display("INFO run %s, core clock %0.3f ns", test_name, core_period);
 
     // random inputs before the first reset
