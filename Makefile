@@ -315,6 +315,45 @@ bench-bad:
 	    tail -5 build/bench_bad/run.log; echo "bench-bad: FAIL, the run stopped for another reason"; exit 1; \
 	fi
 
+# The bench must fail on each hand-made mutant in tests/cases, in the named run and with the named error
+BENCH_MUTANT_CASES := bench_bist_write_enable:bist:BIST.access.with.A_BIST_WEN \
+    bench_monitor_time:registers:MONITOR.valid.is.1 bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill
+
+bench-mutants:
+	@for entry in $(BENCH_MUTANT_CASES); do \
+	    case_name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; \
+	    copy=build/bench_mutants/$$case_name; \
+	    echo "bench-mutants: $$case_name, expecting the $$run run to fail"; \
+	    rm -rf $$copy && mkdir -p $$copy; \
+	    cp -r rtl tb model scripts design.json $$copy/; \
+	    for file in $$copy/rtl/*.sv; do sed -i -f tests/cases/$$case_name.sed $$file; done; \
+	    if diff -r -q rtl $$copy/rtl > /dev/null; then echo "bench-mutants: FAIL, $$case_name changed nothing"; exit 1; fi; \
+	    if bash $$copy/scripts/bench.sh +test=$$run > $$copy/run.log 2>&1; then \
+	        echo "bench-mutants: FAIL, the bench passed $$case_name"; exit 1; \
+	    elif grep -q -E "^ERROR.*$$expected" $$copy/run.log; then \
+	        grep -m 2 '^ERROR' $$copy/run.log; \
+	        echo "bench-mutants: PASS, the $$run run rejected $$case_name"; \
+	    else \
+	        tail -5 $$copy/run.log; echo "bench-mutants: FAIL, $$case_name stopped for another reason"; exit 1; \
+	    fi; \
+	done
+
+# The bench must fail on the synthesized netlist when the reset of the tx_enb_n flop is tied off
+gatesim-bad: $(FLOW_BUILD)/synth.v
+	@echo "gatesim-bad: expecting a failure"
+	@rm -rf build/gatesim_bad && mkdir -p build/gatesim_bad
+	@sed -f tests/cases/gatesim_tx_enb_reset.sed $(FLOW_BUILD)/synth.v > build/gatesim_bad/synth.v
+	@cmp -s $(FLOW_BUILD)/synth.v build/gatesim_bad/synth.v && { echo "gatesim-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if BENCH_NETLIST=build/gatesim_bad/synth.v BENCH_BUILD=$(CURDIR)/build/gatesim_bad/bench \
+	    bash scripts/bench.sh "+test=resets +stop_at_error" > build/gatesim_bad/run.log 2>&1; then \
+	    echo "gatesim-bad: FAIL, the bench passed a netlist whose tx_enb_n ignores the port reset"; exit 1; \
+	elif grep -q -E '^ERROR.*tx_enb_n is not high' build/gatesim_bad/run.log; then \
+	    grep -m 2 '^ERROR' build/gatesim_bad/run.log; \
+	    echo "gatesim-bad: PASS, the bench rejected the netlist"; \
+	else \
+	    tail -5 build/gatesim_bad/run.log; echo "gatesim-bad: FAIL, the run stopped for another reason"; exit 1; \
+	fi
+
 xcheck-final: $(FLOW_BUILD)/final.odb
 	bash scripts/xcheck.sh --netlist $(FLOW_BUILD)/final.v
 
@@ -339,7 +378,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad
+OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad
 
 signoff: $(FLOW_BUILD)/final.gds views
 	@mkdir -p $(CHECKS)
