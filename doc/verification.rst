@@ -1,8 +1,9 @@
 Verification
 ============
 
-The testbench ``abr_tb`` checks ``abr_chip`` at its pins only, against the
-reference model in the package ``abr_model``. Both were written from
+The testbench ``abr_tb`` checks ``abr_chip`` at its pins, against the
+reference model in the package ``abr_model``, and a checker bound to the
+SRAM macros watches their BIST pins. Both were written from
 :doc:`interface`, without the RTL. The bench plays three parts: the
 segmentation device as master of the receive port, the same device as the
 only slave of the transmit port, and the host on SPI. A second PHY device
@@ -20,6 +21,21 @@ example ``scripts/bench.sh +test=rates``. A run passes when its last line is
 ``BENCH PASS``. Every failed check prints a line that starts with ``ERROR``
 and the time, and the run then ends with ``BENCH FAIL``. A watchdog ends a
 run that hangs after 8 ms of simulated time.
+
+The script builds the bench on a netlist instead of the RTL when
+``BENCH_NETLIST`` names one, with ``rtl/pvt_monitor.sv`` for the monitor and
+an empty model of the bond pad. It then uses a copy of the kit's cell models
+without their timing checks, because Verilator drives the ``delayed_`` nets
+of those models from ``$setuphold`` but not from ``$recrem``, which would
+leave every flop in reset. In the copy the primitive of the flops with reset
+(scan flops included) becomes an always block, because Verilator lets a
+primitive flop take the new value of the flop ahead of it on the same edge.
+The latches keep their primitives, so the final netlist with its lockup
+latches has not been run this way. On the synthesized netlist the bench
+passed ``bist``, ``registers`` and both starts of ``resets``, in 4 to 22 s a
+run. ``BENCH_BUILD`` names the build folder and ``BENCH_JOBS`` the Verilator
+threads (4 unless set). The plusarg ``+stop_at_error`` ends a run at its
+first error, which keeps a gate-level bad case short.
 
 Reference model
 ---------------
@@ -89,10 +105,22 @@ reset is asserted the transmit port must be idle: ``tx_enb_n`` high,
 ``tx_soc`` low, ``tx_data`` 0 and ``tx_addr`` 31. The port must stay idle on
 every falling edge of ``port_clk`` while the port reset lasts, except the
 edge on which the reset pin fell, because the asynchronous reset has not
-reached the outputs in that time step. ``make bench-bad`` runs ``resets``
-on a copy of the RTL whose transmit port leaves reset with wrong idle levels
-(``tests/cases/bench_tx_idle_reset.sed``) and passes only if the bench
-fails there.
+reached the outputs in that time step.
+
+A checker (``tb/march_check.sv``) is bound to every instance of the two kit
+macros, so it sees the pins of all ten macros in RTL and in netlists alike.
+While ``A_BIST_EN`` is high it follows the March C- of the specification
+operation by operation. Every cycle with ``A_BIST_MEN`` high must carry
+exactly one of ``A_BIST_WEN`` and ``A_BIST_REN``, the operation that the
+element calls for, the element's next address, and on a write the
+element's background on every data bit under a full mask. ``A_MEN`` and
+``A_BIST_MEN`` must be low in the cycle before, the cycle of and the cycle
+after each change of ``A_BIST_EN``, and ``A_MEN`` must stay low in BIST.
+``A_BIST_EN`` may fall only after the last read of M5. The checker starts
+once it has seen ``A_BIST_EN`` low, because a random start state leaves the
+BIST flops at any value until the first core reset. For the 64-bit macros
+it compares data and mask bits 31..0 only. Its errors are printed like the
+bench's own and fail the run.
 
 Runs
 ----
@@ -125,8 +153,15 @@ Runs
        connections with ``FILL_BUSY`` (the second with Nrm 128, so that the
        seeded cells-since-FRM count of connection 2,047 is 127), two
        monitor conversions that must read as 0x80FF_019C with the
-       behavioural monitor, ``spi_miso`` held low in scan mode, and
-       registers and tables cleared by a core reset
+       behavioural monitor, the conversion time, ``spi_miso`` held low in
+       scan mode, and registers and tables cleared by a core reset. For the
+       conversion time the core clock is slowed to 45.0 ns and then to
+       35.5 ns, so that the read of ``MONITOR`` is requested 60 and then 76
+       core cycles after the write that starts a conversion (from the 64th
+       rising edge of ``spi_sck`` in the write to the 24th in the read).
+       Bit 31 must be 0 in the first read and 1 in the second, which leaves
+       room for the register and crossing stages on either side of the 64
+       cycles
      - Registers and tables
    * - ``rates``
      - 96 backward RM cells with random CI, NI, BN and ER on 16 connections
@@ -146,8 +181,12 @@ Runs
    * - ``queues``
      - Increment, backlog and increment for one connection in one cell, a
        message without its valid bit, saturation at 4,095 with
-       ``QC_OVERFLOWS``, all sent while a fill of connections 1,200 to 2,047
-       runs, two of whose words are read back afterwards. A backlog of 0 and
+       ``QC_OVERFLOWS``, in one cell amid six cells of backlogs of 0 to
+       connections in no list. The fill of connections 1,200 to 1,247 is
+       started so that it runs in the middle of that stream, where messages
+       and fill writes meet in one bank, and all 96 words that it writes
+       are read back afterwards. That read-back takes 384 SPI frames
+       (2.6 ms), which makes this the longest run. A backlog of 0 and
        an increment of 0 to connections in no list, which must leave their
        revolutions at 7. Exactly N tokens for N cells with Nrm 8 (37 cells)
        and 256 (300 cells), with the forward RM count from the model, the
@@ -179,8 +218,11 @@ Runs
        second review's case. The low-rate releases in 7,168 slots, one visit
        of each connection, must be within 30% of the model's 245.8. At least
        99.5% of the slots must release over the second visits of the
-       low-rate connections, from 7,208 slots after the earliest of their
-       first releases to 7,128 slots after the latest (about 1,916 slots). A
+       low-rate connections. ``SLOTS`` and ``RELEASES`` are read before
+       7,168 slots after the earliest of their first releases and again
+       after 7,208 slots after the latest, which allows for the dating of
+       tokens and the due queue (about 2,100 slots), and every release
+       drawn at a second visit must fall inside that window. A
        connection with MCR 0 gets a backward RM cell with ER 0 and then sends
        no token, until a second cell raises its rate and at least 10 tokens
        follow within 4,468 slots. That check runs beside the window, because
@@ -203,8 +245,9 @@ Runs
    * - ``bist``
      - Traffic, ``bist_mode`` raised without a reset (no effect), BIST entered
        through a core reset with both ports silent, ``BIST_RESULT`` done with
-       no fail, BIST left through a core reset, then traffic again with
-       every cell given its token
+       no fail and the whole march seen at the pins of all ten macros, BIST
+       left through a core reset, then traffic again with every cell given
+       its token
      - R3, memory BIST
    * - ``cells``
      - Good cells with pauses, two CRC-10 errors, seven misaddressed or
@@ -241,6 +284,80 @@ The workload run prints these lines.
      - ``LOST_SLOTS`` at the end and its rise in the window
    * - ``window_start_ns``, ``window_end_ns``
      - The measuring window, which is also the window for power
+
+Bad cases and mutants
+---------------------
+
+The bench is shown to fail on bad inputs in ``tests/cases``. Each make
+target below copies the RTL, or the synthesized netlist, into ``build/``,
+applies the case's sed script to the copy, runs one run and passes only if
+that run fails with the error given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 32 28
+
+   * - Target
+     - Case
+     - Change
+     - Run and error
+   * - ``bench-bad``
+     - ``bench_tx_idle_reset``
+     - ``utopia_tx`` leaves reset with ``tx_addr`` 0 and ``tx_data``
+       0xFFFF
+     - ``resets``: ``tx_data is`` or ``tx_addr is``
+   * - ``bench-mutants``
+     - ``bench_bist_write_enable``
+     - ``A_BIST_WEN`` of ``sram_512x32`` inverted
+     - ``bist``: ``BIST access with A_BIST_WEN``
+   * - ``bench-mutants``
+     - ``bench_monitor_time``
+     - The monitor model counts from 47 rather than 63
+     - ``registers``: ``MONITOR valid is 1``
+   * - ``bench-mutants``
+     - ``bench_fill_lost``
+     - The fill is granted beside a queue-count message in the same bank
+     - ``queues``: ``parameter word ... after the fill``
+   * - ``gatesim-bad``
+     - ``gatesim_tx_enb_reset``
+     - ``RESET_B`` of the ``tx_enb_n`` flop tied high in
+       ``build/flow/synth.v``
+     - ``resets``: ``tx_enb_n is not high``
+
+``bench-bad`` runs in CI. ``bench-mutants`` builds the bench three times,
+which takes about 15 minutes. ``gatesim-bad`` took 7 minutes 12 s, of
+which 7 minutes 8 s went to building the netlist with two threads beside
+another build and 2.1 s to the run, which stops at its first error. CI
+already takes more than its 20 minutes, so both run in ``make signoff``
+only.
+
+Sign-off draws its mutants from the RTL and counts a mutant as caught when
+a run fails or hangs. ``signoff run signoff/abr_chip.toml --only
+bench,mutants -j 3`` on the bench of commit 148a593 (bench group 138 s,
+mutant group 760 s, on a shared machine) caught every mutant drawn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Draw
+     - Caught
+     - Bar
+     - Replaced and redrawn
+   * - All modules
+     - 30 of 30 (2 by a hang)
+     - 26
+     - none
+   * - Control logic
+     - 20 of 20
+     - 14
+     - 96 set aside (a stuck request of ``CAL_TAIL`` that changes only idle
+       pins), 102 proved equivalent
+
+The three survivors of the draw before these tests are caught by the runs
+that were written for them: 12, the inverted BIST write enable of
+``CAL_HEAD``, by ``bist``, 24, the conversion 16 cycles short, by
+``registers``, and 99, the lost fill write, by ``queues``.
 
 Coverage
 --------
@@ -311,18 +428,11 @@ What is not checked
 The rate of out-of-rate forward RM cells at 10 cells/s is not measured,
 because one such cell is expected every 100 ms. ``TABLE_BUSY`` and a command
 written while busy cannot be seen over SPI, since an access ends within 64
-core cycles and a frame takes 6.7 us. For the same reason the monitor's
-conversion time of 64 core cycles cannot be checked, because the first read
-after the start comes about 2.6 us later. The monitor's codes are checked
-against the behavioural model only. The scan chains are left to their own
-simulation.
+core cycles and a frame takes 6.7 us. The monitor's codes are checked
+against the behavioural model only, and its conversion time only with the
+core clock slowed. The scan chains are left to their own simulation.
 
-The ``queues`` run lets queue-count messages meet a fill, but reads back only
-two words of the 848 that the fill writes. A fill write that is lost where a
-message takes the same bank in the same cycle is therefore seen only if it
-falls on one of those two words.
-
-Memory BIST cannot show a macro whose BIST write and read enables are
-swapped. The march drives the expected value on the data inputs during each
-read, so a read that writes through returns that value, and the missed
-writes are never seen.
+Memory BIST by itself cannot show a macro whose BIST write and read enables
+are swapped. The march drives the expected value on the data inputs during
+each read, so a read that writes through returns that value, and the missed
+writes are never seen. Only the checker at the macro pins sees it.
