@@ -87,10 +87,15 @@ module abr_tb;
   // error reporting
   int errors = 0;
   string test_name = "workload";
+  bit stop_at_error = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= 40) $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (stop_at_error) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void expect_equal(input string what, input longint seen, input longint wanted);
@@ -128,6 +133,7 @@ module abr_tb;
   int surplus_allowed [2048];
   real last_event [2048];
   real first_event [2048];
+  real second_event [2048];
   logic [15:0] last_ccr [2048];
   int snapshot [2048];
 
@@ -168,6 +174,7 @@ module abr_tb;
       surplus_allowed[c] = 0;
       last_event[c] = -1.0;
       first_event[c] = -1.0;
+      second_event[c] = -1.0;
       last_ccr[c] = '0;
       snapshot[c] = 0;
       low_rate_conn[c] = 1'b0;
@@ -217,6 +224,7 @@ module abr_tb;
       end
     end
     if (first_event[connection] < 0.0) first_event[connection] = event_time;
+    else if (second_event[connection] < 0.0) second_event[connection] = event_time;
     last_event[connection] = event_time;
   endfunction
 
@@ -497,6 +505,7 @@ module abr_tb;
 
   // SPI master
   real spi_read_time = 0.0;
+  real spi_write_time = 0.0;
 
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, input int clocks = 64);
@@ -510,6 +519,7 @@ module abr_tb;
       #50.0;
       if (index >= 32) read_data[63 - index] = spi_miso;
       if (index == 23) spi_read_time = $realtime;
+      if (index == 63) spi_write_time = $realtime;
       spi_sck = 1'b1;
       #50.0;
       spi_sck = 1'b0;
@@ -817,6 +827,37 @@ module abr_tb;
     if (int'(data) != rx_cells_sent - 187) fail("RX_BRM_CELLS does not match the cells sent");
   endtask
 
+  // Slow the core clock so that the read of MONITOR comes the given number
+  // of core cycles after the write that starts a conversion. At full speed
+  // SPI cannot read within 300 core cycles of a write.
+  task automatic conversion_time(input real cycles, input bit valid_wanted);
+    real full_period;
+    real started;
+    real seen;
+    logic [31:0] data;
+
+    // 64th rising edge of the write to the 24th of the read
+    full_period = core_period;
+    core_period = (50.0 + 200.0 + 24.0 * 100.0 + 50.0) / cycles;
+    wait_core(4);
+    reg_write(REG_MONITOR, 32'd1);
+    started = spi_write_time;
+    reg_read(REG_MONITOR, data);
+    seen = (spi_read_time - started) / core_period;
+    $display("INFO registers: MONITOR reads 0x%08h %0.1f core cycles after the start, core clock %0.2f ns", data,
+             seen, core_period);
+    if (seen < cycles - 0.5 || seen > cycles + 0.5)
+      fail($sformatf("MONITOR read %0.1f core cycles after the start, meant %0.1f", seen, cycles));
+    if (data[31] != valid_wanted)
+      fail($sformatf("MONITOR valid is %0d %0.1f core cycles after the start; the model converts in 64", data[31],
+                     seen));
+
+    // back to full speed
+    core_period = full_period;
+    wait_core(4);
+    #(100.0 * core_period);
+  endtask
+
   // registers, tables and fill
   task automatic run_registers();
     logic [31:0] data;
@@ -1006,6 +1047,11 @@ module abr_tb;
     table_read(TABLE_PARAM, 2047, word);
     expect_equal("parameter word 2047 after the full fill", word & ~(64'h7FF << 53), filled_param(11'd2047, param));
 
+    // conversion time, one read 60 and one 76 core cycles after the start
+    $display("INFO registers: monitor conversion time");
+    conversion_time(60.0, 1'b0);
+    conversion_time(76.0, 1'b1);
+
     // core reset clears registers and tables
     $display("INFO registers: core reset");
     pulse_reset(1'b1, 1'b0, 1'b0);
@@ -1189,9 +1235,13 @@ module abr_tb;
   endtask
 
   // queue counts
+  localparam int FILL_FIRST = 1200;
+  localparam int FILL_LAST = 1247;
+
   task automatic run_queues();
     logic [63:0] word;
     logic [10:0][31:0] messages;
+    logic [10:0][31:0] padding;
     int least, most;
     int qa, qb, qd;
     cell_t bad;
@@ -1216,11 +1266,27 @@ module abr_tb;
     messages[7] = qc_message(1'b0, 11'd43, 12'd10);
     messages[8] = qc_message(1'b0, 11'd43, 12'd1);
 
-    // Start a fill of other connections from the same template first, so
-    // that the messages meet it.
-    reg_write(REG_FILL_RANGE, {5'd0, 11'd2047, 5'd0, 11'd1200});
-    reg_write(REG_FILL_COMMAND, 32'd1);
-    rx_queue(qc_cell(messages));
+    // Fill other connections from the same template in the middle of a
+    // stream of queue-count cells, so that messages and fill writes meet in
+    // one bank. Backlogs of 0 to connections in no list pad the stream on
+    // both sides of the cell above. The fill command takes effect 6.4 us
+    // into its frame, and the stream reaches the core from about 4.3 us on.
+    reg_write(REG_FILL_RANGE, {5'd0, 11'(FILL_LAST), 5'd0, 11'(FILL_FIRST)});
+    fork
+      reg_write(REG_FILL_COMMAND, 32'd1);
+      begin
+        #3500.0;
+        for (int index = 0; index < 7; index++) begin
+          if (index == 3) begin
+            rx_queue(qc_cell(messages));
+            continue;
+          end
+          for (int slot = 0; slot < 11; slot++)
+            padding[slot] = qc_message(1'b1, 11'(1300 + index * 11 + slot), 12'd0);
+          rx_queue(qc_cell(padding));
+        end
+      end
+    join
     rx_wait_idle();
     #3000.0;
     table_read(TABLE_PARAM, 41, word);
@@ -1230,7 +1296,7 @@ module abr_tb;
     table_read(TABLE_PARAM, 43, word);
     expect_equal("saturated queue count", param_queue(word), 4095);
     expect_reg(REG_QC_OVERFLOWS, 32'd2);
-    expect_reg(REG_RX_QC_MESSAGES, 32'd8);
+    expect_reg(REG_RX_QC_MESSAGES, 32'd74);
     messages = '0;
     messages[0] = qc_message(1'b1, 11'd41, 12'd0);
     messages[1] = qc_message(1'b1, 11'd42, 12'd0);
@@ -1249,11 +1315,15 @@ module abr_tb;
       expect_equal($sformatf("revolutions of connection %0d after a count of 0", c), param_revolutions(word), 7);
     end
 
-    // words of the fill that met the messages
-    table_read(TABLE_RATE, 1200, word);
-    expect_equal("rate word 1200 after the fill", word, rate_image(rate, rate, 16'h0, 16'h0));
-    table_read(TABLE_PARAM, 2047, word);
-    expect_equal("parameter word 2047 after the fill", word & ~(64'h7FF << 53), filled_param(11'd2047, param));
+    // every word of the fill that met the messages
+    $display("INFO queues: reading back the fill of %0d to %0d", FILL_FIRST, FILL_LAST);
+    for (int c = FILL_FIRST; c <= FILL_LAST; c++) begin
+      table_read(TABLE_RATE, c, word);
+      expect_equal($sformatf("rate word %0d after the fill", c), word, rate_image(rate, rate, 16'h0, 16'h0));
+      table_read(TABLE_PARAM, c, word);
+      expect_equal($sformatf("parameter word %0d after the fill", c), word & ~(64'h7FF << 53),
+                   filled_param(11'(c), param));
+    end
 
     // N cells give N tokens
     $display("INFO queues: N cells give N tokens, Nrm 8 and 256");
@@ -1531,6 +1601,12 @@ module abr_tb;
     real low_first;
     real low_last;
     int missing;
+    real visits_from;
+    real visits_to;
+    real window_from;
+    real window_to;
+    int second_visits;
+    int outside;
 
     param = fill_param(3'd2, 4'd0, 4'd1, 3'd0, 8'd8);
     low = rate_code(100.0);
@@ -1593,15 +1669,23 @@ module abr_tb;
           fail("low-rate release probability does not give ACR");
       end
       begin
-        // measure over the second visits, 7,168 slots after the first releases
-        #(low_first + 7208.0 * slot_ns - $realtime);
+        // Measure over the second visits. They come 7,168 slots after the
+        // first releases, which a token dates up to 32 slots early, and a
+        // drawn release may wait up to 8 slots in the due queue. Both
+        // counters are read before the earliest visit and after the last.
+        visits_from = low_first + 7168.0 * slot_ns;
+        visits_to = low_last + (7168.0 + 32.0 + 8.0) * slot_ns;
+        #(visits_from - 2.0 * 6700.0 - $realtime);
         counter_pair(REG_SLOTS, slots_0, unused);
-        counter_pair(REG_RELEASES, releases_0, unused);
-        #(low_last + 7128.0 * slot_ns - $realtime);
-        counter_pair(REG_SLOTS, slots_1, unused);
+        counter_pair(REG_RELEASES, releases_0, window_from);
+        #(visits_to - 2000.0 - $realtime);
+        counter_pair(REG_SLOTS, slots_1, window_to);
         counter_pair(REG_RELEASES, releases_1, unused);
-        $display("INFO lowrate: %0d releases in %0d slots over the second visits", releases_1 - releases_0,
-                 slots_1 - slots_0);
+        if (window_from > visits_from || window_to < visits_to)
+          fail("the line-full window does not cover the second visits");
+        $display("INFO lowrate: %0d releases in %0d slots over the second visits, window from %0.0f to %0.0f slots",
+                 releases_1 - releases_0, slots_1 - slots_0, (window_from - low_first) / slot_ns,
+                 (window_to - low_first) / slot_ns);
         if (real'(releases_1 - releases_0) < 0.995 * real'(slots_1 - slots_0)) begin
           fail("line not full with low-rate connections");
           counter_pair(REG_LOST_SLOTS, slots_0, unused);
@@ -1613,6 +1697,19 @@ module abr_tb;
         end
       end
     join
+
+    // Every release drawn at a second visit must lie in the window of both
+    // counters, allowing for the 32 slots by which a token can be dated early.
+    second_visits = 0;
+    outside = 0;
+    for (int c = 0; c < 2000; c++) begin
+      if (second_event[c] < 0.0 || second_event[c] - first_event[c] > 7400.0 * slot_ns) continue;
+      second_visits++;
+      if (second_event[c] < window_from - 32.0 * slot_ns || second_event[c] > window_to) outside++;
+    end
+    $display("INFO lowrate: %0d releases at second visits, %0d outside the window", second_visits, outside);
+    if (second_visits == 0 || outside > 0)
+      fail($sformatf("%0d of %0d releases at second visits fall outside the line-full window", outside, second_visits));
   endtask
 
   // resets
@@ -1826,6 +1923,9 @@ module abr_tb;
     $display("INFO bist: BIST_RESULT 0x%08h after about %0d us", data, tries * 57);
     expect_equal("BIST_RESULT", data, 32'h0001_0000);
     expect_reg(REG_STATUS, 32'h6, 32'hE);
+    $display("INFO bist: %0d macros saw the whole March C- at their pins", march_check_pkg::marches_done);
+    if (march_check_pkg::marches_done != 10)
+      fail($sformatf("%0d of 10 macros saw the whole March C- at their pins", march_check_pkg::marches_done));
 
     // leave BIST and run traffic again
     $display("INFO bist: leaving BIST through a core reset");
@@ -2005,6 +2105,7 @@ module abr_tb;
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    stop_at_error = $test$plusargs("stop_at_error");
     $display("INFO run %s, core clock %0.3f ns", test_name, core_period);
 
     // random inputs before the first reset
@@ -2034,10 +2135,10 @@ module abr_tb;
     #2000.0;
     $display("INFO %0d tx cells, %0d tokens, %0d forward RM cells, %0d rx cells sent", cells_seen, tokens_seen,
              frms_seen, rx_cells_sent);
-    if (errors == 0) begin
+    if (errors == 0 && march_check_pkg::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("INFO %0d errors", errors);
+      $display("INFO %0d errors, %0d at the macro pins", errors, march_check_pkg::errors);
       $display("BENCH FAIL");
     end
     $finish;
