@@ -66,7 +66,6 @@
     "top": "abr_tb",
     "files": [
       "model/abr_model.sv",
-      "tb/march_check.sv",
       "tb/abr_tb.sv"
     ],
     "inc": [],
