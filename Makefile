@@ -399,8 +399,7 @@ bench-bad:
 	fi
 
 # The bench must fail on each hand-made mutant in tests/cases, in the named run and with the named error
-BENCH_MUTANT_CASES := bench_bist_write_enable:bist:BIST.access.with.A_BIST_WEN \
-    bench_monitor_time:registers:MONITOR.valid.is.1 bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill
+BENCH_MUTANT_CASES := bench_monitor_time:registers:MONITOR.valid.is.1 bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill
 
 bench-mutants:
 	@for entry in $(BENCH_MUTANT_CASES); do \
@@ -446,6 +445,22 @@ lint:
 unit:
 	bash scripts/unit.sh
 
+# The unit bench must fail when the BIST write enable of the 512x32 macros is inverted
+unit-bad:
+	@echo "unit-bad: expecting a failure"
+	@rm -rf build/unit_bad && mkdir -p build/unit_bad
+	@cp -r rtl tb scripts build/unit_bad/
+	@sed -i -f tests/cases/unit_bist_write_enable.sed build/unit_bad/rtl/sram_512x32.sv
+	@cmp -s rtl/sram_512x32.sv build/unit_bad/rtl/sram_512x32.sv && { echo "unit-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if bash build/unit_bad/scripts/unit.sh bist > build/unit_bad/run.log 2>&1; then \
+	    echo "unit-bad: FAIL, the unit bench passed an inverted BIST write enable"; exit 1; \
+	elif grep -q -E '^ERROR.*u_cal_(head|tail).*BIST access with A_BIST_WEN' build/unit_bad/run.log; then \
+	    grep -m 2 '^ERROR' build/unit_bad/run.log; \
+	    echo "unit-bad: PASS, the unit bench rejected the inverted BIST write enable"; \
+	else \
+	    tail -5 build/unit_bad/run.log; echo "unit-bad: FAIL, the run stopped for another reason"; exit 1; \
+	fi
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -461,7 +476,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
+OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
 
 signoff: $(FLOW_BUILD)/final.gds views
 	@mkdir -p $(CHECKS)
@@ -478,7 +493,7 @@ signoff: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: bench-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad

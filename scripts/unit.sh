@@ -9,11 +9,11 @@ mkdir -p "$build"
 : "${PDK_ROOT:?PDK_ROOT must point at the installed PDK}"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# build with the kit's SRAM models and a fixed-latency rate engine stand-in
+# build with the kit's SRAM models, the march checker bound to them and a fixed-latency rate engine stand-in
 echo "unit: building core_tb in $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module core_tb -Mdir "$build/obj" \
   rtl/abr_pkg.sv rtl/sync_bit.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/table_init.sv rtl/state_access.sv \
-  rtl/calendar.sv rtl/mem_bist.sv tb/unit/rate_stub.sv tb/unit/core_tb.sv \
+  rtl/calendar.sv rtl/mem_bist.sv tb/unit/rate_stub.sv tb/unit/march_check.sv tb/unit/core_tb.sv \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/build.log" 2>&1 || {
   grep -E "%Error" "$build/build.log" | head -30
@@ -21,8 +21,12 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module co
   exit 1
 }
 
-# run every test
-tests=(init line intervals 7168 last6 last7 overload tokens interlock brm low host hostlat bist fill bn0 carry stopped saturation reset)
+# run the tests named on the command line, else every test
+if [ $# -gt 0 ]; then
+  tests=("$@")
+else
+  tests=(init line intervals 7168 last6 last7 overload tokens interlock brm low host hostlat bist fill bn0 carry stopped saturation reset)
+fi
 passed=0
 failed=0
 for test in "${tests[@]}"; do

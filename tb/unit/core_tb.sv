@@ -492,7 +492,9 @@ module core_tb;
   endtask
 
   task automatic test_bist(bit inject);
+    int marches_before;
     $display("test BIST%s", inject ? " with a stuck bit in PARAM2" : "");
+    marches_before = march_check_pkg::marches_done;
     bist_mode = 1;
     rst_n = 0; repeat (24) @(posedge clk); rst_n = 1;
     reset_release_cycle = cycle_count;
@@ -516,6 +518,10 @@ module core_tb;
     if (inject && bist_fail != 10'b0001000000) fail("BIST did not flag PARAM2 alone");
     if (!inject && bist_fail != 0) fail("BIST failed on good macros");
     if (init_done) fail("init_done in BIST mode");
+    $display("  %0d macros saw the whole March C- at their BIST pins", march_check_pkg::marches_done - marches_before);
+    if (march_check_pkg::marches_done - marches_before != 10)
+      fail($sformatf("%0d of 10 macros saw the whole March C- at their BIST pins",
+                     march_check_pkg::marches_done - marches_before));
     bist_mode = 0;
   endtask
 
@@ -725,8 +731,8 @@ module core_tb;
       default: $display("unknown test");
     endcase
     $display("host worst wait %0d cycles, brm_ready worst wait %0d cycles", host_wait_worst, brm_wait_worst);
-    if (errors == 0) $display("TEST PASS %s", test_name);
-    else $display("TEST FAIL %s (%0d errors)", test_name, errors);
+    if (errors == 0 && march_check_pkg::errors == 0) $display("TEST PASS %s", test_name);
+    else $display("TEST FAIL %s (%0d errors, %0d at the BIST pins)", test_name, errors, march_check_pkg::errors);
     $finish;
   end
 
