@@ -2,13 +2,12 @@ Verification
 ============
 
 The testbench ``abr_tb`` checks ``abr_chip`` at its pins, against the
-reference model in the package ``abr_model``, and a checker bound to the
-SRAM macros watches their BIST pins. Both were written from
-:doc:`interface`, without the RTL. The bench plays three parts: the
-segmentation device as master of the receive port, the same device as the
-only slave of the transmit port, and the host on SPI. A second PHY device
-shares the receive port's Clav line, and a weak pull holds the line when
-nobody drives it.
+reference model in the package ``abr_model``. It was written from
+:doc:`interface`, without the RTL, and does not look inside the design.
+The bench plays three parts: the segmentation device as master of the
+receive port, the same device as the only slave of the transmit port, and
+the host on SPI. A second PHY device shares the receive port's Clav line,
+and a weak pull holds the line when nobody drives it.
 
 You run every run with ``scripts/bench.sh``, which builds the bench with
 Verilator (``--binary --timing``) from the files in ``design.json`` and the
@@ -107,21 +106,6 @@ every falling edge of ``port_clk`` while the port reset lasts, except the
 edge on which the reset pin fell, because the asynchronous reset has not
 reached the outputs in that time step.
 
-A checker (``tb/march_check.sv``) is bound to every instance of the two kit
-macros, so it sees the pins of all ten macros in RTL and in netlists alike.
-While ``A_BIST_EN`` is high it follows the March C- of the specification
-operation by operation. Every cycle with ``A_BIST_MEN`` high must carry
-exactly one of ``A_BIST_WEN`` and ``A_BIST_REN``, the operation that the
-element calls for, the element's next address, and on a write the
-element's background on every data bit under a full mask. ``A_MEN`` and
-``A_BIST_MEN`` must be low in the cycle before, the cycle of and the cycle
-after each change of ``A_BIST_EN``, and ``A_MEN`` must stay low in BIST.
-``A_BIST_EN`` may fall only after the last read of M5. The checker starts
-once it has seen ``A_BIST_EN`` low, because a random start state leaves the
-BIST flops at any value until the first core reset. For the 64-bit macros
-it compares data and mask bits 31..0 only. Its errors are printed like the
-bench's own and fail the run.
-
 Runs
 ----
 
@@ -184,9 +168,12 @@ Runs
        ``QC_OVERFLOWS``, in one cell amid six cells of backlogs of 0 to
        connections in no list. The fill of connections 1,200 to 1,247 is
        started so that it runs in the middle of that stream, where messages
-       and fill writes meet in one bank, and all 96 words that it writes
-       are read back afterwards. That read-back takes 384 SPI frames
-       (2.6 ms), which makes this the longest run. A backlog of 0 and
+       and fill writes meet in one bank. Bits 31..0 of all 48 parameter
+       words that it writes are read back afterwards, which hold the
+       template and the revolutions and so tell a filled word from a
+       cleared one, with the whole rate word of connection 1,200 and the
+       whole parameter word of 1,247. That read-back takes 149 SPI frames
+       (1.0 ms). A backlog of 0 and
        an increment of 0 to connections in no list, which must leave their
        revolutions at 7. Exactly N tokens for N cells with Nrm 8 (37 cells)
        and 256 (300 cells), with the forward RM count from the model, the
@@ -244,10 +231,10 @@ Runs
      - R3, resets
    * - ``bist``
      - Traffic, ``bist_mode`` raised without a reset (no effect), BIST entered
-       through a core reset with both ports silent, ``BIST_RESULT`` done with
-       no fail and the whole march seen at the pins of all ten macros, BIST
-       left through a core reset, then traffic again with every cell given
-       its token
+       through a core reset with both ports silent, ``BIST_RESULT`` polled
+       until it reads done with no fail, which must happen within 200,000
+       core cycles of the reset, BIST left through a core reset, then
+       traffic again with every cell given its token
      - R3, memory BIST
    * - ``cells``
      - Good cells with pauses, two CRC-10 errors, seven misaddressed or
@@ -285,13 +272,43 @@ The workload run prints these lines.
    * - ``window_start_ns``, ``window_end_ns``
      - The measuring window, which is also the window for power
 
+Unit bench
+----------
+
+The unit bench ``core_tb`` in ``tb/unit`` holds ``state_access``,
+``calendar``, ``table_init`` and ``mem_bist`` with the eight
+``sram_512x64`` and two ``sram_512x32`` wrappers on the kit's SRAM models,
+and a rate engine stand-in with a fixed latency. You run it with ``make
+unit``, which CI runs, or name tests on the command line, for example
+``scripts/unit.sh bist``. A test passes when it prints ``TEST PASS``.
+
+A checker (``tb/unit/march_check.sv``) is bound to every instance of the
+two kit macros, so it sees the BIST pins of all ten. While ``A_BIST_EN`` is
+high it follows the March C- of the specification operation by operation.
+Every cycle with ``A_BIST_MEN`` high must carry exactly one of
+``A_BIST_WEN`` and ``A_BIST_REN``, the operation that the element calls
+for, the element's next address, and on a write the element's background
+on every data bit under a full mask. ``A_MEN`` and ``A_BIST_MEN`` must be
+low in the cycle before, the cycle of and the cycle after each change of
+``A_BIST_EN``, and ``A_MEN`` must stay low in BIST. ``A_BIST_EN`` may fall
+only after the last read of M5. The checker starts once it has seen
+``A_BIST_EN`` low, because a random start state leaves the BIST flops at
+any value until the first core reset. For the 64-bit macros it compares
+data and mask bits 31..0 only. Its errors fail the test that is running.
+The ``bist`` test runs BIST twice, on good macros and with a stuck cell in
+``PARAM2``, and each time all ten checkers must have seen the whole march.
+
+The checker is kept out of the top-level bench, because sign-off requires
+that bench not to reach inside the design, and a bind into the macros
+does.
+
 Bad cases and mutants
 ---------------------
 
-The bench is shown to fail on bad inputs in ``tests/cases``. Each make
-target below copies the RTL, or the synthesized netlist, into ``build/``,
-applies the case's sed script to the copy, runs one run and passes only if
-that run fails with the error given here.
+The bench and the unit bench are shown to fail on bad inputs in
+``tests/cases``. Each make target below copies the RTL, or the synthesized
+netlist, into ``build/``, applies the case's sed script to the copy, runs
+one run or test and passes only if it fails with the error given here.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +323,11 @@ that run fails with the error given here.
      - ``utopia_tx`` leaves reset with ``tx_addr`` 0 and ``tx_data``
        0xFFFF
      - ``resets``: ``tx_data is`` or ``tx_addr is``
-   * - ``bench-mutants``
-     - ``bench_bist_write_enable``
+   * - ``unit-bad``
+     - ``unit_bist_write_enable``
      - ``A_BIST_WEN`` of ``sram_512x32`` inverted
-     - ``bist``: ``BIST access with A_BIST_WEN``
+     - Unit bench ``bist``: ``BIST access with A_BIST_WEN`` at
+       ``u_cal_head`` or ``u_cal_tail``
    * - ``bench-mutants``
      - ``bench_monitor_time``
      - The monitor model counts from 47 rather than 63
@@ -324,17 +342,18 @@ that run fails with the error given here.
        ``build/flow/synth.v``
      - ``resets``: ``tx_enb_n is not high``
 
-``bench-bad`` runs in CI. ``bench-mutants`` builds the bench three times,
-which takes about 15 minutes. ``gatesim-bad`` took 7 minutes 12 s, of
-which 7 minutes 8 s went to building the netlist with two threads beside
-another build and 2.1 s to the run, which stops at its first error. CI
-already takes more than its 20 minutes, so both run in ``make signoff``
-only.
+``bench-bad`` and ``unit-bad`` run in CI, ``unit-bad`` in 27 s.
+``bench-mutants`` builds the bench twice, which took 12 minutes 21 s.
+``gatesim-bad`` took 7 minutes 12 s, of which 7 minutes 8 s went to
+building the netlist with two threads beside another build and 2.1 s to
+the run, which stops at its first error. CI already takes more than its 20
+minutes, so these two run in ``make signoff`` only.
 
 Sign-off draws its mutants from the RTL and counts a mutant as caught when
-a run fails or hangs. ``signoff run signoff/abr_chip.toml --only
-bench,mutants -j 3`` on the bench of commit 148a593 (bench group 138 s,
-mutant group 760 s, on a shared machine) caught every mutant drawn:
+a run of the top-level bench fails or hangs. ``signoff run
+signoff/abr_chip.toml --only lock,design,bench,mutants -j 4`` on the bench
+of commit 44298af (bench group 127 s with 31 s in the nine runs, mutant
+group 678 s, on a shared machine) gave:
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +364,7 @@ mutant group 760 s, on a shared machine) caught every mutant drawn:
      - Bar
      - Replaced and redrawn
    * - All modules
-     - 30 of 30 (2 by a hang)
+     - 29 of 30 (2 by a hang), 12 survives
      - 26
      - none
    * - Control logic
@@ -354,10 +373,12 @@ mutant group 760 s, on a shared machine) caught every mutant drawn:
      - 96 set aside (a stuck request of ``CAL_TAIL`` that changes only idle
        pins), 102 proved equivalent
 
-The three survivors of the draw before these tests are caught by the runs
-that were written for them: 12, the inverted BIST write enable of
-``CAL_HEAD``, by ``bist``, 24, the conversion 16 cycles short, by
-``registers``, and 99, the lost fill write, by ``queues``.
+Mutant 24, the conversion 16 cycles short, is caught by ``registers``, and
+99, the lost fill write, by ``queues``. Mutant 12 inverts the BIST write
+enable of ``CAL_HEAD``. Its effect never reaches the chip's pins (see
+`What is not checked`_), and sign-off may count only the top-level
+bench, which does not reach inside the design, so it stays a survivor. The
+unit bench catches it (``make unit-bad``).
 
 Coverage
 --------
@@ -432,7 +453,13 @@ core cycles and a frame takes 6.7 us. The monitor's codes are checked
 against the behavioural model only, and its conversion time only with the
 core clock slowed. The scan chains are left to their own simulation.
 
-Memory BIST by itself cannot show a macro whose BIST write and read enables
-are swapped. The march drives the expected value on the data inputs during
-each read, so a read that writes through returns that value, and the missed
-writes are never seen. Only the checker at the macro pins sees it.
+Memory BIST by itself cannot show a macro whose BIST write enable is
+inverted (mutant 12), and nothing of it reaches the chip's pins. Every read
+of the march then has ``A_BIST_WEN`` set as well, and the kit's SRAM model
+writes through on such a read and returns the value on its data inputs,
+which the march drives to the background that it expects. Every write has
+both enables low and is dropped, but the last element leaves each word at
+0, as the good march does. ``BIST_RESULT`` therefore reads done with no
+fail. Only the march checker of the unit bench sees it. On the case of
+``unit-bad`` its ``bist`` test reports 20,480 errors at the BIST pins of
+``CAL_HEAD`` and ``CAL_TAIL``, while ``mem_bist`` flags no macro.

@@ -104,8 +104,8 @@ Done:
 - A complete sign-off run of the whole design in all three modes
   (signoff-2), with every miss listed, and a second one on the current
   layout (signoff-3).
-- CI: lint, the unit bench, the bench's bad case, the four-state
-  simulation and its bad cases,
+- CI: lint, the unit bench and its bad case, the bench's bad case, the
+  four-state simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, `signoff` lock,
   design, bench, coverage and mutants, the flow through placement, the
   floorplan and scan check with two bad cases, and `signoff`'s early run.
@@ -130,11 +130,11 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - `make signoff` has not yet run end to end from a clean checkout. signoff-3
   ran the same steps on one build: the flow stages, `make gds views`, the
   command, and each own check.
-- Three mutants survive: a swapped BIST write and read enable of
-  `CAL_HEAD`, which the march cannot show; the monitor model's conversion
-  time, which SPI is too slow to see; and a lost fill write when a
-  queue-count message meets a fill in the same bank, which the bench reads
-  back on only two of 848 words.
+- Sign-off's mutant group counts one survivor, an inverted BIST write
+  enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
+  top-level bench may not look inside the design. The unit bench catches
+  it at the macro's BIST pins (`make unit-bad`), see
+  [doc/verification.rst](doc/verification.rst).
 
 ## Using the repository
 
@@ -150,9 +150,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It lints the RTL, runs the unit bench, the bench on a bad copy of the RTL
-(`bench-bad`), the four-state simulation and its bad cases, the
-electromigration and TopMetal2 checks' bad cases, `signoff run
+It lints the RTL, runs the unit bench, the unit bench and the bench each
+on a bad copy of the RTL (`unit-bad`, `bench-bad`), the four-state
+simulation and its bad cases, the electromigration and TopMetal2 checks'
+bad cases, `signoff run
 signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
@@ -169,7 +170,7 @@ is not part of CI.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `final`, `gds`, the ECO trial `eco` (not part of the build,
-see [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit`,
+see [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
 `check-clock-width`, `check-insertion`, and the hand-off checks
 `bist-final` (memory BIST on the final netlist), `ir-em-report` (writes
