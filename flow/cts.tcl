@@ -40,8 +40,6 @@ detailed_placement -max_displacement {1000 200}
 
 # Build the trees from the clock pads, leaf clusters of at most 8 for the library's fanout limit
 # Buffers 300 um apart halve the levels of the 150 um tree, which reached 3.84 ns of latency at the slow corner.
-set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
@@ -65,14 +63,134 @@ while {[llength [$leaf_net getITerms]] == 1} {
 }
 puts "cts: [[$clock_inverter getInst] getName] clocked from [[$sck_pin getNet] getName]"
 
+# Delay the register tree of core_clk, so that the macros' clock pins lead the registers
+# The SRAMs need 0.47 ns of hold at the fast corner, which with balanced trees took about 3,500 hold buffers on their inputs. The lead also starts each read earlier, at the cost of input setup slack that the macros' address, data and BIST pins can spare.
+proc drives_macro {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return 1
+            }
+            if {![regexp {^sg13g2_(buf|inv|dlygate|.*lgcp)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+set pad_net [[$block findITerm ${pad_prefix}core_clk/p2c] getNet]
+set register_roots {}
+foreach iterm [$pad_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![drives_macro [$output getNet]]} {
+            lappend register_roots $iterm
+        }
+    }
+}
+if {[llength $register_roots] != 1} {
+    error "cts: found [llength $register_roots] register tree roots on [$pad_net getName], expected 1"
+}
+set macro_clock_lead_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_8}
+set root_pin [lindex $register_roots 0]
+lassign [[$root_pin getInst] getLocation] root_x root_y
+set lead_net $pad_net
+set stage 0
+foreach cell $macro_clock_lead_cells {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] macro_lead_$stage]
+    $delay setLocation $root_x $root_y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $lead_net
+    set lead_net [odb::dbNet_create $block macro_lead_net_$stage]
+    $lead_net setSigType CLOCK
+    [$delay findITerm X] connect $lead_net
+    incr stage
+}
+$root_pin disconnect
+$root_pin connect $lead_net
+puts "cts: [llength $macro_clock_lead_cells] cells ahead of [[$root_pin getInst] getName]"
+
+# Hang every sink that the tree builder left on a trunk net on a leaf buffer of its own
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set moved_sinks 0
+set sink_buffers 0
+foreach clock {core_clk port_clk spi_sck} {
+    lassign [clock_nets $clock] trunks leaves
+    foreach net $trunks {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isPad] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] || [string match "sg13g2_*lgcp*" [$master getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            lappend sinks [list $x $y $iterm]
+        }
+        # Group the sinks greedily within the cluster diameter, at most a cluster each
+        set groups {}
+        set reach [expr {round($cts_cluster_diameter * 1000)}]
+        foreach sink [lsort -integer -index 0 $sinks] {
+            lassign $sink x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                set group [lindex $groups $index]
+                lassign [lindex $group 0] first_x first_y
+                if {[llength $group] < $cts_cluster_size && abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                    lset groups $index [concat $group [list $sink]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $sink]
+            }
+        }
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                incr sum_x [lindex $sink 0]
+                incr sum_y [lindex $sink 1]
+            }
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_sink_$sink_buffers]
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set leaf_net [odb::dbNet_create $block clknet_sink_$sink_buffers]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm X] connect $leaf_net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $leaf_net
+                incr moved_sinks
+            }
+            incr sink_buffers
+        }
+    }
+}
+puts "cts: $moved_sinks sinks moved off trunk nets onto $sink_buffers leaf buffers"
+
 # Time the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 estimate_parasitics -placement
 
 # Repair slew and capacitance, setup, then hold at the fast corner, and legalize
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+set cts_setup_margin 0.1
+repair_setup -setup_margin $cts_setup_margin
 set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 200}

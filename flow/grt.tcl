@@ -49,42 +49,17 @@ global_connect
 check_placement -verbose
 
 # Route every clock net above the leaf level at twice the minimum width and spacing
-# A leaf net drives only clock pins of registers, latches and macros. Every net that drives a buffer, inverter or clock gate, the pad's own net included, is widened.
 create_ndr -name $clock_ndr -width {*2} -spacing {*2}
-set block [ord::get_db_block]
 set ndr [$block findNonDefaultRule $clock_ndr]
 set trunk_nets 0
 set leaf_nets 0
 foreach clock {core_clk port_clk spi_sck} {
-    set pending [list [[$block findITerm ${pad_prefix}$clock/p2c] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL"} continue
-        set trunk 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                # Skip the tree builder's dummy loads, whose outputs drive nothing
-                set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
-                if {$output eq "NULL" || [llength [$output getITerms]] < 2} continue
-                lappend pending $output
-                set trunk 1
-            } elseif {[string match "sg13g2_*lgcp*" $master] && $pin eq "CLK"} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-                set trunk 1
-            }
-        }
-        if {!$trunk} {
-            incr leaf_nets
-        } else {
-            $net setNonDefaultRule $ndr
-            incr trunk_nets
-        }
+    lassign [clock_nets $clock] trunks leaves
+    foreach net $trunks {
+        $net setNonDefaultRule $ndr
     }
+    incr trunk_nets [llength $trunks]
+    incr leaf_nets [llength $leaves]
 }
 puts "grt: $trunk_nets trunk nets at double width, $leaf_nets leaf nets at minimum width"
 
@@ -95,13 +70,34 @@ foreach {layer adjustment} $routing_adjustments {
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
+# Time the global routes before repair
+set_wire_parasitics
+estimate_parasitics -global_routing
+set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "grt: before repair, worst setup slack $before_setup ns, total $before_tns ns, worst hold slack $before_hold ns"
+
+# Repair slew, capacitance, setup and then hold on the global routes, rerouting only the changed nets
+# The setup margin is the gap between this stage's estimate and sign-off's extraction of route-2 (-1.146 against -1.388 ns). Slew and capacitance get margins because sign-off's extraction found 282 slew and 37 capacitance misses on nets that this stage had passed.
+set grt_setup_margin 0.25
+set grt_hold_margin 0.05
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+repair_setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $grt_hold_margin
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+check_placement -verbose
+set added_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "grt: repair added $added_cells cells"
+
 # Repair antenna ratios with diodes on the global routes
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 
 # Report timing with global-route parasitics
-# Timing is not repaired here: with global-route parasitics every hold buffer rerouted its neighbourhood, and 370 endpoints took over 15 minutes. The last misses are mended on the routed database.
-set_wire_parasitics
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/grt_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/grt_timing.txt
@@ -111,6 +107,10 @@ set figures [open $report_dir/grt_figures.txt w]
 puts $figures "wns_ns $setup"
 puts $figures "tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
 puts $figures "hold_ns $hold"
+puts $figures "before_repair_wns_ns $before_setup"
+puts $figures "before_repair_tns_ns $before_tns"
+puts $figures "before_repair_hold_ns $before_hold"
+puts $figures "repair_added_cells $added_cells"
 puts $figures "macro_diodes $diodes"
 close $figures
 puts "grt: worst setup slack $setup ns, worst hold slack $hold ns"

@@ -224,7 +224,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
 detailed_placement -max_displacement {1000 200}
 
 # Repair setup on every failing path, then legalize again
-repair_timing -setup -repair_tns 100
+repair_setup
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 optimize_mirroring

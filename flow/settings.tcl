@@ -192,5 +192,78 @@ set clock_ndr clock_double
 
 # Placement
 set place_density 0.62
+
+# Repair margins after the clock trees, in percent, and the longest wire left unbuffered in um
+# Global-route parasitics of route-3 showed 1,298 slew and capacitance misses where the placement estimates had none, mostly single-strength flops and buffers on wires of 500 um and more. Placement repairs without them, because the buffers they add belong to the utilization that the floorplan check bounds.
+set repair_slew_margin 20
+set repair_cap_margin 20
+set repair_max_wire_length 500
 set thread_count 4
 set core_wns_floor_ns -0.43
+
+# Clock nets of one clock from its pad, as a list of trunk nets and a list of leaf nets
+# A leaf net drives only clock pins of registers, latches and macros. A trunk net drives a buffer, an inverter or a clock gate, and the tree builder's dummy loads, whose outputs drive nothing, do not count.
+proc clock_nets {clock} {
+    global pad_prefix
+    set block [ord::get_db_block]
+    set trunks {}
+    set leaves {}
+    set pending [list [[$block findITerm ${pad_prefix}$clock/p2c] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                if {$output eq "NULL" || [llength [$output getITerms]] < 2} continue
+                lappend pending $output
+                set trunk 1
+            } elseif {[string match "sg13g2_*lgcp*" $master] && $pin eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+                set trunk 1
+            }
+        }
+        if {$trunk} {
+            lappend trunks $net
+        } else {
+            lappend leaves $net
+        }
+    }
+    return [list $trunks $leaves]
+}
+
+# Clock tree stage
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffer sg13g2_buf_8
+
+
+# Repair setup, then take out chains of rebuffers and repair again without buffering
+# repair_timing can string dozens of single-load buffers on one path and then fail on it. Such a chain of 30 buffers took 3.4 ns on the worst path of a placement.
+proc repair_setup {args} {
+    repair_timing -setup -repair_tns 100 {*}$args
+    set chained {}
+    foreach cell [get_cells -quiet rebuffer*] {
+        set inst [sta::sta_to_db_inst $cell]
+        set input [[[$inst findITerm A] getNet] getFirstOutput]
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {$iterm getInst}]
+        set neighbours [concat [expr {$input eq "NULL" ? {} : [list [$input getInst]]}] $loads]
+        foreach neighbour $neighbours {
+            if {$neighbour ne $inst && [string match "rebuffer*" [$neighbour getName]]} {
+                lappend chained [$inst getName]
+                break
+            }
+        }
+    }
+    puts "repair_setup: [llength $chained] chained rebuffers removed"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        repair_timing -setup -repair_tns 100 -skip_buffering {*}$args
+    }
+}

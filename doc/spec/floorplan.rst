@@ -335,15 +335,27 @@ Each clock's tree starts at the core-side output of its south pad. The
 tree builder makes an H-tree of ``sg13g2_buf_16`` roots and ``sg13g2_buf_4``
 to ``sg13g2_buf_16`` buffers every 300 um, with leaf clusters of at most 8
 sinks within 60 um, because the library's fanout limit of 8 also binds
-clock nets. The macros, the monitor and the clock gates form a tree of their
-own, which the builder does not balance against the flip-flops, so their
-clock pins are reached about 2 ns earlier. That is kept, because it leaves
-more of the period to the SRAM reads, the longest paths into the central
-band, while the address and write paths into the macros have several
-nanoseconds to spare. After the tree the SDC is read again with
-``clock_tree_built`` set, so that the clocks are propagated, and slew and
-capacitance, setup and then hold are repaired at the slow and fast corners
-together.
+clock nets. The builder puts the macros and the monitor on a tree of their
+own and balances it against the flip-flops. A sink that the builder leaves
+on a trunk net (flip-flops hung on an 800 um trunk net reached 154 ps of
+clock slew in route-2) is moved to a leaf buffer of its own
+(``sg13g2_buf_8``, at most 8 sinks each).
+
+The register tree of ``core_clk`` is then delayed behind the macros by an
+``sg13g2_dlygate4sd3_1`` and an ``sg13g2_buf_8`` between the pad and its
+root, so that the clock pins of the ten SRAMs and the monitor lead the
+flip-flops by about 0.34 ns at the fast corner and 0.78 ns at the slow
+corner. The SRAMs need 0.47 ns of hold at the fast corner. With balanced
+trees every address, data, mask and enable pin needed about five hold
+buffers (3,497 in route-2). The lead also starts each read earlier, which is
+the longest path class into the central band (-0.10 ns in route-2 on the
+flow's extraction), while it costs the inputs of the macros setup slack
+that they can spare (BIST write data 1.2 ns, masks 3.5 ns, address and
+controls over 4.6 ns in route-2). The lead adds to the insertion delay of
+every flip-flop, which the 3.5 ns limit must still allow. After the tree the
+SDC is read again with ``clock_tree_built`` set, so that the clocks are
+propagated, and slew and capacitance, setup and then hold are repaired at
+the slow and fast corners together.
 
 With buffers every 150 um the ``core_clk`` tree reached 3.84 ns at the slow
 corner on the fitted estimates, above the 3.5 ns limit. At 300 um the tree
@@ -401,7 +413,13 @@ they drive (3,184 diodes), because their abstracts carry no antenna areas
 and ``check_antennas`` cannot see the long nets across their edges. Global
 routing uses Metal2 to Metal5 for signals and Metal3 to Metal5 for clocks,
 with the capacity of Metal2 derated by 0.4, Metal3 by 0.3 and Metal4 and
-Metal5 by 0.1. Antenna ratios are repaired with diodes on the global routes.
+Metal5 by 0.1. On the parasitics of the global routes, slew and
+capacitance are then repaired with 20% margins, setup against a margin of
+0.25 ns and hold at the fast corner against 0.05 ns, inside an incremental
+global route that reroutes only the changed nets. The setup margin is the
+gap that route-2 showed between this stage's estimate (-1.146 ns) and
+sign-off's extraction (-1.388 ns). Antenna ratios are then repaired with
+diodes on the global routes.
 The rows are then filled with plain fill cells (no decap cells, which break
 the kit's M1.b rule) and the detailed router draws every net, using Metal1
 only to reach pins. ECO
