@@ -165,7 +165,8 @@ set min_clock_layer Metal3
 
 # Global routing
 # Metal2 gives up most of its tracks to pin access beside the Metal1 rails, so it is derated hardest.
-set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Metal3 at 0.3 left 5 overflows in the corner where the u_rate3 pin channel opens into the central band, once the trees' stage buffered every wire over 500 um.
+set routing_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_thread_count 8
