@@ -150,15 +150,98 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 VIEW_DIR := $(FLOW_BUILD)/views
 
 views: $(FLOW_BUILD)/final.gds
+	rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_MODE=func openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
 	    grep -h "^views:" $(FLOW_BUILD)/views_$$corner.log; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(VIEW_DIR)/
-	cp $(SDC_FILES) $(VIEWS) views/pvt_monitor.cdl $(VIEW_DIR)/
-	@echo "views: $$(ls $(VIEW_DIR) | wc -l) files in $(VIEW_DIR)"
+	for mode in shift bist; do \
+	    VIEW_CORNER=typ VIEW_MODE=$$mode openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/views_$$mode.log; exit 1; }; \
+	    grep -h "^views:" $(FLOW_BUILD)/views_$$mode.log; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEW_DIR)/abr_chip.gds
+	cp $(FLOW_BUILD)/final.v $(VIEW_DIR)/abr_chip.v
+	cp $(FLOW_BUILD)/final_pg.v $(VIEW_DIR)/abr_chip_pg.v
+	@mkdir -p $(VIEW_DIR)/pvt_monitor
+	cp $(VIEWS) views/pvt_monitor.cdl rtl/pvt_monitor.sv $(VIEW_DIR)/pvt_monitor/
+	@echo "views: $$(find $(VIEW_DIR) -type f | wc -l) files in $(VIEW_DIR)"
+
+# Hand-off checks: IR and EM report, memory BIST on the final netlist, views against sign-off
+.PHONY: ir-em-report ir-em-report-bad bist-final bist-final-bad check-views check-views-bad
+
+IR_EM_REPORT := doc/ir_em_report.rst
+
+ir-em-report: check-em
+	openroad -no_splash -python -exit scripts/ir_em_report.py --run $(SIGNOFF_RUN) --em $(CHECKS)/em.txt \
+	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_REPORT)
+
+# The report must fail on a copy of the sign-off run whose VDD current file has lost its current column
+IR_EM_BAD := build/ir_em_bad
+
+ir-em-report-bad:
+	@echo "ir-em-report-bad: expecting a failure"
+	@rm -rf $(IR_EM_BAD) && mkdir -p $(IR_EM_BAD)/run
+	@for item in $(abspath $(SIGNOFF_RUN))/*; do [ "$${item##*/}" = ir ] || ln -s $$item $(IR_EM_BAD)/run/; done
+	@mkdir $(IR_EM_BAD)/run/ir
+	@for item in $(abspath $(SIGNOFF_RUN))/ir/*; do \
+	    [ "$${item##*/}" = VDD.current.csv ] || ln -s $$item $(IR_EM_BAD)/run/ir/; \
+	done
+	@sed -f tests/cases/ir_em_no_current.sed $(SIGNOFF_RUN)/ir/VDD.current.csv > $(IR_EM_BAD)/run/ir/VDD.current.csv
+	@if openroad -no_splash -python -exit scripts/ir_em_report.py --run $(IR_EM_BAD)/run --em $(CHECKS)/em.txt \
+	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_BAD)/ir_em_report.rst > $(IR_EM_BAD)/run.log 2>&1; then \
+	    echo "ir-em-report-bad: FAIL, the report was written without the current column"; exit 1; \
+	elif grep -q "^ir_em_report: FAIL .*VDD.current.csv:1: header is not" $(IR_EM_BAD)/run.log && \
+	    [ ! -e $(IR_EM_BAD)/ir_em_report.rst ]; then \
+	    grep "^ir_em_report: FAIL" $(IR_EM_BAD)/run.log; \
+	    echo "ir-em-report-bad: PASS, the missing column stopped the report"; \
+	else \
+	    tail -5 $(IR_EM_BAD)/run.log; \
+	    echo "ir-em-report-bad: FAIL, the report stopped for another reason"; exit 1; \
+	fi
+
+# The bench's bist run on the final netlist, judged macro by macro
+BIST_BUILD := build/bist_final
+
+bist-final: $(FLOW_BUILD)/final.v
+	BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(FLOW_BUILD)/final.v
+
+# With one read data bit of PARAM2 stuck, that macro alone must fail
+bist-final-bad: $(FLOW_BUILD)/final.v
+	@echo "bist-final-bad: expecting PARAM2 to fail"
+	@if BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(FLOW_BUILD)/final.v +bist_case \
+	    > $(BIST_BUILD)_bad.log 2>&1; then \
+	    echo "bist-final-bad: FAIL, the stuck bit passed"; exit 1; \
+	elif grep -q -E "^bist_final: u_param2 .* FAIL, read data differs" $(BIST_BUILD)_bad.log && \
+	    [ "$$(grep -c -E '^bist_final: u_[a-z_0-9]+ .* PASS$$' $(BIST_BUILD)_bad.log)" = 9 ]; then \
+	    grep -E "^bist_final: u_param2 |^bist_final: bench " $(BIST_BUILD)_bad.log; \
+	    echo "bist-final-bad: PASS, PARAM2 failed and the other nine macros passed"; \
+	else \
+	    tail -15 $(BIST_BUILD)_bad.log; \
+	    echo "bist-final-bad: FAIL, the run did not single out PARAM2"; exit 1; \
+	fi
+
+# Port timing of the hand-off Liberty against the sign-off run
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(SIGNOFF_RUN)/timing/func
+
+# The check must reject the slow timing model read as the fast one
+check-views-bad:
+	@echo "check-views-bad: expecting the fast corner to fail"
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(SIGNOFF_RUN)/timing/func \
+	    --case tests/cases/views_swapped_corner.toml > $(CHECKS)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad: FAIL, the swapped model passed"; exit 1; \
+	elif grep -q "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log && \
+	    ! grep -q "^check_views: \(slow\|typ\) .* over$$" $(CHECKS)/check_views_bad.log; then \
+	    grep -m 3 "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log; \
+	    echo "check-views-bad: PASS, the fast corner was rejected and the others passed"; \
+	else \
+	    tail -5 $(CHECKS)/check_views_bad.log; \
+	    echo "check-views-bad: FAIL, the check stopped for another reason"; exit 1; \
+	fi
 
 # Scan shift simulation through every chain, on the final netlist unless SCAN_INPUT names another netlist or database
 SCAN_INPUT ?= $(FLOW_BUILD)/final.v
@@ -315,6 +398,44 @@ bench-bad:
 	    tail -5 build/bench_bad/run.log; echo "bench-bad: FAIL, the run stopped for another reason"; exit 1; \
 	fi
 
+# The bench must fail on each hand-made mutant in tests/cases, in the named run and with the named error
+BENCH_MUTANT_CASES := bench_monitor_time:registers:MONITOR.valid.is.1 bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill
+
+bench-mutants:
+	@for entry in $(BENCH_MUTANT_CASES); do \
+	    case_name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; \
+	    copy=build/bench_mutants/$$case_name; \
+	    echo "bench-mutants: $$case_name, expecting the $$run run to fail"; \
+	    rm -rf $$copy && mkdir -p $$copy; \
+	    cp -r rtl tb model scripts design.json $$copy/; \
+	    for file in $$copy/rtl/*.sv; do sed -i -f tests/cases/$$case_name.sed $$file; done; \
+	    if diff -r -q rtl $$copy/rtl > /dev/null; then echo "bench-mutants: FAIL, $$case_name changed nothing"; exit 1; fi; \
+	    if bash $$copy/scripts/bench.sh +test=$$run > $$copy/run.log 2>&1; then \
+	        echo "bench-mutants: FAIL, the bench passed $$case_name"; exit 1; \
+	    elif grep -q -E "^ERROR.*$$expected" $$copy/run.log; then \
+	        grep -m 2 '^ERROR' $$copy/run.log; \
+	        echo "bench-mutants: PASS, the $$run run rejected $$case_name"; \
+	    else \
+	        tail -5 $$copy/run.log; echo "bench-mutants: FAIL, $$case_name stopped for another reason"; exit 1; \
+	    fi; \
+	done
+
+# The bench must fail on the synthesized netlist when the reset of the tx_enb_n flop is tied off
+gatesim-bad: $(FLOW_BUILD)/synth.v
+	@echo "gatesim-bad: expecting a failure"
+	@rm -rf build/gatesim_bad && mkdir -p build/gatesim_bad
+	@sed -f tests/cases/gatesim_tx_enb_reset.sed $(FLOW_BUILD)/synth.v > build/gatesim_bad/synth.v
+	@cmp -s $(FLOW_BUILD)/synth.v build/gatesim_bad/synth.v && { echo "gatesim-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if BENCH_NETLIST=build/gatesim_bad/synth.v BENCH_BUILD=$(CURDIR)/build/gatesim_bad/bench \
+	    bash scripts/bench.sh "+test=resets +stop_at_error" > build/gatesim_bad/run.log 2>&1; then \
+	    echo "gatesim-bad: FAIL, the bench passed a netlist whose tx_enb_n ignores the port reset"; exit 1; \
+	elif grep -q -E '^ERROR.*tx_enb_n is not high' build/gatesim_bad/run.log; then \
+	    grep -m 2 '^ERROR' build/gatesim_bad/run.log; \
+	    echo "gatesim-bad: PASS, the bench rejected the netlist"; \
+	else \
+	    tail -5 build/gatesim_bad/run.log; echo "gatesim-bad: FAIL, the run stopped for another reason"; exit 1; \
+	fi
+
 xcheck-final: $(FLOW_BUILD)/final.odb
 	bash scripts/xcheck.sh --netlist $(FLOW_BUILD)/final.v
 
@@ -323,6 +444,22 @@ lint:
 
 unit:
 	bash scripts/unit.sh
+
+# The unit bench must fail when the BIST write enable of the 512x32 macros is inverted
+unit-bad:
+	@echo "unit-bad: expecting a failure"
+	@rm -rf build/unit_bad && mkdir -p build/unit_bad
+	@cp -r rtl tb scripts build/unit_bad/
+	@sed -i -f tests/cases/unit_bist_write_enable.sed build/unit_bad/rtl/sram_512x32.sv
+	@cmp -s rtl/sram_512x32.sv build/unit_bad/rtl/sram_512x32.sv && { echo "unit-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if bash build/unit_bad/scripts/unit.sh bist > build/unit_bad/run.log 2>&1; then \
+	    echo "unit-bad: FAIL, the unit bench passed an inverted BIST write enable"; exit 1; \
+	elif grep -q -E '^ERROR.*u_cal_(head|tail).*BIST access with A_BIST_WEN' build/unit_bad/run.log; then \
+	    grep -m 2 '^ERROR' build/unit_bad/run.log; \
+	    echo "unit-bad: PASS, the unit bench rejected the inverted BIST write enable"; \
+	else \
+	    tail -5 build/unit_bad/run.log; echo "unit-bad: FAIL, the run stopped for another reason"; exit 1; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -339,7 +476,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad
+OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
 
 signoff: $(FLOW_BUILD)/final.gds views
 	@mkdir -p $(CHECKS)
@@ -356,7 +493,7 @@ signoff: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: bench-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
