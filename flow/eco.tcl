@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/settings.tcl
-set_thread_count $eco_thread_count
+set_thread_count $route_thread_count
 set start_time [clock seconds]
 
 # Read views and the routed design
@@ -83,6 +83,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
 
 # Put diodes on the nets that break antenna ratios on the standing wires
+set eco_antenna_margin 10
 repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
 
 # Find a wire that has a point with an extension
@@ -119,8 +120,9 @@ global_route -start_incremental
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The resizer times each changed net by estimate and every other net by the extraction.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
+set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells only
@@ -180,6 +182,7 @@ proc remove_repeated_guides {} {
 remove_repeated_guides
 detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
 set rounds 0
+set eco_antenna_rounds 3
 while {[check_antennas -report_file $report_dir/eco_antenna.rpt] && $rounds < $eco_antenna_rounds} {
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
     remove_repeated_guides

@@ -1,7 +1,7 @@
 # Extraction of a routed database
 
 source flow/settings.tcl
-set_thread_count $eco_thread_count
+set_thread_count $route_thread_count
 
 # Read views and the database that the caller names
 read_physical_views

@@ -172,12 +172,6 @@ set antenna_margin 30
 set route_thread_count 8
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO on the routed database
-set eco_thread_count 6
-set eco_hold_margin 0.05
-set eco_antenna_rounds 3
-set eco_antenna_margin 10
-
 # Final views
 set physical_only_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
