@@ -188,7 +188,7 @@ read_sdc sdc/func.sdc
 estimate_parasitics -placement
 
 # Repair slew and capacitance, setup, then hold at the fast corner, and legalize
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set cts_setup_margin 0.1
 repair_setup -setup_margin $cts_setup_margin
 set hold_margin 0.05

@@ -70,34 +70,13 @@ foreach {layer adjustment} $routing_adjustments {
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
-# Time the global routes before repair
-set_wire_parasitics
-estimate_parasitics -global_routing
-set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "grt: before repair, worst setup slack $before_setup ns, total $before_tns ns, worst hold slack $before_hold ns"
-
-# Repair slew, capacitance, setup and then hold on the global routes, rerouting only the changed nets
-# The setup margin is the gap between this stage's estimate and sign-off's extraction of route-2 (-1.146 against -1.388 ns). Slew and capacitance get margins because sign-off's extraction found 282 slew and 37 capacitance misses on nets that this stage had passed.
-set grt_setup_margin 0.25
-set grt_hold_margin 0.05
-set cells_before [llength [$block getInsts]]
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
-repair_setup -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $grt_hold_margin
-detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
-check_placement -verbose
-set added_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts "grt: repair added $added_cells cells"
-
 # Repair antenna ratios with diodes on the global routes
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 
 # Report timing with global-route parasitics
+# Timing is repaired on the routed database (flow/eco.tcl). A repair here inside an incremental global route ran single-threaded for over half an hour and its setup repair ended 8.5 ns worse than it started (runs/closure_second.rst).
+set_wire_parasitics
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/grt_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/grt_timing.txt
@@ -107,10 +86,6 @@ set figures [open $report_dir/grt_figures.txt w]
 puts $figures "wns_ns $setup"
 puts $figures "tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
 puts $figures "hold_ns $hold"
-puts $figures "before_repair_wns_ns $before_setup"
-puts $figures "before_repair_tns_ns $before_tns"
-puts $figures "before_repair_hold_ns $before_hold"
-puts $figures "repair_added_cells $added_cells"
 puts $figures "macro_diodes $diodes"
 close $figures
 puts "grt: worst setup slack $setup ns, worst hold slack $hold ns"

@@ -194,11 +194,10 @@ set clock_ndr clock_double
 # Placement
 set place_density 0.62
 
-# Repair margins after the clock trees, in percent, and the longest wire left unbuffered in um
-# Global-route parasitics of route-3 showed 1,298 slew and capacitance misses where the placement estimates had none, mostly single-strength flops and buffers on wires of 500 um and more. Placement repairs without them, because the buffers they add belong to the utilization that the floorplan check bounds.
+# Slew and capacitance repair margins after the clock trees, in percent
+# Global-route parasitics showed 1,298 slew and capacitance misses where the placement estimates had none, mostly single-strength flops and buffers on long wires. Placement repairs without them, since the floorplan's utilization band is judged on the placed design. A 500 um wire limit as well put buffers inside the pin channels and made the global route detour through their mouths.
 set repair_slew_margin 20
 set repair_cap_margin 20
-set repair_max_wire_length 500
 set thread_count 4
 set core_wns_floor_ns -0.43
 

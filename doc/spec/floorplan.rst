@@ -342,10 +342,11 @@ clock slew in route-2) is moved to a leaf buffer of its own
 (``sg13g2_buf_8``, at most 8 sinks each).
 
 The register tree of ``core_clk`` is then delayed behind the macros by an
-``sg13g2_dlygate4sd3_1`` and an ``sg13g2_buf_8`` between the pad and its
+``sg13g2_dlygate4sd2_1`` and an ``sg13g2_buf_8`` between the pad and its
 root, so that the clock pins of the ten SRAMs and the monitor lead the
-flip-flops by about 0.34 ns at the fast corner and 0.78 ns at the slow
-corner. The SRAMs need 0.47 ns of hold at the fast corner. With balanced
+flip-flops by 0.42 to 0.53 ns at the fast corner and about 1.15 ns at the
+slow corner (global-route parasitics of cts-10), more than the cells'
+tables suggest, because the pad's output edge is slow. The SRAMs need 0.47 ns of hold at the fast corner. With balanced
 trees every address, data, mask and enable pin needed about five hold
 buffers (3,497 in route-2). The lead also starts each read earlier, which is
 the longest path class into the central band (-0.10 ns in route-2 on the
@@ -354,8 +355,11 @@ that they can spare (BIST write data 1.2 ns, masks 3.5 ns, address and
 controls over 4.6 ns in route-2). The lead adds to the insertion delay of
 every flip-flop, which the 3.5 ns limit must still allow. After the tree the
 SDC is read again with ``clock_tree_built`` set, so that the clocks are
-propagated, and slew and capacitance, setup and then hold are repaired at
-the slow and fast corners together.
+propagated, and slew and capacitance (with 20% margins), setup (against
+0.1 ns) and then hold are repaired at the slow and fast corners together.
+The margins answer the gap between the placement estimates and the global
+routes, which showed 1,298 slew and capacitance misses that the estimates
+had passed.
 
 With buffers every 150 um the ``core_clk`` tree reached 3.84 ns at the slow
 corner on the fitted estimates, above the 3.5 ns limit. At 300 um the tree
@@ -412,14 +416,12 @@ signal input of the macros and the monitor and beside every gate input that
 they drive (3,184 diodes), because their abstracts carry no antenna areas
 and ``check_antennas`` cannot see the long nets across their edges. Global
 routing uses Metal2 to Metal5 for signals and Metal3 to Metal5 for clocks,
-with the capacity of Metal2 derated by 0.4, Metal3 by 0.3 and Metal4 and
-Metal5 by 0.1. On the parasitics of the global routes, slew and
-capacitance are then repaired with 20% margins, setup against a margin of
-0.25 ns and hold at the fast corner against 0.05 ns, inside an incremental
-global route that reroutes only the changed nets. The setup margin is the
-gap that route-2 showed between this stage's estimate (-1.146 ns) and
-sign-off's extraction (-1.388 ns). Antenna ratios are then repaired with
-diodes on the global routes.
+with the capacity of Metal2 derated by 0.4, Metal3 by 0.25 and Metal4 and
+Metal5 by 0.1. Antenna ratios are repaired with diodes on
+the global routes. Timing is not repaired at this stage. A repair on the
+global-route parasitics inside an incremental global route ran
+single-threaded for over half an hour and its setup repair diverged, so the
+last paths are repaired on the extracted routed database by the ECO stage.
 The rows are then filled with plain fill cells (no decap cells, which break
 the kit's M1.b rule) and the detailed router draws every net, using Metal1
 only to reach pins.

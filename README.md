@@ -54,6 +54,9 @@ first complete run.
 | Equivalence, RTL match, crossings, structure, SDC | pass | pass | SDC failed (port budgets) |
 | Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | same |
 
+Since signoff-3 the bench catches more mutants: 96.7% of all (29 of 30)
+and 100% of the control mutants (20 of 20) in the CI run of commit 74d0f7c.
+
 Setup WNS and TNS and worst hold (ns) per mode and corner, signoff-3:
 
 | Mode | Slow: WNS, TNS, hold | Typical: WNS, hold | Fast: WNS, hold |
@@ -96,11 +99,20 @@ Done:
   routing, the final views, and the GDS with seal ring and fill that meets
   the kit's density rules ([doc/spec/floorplan.rst](doc/spec/floorplan.rst),
   [doc/spec/gds.rst](doc/spec/gds.rst)).
+- The ECO stage on the routed database (`make eco`, part of the build
+  since this commit): extraction in a session of its own, repair on it,
+  the changed nets routed again among the standing wires, and antenna
+  rounds. On route-2 it ended with 0 router violations and 0 antenna nets,
+  and setup went from -1.514 to -0.136 ns on its own extraction
+  ([runs/eco_stage.rst](runs/eco_stage.rst)).
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
-  width, insertion delay and signal layers. `make signoff` runs the command
-  and all of them.
+  width, insertion delay and signal layers, and the hand-off checks:
+  memory BIST of all ten macros on the final netlist (`bist-final`), the
+  hand-off views against sign-off's port timing (`check-views`) and the
+  generated IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
+  made from signoff-3). `make signoff` runs the command and all of them.
 - A complete sign-off run of the whole design in all three modes
   (signoff-2), with every miss listed, and a second one on the current
   layout (signoff-3).
@@ -112,13 +124,14 @@ Done:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- Timing closure: 22 setup endpoints at the slow corner (-1.388 ns, in
-  `u_rate_engine` behind flops with heavy loads), 12 hold endpoints at the
-  SRAM pins (-0.029 ns), 282 slew and 37 capacitance pins, and 48 antenna
-  nets on the routed wires. The ECO stage that should mend these on the
-  routed database (`make eco`) is written but its detailed route does not
-  converge, so it is not part of the build
-  ([runs/closure_first.rst](runs/closure_first.rst)).
+- Timing closure of the current layout: 22 setup endpoints at the slow
+  corner (-1.388 ns, in `u_rate_engine` behind flops with heavy loads), 12
+  hold endpoints at the SRAM pins (-0.029 ns), 282 slew and 37 capacitance
+  pins, and 48 antenna nets on the routed wires (signoff-3). The flow now
+  leads the SRAM clocks, moves sinks off trunk nets, repairs with margins
+  after the trees and on global-route parasitics, and runs the ECO stage,
+  but no layout built with all of it has been routed yet. route-3 is at
+  global route ([runs/closure_second.rst](runs/closure_second.rst)).
 - Clock-pin slew at the typical corner: 154.27 ps on 2 pins against 150 ps,
   new with the 300 um tree.
 - 31 clock trunk segments away from pins and the pin-access pieces of the
@@ -169,8 +182,8 @@ of [doc/signoff_scripts.rst](doc/signoff_scripts.rst). It takes hours and
 is not part of CI.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
-`grt`, `route`, `final`, `gds`, the ECO trial `eco` (not part of the build,
-see [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
+`grt`, `route`, `eco`, `final`, `gds` (see
+[doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
 `check-clock-width`, `check-insertion`, and the hand-off checks
 `bist-final` (memory BIST on the final netlist), `ir-em-report` (writes

@@ -36,3 +36,14 @@ of each run are in this folder.
 | signoff-3 | ad18ed3 (layout route-2) | GDS, complete sign-off, SIGNOFF FAIL (two stale pending rows, clock-pin slew) | -1.388 (func, bist) | -9.046 | -0.029 (fast) | 0 | 0 markers | 0.94 | [closure_first.rst](closure_first.rst) |
 | eco-probes | route-2 database | detailed route probes (no edit; extended wires removed; old full global route) | | | | probe D stopped in overflow rounds | 2,667 and 5,550 in the first iteration | | [eco_stage.rst](eco_stage.rst) |
 | eco-6 | route-2 database, flow/eco.tcl of this record | ECO, eco.odb written | -0.136 (own extraction, slow) | -0.136 | -0.019 | 0 at global route | 0 router violations (9,501 in the first iteration), 0 antenna nets | | [eco_stage.rst](eco_stage.rst) |
+| place-14 | capture flops held at their pins, 2 rows | placement | -0.458 (30 chained rebuffers) | | not judged | | | | [closure_second.rst](closure_second.rst) |
+| place-15, cts-7 | same, chains of rebuffers removed | clock trees | -0.071 | | +0.034, 721 hold buffers | | | | [closure_second.rst](closure_second.rst) |
+| grt-5 | cts-7 | global route | | | | 7 (mouth of the u_rate3 channel); with 100 rounds 0, but -6.604 ns from detours | | | [closure_second.rst](closure_second.rst) |
+| place-16, cts-8, grt-6 | capture flops held 30 um from their pins, 4 rows | global route | -0.041 (tree stage) | | +0.039 | 71 | | | [closure_second.rst](closure_second.rst) |
+| place-17, cts-9 | placer's own capture flops; lead dlygate4sd3_1 and buf_8 | clock trees | +0.001 | 0 | +0.031, 896 hold buffers | | | 0.94 | [closure_second.rst](closure_second.rst) |
+| grt-7 | cts-9 | global route and repair | -1.726 before repair | -232.5 | -1.000 | 0 | repair stopped after 44 minutes | | [closure_second.rst](closure_second.rst) |
+| place-18 | repair margins at placement | placement | | | | | | utilization 0.5498, margins moved to the tree stage | [closure_second.rst](closure_second.rst) |
+| cts-10, grt-8 | 74d0f7c; lead dlygate4sd2_1 and buf_8, tree stage with margins | global route | +0.081 (tree stage) | 0 | +0.031, 1,539 hold buffers | 5 (same mouth), Metal3 derated 0.3 | | | [closure_second.rst](closure_second.rst) |
+| grt-9 | cts-10, Metal3 derated 0.25 | global route and repair | -2.007 before repair, -10.517 after setup repair | -189.9 | -0.784 before repair, 616 endpoints | 0 | stopped in hold repair | | [closure_second.rst](closure_second.rst) |
+| cts-11, grt-10 | margins without the wire limit (flow of this record) | global route | -0.819 (global routes) | -84.9 | -0.737 (not repaired) | 0 | | | [closure_second.rst](closure_second.rst) |
+| signoff-4 | route-2 with eco-6, ECO of 968149b | GDS, sign-off with the pending list of signoff-3 | met in every mode and corner | 0 | met | 0 | see the record | 0.94 | [closure_second.rst](closure_second.rst) |
