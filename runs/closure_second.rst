@@ -198,9 +198,22 @@ made from it, with the pending list of signoff-3:
    * - Clock-pin slew, typical corner
      - 154.27 ps on 2 pins
      - 227.84 ps on 2 pins (``param_rdata[226]`` CLK)
-   * - sdc, crossings, gatesim, equiv, bench, coverage
+   * - sdc, crossings, gatesim, equiv, bench, coverage, mutants, lvs, ir
      - pass
-     - pass
+     - pass (static drop 0.55% VDD, 0.37% VSS)
+   * - DRC
+     - 0 markers in every deck
+     - 0 markers in every deck that had finished when this record was
+       written; ``extra0`` and ``extra3`` were still running
+
+The project's own checks on eco-6's layout, run beside signoff-4: insertion
+delay 2.585 ns (core), 2.366 ns (port) and 1.249 ns (spi), pass; the
+electromigration ratio 0.565 (VSS Metal1), pass; TopMetal2 spacing
+5.000 um, pass; signal layers, pass; scan shift through all six chains on
+``final.v``, pass; four-state simulation of ``final.v``, pass; memory BIST
+of all ten macros on ``final.v``, pass; the views' port timing against
+signoff-4, largest difference +0.085 ns, pass; clock-net width, fail
+(24 narrow segments away from pins, 1,815 at cells).
 
 signoff-4 ran on a layout whose routed database came from the flow of
 eb43f05 and whose ECO came from this round's ``flow/eco.tcl``. It is not a

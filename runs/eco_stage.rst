@@ -104,8 +104,9 @@ Change
   the detailed router runs. Antennas are then checked and repaired, for at
   most three rounds of router runs. Fillers go back last.
 - The stage writes ``eco.odb`` only when the router leaves no violation,
-  and ``make final`` reads ``eco.odb``. The stage runs on 6 threads
-  (``eco_thread_count``).
+  and ``make final`` reads ``eco.odb``. eco-6 ran on 6 threads. The stage
+  now runs on the router's 8 (``route_thread_count``), with its margins set
+  beside their use in ``flow/eco.tcl``.
 
 Results
 -------
@@ -170,11 +171,11 @@ What failed or was not checked
   buffers' nets by estimate, and the extraction of the routed result most
   likely reads them slower. This was not traced. Setup misses by 0.136 ns on one endpoint, and 144 slew and 54
   capacitance pins remain.
-- The stage was run directly, not through ``make eco``, because the new
-  ECO settings sit in ``flow/settings.tcl``, which every stage's stamp reads,
-  so ``make`` would have rebuilt every stage first. ``make gds``, the views
-  and sign-off have not run on ``eco.odb``. Only the router and
-  ``check_antennas`` judged its wires, so the DRC and LVS decks have not.
+- The stage was run directly, not through ``make eco``, because its
+  settings then sat in ``flow/settings.tcl``, which every stage's stamp
+  reads, so ``make`` would have rebuilt every stage first. They now sit in
+  ``flow/eco.tcl``. ``make gds views`` and sign-off (signoff-4) ran on
+  eco-6's result afterwards; ``runs/closure_second.rst`` has the figures.
 - After eco-6 the antenna loop was given its own report file, so that the
   first check's report is no longer overwritten. That edit has not run.
 - The stage's refusal of a database with router violations was not seen to

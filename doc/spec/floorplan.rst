@@ -437,7 +437,7 @@ The extraction runs in a session of its own (``flow/extract.tcl``), because
 OpenRCX rewrites the wires that it extracts and drops the router's patches,
 and the detailed router must read back exactly the wires that it drew.
 
-The stage runs these steps on 6 threads (``eco_thread_count``):
+The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
 
 #. Extract ``route.odb`` and report setup, hold, slew, capacitance and
    antenna figures.
@@ -448,8 +448,9 @@ The stage runs these steps on 6 threads (``eco_thread_count``):
 #. Remove every wire that has an extended point, keeping its guides. The
    router reads such wires back with other ends than it drew, which gave
    false spacing markers on the double-width clock nets.
-#. Open the incremental global route, then repair slew and capacitance,
-   setup, and hold at a margin of 0.05 ns (``eco_hold_margin``).
+#. Open the incremental global route, then repair slew and capacitance
+   (with the tree stage's 20% margins), setup, and hold at a margin of
+   0.05 ns (``eco_hold_margin``).
 #. Legalize the new and resized cells, with every other cell locked.
 #. Remove the wires of every net whose pins changed, moved or were resized,
    and close the incremental global route, which gives those nets new
@@ -470,10 +471,12 @@ On the extraction the resizer can only size gates and swap pins on setup
 paths (every rebuffering attempt fails, RSZ-0075), so the setup margin must
 come from placement.
 
-On route-2 (run eco-6, 109 minutes) the stage took setup at the slow corner
-from -1.514 to -0.136 ns, hold at the fast corner from -0.074 to -0.019 ns
-and the antenna nets from 48 to 0, and the router ended with no violation.
-The record is ``runs/eco_stage.rst``.
+On route-2 (run eco-6, 109 minutes, before the slew and capacitance
+margins were added) the stage took setup at the slow corner from -1.514 to
+-0.136 ns, hold at the fast corner from -0.074 to -0.019 ns and the antenna
+nets from 48 to 0, and the router ended with no violation. Sign-off then
+found setup and hold met in every mode and corner (signoff-4). The record
+is ``runs/eco_stage.rst``.
 
 Floorplan check
 ---------------

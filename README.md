@@ -18,55 +18,62 @@ band.
 
 ## Targets and results
 
-The current layout, route-2, is built by this commit's flow with `make gds
-views` and judged by one `signoff run signoff/abr_chip.toml -j 10 --record`
-of every group in `func`, `shift` and `bist` at the slow, typical and fast
-corners (signoff-3, run on commit ad18ed3), with the project's own checks
-beside it. The last column gives the first layout, route-1 (flow of 1f97fe4),
-and its complete run signoff-2 (SIGNOFF OPEN). The design is not signed off.
-signoff-3 ended `SIGNOFF FAIL`, but no design check failed outside the pending list: `drc` (every deck clean, 0 markers) and `sdc` failed only on their pending rows, which nothing fails under any more and which the run read at its start (both rows are now removed), and `clocks` on a clock-pin slew miss that had no row then (now listed). A run of sdc, clocks, slack, electrical, antenna and routing with the updated list ended with open items only. Every miss stands with its figure in
+The newest sign-off run, signoff-4, judged route-2 with the ECO stage run
+on its routed database (eco-6): one `signoff run signoff/abr_chip.toml -j
+8 --record` of every group in `func`, `shift` and `bist` at the slow,
+typical and fast corners, on the GDS that `make gds views` made from eco-6,
+with the project's own checks beside it. Its layout is not one commit's
+make build: route-2 came from the flow of eb43f05 and eco-6 from the ECO
+stage of 968149b (this commit's ECO stage, apart from its thread count and
+the placement of its margin settings). It read the pending list of
+signoff-3, so `slack` and `antenna` failed only on rows that nothing failed
+under any more, which are now removed. Its DRC decks had all finished
+without a marker except the two longest (the extra rules of `extra0` and
+`extra3`), which were still running when this commit was made, so its
+verdict is not recorded here. The design is not signed off. The last column gives route-2 and its complete run signoff-3 (SIGNOFF
+FAIL on two stale rows and a clock-pin slew miss, commit ad18ed3). The flow
+of this commit has been run through global route only (route-3, -0.818 ns
+of setup before the ECO). Every miss stands with its figure in
 [signoff/pending](signoff/pending). [runs/README.md](runs/README.md) has the
-records, [runs/closure_first.rst](runs/closure_first.rst) the changes from
-route-1 to route-2 and [runs/signoff_first.rst](runs/signoff_first.rst) the
-first complete run.
+records, [runs/closure_second.rst](runs/closure_second.rst) this round of
+closure and [runs/eco_stage.rst](runs/eco_stage.rst) the ECO stage.
 
-| Target | Specification | route-2, signoff-3 | route-1, signoff-2 |
+| Target | Specification | route-2 with eco-6, signoff-4 | route-2, signoff-3 |
 |---|---|---|---|
 | Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) | same |
-| Die | square, 80 pads, seal ring and fill | 2,900 um, 80 pads, kit seal ring, tiled and gap fill | same, tiled fill |
-| Utilization | 52% at start | 54.2% placed, 57.7% routed | 57.1% routed |
-| Setup and hold per mode and corner | met | see the table below | see the table below |
-| Slew and capacitance, slow corner | Liberty limits | 282 pins over slew (worst 3.546 ns against 2.507), 37 over capacitance | 1,082 and 262 |
-| Clock-pin slew, typical corner | at most 150 ps | 154.27 ps on 2 of 9,058 pins | 120.9 ps, met |
-| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.621 ns core, 2.364 ns port, 1.200 ns spi | 3.068, 2.665, 2.191 ns |
-| Clock nets, pad to last level above the leaves | twice minimum width | 776 trunk nets on the double-width rule; 31 narrow segments away from pins and 1,685 pin-access segments at minimum width | 859 nets; 24 and 1,672 |
-| Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations; 48 antenna nets | 0, 0; 79 antenna nets |
-| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.37% VSS | 0.55%, 0.31% |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.567 of the allowed current | 0.522 |
+| Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill | same |
+| Utilization | 52% at start | 54.2% placed | 54.2% placed, 57.7% routed |
+| Setup and hold per mode and corner | met | met, see the table below | see the table below |
+| Slew and capacitance, slow corner | Liberty limits | 114 pins over slew (worst `u_rate2/A_BIST_EN` 2.438 ns against 1), 30 over capacitance | 282 (worst 3.546 ns against 2.507) and 37 |
+| Clock-pin slew, typical corner | at most 150 ps | 227.84 ps on 2 of 9,058 pins | 154.27 ps on 2 pins |
+| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on eco-6's `final.v` | same |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.585 ns core, 2.366 ns port, 1.249 ns spi | 2.621, 2.364, 1.200 ns |
+| Clock nets, pad to last level above the leaves | twice minimum width | 24 narrow segments away from pins and 1,815 pin-access segments at minimum width | 31 and 1,685 |
+| Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | 0, 0; 48 antenna nets |
+| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.37% VSS | same |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.565 of the allowed current | 0.567 |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
-| DRC | clean | 0 markers in every deck, density and extra rules included (bond pads' Pad.fR markers not counted) | density deck 15 markers; front-end, back-end, well and extra rules clean (bond pads' Pad.fR markers not counted) |
+| DRC | clean | front-end, back-end, wells, density and four of six extra decks with 0 markers (bond pads' Pad.fR markers not counted); `extra0` and `extra3` still running at this commit | 0 markers in every deck (bond pads' Pad.fR markers not counted) |
 | LVS | clean | 27 of 27 items | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
-| Testbench, gate-level simulation | all runs pass | RTL 9 of 9; synthesized and final netlists 18 of 18 from all starts | synthesized netlist failed from one random start |
-| Line and branch coverage | 90% | 99.5%, 98.65% | 99.5%, 98.6% |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | same |
-| Equivalence, RTL match, crossings, structure, SDC | pass | pass | SDC failed (port budgets) |
-| Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | same |
+| Testbench, gate-level simulation | all runs pass | RTL 9 of 9; synthesized and final netlists 18 of 18 | same |
+| Line and branch coverage | 90% | 99.5%, 98.65% (2,002 of 2,012 lines, 803 of 814 branches) | 99.5%, 98.65% |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (29 of 30, 20 of 20) | 93.3%, 95% |
+| Equivalence, RTL match, crossings, structure, SDC | pass | pass | pass |
+| Memory BIST on the final netlist | every macro's march passes | all ten macros, 2,560 writes and reads each over 512 words | all ten (route-2) |
+| Four-state simulation after reset | no unknown control output | passes on RTL and eco-6's `final.v` | passes on RTL and `final.v` |
 
-Since signoff-3 the bench catches more mutants: 96.7% of all (29 of 30)
-and 100% of the control mutants (20 of 20) in the CI run of commit 74d0f7c.
+Worst setup and hold slack (ns) per mode and corner, signoff-4:
 
-Setup WNS and TNS and worst hold (ns) per mode and corner, signoff-3:
-
-| Mode | Slow: WNS, TNS, hold | Typical: WNS, hold | Fast: WNS, hold |
+| Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
-| `func` | -1.388, -9.046 (22 endpoints), +0.183 | +2.666, +0.034 | +4.131, -0.029 (12 endpoints, -0.144 in all) |
-| `shift` | +4.421, 0, +0.183 | +6.168, +0.033 | +7.152, -0.029 |
-| `bist` | -1.388, -9.046, +0.183 | +2.666, +0.034 | +4.131, -0.029 |
+| `func` | +0.001, +0.276 | +3.378, +0.144 | +4.133, +0.021 |
+| `shift` | +4.411, +0.277 | +6.162, +0.144 | +7.149, +0.021 |
+| `bist` | +0.001, +0.276 | +3.378, +0.144 | +4.133, +0.021 |
 
-signoff-2 had -3.889 ns (TNS -661.9 ns over 595 endpoints) in `func` and
-`bist` at the slow corner and -0.125 ns of hold at the fast corner.
+signoff-3 had -1.388 ns of setup (TNS -9.046 ns over 22 endpoints) in
+`func` and `bist` at the slow corner and -0.029 ns of hold at the fast
+corner (12 endpoints).
 
 ## RTL freeze
 
@@ -113,9 +120,10 @@ Done:
   hand-off views against sign-off's port timing (`check-views`) and the
   generated IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
   made from signoff-3). `make signoff` runs the command and all of them.
-- A complete sign-off run of the whole design in all three modes
-  (signoff-2), with every miss listed, and a second one on the current
-  layout (signoff-3).
+- Complete sign-off runs of the whole design in all three modes:
+  signoff-2 (route-1) and signoff-3 (route-2), each with every miss
+  listed, and signoff-4 (route-2 with the ECO), whose two longest DRC decks
+  had not finished at this commit.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
   four-state simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, `signoff` lock,
@@ -124,25 +132,33 @@ Done:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- Timing closure of the current layout: 22 setup endpoints at the slow
-  corner (-1.388 ns, in `u_rate_engine` behind flops with heavy loads), 12
-  hold endpoints at the SRAM pins (-0.029 ns), 282 slew and 37 capacitance
-  pins, and 48 antenna nets on the routed wires (signoff-3). The flow now
-  leads the SRAM clocks, moves sinks off trunk nets, repairs with margins
-  after the trees and on global-route parasitics, and runs the ECO stage,
-  but no layout built with all of it has been routed yet. route-3 is at
-  global route ([runs/closure_second.rst](runs/closure_second.rst)).
-- Clock-pin slew at the typical corner: 154.27 ps on 2 pins against 150 ps,
-  new with the 300 um tree.
-- 31 clock trunk segments away from pins and the pin-access pieces of the
-  trunk nets are at minimum width.
-- `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, with the 10 pF
-  board load. Every tri-state pad of the kit has tables that end at 10 pF.
+- A layout of this commit's flow. Setup and hold are met on route-2 with
+  the ECO (signoff-4), but that layout is not one commit's make build. The
+  flow of this commit (SRAM clock lead, sinks off trunk nets, tree-stage
+  margins, chains of rebuffers removed, Metal3 derated 0.25) has reached
+  global route (route-3, -0.818 ns setup before the ECO, 0 overflow); its
+  detailed route, ECO and sign-off are the next runs. Repair on
+  global-route parasitics was tried and left out (it diverged), see
+  [runs/closure_second.rst](runs/closure_second.rst).
+- Slew and capacitance: 114 and 30 pins at the slow corner on signoff-4,
+  mostly the BIST enables and the read data nets between the central band
+  and the macros.
+- Clock-pin slew at the typical corner: 227.84 ps on 2 pins against 150 ps
+  (flops that route-2's tree builder hung on a trunk net; the flow now
+  moves such sinks to leaf buffers).
+- Clock-net width: 24 trunk segments away from pins and 1,815 pin-access
+  pieces of the trunk nets are at minimum width.
+- `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table: its own 0.249 pF
+  pin capacitance adds to the 10 pF board load, and every tri-state pad of
+  the kit has tables that end at 10 pF.
 - Sign-off's `top_layer` item counts the ports on their bond pads; the
-  project's own signal-layer check stands in for it (a `tool:` row).
-- `make signoff` has not yet run end to end from a clean checkout. signoff-3
-  ran the same steps on one build: the flow stages, `make gds views`, the
-  command, and each own check.
+  project's own signal-layer check stands in for it (a `tool:` row, tried
+  again with signoff 1.6d in signoff-4).
+- The kit's antenna deck made stricter (no credit for a diode that only a
+  higher metal joins) marks 15 gates over the ratio at macro inputs on
+  route-2, worst 597 against 200. Sign-off's antenna check passes them.
+- `make signoff` has not yet run end to end from a clean checkout, and
+  release 1.0 has not been made.
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches
@@ -171,8 +187,8 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 23 minutes in a clean clone of
-b089345, while a sign-off run shared the machine.
+--early` on the placed database. CI took 27 minutes in a clean clone of
+62c7d70, while a sign-off run shared the machine.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
