@@ -204,7 +204,8 @@ made from it, with the pending list of signoff-3:
    * - DRC
      - 0 markers in every deck
      - 0 markers in every deck that had finished when this record was
-       written; ``extra0`` and ``extra3`` were still running
+       written (bond pads' Pad.fR markers not counted); ``extra0`` was
+       still running
 
 The project's own checks on eco-6's layout, run beside signoff-4: insertion
 delay 2.585 ns (core), 2.366 ns (port) and 1.249 ns (spi), pass; the

@@ -28,9 +28,9 @@ stage of 968149b (this commit's ECO stage, apart from its thread count and
 the placement of its margin settings). It read the pending list of
 signoff-3, so `slack` and `antenna` failed only on rows that nothing failed
 under any more, which are now removed. Its DRC decks had all finished
-without a marker except the two longest (the extra rules of `extra0` and
-`extra3`), which were still running when this commit was made, so its
-verdict is not recorded here. The design is not signed off. The last column gives route-2 and its complete run signoff-3 (SIGNOFF
+without a marker except the longest (the extra rules of `extra0`), which
+was still running when this commit was made, so its verdict is not
+recorded here. The design is not signed off. The last column gives route-2 and its complete run signoff-3 (SIGNOFF
 FAIL on two stale rows and a clock-pin slew miss, commit ad18ed3). The flow
 of this commit has been run through global route only (route-3, -0.818 ns
 of setup before the ECO). Every miss stands with its figure in
@@ -53,7 +53,7 @@ closure and [runs/eco_stage.rst](runs/eco_stage.rst) the ECO stage.
 | Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.37% VSS | same |
 | Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.565 of the allowed current | 0.567 |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
-| DRC | clean | front-end, back-end, wells, density and four of six extra decks with 0 markers (bond pads' Pad.fR markers not counted); `extra0` and `extra3` still running at this commit | 0 markers in every deck (bond pads' Pad.fR markers not counted) |
+| DRC | clean | front-end, back-end, wells, density and five of six extra decks with 0 markers (bond pads' Pad.fR markers not counted); `extra0` still running at this commit | 0 markers in every deck (bond pads' Pad.fR markers not counted) |
 | LVS | clean | 27 of 27 items | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
 | Testbench, gate-level simulation | all runs pass | RTL 9 of 9; synthesized and final netlists 18 of 18 | same |
@@ -122,7 +122,7 @@ Done:
   made from signoff-3). `make signoff` runs the command and all of them.
 - Complete sign-off runs of the whole design in all three modes:
   signoff-2 (route-1) and signoff-3 (route-2), each with every miss
-  listed, and signoff-4 (route-2 with the ECO), whose two longest DRC decks
+  listed, and signoff-4 (route-2 with the ECO), whose longest DRC deck
   had not finished at this commit.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
   four-state simulation and its bad cases,
