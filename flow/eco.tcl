@@ -45,6 +45,7 @@ proc report_figures {stage} {
     puts "eco: $stage, setup $setup ns (total $tns ns), hold $hold ns, $slew slew and $capacitance capacitance pins, $antennas antenna nets"
 }
 set figures [open $report_dir/eco_figures.txt w]
+
 extract_and_read $build_dir/route.odb eco_before
 report_figures before
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_before_timing.txt
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
 
 # Put diodes on the nets that break antenna ratios on the standing wires
-set eco_antenna_margin 10
+set eco_antenna_margin 30
 repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
 
 # Find a wire that has a point with an extension
@@ -114,13 +115,137 @@ foreach net [$block getNets] {
 puts "eco: $extended wires with extended points to route again"
 puts $figures "extended_wires_removed $extended"
 
+# Pins over their slew or capacitance limit at the slow corner, read from the checker's report
+proc limit_violators {} {
+    global report_dir
+    set report $report_dir/eco_limits.txt
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+    set stream [open $report]
+    set pins {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# Driver pin of a net, or nothing for a port or a pad
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+                return ""
+            }
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Width and height of the box around a net's pins, in um
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+# Give the repair's own buffers on long nets a strong drive
+# The resizer times the nets that it creates here without wire: an estimate of every net ahead of the extraction stops the incremental global route with EST-0104. Its buffers were sg13g2_buf_1 driving eight loads over up to 600 um on route-2, which the extraction read at up to 2.44 ns, and the routed nets that cross the central band between the macro strips were 3 to 3.7 times their pin box (u_core.rate_rdata[113]: 681 um box, 2,492 um routed).
+set long_net_um 300
+proc resize_long_buffers {known strong_buffer} {
+    global long_net_um figures
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $strong_buffer]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        if {![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [net_span $net] <= $long_net_um} continue
+        $inst swapMaster $master
+        incr resized
+    }
+    puts "eco: $resized new buffers on nets over $long_net_um um given $strong_buffer"
+    puts $figures "long_buffers_resized $resized"
+}
+
+# Give the driver of each net that the extraction reads over its limit a strong buffer
+# The resizer leaves these nets alone, since its Steiner estimate of them is within the limit. A buffer is resized in place; any other driver gets the strong buffer beside it, which then drives the whole net. An SRAM's read data pin gets the buffer at the pin: its limit is 60 fF, and three of them read up to 110 fF on route-2 after the repair.
+proc strengthen_violators {strong_buffer} {
+    global figures
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $strong_buffer]
+    set done [dict create]
+    set resized 0
+    set inserted 0
+    foreach name [limit_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} continue
+        dict set done [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_[124]$} $cell]} {
+            $inst swapMaster $master
+            incr resized
+            continue
+        }
+        if {$cell eq $strong_buffer} continue
+        set buffer [odb::dbInst_create $block $master eco_strong_$inserted]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found x y
+        } else {
+            lassign [$inst getLocation] x y
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set stub [odb::dbNet_create $block eco_strong_net_$inserted]
+        $driver disconnect
+        $driver connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm X] connect $net
+        incr inserted
+    }
+    puts "eco: [dict size $done] nets over their limits, $resized drivers resized and $inserted buffered with $strong_buffer"
+    puts $figures "limit_nets [dict size $done]"
+    puts $figures "limit_drivers_resized $resized"
+    puts $figures "limit_drivers_buffered $inserted"
+}
+
 # Open the global routes for incremental changes
 # Nets that keep their wires keep their stored guides, and only the nets that the repair touches get new ones.
 global_route -start_incremental
+set fresh_before [dict create]
+foreach inst [$block getInsts] {
+    dict set fresh_before [$inst getName] 1
+}
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The resizer times each changed net by estimate and every other net by the extraction.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set strong_buffer sg13g2_buf_8
+resize_long_buffers $fresh_before $strong_buffer
+strengthen_violators $strong_buffer
 repair_timing -setup -repair_tns 100
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
