@@ -86,23 +86,42 @@ proc drives_macro {net} {
     }
     return 0
 }
-set pad_net [[$block findITerm ${pad_prefix}core_clk/p2c] getNet]
-set register_roots {}
-foreach iterm [$pad_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![drives_macro [$output getNet]]} {
-            lappend register_roots $iterm
+# The register tree's root is the one load of the pad net, or of the wire repair's buffers below it, whose subtree reaches no macro
+# With a spread placement the tree's repair put a buffer on the pad's long wire, so that the pad net drove a single buffer ahead of the split.
+proc register_roots {net} {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![drives_macro [$output getNet]]} {
+                lappend roots $iterm
+            }
         }
     }
+    return $roots
+}
+set pad_net [[$block findITerm ${pad_prefix}core_clk/p2c] getNet]
+set split_net $pad_net
+set register_roots [register_roots $split_net]
+while {[llength $register_roots] == 0} {
+    set loads {}
+    foreach iterm [$split_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![regexp {^sg13g2_buf} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set split_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    set register_roots [register_roots $split_net]
 }
 if {[llength $register_roots] != 1} {
-    error "cts: found [llength $register_roots] register tree roots on [$pad_net getName], expected 1"
+    error "cts: found [llength $register_roots] register tree roots on [$split_net getName], expected 1"
 }
+puts "cts: register tree root found on [$split_net getName]"
 set macro_clock_lead_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_8}
 set root_pin [lindex $register_roots 0]
 lassign [[$root_pin getInst] getLocation] root_x root_y
-set lead_net $pad_net
+set lead_net $split_net
 set stage 0
 foreach cell $macro_clock_lead_cells {
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] macro_lead_$stage]
