@@ -262,7 +262,7 @@ scan-shift-bad: $(SCAN_INPUT)
 	    echo "scan-shift-bad: PASS, the simulation rejected chains 1 and 4 and passed the others"; \
 	else \
 	    tail -5 build/scan_shift_bad/run.log; \
-	    echo "scan-shift-bad: FAIL, the run stopped for another reason"; exit 1; \
+	    echo "ir-em-report-bad: FAIL, the run stopped for another reason"; exit 1; \
 	fi
 
 # Project checks on sign-off's results and the final layout
@@ -478,18 +478,29 @@ signoff-early: $(FLOW_BUILD)/place.odb
 # Every check runs even after a failure, so that one pass lists every miss.
 OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
 
-signoff: $(FLOW_BUILD)/final.gds views
-	@mkdir -p $(CHECKS)
-	@status=0; \
-	signoff run signoff/abr_chip.toml -j 8 --out $(SIGNOFF_RUN) > $(CHECKS)/signoff.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/signoff.log; \
-	for check in $(OWN_CHECKS); do \
+# Own checks that read only the layout and the netlists run beside the sign-off command; the rest read its results afterwards
+OWN_CHECKS_RUN := check-em check-views check-views-bad ir-em-report ir-em-report-bad
+OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_RUN),$(OWN_CHECKS))
+
+define run_own_checks
+	for check in $(1); do \
 	    if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	        echo "signoff: $$check passed"; \
 	    else \
 	        echo "signoff: $$check FAILED, see $(CHECKS)/$$check.log"; status=1; \
 	    fi; \
-	done; \
+	done
+endef
+
+signoff: $(FLOW_BUILD)/final.gds views
+	@mkdir -p $(CHECKS)
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/abr_chip.toml -j 8 --out $(SIGNOFF_RUN) > $(CHECKS)/signoff.log 2>&1 & run=$$!; \
+	$(call run_own_checks,$(OWN_CHECKS_LAYOUT)); \
+	wait $$run || status=1; \
+	tail -1 $(CHECKS)/signoff.log; \
+	$(call run_own_checks,$(OWN_CHECKS_RUN)); \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes from the sign-off command's start"; \
 	exit $$status
 
 # The test command of the README
