@@ -47,3 +47,6 @@ of each run are in this folder.
 | grt-9 | cts-10, Metal3 derated 0.25 | global route and repair | -2.007 before repair, -10.517 after setup repair | -189.9 | -0.784 before repair, 616 endpoints | 0 | stopped in hold repair | | [closure_second.rst](closure_second.rst) |
 | cts-11, grt-10 | margins without the wire limit (flow of this record) | global route | -0.819 (global routes) | -84.9 | -0.737 (not repaired) | 0 | | | [closure_second.rst](closure_second.rst) |
 | signoff-4 | route-2 with eco-6, ECO of 968149b | GDS, sign-off with the pending list of signoff-3 | met in every mode and corner | 0 | met | 0 | see the record | 0.94 | [closure_second.rst](closure_second.rst) |
+| eco-trial | route-2 database with eco-6's extraction, repair part of flow/eco.tcl at 3b1b1b5 | ECO repair, not routed | setup and hold met (resizer's view) | | met | | 26 slew and 25 capacitance pins left, pads and one SRAM BIST data pin (150 and 49 after the old repair) | | [closure_third.rst](closure_third.rst) |
+| grt-11 | placement density 0.45 (one setting changed), flow of 3254c42 | global route | -1.569 (global routes), -0.365 placed | | -0.452 (not repaired) | 0 | | 6.15 m of wire against 5.64 | [closure_third.rst](closure_third.rst) |
+| route-3 | make build of 3b1b1b5 (flow of 62c7d70 with the new ECO stage) | detailed route | -0.870 (own extraction, slow) | -10.9 | -0.132 | 0 | 0 router violations, 75 antenna nets | | [closure_third.rst](closure_third.rst) |
