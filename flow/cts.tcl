@@ -201,6 +201,46 @@ foreach clock {core_clk port_clk spi_sck} {
 }
 puts "cts: $moved_sinks sinks moved off trunk nets onto $sink_buffers leaf buffers"
 
+# Give each macro's clock pins a leaf buffer of their own beside them
+# The tree builder clusters the macros' clock pins like any sinks. On route-3 one leaf net ran from u_rate0 in the west strip to u_param2 in the east, 1,350 um, and the extraction before its ECO read 246, 238 and 199 ps of slew at the typical corner on three macros' A_CLK, against sign-off's 150 ps.
+set macro_buffers 0
+foreach clock {core_clk port_clk spi_sck} {
+    lassign [clock_nets $clock] trunks leaves
+    foreach net [concat $trunks $leaves] {
+        set by_macro [dict create]
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                dict lappend by_macro [$inst getName] $iterm
+            } else {
+                incr others
+            }
+        }
+        if {[dict size $by_macro] + ($others > 0) < 2} continue
+        dict for {name pins} $by_macro {
+            lassign [[lindex $pins 0] getAvgXY] found x y
+            if {!$found} {
+                lassign [[$block findInst $name] getLocation] x y
+            }
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$macro_buffers]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set macro_net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+            $macro_net setSigType CLOCK
+            [$buffer findITerm X] connect $macro_net
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $macro_net
+            }
+            incr macro_buffers
+        }
+    }
+}
+puts "cts: $macro_buffers macros given a clock buffer of their own"
+
 # Time the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
