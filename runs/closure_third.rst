@@ -125,3 +125,47 @@ the tree's wire repair put a buffer on the ``core_clk`` pad net ahead of
 the split between the macro and register trees, and the stage stopped with
 no register tree root. The stage now walks down such buffers to the split
 (3254c42); on grt-11's placement it found the root one buffer down.
+
+Macro clock pins on long leaf nets (grt-12)
+-------------------------------------------
+
+A timing run at the typical corner on route-3's routed database with the
+extraction that its ECO stage made first (scratch script, not kept) read
+246, 238 and 199 ps of slew on the ``A_CLK`` pins of ``u_param0``,
+``u_rate1`` and ``u_param2``, against sign-off's 150 ps for clock pins.
+The tree builder had clustered the ten macros' clock pins like any sinks:
+``clknet_leaf_32_core_clk_core`` ran from an ``sg13g2_buf_16`` in the
+central band to ``u_rate0`` in the west strip and ``u_param2`` in the
+east, 1,350 um apart, and ``clknet_leaf_0_core_clk_core`` joined
+``u_param0`` and ``u_rate1`` 420 um apart. On the placement estimate at
+the typical corner the worst macro clock pin of route-3's tree stage read
+410 ps.
+
+The tree stage (86cb244) now gives each macro whose clock pins share a net
+with other loads an ``sg13g2_buf_8`` beside its pins. grt-12 took route-3's
+placement through the changed tree stage to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst macro clock-pin slew, typical, placement estimate
+     - Hold buffers at the tree stage
+     - Setup at the tree stage (ns)
+     - Global route: setup, TNS, hold (ns)
+     - Overflow
+   * - route-3 (cts-11, grt-10)
+     - 410 ps (``u_param2``)
+     - 1,499
+     - +0.084
+     - -0.818, -84.3, -0.737
+     - 0
+   * - grt-12
+     - under 95 ps (8 macros buffered; the worst clock pin left is a flop's)
+     - 1,441
+     - +0.084
+     - -0.826, -129.5, -0.409
+     - 0
+
+route-3 itself keeps its tree: its ECO stage was already running. The
+next layout of the flow is the first routed one with the macro buffers.
