@@ -479,7 +479,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
 
 # Own checks that read only the layout and the netlists run beside the sign-off command; the rest read its results afterwards
-OWN_CHECKS_RUN := check-em check-views check-views-bad ir-em-report ir-em-report-bad
+OWN_CHECKS_RUN := $(filter check-em check-views check-views-bad ir-em-report ir-em-report-bad,$(OWN_CHECKS))
 OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_RUN),$(OWN_CHECKS))
 
 define run_own_checks
