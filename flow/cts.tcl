@@ -202,7 +202,7 @@ foreach clock {core_clk port_clk spi_sck} {
 puts "cts: $moved_sinks sinks moved off trunk nets onto $sink_buffers leaf buffers"
 
 # Give each macro's clock pins a leaf buffer of their own beside them
-# The tree builder clusters the macros' clock pins like any sinks. On route-3 one leaf net ran from u_rate0 in the west strip to u_param2 in the east, 1,350 um, and the extraction before its ECO read 246, 238 and 199 ps of slew at the typical corner on three macros' A_CLK, against sign-off's 150 ps.
+# The tree builder clusters the macros' clock pins like any sinks. On route-3 one leaf net ran from u_rate0 in the west strip to u_param2 in the east, 1,350 um, and the extraction before its ECO read 246, 238 and 199 ps of slew at the typical corner on three macros' A_CLK. Sign-off's 150 ps bar counts registers' clock pins only, but a local net for each macro also halved the hold miss at global route on route-3's placement (grt-12).
 set macro_buffers 0
 foreach clock {core_clk port_clk spi_sck} {
     lassign [clock_nets $clock] trunks leaves

@@ -51,11 +51,8 @@ report_figures before
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_before_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/eco_before_timing.txt
 
-# Record each instance's master and each net's pins, to find what the repair touches
+# Record each instance's master and each net's pins, to find what a repair round touches
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-}
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -64,20 +61,34 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins_before([$net getName]) [net_pins $net]
-}
-
-# Lock every placed cell, so that legalization and diodes move only what the ECO adds
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc snapshot {} {
+    global master_before pins_before
+    array unset master_before
+    array unset pins_before
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins_before([$net getName]) [net_pins $net]
     }
 }
+
+# Take the fillers out and lock every placed cell, so that legalization and diodes move only what the ECO adds
+proc lock_placed {} {
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+snapshot
+set locked [lock_placed]
 
 # Clear the derating that the global route stage stored in the database
 # The derating reserves tracks for a first route. Left in force beside the standing wires, it made the earlier full global route of the changed nets overflow.
@@ -129,6 +140,18 @@ proc limit_violators {} {
     }
     close $stream
     return [lsort -unique $pins]
+}
+
+# The same without the pads, whose board load stands apart
+proc core_limit_violators {} {
+    global pad_prefix
+    set pins {}
+    foreach name [limit_violators] {
+        if {![string match ${pad_prefix}* $name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
 }
 
 # Driver pin of a net, or nothing for a port or a pad
@@ -186,18 +209,47 @@ proc resize_long_buffers {known strong_buffer} {
 
 # Give the driver of each net that the extraction reads over its limit a strong buffer
 # The resizer leaves these nets alone, since its Steiner estimate of them is within the limit. A buffer is resized in place; any other driver gets the strong buffer beside it, which then drives the whole net. An SRAM's read data pin gets the buffer at the pin: its limit is 60 fF, and three of them read up to 110 fF on route-2 after the repair.
+set strong_count 0
+proc next_strong_name {} {
+    global strong_count
+    set block [ord::get_db_block]
+    while {[$block findInst eco_strong_$strong_count] ne "NULL" || [$block findNet eco_strong_net_$strong_count] ne "NULL"} {
+        incr strong_count
+    }
+    return $strong_count
+}
 proc strengthen_violators {strong_buffer} {
-    global figures
+    global figures strong_count
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $strong_buffer]
     set done [dict create]
     set resized 0
     set inserted 0
-    foreach name [limit_violators] {
+    set pins_buffered 0
+    set names [core_limit_violators]
+    foreach name $names {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            # An SRAM input over its limit gets the strong buffer at the pin, driving that pin alone
+            lassign [$iterm getAvgXY] found x y
+            next_strong_name
+            set buffer [odb::dbInst_create $block $master eco_strong_$strong_count]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set stub [odb::dbNet_create $block eco_strong_net_$strong_count]
+            set net [$iterm getNet]
+            [$buffer findITerm A] connect $net
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm X] connect $stub
+            incr inserted
+            incr strong_count
+            incr pins_buffered
+            continue
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} continue
         dict set done [$net getName] 1
@@ -211,7 +263,8 @@ proc strengthen_violators {strong_buffer} {
             continue
         }
         if {$cell eq $strong_buffer} continue
-        set buffer [odb::dbInst_create $block $master eco_strong_$inserted]
+        next_strong_name
+        set buffer [odb::dbInst_create $block $master eco_strong_$strong_count]
         if {[[$inst getMaster] isBlock]} {
             lassign [$driver getAvgXY] found x y
         } else {
@@ -219,17 +272,19 @@ proc strengthen_violators {strong_buffer} {
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set stub [odb::dbNet_create $block eco_strong_net_$inserted]
+        set stub [odb::dbNet_create $block eco_strong_net_$strong_count]
         $driver disconnect
         $driver connect $stub
         [$buffer findITerm A] connect $stub
         [$buffer findITerm X] connect $net
         incr inserted
+        incr strong_count
     }
-    puts "eco: [dict size $done] nets over their limits, $resized drivers resized and $inserted buffered with $strong_buffer"
-    puts $figures "limit_nets [dict size $done]"
+    puts "eco: [llength $names] pins over their limits, $resized drivers resized, [expr {$inserted - $pins_buffered}] drivers and $pins_buffered SRAM pins buffered with $strong_buffer"
+    puts $figures "limit_pins [llength $names]"
     puts $figures "limit_drivers_resized $resized"
-    puts $figures "limit_drivers_buffered $inserted"
+    puts $figures "limit_drivers_buffered [expr {$inserted - $pins_buffered}]"
+    puts $figures "limit_sram_pins_buffered $pins_buffered"
 }
 
 # Open the global routes for incremental changes
@@ -251,37 +306,41 @@ set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells only
-set fresh 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+proc legalize_changed {} {
+    global master_before
+    set fresh 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        incr fresh
     }
-    incr fresh
+    detailed_placement
+    check_placement -verbose
+    return $fresh
 }
+set fresh [legalize_changed]
 puts "eco: $fresh new or resized cells"
 puts $figures "cells_changed $fresh"
-detailed_placement
-check_placement -verbose
 
 # Unroute every net whose pins changed, moved or were resized
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc unroute_changed {} {
+    global pins_before
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    incr rerouted
+    return $rerouted
 }
-puts "eco: $rerouted nets to route again"
-puts $figures "nets_rerouted $rerouted"
-
-# Route the changed nets globally inside the standing routes
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # Drop guides that a net holds twice
 # After repair_antennas, the incremental global route writes the stored guides of nearly every net a second time (147,162 guides on route-2).
@@ -303,41 +362,72 @@ proc remove_repeated_guides {} {
     puts "eco: $repeated repeated guides removed"
 }
 
-# Route them in detail, then repair antennas on the routed wires
-remove_repeated_guides
-detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
-set rounds 0
+# Route the changed nets globally inside the standing routes, then in detail, then repair antennas on the routed wires; release the locks, fill the rows again and connect the supplies
 set eco_antenna_rounds 3
-while {[check_antennas -report_file $report_dir/eco_antenna.rpt] && $rounds < $eco_antenna_rounds} {
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
+proc route_changed {locked round} {
+    global report_dir figures antenna_cell eco_antenna_margin eco_antenna_rounds filler_cells
+    set rerouted [unroute_changed]
+    puts "eco: $rerouted nets to route again"
+    puts $figures "${round}_nets_rerouted $rerouted"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt -verbose
     remove_repeated_guides
     detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
-    incr rounds
-}
-puts $figures "antenna_rounds $rounds"
+    set rounds 0
+    while {[check_antennas -report_file $report_dir/eco_antenna.rpt] && $rounds < $eco_antenna_rounds} {
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin $eco_antenna_margin
+        remove_repeated_guides
+        detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
+        incr rounds
+    }
+    puts $figures "${round}_antenna_rounds $rounds"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
 
-# Release the locks, fill the rows again and connect the supplies
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    # Count what the router left
+    set violations 0
+    if {[file exists $report_dir/eco_drc.rpt]} {
+        set stream [open $report_dir/eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $stream]]
+        close $stream
+    }
+    puts $figures "${round}_router_violations $violations"
+    return $violations
 }
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Count what the router left
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set stream [open $report_dir/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
-}
-puts $figures "router_violations $violations"
+set violations [route_changed $locked repair]
 
 # Report the result from a fresh extraction of the written database
 set routed $build_dir/eco_routed.odb
 write_db $routed
 extract_and_read $routed eco_after
 report_figures after
+
+# A timing round on the fresh extraction, while setup or hold is missed or a pin other than a pad's is over its slew or capacitance limit
+# The repair round reroutes the clock nets whose wires had extended points, so the clocks arrive otherwise than the repair saw. On route-3 the repair round ended with hold at -0.185 ns on six SRAM data inputs of u_rate1 and u_param0, whose shared leaf clock net had been rerouted, and setup at -0.072 ns.
+set eco_timing_rounds 1
+set timing_round 0
+while {$violations == 0 && $timing_round < $eco_timing_rounds &&
+       ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength [core_limit_violators]] > 0)} {
+    incr timing_round
+    snapshot
+    set locked [lock_placed]
+    global_route -start_incremental
+    strengthen_violators $strong_buffer
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set fresh [legalize_changed]
+    puts "eco: timing round $timing_round, $fresh new or resized cells"
+    puts $figures "timing${timing_round}_cells_changed $fresh"
+    set violations [route_changed $locked timing$timing_round]
+    write_db $routed
+    extract_and_read $routed eco_after
+    report_figures after_timing$timing_round
+}
+puts $figures "timing_rounds $timing_round"
+
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3 > $report_dir/eco_timing.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $report_dir/eco_timing.txt
 set minutes [expr {([clock seconds] - $start_time) / 60}]
