@@ -401,9 +401,19 @@ The falling-edge figures lie above the rising ones mostly because the input
 pad is about 0.7 ns slower on a falling edge. They matter only where a sink
 acts on the falling edge (the lockup latches and the SPI output flop).
 
+Each macro whose clock pins share a net with other loads after the tree is
+built gets an ``sg13g2_buf_8`` of its own beside its pins. The tree builder
+clusters the macros' clock pins like any sinks, and on route-3 one leaf net
+joined ``u_rate0`` in the west strip to ``u_param2`` in the east, 1,350 um
+apart.
+
 Every clock net that drives a buffer, inverter or clock gate, the pad's own
 net included, is routed at twice the minimum width and spacing through the
-non-default rule ``clock_double`` (859 nets). The nets that drive only
+non-default rule ``clock_double`` (859 nets). The detailed router tapers
+these wires to the minimum width where they meet a pin, and the installed
+OpenROAD has no command to keep the width there, so the pin-access pieces
+of trunk nets stay at the minimum width (1,606 pieces on route-3, none
+farther than 0.38 um from a cell of its net). The nets that drive only
 register, latch and macro clock pins keep the minimum width. The tree
 builder's dummy loads, buffers whose output drives nothing, do not make a
 net a trunk net.
@@ -449,7 +459,15 @@ The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
    router reads such wires back with other ends than it drew, which gave
    false spacing markers on the double-width clock nets.
 #. Open the incremental global route, then repair slew and capacitance
-   (with the tree stage's 20% margins), setup, and hold at a margin of
+   (with the tree stage's 20% margins). Give every buffer that this repair
+   created on a net whose pins span over 300 um an ``sg13g2_buf_8``
+   (``long_net_um``): the resizer times the nets that it creates here
+   without wire, and routed nets across the central band run 3 to 3.7
+   times their pin box. Then strengthen every net that the extraction
+   still reads over its slew or capacitance limit, pads apart: a buffer
+   driver becomes an ``sg13g2_buf_8``, another driver gets an
+   ``sg13g2_buf_8`` beside it, and an SRAM input gets one at the pin,
+   driving that pin alone. Then repair setup, and hold at a margin of
    0.05 ns (``eco_hold_margin``).
 #. Legalize the new and resized cells, with every other cell locked.
 #. Remove the wires of every net whose pins changed, moved or were resized,
@@ -462,6 +480,14 @@ The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
    (``eco_antenna_rounds``, margin ``eco_antenna_margin``).
 #. Fill the rows again, connect the supplies, and report the same figures
    from an extraction of the written database.
+#. While setup or hold is missed on that extraction, or a pin other than
+   a pad's is over its limit, run one timing round
+   (``eco_timing_rounds``): strengthen the nets over their limits, repair
+   setup and hold on the fresh extraction, legalize, route the changed
+   nets as above, and extract again. In the repair round a net that the
+   repair changes keeps the extracted parasitics of its old wire, so the
+   hold repair there misjudged a path that a strong buffer had made 0.32 ns
+   faster (route-3).
 
 The stage fails, and keeps its result as ``eco_rejected.odb``, when the
 router leaves any violation. Its figures are in
@@ -476,7 +502,11 @@ margins were added) the stage took setup at the slow corner from -1.514 to
 -0.136 ns, hold at the fast corner from -0.074 to -0.019 ns and the antenna
 nets from 48 to 0, and the router ended with no violation. Sign-off then
 found setup and hold met in every mode and corner (signoff-4). The record
-is ``runs/eco_stage.rst``.
+is ``runs/eco_stage.rst``. On route-3 the repair round with strong drivers
+(58 minutes) left 5 SRAM input pins over their slew limit and hold missed
+by 0.147 ns at sign-off (signoff-5); the timing round was added after that
+run, and trials of it on route-3's database are in
+``runs/closure_third.rst``.
 
 Floorplan check
 ---------------

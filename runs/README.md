@@ -49,4 +49,7 @@ of each run are in this folder.
 | signoff-4 | route-2 with eco-6, ECO of 968149b | GDS, sign-off with the pending list of signoff-3 | met in every mode and corner | 0 | met | 0 | see the record | 0.94 | [closure_second.rst](closure_second.rst) |
 | eco-trial | route-2 database with eco-6's extraction, repair part of flow/eco.tcl at 3b1b1b5 | ECO repair, not routed | setup and hold met (resizer's view) | | met | | 26 slew and 25 capacitance pins left, pads and one SRAM BIST data pin (150 and 49 after the old repair) | | [closure_third.rst](closure_third.rst) |
 | grt-11 | placement density 0.45 (one setting changed), flow of 3254c42 | global route | -1.569 (global routes), -0.365 placed | | -0.452 (not repaired) | 0 | | 6.15 m of wire against 5.64 | [closure_third.rst](closure_third.rst) |
-| route-3 | make build of 3b1b1b5 (flow of 62c7d70 with the new ECO stage) | detailed route | -0.870 (own extraction, slow) | -10.9 | -0.132 | 0 | 0 router violations, 75 antenna nets | | [closure_third.rst](closure_third.rst) |
+| route-3 | make build of 3b1b1b5 (flow of 62c7d70 with the new ECO stage) | detailed route and ECO | -0.870 before the ECO, -0.072 after (own extraction, slow) | -0.421 after | -0.185 after (own) | 0 | 0 router violations, 0 antenna nets after the ECO | 0.94 | [closure_third.rst](closure_third.rst) |
+| grt-12 | route-3's placement, macro clock buffers (86cb244) | global route | -0.826 | -129.5 | -0.409 (not repaired) | 0 | | | [closure_third.rst](closure_third.rst) |
+| signoff-5 | route-3 (make build of 3b1b1b5) | GDS, complete sign-off, SIGNOFF FAIL (hold; stale clock-slew row) | +0.141 (func, bist) | 0 | -0.147 (fast, typical) | 0 | 0 markers | 0.94 | [closure_third.rst](closure_third.rst) |
+| trial-1 | route-3's ECO database, timing round of the ECO stage | ECO round, sign-off of slack and electrical only | +0.026 (sign-off) | 0 | +0.040 (sign-off) | | 0 router violations, 0 antenna nets | | [closure_third.rst](closure_third.rst) |
