@@ -307,9 +307,13 @@ from wires with extended points that the stage itself never reads back):
        +0.040 ns); the same 5 SRAM pins over their slew limit
    * - trial-2, on trial-1
      - 6 SRAM pins buffered at the pin (31 cells), 64 nets routed again
-     - running when this record was written
-     -
-     -
+     - stopped when the session ended, in the third iteration (2,653,
+       2,465 and 2,467 markers after the first three)
+     - not reached
+     - not run
+
+So the SRAM-pin buffering has been tried only up to the router on a
+database read back from disk; it has not been judged on a routed layout.
 
 The stage's own extraction read route-3 0.21 ns worse in setup than
 sign-off's (-0.072 against +0.141 ns), as it read route-2 0.14 ns worse.

@@ -22,7 +22,9 @@ The newest sign-off run, signoff-5, judged route-3: one `make route eco
 final gds views` of commit 3b1b1b5 (its global route from the same flow),
 then `signoff run signoff/abr_chip.toml -j 8 --record` of every group in
 `func`, `shift` and `bist` at the slow, typical and fast corners, with the
-project's own checks beside it, the same steps as `make signoff`. Verdict:
+project's own checks beside it, run by hand as `make signoff` has run
+them since e8b1098 (3b1b1b5's Makefile still ran them one after another).
+Verdict:
 SIGNOFF FAIL, on `slack` (the hold miss) and on `clocks` (only because
 its pending row no longer matched anything); `electrical` and `routing`
 open on their rows. The design is not signed off: hold misses by 0.147 ns at one
@@ -140,7 +142,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   (signoff-5) predates the ECO stage's timing round and the macro clock
   buffers; a trial of the timing round on route-3's database passed
   sign-off's `slack` group, and a second trial with the SRAM pins buffered
-  is recorded in [runs/closure_third.rst](runs/closure_third.rst).
+  was stopped in detailed routing, unjudged
+  ([runs/closure_third.rst](runs/closure_third.rst)).
 - Hold on route-3: -0.147 ns at `u_rate1` `A_DIN[8]`, after the ECO's
   repair sped that path while it still timed the changed net with its old
   wire.
@@ -192,8 +195,8 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 27 minutes in a clean clone of
-62c7d70, while a sign-off run shared the machine.
+--early` on the placed database. CI took 20 minutes in a clean clone of
+b5719ad, while an ECO trial shared the machine.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
