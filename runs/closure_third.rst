@@ -307,7 +307,7 @@ from wires with extended points that the stage itself never reads back):
        +0.040 ns); the same 5 SRAM pins over their slew limit
    * - trial-2, on trial-1
      - 6 SRAM pins buffered at the pin (31 cells), 64 nets routed again
-     - stopped when the session ended, in the third iteration (2,653,
+     - stopped unfinished, in the third iteration (2,653,
        2,465 and 2,467 markers after the first three)
      - not reached
      - not run

@@ -53,4 +53,4 @@ of each run are in this folder.
 | grt-12 | route-3's placement, macro clock buffers (86cb244) | global route | -0.826 | -129.5 | -0.409 (not repaired) | 0 | | | [closure_third.rst](closure_third.rst) |
 | signoff-5 | route-3 (make build of 3b1b1b5) | GDS, complete sign-off, SIGNOFF FAIL (hold; stale clock-slew row) | +0.141 (func, bist) | 0 | -0.147 (fast, typical) | 0 | 0 markers | 0.94 | [closure_third.rst](closure_third.rst) |
 | trial-1 | route-3's ECO database, timing round of the ECO stage | ECO round, sign-off of slack and electrical only | +0.026 (sign-off) | 0 | +0.040 (sign-off) | | 0 router violations, 0 antenna nets | | [closure_third.rst](closure_third.rst) |
-| trial-2 | trial-1's database, 6 SRAM pins buffered at the pin (ECO stage of 1f59875) | ECO round, detailed route | | | | | stopped in the router's third iteration (2,467 markers) at the session's end | | [closure_third.rst](closure_third.rst) |
+| trial-2 | trial-1's database, 6 SRAM pins buffered at the pin (ECO stage of 1f59875) | ECO round, detailed route | | | | | stopped unfinished in the router's third iteration (2,467 markers) | | [closure_third.rst](closure_third.rst) |
