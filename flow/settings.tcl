@@ -169,7 +169,8 @@ set min_clock_layer Metal3
 set routing_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set route_thread_count 8
+# Detailed routing and the ECO stage's routing and extraction use 12 of the machine's 15 cores; the router's result repeats only at this count
+set route_thread_count 12
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Final views
