@@ -80,8 +80,9 @@ with the kit's SRAM and cell models, and watches the BIST port of each macro
 in the netlist. A macro passes when its march wrote and read each of its 512
 words five times (2,560 writes and 2,560 reads), every read returned what was
 last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
-march did not reach fails. On route-2 and on route-3 all ten macros
-passed, and ``BIST_RESULT`` read 0x00010000. The Verilator build of the netlist took
+march did not reach fails. On route-2, on route-3 and on the release
+build of 78ce2a9 (release 1.0) all ten macros passed, and ``BIST_RESULT``
+read 0x00010000. The Verilator build of the netlist took
 694 s on four cores, and each run 71 to 74 s on one core for 343 us of
 simulated time.
 ``make bist-final-bad`` holds bit 17 of ``u_param2``'s read data at 0, and
@@ -174,8 +175,12 @@ compares the clock-to-output delay of every UTOPIA output at 10 pF, with
 sign-off's late derate applied, against the arrival that sign-off's run
 reports, and fails on a difference above 0.1 ns. The table gives the
 figures of route-2 against its sign-off run, signoff-3. On route-3 against
-signoff-5 the check passed with a largest difference of +0.084 ns
-(``rx_clav``, typical corner).
+signoff-5, and on the release build of 78ce2a9 against signoff-6, the check
+passed with a largest difference of +0.084 ns (``rx_clav``, typical
+corner); on the release build the largest differences were +0.067,
++0.084 and +0.054 ns at the slow, typical and fast corners, all at
+``rx_clav``; ``tx_data[0]`` read 8.549, 5.264 and 3.582 ns in the
+derated Liberty against sign-off's arrivals of 8.531, 5.248 and 3.568 ns.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +223,8 @@ Supply
 ------
 
 The core supply takes 49.1 mW on VDD and VSS at the peak workload, 45.5 mA
-at 1.08 V, and the pads take 4.35 mW more (sign-off run signoff-5 on
-route-3).
+at 1.08 V, and the pads take 4.36 mW more (sign-off run signoff-6 on the
+release build of 78ce2a9).
 :doc:`ir_em_report` gives the static drop, the electromigration ratios
 and the derating, and is written by ``make ir-em-report``. Budget the I/O
 supply from the pad library, because the grid analysis leaves it out.

@@ -409,11 +409,13 @@ apart.
 
 Every clock net that drives a buffer, inverter or clock gate, the pad's own
 net included, is routed at twice the minimum width and spacing through the
-non-default rule ``clock_double`` (859 nets). The detailed router tapers
+non-default rule ``clock_double`` (782 nets on the release build). The detailed router tapers
 these wires to the minimum width where they meet a pin, and the installed
 OpenROAD has no command to keep the width there, so the pin-access pieces
-of trunk nets stay at the minimum width (1,606 pieces on route-3, none
-farther than 0.38 um from a cell of its net). The nets that drive only
+of trunk nets stay at the minimum width (1,634 pieces on the release
+build of 78ce2a9, 10 of them just outside a cell outline). Drawing them at
+the rule's width after routing made 114 spacing markers in the router's
+checker (``runs/release_1.0.rst``). The nets that drive only
 register, latch and macro clock pins keep the minimum width. The tree
 builder's dummy loads, buffers whose output drives nothing, do not make a
 net a trunk net.
@@ -506,7 +508,12 @@ is ``runs/eco_stage.rst``. On route-3 the repair round with strong drivers
 (58 minutes) left 5 SRAM input pins over their slew limit and hold missed
 by 0.147 ns at sign-off (signoff-5); the timing round was added after that
 run, and trials of it on route-3's database are in
-``runs/closure_third.rst``.
+``runs/closure_third.rst``. On the release build of 78ce2a9 both rounds
+took 71 minutes on 12 threads: the repair round took setup from -0.750 to
++0.091 ns and hold from -0.133 to -0.085 ns, and buffered 47 SRAM pins;
+the timing round buffered 3 more and brought hold to +0.036 ns, leaving
+only the pads over a limit. Sign-off then found setup +0.305 ns and hold
++0.076 ns in every mode and corner (signoff-6, ``runs/release_1.0.rst``).
 
 Floorplan check
 ---------------

@@ -11,70 +11,90 @@ ten SRAM macros, and about 31,000 logic cells.
 
 ![Routed chip](runs/route.png)
 
-The routed chip (route-3), 2,900 um square: rate and parameter macros in the
-west and east strips, the calendar macros at the top of the east strip, the
-monitor in the northeast corner, and the logic (red) around the central
-band.
+The routed chip of release 1.0, 2,900 um square: rate and parameter macros
+in the west and east strips, the calendar macros at the top of the east
+strip, the monitor in the northeast corner, and the logic (red) around the
+central band.
+
+## Release 1.0
+
+Release 1.0 is the layout that `make signoff` built from a clean clone of
+commit 78ce2a9 with an empty build folder (`scripts/release_run.sh`; flow
+157 minutes, every stage, the GDS and the hand-off views), and the runs
+that judged it; [runs/release_1.0.rst](runs/release_1.0.rst) is its record.
+
+- `signoff run signoff/abr_chip.toml` (signoff-6), every group and deck in
+  `func`, `shift` and `bist` at the slow, typical and fast corners:
+  SIGNOFF OPEN: 27 checks passed, `routing` and `electrical` open on
+  their rows (the `top_layer` `tool:` row and the `rx_clav` pad load), no
+  check failed. DRC 0 markers in every deck, the kit's extra decks
+  included (965 Pad.fR markers where the bond pads meet their I/O cells,
+  inside black boxes, not counted); LVS 27 of 27.
+- `signoff run signoff/abr_chip.toml --release`: release-check-1, beside
+  signoff-6 at 78ce2a9, ended SIGNOFF FAIL on `routing` and `electrical`,
+  whose open rows a release run counts as failures, and on `record`, since
+  `runs/signoff.csv` still held signoff-5's figures. release-check-2, on
+  the same build after the file was renewed from it (76101ed), was still
+  running when this README was written.
+- The project's own checks on the same build: all pass except the clock-net
+  width check (pin access at minimum width, below).
+
+The design is not signed off (no SIGNOFF PASS). What holds it: the
+`rx_clav` pad's load over its table, the `top_layer` item that counts the
+ports on their bond pads (a `tool:` row), and, among the project's own
+checks, the clock-net width.
 
 ## Targets and results
 
-The newest sign-off run, signoff-5, judged route-3: one `make route eco
-final gds views` of commit 3b1b1b5 (its global route from the same flow),
-then `signoff run signoff/abr_chip.toml -j 8 --record` of every group in
-`func`, `shift` and `bist` at the slow, typical and fast corners, with the
-project's own checks beside it, run by hand as `make signoff` has run
-them since e8b1098 (3b1b1b5's Makefile still ran them one after another).
-Verdict:
-SIGNOFF FAIL, on `slack` (the hold miss) and on `clocks` (only because
-its pending row no longer matched anything); `electrical` and `routing`
-open on their rows. The design is not signed off: hold misses by 0.147 ns at one
-SRAM data input, five SRAM BIST input pins are over their slew limit at the
-slow corner, `rx_clav` is over its pad's table, and two rows stand open by
-reason (below). The ECO stage has changed since (a timing round on a fresh
-extraction, SRAM inputs buffered at the pin, 1f59875); on route-3's
-database a trial of that round brought sign-off's `slack` group to a pass
-(setup +0.026 ns, hold +0.040 ns in every mode and corner, `signoff run
---only slack,electrical`), see [runs/closure_third.rst](runs/closure_third.rst).
-No layout of the current flow has been routed: the tree stage now also
-gives each macro a clock buffer of its own (86cb244), judged at global
-route only. The last column gives signoff-4 (route-2 with its ECO, not one
-commit's build). Every miss stands with its figure in
-[signoff/pending](signoff/pending); [runs/README.md](runs/README.md) has
-the records.
+Figures from signoff-6 and the own checks of `make signoff` on the release
+build of 78ce2a9 (timing from record-1, `--only ... --record` on the same
+build); the last column gives signoff-5 on route-3 (a make build of
+3b1b1b5, before the ECO stage's timing round).
 
-| Target | Specification | route-3, signoff-5 | route-2 with eco-6, signoff-4 |
+| Target | Specification | Release 1.0 (78ce2a9), signoff-6 | route-3, signoff-5 |
 |---|---|---|---|
 | Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) | same |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill | same |
 | Utilization | 52% at start | 54.2% placed | 54.2% placed |
-| Setup per mode and corner | met | met, worst +0.141 ns (`func`, `bist`, slow) | met, worst +0.001 ns |
-| Hold per mode and corner | met | -0.147 ns at `u_rate1` `A_DIN[8]` (1 to 4 of 20,262 endpoints a corner, every mode) | met |
-| Slew and capacitance, slow corner | Liberty limits | 5 SRAM BIST input pins over slew (worst `u_param2/A_BIST_DIN[0]` 1.354 ns against 0.595); capacitance: `rx_clav` pad only | 114 and 30 pins |
-| Clock-pin slew, typical corner | at most 150 ps | 66.4 ps worst (`spi_miso_core`), 0 of 9,058 pins over | 227.84 ps on 2 of 9,058 pins |
-| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on route-3's `final.v` | same on eco-6 |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.650 ns core, 2.445 ns port, 1.216 ns spi | 2.585, 2.366, 1.249 ns |
-| Clock nets, pad to last level above the leaves | twice minimum width | 1,606 pin-access pieces at minimum width (7 of them just outside a cell outline, within 0.38 um); no other piece | 24 and 1,815 |
+| Setup per mode and corner | met | met, worst +0.305 ns (`func`, `bist`, slow) | met, +0.141 ns |
+| Hold per mode and corner | met | met, worst +0.076 ns (fast) | -0.147 ns at `u_rate1` `A_DIN[8]` |
+| Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss | 5 SRAM BIST input pins over slew, `rx_clav` |
+| Clock-pin slew, typical corner | at most 150 ps | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over | 66.4 ps |
+| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,506 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.901 ns core, 2.475 ns port, 1.266 ns spi | 2.650, 2.445, 1.216 ns |
+| Clock nets, pad to last level above the leaves | twice minimum width | 1,634 pin-access pieces at minimum width (10 of them just outside a cell outline); no other piece | 1,606 (7 outside) |
 | Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | same |
-| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | 0.55%, 0.37% |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.565 of the allowed current (VSS Metal1) | 0.565 |
+| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | 0.55% VDD, 0.38% VSS |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.569 of the allowed current (VSS Metal1), `make check-em` | 0.565 |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
-| DRC | clean | every deck without a marker (965 Pad.fR markers where the bond pads meet their I/O cells, inside black boxes, not counted) | every deck but `extra0` without a marker (bond pads' Pad.fR not counted); `extra0` unfinished |
+| DRC | clean | every deck without a marker, extra decks included (965 Pad.fR markers where the bond pads meet their I/O cells, inside black boxes, not counted) | every deck without a marker |
 | LVS | clean | 27 of 27 items | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
 | Testbench, gate-level simulation | all runs pass | bench 14 of 14 items; synthesized and final netlists 18 of 18 | same |
 | Line and branch coverage | 90% | 99.5%, 98.65% | same |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (survivor 12, see below) | same |
 | Equivalence, RTL match, crossings, structure, SDC | pass | pass | pass |
-| Memory BIST on the final netlist | every macro's march passes | all ten macros on route-3's `final.v`, 2,560 writes and reads each over 512 words | all ten on eco-6 |
-| Four-state simulation after reset | no unknown control output | passes on RTL and route-3's `final.v` | passes on eco-6's |
+| Memory BIST on the final netlist | every macro's march passes | all ten macros on the release `final.v`, 2,560 writes and reads each over 512 words | all ten on route-3 |
+| Four-state simulation after reset | no unknown control output | passes on RTL and the release `final.v` | passes on route-3's |
+| Power at the workload, slow corner | | 53.48 mW (pads 4.36 mW) | 53.44 mW |
 
-Worst setup and hold slack (ns) per mode and corner, signoff-5:
+Worst setup and hold slack (ns) per mode and corner, release 1.0 (record-1):
 
 | Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
-| `func` | +0.141, -0.106 | +3.447, -0.147 | +4.134, -0.147 |
-| `shift` | +4.318, -0.106 | +6.120, -0.147 | +7.127, -0.147 |
-| `bist` | +0.141, -0.106 | +3.447, -0.147 | +4.134, -0.147 |
+| `func` | +0.305, +0.288 | +3.494, +0.152 | +4.125, +0.076 |
+| `shift` | +4.172, +0.288 | +6.040, +0.152 | +7.082, +0.076 |
+| `bist` | +0.305, +0.288 | +3.494, +0.152 | +4.125, +0.076 |
+
+From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
+generated by `make ir-em-report` from signoff-6 on the release build): the
+peak workload (the bench's `workload` run: all 2,048 connections active
+with the line full, Nrm of 8, the receive port saturated with backward RM
+cells) takes 53.48 mW at the slow corner (1.08 V, 125 C), 49.10 mW of it
+on the core grid, 45.5 mA on each of VDD and VSS. At 1.25 times that load
+the static drop is 0.69% on VDD and 0.47% on VSS against 2%, and the worst
+electromigration ratio against 60% of the technology LEF's DC limit is
+0.569 (VSS, Metal1).
 
 ## RTL freeze
 
@@ -88,7 +108,9 @@ its commit message.
 
 ## What is done and what is open
 
-Release 1.0 has not been made. Nothing is signed off.
+Release 1.0 is made (commit 78ce2a9, record
+[runs/release_1.0.rst](runs/release_1.0.rst)). It is not signed off: the
+sign-off command's verdict is SIGNOFF OPEN (signoff-6), held by the items under Open.
 
 Done:
 
@@ -112,9 +134,17 @@ Done:
   [doc/spec/gds.rst](doc/spec/gds.rst)).
 - The ECO stage on the routed database (`make eco`): extraction in a
   session of its own, repair with strong drivers on every net that the
-  extraction reads over its limit, the changed nets routed again among the
-  standing wires, antenna rounds, and a timing round on a fresh extraction
-  ([runs/closure_third.rst](runs/closure_third.rst)).
+  extraction reads over its limit, SRAM inputs over their limit buffered at
+  the pin, the changed nets routed again among the standing wires, antenna
+  rounds, and a timing round on a fresh extraction
+  ([runs/closure_third.rst](runs/closure_third.rst),
+  [runs/release_1.0.rst](runs/release_1.0.rst)). On the release build it
+  took setup from -0.750 to +0.091 ns and hold from -0.133 to +0.036 ns in
+  its own extraction, and left no pin over a limit but the pads.
+- Timing in all three modes and corners, with every margin kept (scan
+  flops, clock gates, 5% OCV, the specification's uncertainties):
+  sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
+  `exceptions` pass on the release build.
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
@@ -122,14 +152,15 @@ Done:
   memory BIST of all ten macros on the final netlist (`bist-final`), the
   hand-off views against sign-off's port timing (`check-views`) and the
   generated IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
-  made from signoff-5 on route-3). `make signoff` runs the command and all of them, the
-  checks on the layout beside the command; `scripts/release_run.sh` runs
-  `make signoff` in a clean clone of one commit with an empty build folder
-  and the command's release run beside it.
+  made from signoff-6 on the release build). `make signoff` runs the
+  command and all of them, the checks on the layout beside the command;
+  `scripts/release_run.sh` runs `make signoff` in a clean clone of one
+  commit with an empty build folder and the command's release run beside
+  it.
 - Complete sign-off runs of the whole design in all three modes:
   signoff-2 (route-1), signoff-3 (route-2), signoff-4 (route-2 with the
-  ECO, longest DRC deck unfinished) and signoff-5 (route-3, one commit's
-  make build), each with every miss listed.
+  ECO, longest DRC deck unfinished), signoff-5 (route-3) and signoff-6
+  (release 1.0), each with every miss listed.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
   four-state simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, `signoff` lock,
@@ -138,35 +169,27 @@ Done:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- A routed layout of this commit's flow, and its sign-off. route-3
-  (signoff-5) predates the ECO stage's timing round and the macro clock
-  buffers; a trial of the timing round on route-3's database passed
-  sign-off's `slack` group, and a second trial with the SRAM pins buffered
-  was stopped in detailed routing, unjudged
-  ([runs/closure_third.rst](runs/closure_third.rst)).
-- Hold on route-3: -0.147 ns at `u_rate1` `A_DIN[8]`, after the ECO's
-  repair sped that path while it still timed the changed net with its old
-  wire.
-- Slew on route-3: five SRAM BIST input pins at the slow corner (worst
-  `u_param2/A_BIST_DIN[0]`, 1.354 ns against 0.595, behind an
-  `sg13g2_buf_8` on a long net); one at the typical and fast corners.
-- Clock-net width: 1,606 pin-access pieces of the trunk nets at minimum
-  width, because the detailed router tapers a non-default-rule wire where
-  it meets a pin and the installed OpenROAD has no command to stop that;
-  `make check-clock-width` fails on them.
-- `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table: its own 0.249 pF
-  pin capacitance adds to the 10 pF board load, and every tri-state pad of
-  the kit has tables that end at 10 pF.
-- Sign-off's `top_layer` item counts the ports on their bond pads; the
-  project's own signal-layer check stands in for it (a `tool:` row, tried
-  again with signoff 1.6d in signoff-5).
+- `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
+  corner: its own 0.25 pF pin capacitance adds to the 10 pF board load,
+  and every tri-state pad of the kit has tables that end at 10 pF. No
+  honest fix was found in the kit: the load is the board's and the pin is
+  the pad's.
+- Sign-off's `top_layer` item counts the 60 signal ports on their bond
+  pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
+  `tool:` row, tried again with signoff 1.6d on the release build. The
+  project's own signal-layer check stands in for it and passes.
+- Clock-net width (own check `make check-clock-width` fails): 1,634
+  pieces of the trunk nets at minimum width, all pin access (1,624 over a
+  cell of their net, 10 just outside a cell outline). The detailed router
+  tapers a non-default-rule wire where it meets a pin and the installed
+  OpenROAD has no command to stop that; drawing every such piece at the
+  rule's width after routing gave 114 new spacing markers in the router's
+  checker ([runs/release_1.0.rst](runs/release_1.0.rst)).
 - The kit's antenna deck made stricter (no credit for a diode that only a
-  higher metal joins) marks four gate areas in two cells on route-3 at a
-  ratio of 202.4 on Metal4 against 200 (15 gates up to 597 on route-2);
-  `signoff help closing` allows up to 220 for that deck. Sign-off's
-  antenna check passes them.
-- `make signoff` has not yet run end to end from a clean checkout, and
-  release 1.0 has not been made.
+  higher metal joins) was last run on route-3 (four gate areas at a ratio
+  of 202.4 on Metal4 against 200; `signoff help closing` allows up to 220
+  for that deck); it has not been run on the release build. Sign-off's
+  antenna check passes the release build.
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches
@@ -195,8 +218,8 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 20 minutes in a clean clone of
-b5719ad, while an ECO trial shared the machine.
+--early` on the placed database. CI took 21 minutes in a clean clone of
+78ce2a9, beside the release run's first stages.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
@@ -204,7 +227,9 @@ netlist with and without physical cells, SDC of each mode, the monitor's
 views; see [doc/integration.rst](doc/integration.rst)), runs `signoff run signoff/abr_chip.toml`, and every script
 of [doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read
 only the layout beside the command, those that read its results after it.
-It takes hours and is not part of CI. `scripts/release_run.sh COMMIT
+It takes hours and is not part of CI: from a clean clone of 78ce2a9
+the flow took 157 minutes and the sign-off run about 125 minutes more, beside
+the command's release run. `scripts/release_run.sh COMMIT
 FOLDER` runs it in a clean clone with an empty build folder and starts
 `signoff run signoff/abr_chip.toml --release` beside it.
 

@@ -54,3 +54,8 @@ of each run are in this folder.
 | signoff-5 | route-3 (make build of 3b1b1b5) | GDS, complete sign-off, SIGNOFF FAIL (hold; stale clock-slew row) | +0.141 (func, bist) | 0 | -0.147 (fast, typical) | 0 | 0 markers | 0.94 | [closure_third.rst](closure_third.rst) |
 | trial-1 | route-3's ECO database, timing round of the ECO stage | ECO round, sign-off of slack and electrical only | +0.026 (sign-off) | 0 | +0.040 (sign-off) | | 0 router violations, 0 antenna nets | | [closure_third.rst](closure_third.rst) |
 | trial-2 | trial-1's database, 6 SRAM pins buffered at the pin (ECO stage of 1f59875) | ECO round, detailed route | | | | | stopped unfinished in the router's third iteration (2,467 markers) | | [closure_third.rst](closure_third.rst) |
+| release-1 | make signoff from a clean clone of 78ce2a9, empty build folder | GDS and views (157 minutes) | +0.091 after the ECO (own extraction, slow) | 0 | +0.036 after the ECO (own) | 0 | 0 router violations, 0 antenna nets | 0.94 | [release_1.0.rst](release_1.0.rst) |
+| signoff-6 | release-1, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav) | +0.305 (func, bist) | 0 | +0.076 (fast) | 0 | 0 markers, every deck | 0.94 | [release_1.0.rst](release_1.0.rst) |
+| release-check-1 | release-1, `--release` beside signoff-6 | release run, SIGNOFF FAIL (`routing`, `electrical`, `record`) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
+| record-1 | release-1, `--only` timing, placement, power and routing groups with `--record` | runs/signoff.csv renewed (76101ed) | +0.305 | 0 | +0.076 | | | | [release_1.0.rst](release_1.0.rst) |
+| cw-widen | release-1's final.def with every tapered clock piece drawn at the rule's width | router's checker on the whole die | | | | | 161 markers against 53 unchanged: 114 new spacing markers | | [release_1.0.rst](release_1.0.rst) |
