@@ -98,7 +98,12 @@ and ``final.odb`` of the release build):
   (committed as 76101ed; the file is not an input of any flow stage).
 - release-check-2: ``signoff run signoff/abr_chip.toml --release -j 8``
   on the same build, in the same clone checked out at 76101ed, whose files
-  differ from 78ce2a9 only in ``runs/signoff.csv``. Still running when this record was written.
+  differ from 78ce2a9 only in ``runs/signoff.csv``. SIGNOFF FAIL on
+  ``routing`` (the ``top_layer`` ``tool:`` row) and ``electrical`` (the
+  ``rx_clav`` pad load) alone; 27 checks passed, ``record`` with 25 of 25
+  figures within 2% of the renewed file, DRC (without the extra decks) in
+  3,713 s, LVS 27 of 27. These two rows are what holds the release run: an
+  open row fails it, so it cannot pass while they stand.
 
 Worst slack (ns) per mode and corner, setup and hold, from record-1's
 report; signoff-6 and both release checks passed ``slack`` on the same

@@ -34,8 +34,11 @@ that judged it; [runs/release_1.0.rst](runs/release_1.0.rst) is its record.
   signoff-6 at 78ce2a9, ended SIGNOFF FAIL on `routing` and `electrical`,
   whose open rows a release run counts as failures, and on `record`, since
   `runs/signoff.csv` still held signoff-5's figures. release-check-2, on
-  the same build after the file was renewed from it (76101ed), was still
-  running when this README was written.
+  the same build after the file was renewed from it (76101ed), ended
+  SIGNOFF FAIL on `routing` and `electrical` alone: 27 checks passed,
+  `record` among them (25 of 25 figures within 2%). The rows that held it
+  are the `top_layer` `tool:` row and the `rx_clav` pad load; while they
+  stand, a release run cannot pass.
 - The project's own checks on the same build: all pass except the clock-net
   width check (pin access at minimum width, below).
 

@@ -59,3 +59,4 @@ of each run are in this folder.
 | release-check-1 | release-1, `--release` beside signoff-6 | release run, SIGNOFF FAIL (`routing`, `electrical`, `record`) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
 | record-1 | release-1, `--only` timing, placement, power and routing groups with `--record` | runs/signoff.csv renewed (76101ed) | +0.305 | 0 | +0.076 | | | | [release_1.0.rst](release_1.0.rst) |
 | cw-widen | release-1's final.def with every tapered clock piece drawn at the rule's width | router's checker on the whole die | | | | | 161 markers against 53 unchanged: 114 new spacing markers | | [release_1.0.rst](release_1.0.rst) |
+| release-check-2 | release-1, `--release` at 76101ed (renewed runs/signoff.csv) | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
