@@ -28,13 +28,14 @@ CTS_INPUTS := flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/place.odb
 GRT_INPUTS := flow/grt.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/grt.odb
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
-FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/eco.odb
+WIDEN_INPUTS := flow/widen.tcl flow/widen_session.tcl flow/widen.py $(SETTINGS) $(FLOW_BUILD)/eco.odb
+FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/widen.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
 PICTURE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT)/sg13g2_io/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(CURDIR)/views/pvt_monitor.lef
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds views check-floorplan check-floorplan-bad bench lint clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco widen final gds views check-floorplan check-floorplan-bad bench lint clean-flow FORCE
 
 all: place check-floorplan
 
@@ -46,6 +47,7 @@ cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+widen: $(FLOW_BUILD)/widen.odb
 final: $(FLOW_BUILD)/final.odb
 
 # Content hashes of each stage's inputs; a stamp is rewritten only when its hash changes
@@ -79,7 +81,10 @@ $(STAMPS)/route.sha: $(FLOW_BUILD)/grt.odb FORCE
 $(STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-$(STAMPS)/final.sha: $(FLOW_BUILD)/eco.odb FORCE
+$(STAMPS)/widen.sha: $(FLOW_BUILD)/eco.odb FORCE
+	$(call stamp,$(WIDEN_INPUTS))
+
+$(STAMPS)/final.sha: $(FLOW_BUILD)/widen.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(STAMPS)/gds.sha: $(FLOW_BUILD)/final.odb FORCE
@@ -126,6 +131,11 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: openroad"
 	openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco.log; exit 1)
 	@grep -h "^eco:" $(FLOW_BUILD)/eco.log
+
+$(FLOW_BUILD)/widen.odb: $(STAMPS)/widen.sha
+	@echo "widen: openroad"
+	openroad -no_init -exit flow/widen.tcl > $(FLOW_BUILD)/widen.log 2>&1 || (tail -30 $(FLOW_BUILD)/widen.log; exit 1)
+	@grep -h "^widen:" $(FLOW_BUILD)/widen.log
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sha
 	@echo "final: openroad"
@@ -293,6 +303,18 @@ check-clock-width: $(FLOW_BUILD)/final.odb
 	openroad -no_init -exit scripts/check_clock_width.tcl
 
 # The width check must count the pad net of core_clk, redrawn at default width, as more narrow segments
+# The clock-width stage's judgement: a marker that the unchanged layout lacks fails the stage
+.PHONY: widen-bad
+widen-bad:
+	@echo "widen-bad: expecting one added marker"
+	@same=$$(python3 flow/widen.py count tests/cases/widen_base_markers.rpt tests/cases/widen_base_markers.rpt); \
+	added=$$(python3 flow/widen.py count tests/cases/widen_added_marker.rpt tests/cases/widen_base_markers.rpt); \
+	if [ "$$same" = 0 ] && [ "$$added" = 1 ]; then \
+	    echo "widen-bad: PASS, the added marker was counted ($$added) and the unchanged report gave $$same"; \
+	else \
+	    echo "widen-bad: FAIL, counted $$added added and $$same unchanged"; exit 1; \
+	fi
+
 check-clock-width-bad: $(FLOW_BUILD)/final.odb
 	@echo "check-clock-width-bad: expecting more narrow segments on core_clk"
 	@openroad -no_init -exit scripts/check_clock_width.tcl > $(FLOW_BUILD)/check_clock_width_base.log 2>&1 || true
@@ -504,7 +526,7 @@ signoff: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
 .PHONY: bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad

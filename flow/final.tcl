@@ -3,10 +3,10 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# Read views and the database after the ECO
+# Read views and the database after the ECO and the clock-width stage
 read_physical_views
 read_timing_views
-read_db $build_dir/eco.odb
+read_db $build_dir/widen.odb
 global_connect
 
 # Write the database, the DEF and the netlists before extraction

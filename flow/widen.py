@@ -1,0 +1,342 @@
+"""DEF edits of the clock-width stage (flow/widen.tcl runs each step).
+
+clean SRC DST         make a DEF that OpenROAD wrote readable by its DEF reader
+widen SRC DST         draw every tapered piece of the clock_double nets at the rule's width
+victims DEF RPT BASE OUT
+                      list the other nets that a clock net's new markers name (new: not in the report BASE)
+count RPT BASE        print how many markers of RPT are not in BASE
+fill DEF RPT BASE OUT fill each new marker on one clock net alone with a patch of that net
+shift DEF ORIG RPT BASE OUT
+                      move the widened pieces near a new marker away from it (ORIG: the DEF before widening)
+patches DEF OUT       list the clock nets' patches as net, layer and box
+hold DEF VICTIMS OUT  copy of the DEF with the victims' wiring removed, for the rerouting session
+splice WIDE ROUTED VICTIMS OUT
+                      the widened DEF with every net that the rerouting session changed taken from it
+"""
+import re
+import sys
+
+NDR = 'clock_double'
+
+
+def section(lines, name):
+    """Index of the first and the END line of a DEF section."""
+    start = next(i for i, s in enumerate(lines) if s.startswith(name + ' '))
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith('END ' + name))
+    return start, end
+
+
+def nets(lines):
+    """Map each regular net's name to its list of lines, in file order."""
+    start, end = section(lines, 'NETS')
+    out = {}
+    name = None
+    for s in lines[start + 1:end]:
+        if s.startswith('    - '):
+            name = s.split()[1].replace('\\', '')
+            out[name] = []
+        out[name].append(s)
+    return out
+
+
+def ndr_nets(blocks):
+    return {n for n, text in blocks.items() if any('NONDEFAULTRULE ' + NDR in s for s in text)}
+
+
+def read(path):
+    with open(path) as f:
+        return f.read().split('\n')
+
+
+def write(path, lines):
+    with open(path, 'w') as f:
+        f.write('\n'.join(lines))
+
+
+def clean(src, dst):
+    """Copy a DEF that OpenROAD wrote into one that its own DEF reader takes: it refuses the soft partial blockages that it writes."""
+    write(dst, [s.replace('+ SOFT + PARTIAL', '+ PARTIAL') for s in read(src)])
+    print('clean: %s' % dst)
+
+
+def widen(src, dst):
+    """Remove TAPER from the clock_double nets' wiring and widen their patches to the rule's width."""
+    lines = read(src)
+    widths = {}
+    start, end = section(lines, 'NONDEFAULTRULES')
+    for s in lines[start:end]:
+        m = re.match(r'\s+\+ LAYER (\S+) WIDTH (\d+)', s)
+        if m:
+            widths[m.group(1)] = int(m.group(2))
+    nstart, nend = section(lines, 'NETS')
+    in_ndr = False
+    counts = {'segments': 0, 'patches': 0, 'vias': 0}
+    for i in range(nstart + 1, nend):
+        s = lines[i]
+        if s.startswith('    - '):
+            in_ndr = False
+        if 'NONDEFAULTRULE ' + NDR in s:
+            in_ndr = True
+        if not in_ndr or ' TAPER ' not in s:
+            continue
+        layer = re.search(r'(?:ROUTED|NEW) (\S+) TAPER', s).group(1)
+        half = widths[layer] // 2
+        m = re.search(r'RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)', s)
+        if m:
+            x1, y1, x2, y2 = map(int, m.groups())
+            # A patch keeps its length and its side on the path; only its narrow side grows to the rule's width
+            if x2 - x1 < 2 * half:
+                x1, x2 = min(x1, -half), max(x2, half)
+            if y2 - y1 < 2 * half:
+                y1, y2 = min(y1, -half), max(y2, half)
+            s = s[:m.start()] + 'RECT ( %d %d %d %d )' % (x1, y1, x2, y2) + s[m.end():]
+            counts['patches'] += 1
+        elif re.search(r'\) \(', s):
+            counts['segments'] += 1
+        else:
+            counts['vias'] += 1
+        lines[i] = s.replace(' TAPER ', ' ', 1)
+    write(dst, lines)
+    print('widen: %(segments)d segments, %(patches)d patches and %(vias)d via lines drawn at the rule\'s width' % counts)
+
+
+def markers(path):
+    """Markers of a detailed_route -output_drc or check_drc report: (type, nets, bbox text)."""
+    out = []
+    cur = None
+    for s in open(path):
+        if s.startswith('violation type:'):
+            cur = [s.split(':', 1)[1].strip(), [], '']
+            out.append(cur)
+        elif 'srcs:' in s:
+            cur[1] = [t.split(':', 1)[1].replace('\\', '') for t in s.split('srcs:')[1].split()]
+        elif 'bbox' in s:
+            cur[2] = s.strip()
+    return out
+
+
+def new_markers(rpt, base):
+    """Markers of rpt that the unchanged layout's report base does not hold."""
+    seen = {(k, tuple(n), b) for k, n, b in markers(base)}
+    return [(k, n, b) for k, n, b in markers(rpt) if (k, tuple(n), b) not in seen]
+
+
+def count(rpt, base):
+    """Print how many markers of rpt the report base does not hold."""
+    print(len(new_markers(rpt, base)))
+
+
+def victims(def_path, rpt, base, out):
+    """The nets other than the clock_double nets that the new markers name."""
+    clocks = ndr_nets(nets(read(def_path)))
+    found = set()
+    pairs = 0
+    for kind, names, box in new_markers(rpt, base):
+        others = [n for n in names if n not in clocks]
+        found.update(others)
+        if len(names) > 1 and not others:
+            pairs += 1
+    with open(out, 'w') as f:
+        f.write(''.join(n + '\n' for n in sorted(found)))
+    print('victims: %d nets other than clock nets in the new markers, %d new markers between two clock nets'
+          % (len(found), pairs))
+
+
+def fill(def_path, rpt, base, out):
+    """Fill each new marker that names one clock_double net alone, a gap between two of its own shapes, with a patch of that net."""
+    lines = read(def_path)
+    clocks = ndr_nets(nets(lines))
+    patches = {}
+    for kind, names, box in new_markers(rpt, base):
+        if len(names) != 1 or names[0] not in clocks:
+            continue
+        m = re.match(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)', box)
+        x1, y1, x2, y2 = (int(round(float(v) * 1000)) for v in m.groups()[:4])
+        # The patch hangs from the gap's lower left corner, which lies on the manufacturing grid as the shapes do
+        patches.setdefault(names[0], []).append('      NEW %s ( %d %d ) RECT ( 0 0 %d %d )'
+                                                % (m.group(5), x1, y1, x2 - x1, y2 - y1))
+    start, end = section(lines, 'NETS')
+    name = None
+    filled = 0
+    for i in range(start + 1, end):
+        s = lines[i]
+        if s.startswith('    - '):
+            name = s.split()[1].replace('\\', '')
+        if name in patches and s.rstrip().endswith(';'):
+            body = s.rstrip()[:-1].rstrip()
+            lines[i] = '\n'.join([body] + patches[name][:-1] + [patches[name][-1] + ' ;'])
+            filled += len(patches.pop(name))
+    if patches:
+        raise SystemExit('fill: nets not found: %s' % ', '.join(sorted(patches)[:3]))
+    write(out, lines)
+    print('fill: %d gaps of the clock nets filled' % filled)
+
+
+def ndr_widths(lines):
+    widths = {}
+    start, end = section(lines, 'NONDEFAULTRULES')
+    for s in lines[start:end]:
+        m = re.match(r'\s+\+ LAYER (\S+) WIDTH (\d+)', s)
+        if m:
+            widths[m.group(1)] = int(m.group(2))
+    return widths
+
+
+def box_of(text):
+    m = re.match(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)', text)
+    return [int(round(float(v) * 1000)) for v in m.groups()[:4]], m.group(5)
+
+
+def shift(def_path, orig_path, rpt, base, out):
+    """Move each widened piece of a clock net that lies near a new marker of that net by a quarter of the rule's width away from the marker.
+
+    The piece keeps the ground of the tapered piece that it replaces, so it still covers the vias and pins on the path's centre line."""
+    lines = read(def_path)
+    orig = nets(read(orig_path))
+    widths = ndr_widths(lines)
+    current = nets(lines)
+    clocks = ndr_nets(current)
+    near = {}
+    for kind, names, text in new_markers(rpt, base):
+        box, layer = box_of(text)
+        for name in names:
+            if name in clocks:
+                near.setdefault(name, []).append((box, layer))
+    start, end = section(lines, 'NETS')
+    index = {}
+    name = None
+    for i in range(start + 1, end):
+        if lines[i].startswith('    - '):
+            name = lines[i].split()[1].replace('\\', '')
+            index[name] = i
+    moved = 0
+    for name, boxes in near.items():
+        first = index[name]
+        for k, old in enumerate(orig[name]):
+            if ' TAPER ' not in old:
+                continue
+            s = lines[first + k]
+            layer = re.search(r'(?:ROUTED|NEW) (\S+)', s).group(1)
+            half = widths[layer] // 2
+            quarter = half // 2
+            pts = re.findall(r'\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)', s)
+            rect = re.search(r'RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)', s)
+            x0, y0 = int(pts[0][0]), int(pts[0][1])
+            if rect:
+                a, b, c, d = map(int, rect.groups())
+                shape = [x0 + a, y0 + b, x0 + c, y0 + d]
+                o = re.search(r'RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)', old)
+                oa, ob, oc, od = map(int, o.groups())
+                grown_x = (a, c) != (oa, oc)
+            elif len(pts) == 2:
+                x1 = x0 if pts[1][0] == '*' else int(pts[1][0])
+                y1 = y0 if pts[1][1] == '*' else int(pts[1][1])
+                if (x0, y0) == (x1, y1):
+                    continue
+                shape = [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half]
+                grown_x = x0 == x1
+            else:
+                continue
+            for box, mlayer in boxes:
+                if mlayer != layer:
+                    continue
+                gap = max(box[0] - shape[2], shape[0] - box[2], box[1] - shape[3], shape[1] - box[3])
+                if gap > 2 * half:
+                    continue
+                if grown_x:
+                    step = quarter if (box[0] + box[2]) < (shape[0] + shape[2]) else -quarter
+                    if rect:
+                        s = s[:rect.start()] + 'RECT ( %d %d %d %d )' % (a + step, b, c + step, d) + s[rect.end():]
+                    else:
+                        s = re.sub(r'\( %d ' % x0, '( %d ' % (x0 + step), s, count=1)
+                else:
+                    step = quarter if (box[1] + box[3]) < (shape[1] + shape[3]) else -quarter
+                    if rect:
+                        s = s[:rect.start()] + 'RECT ( %d %d %d %d )' % (a, b + step, c, d + step) + s[rect.end():]
+                    else:
+                        s = re.sub(r'\( (-?\d+) %d ' % y0, lambda m: '( %s %d ' % (m.group(1), y0 + step), s, count=1)
+                lines[first + k] = s
+                moved += 1
+                break
+    write(out, lines)
+    print('shift: %d widened pieces moved away from %d new markers' % (moved, sum(len(b) for b in near.values())))
+
+
+def patches(def_path, out):
+    """List the patches (RECT) of the clock_double nets as net (as the DEF writes it), layer and box, for the session that holds those nets as special wiring."""
+    lines = read(def_path)
+    start, end = section(lines, 'NETS')
+    name = None
+    ndr = False
+    rows = []
+    for s in lines[start + 1:end]:
+        if s.startswith('    - '):
+            name = s.split()[1]
+            ndr = False
+        if 'NONDEFAULTRULE ' + NDR in s:
+            ndr = True
+        m = re.search(r'(?:ROUTED|NEW) (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)', s)
+        if ndr and m:
+            layer = m.group(1)
+            x, y, a, b, c, d = map(int, m.groups()[1:])
+            rows.append('%s %s %d %d %d %d\n' % (name, layer, x + a, y + b, x + c, y + d))
+    with open(out, 'w') as f:
+        f.write(''.join(rows))
+    print('patches: %d patches of the clock nets' % len(rows))
+
+
+def hold(def_path, victims_path, out):
+    """The DEF with the victims' wiring removed (their connections stay)."""
+    lines = read(def_path)
+    names = set(open(victims_path).read().split())
+    start, end = section(lines, 'NETS')
+    keep = lines[:start + 1]
+    name = None
+    routed = False
+    removed = 0
+    for s in lines[start + 1:end]:
+        if s.startswith('    - '):
+            name = s.split()[1].replace('\\', '')
+            routed = False
+        if name in names:
+            if s.lstrip().startswith('+ ROUTED'):
+                routed = True
+                removed += 1
+            if routed:
+                if s.rstrip().endswith(';'):
+                    keep.append('      ;')
+                continue
+        keep.append(s)
+    keep += lines[end:]
+    write(out, keep)
+    print('hold: wiring of %d nets removed' % removed)
+
+
+def splice(wide, routed, victims_path, out):
+    """The widened DEF with each regular net that the rerouting session changed taken from that session."""
+    base = read(wide)
+    new = read(routed)
+    held = ndr_nets(nets(base))
+    new_nets = nets(new)
+    names = set(open(victims_path).read().split())
+    vstart, vend = section(base, 'VIAS')
+    nvstart, nvend = section(new, 'VIAS')
+    start, end = section(base, 'NETS')
+    lines = base[:vstart] + new[nvstart:nvend] + base[vend:start + 1]
+    changed = 0
+    missing = [n for n in names if n not in new_nets]
+    if missing:
+        raise SystemExit('splice: %d victims missing from the routed DEF, first %s' % (len(missing), missing[0]))
+    for name, text in nets(base).items():
+        if name not in held and name in new_nets and new_nets[name] != text:
+            text = new_nets[name]
+            changed += 1
+        lines += text
+    lines += base[end:]
+    write(out, lines)
+    print('splice: %d nets taken from the rerouting session (%d victims)' % (changed, len(names)))
+
+
+if __name__ == '__main__':
+    step, args = sys.argv[1], sys.argv[2:]
+    {'clean': clean, 'widen': widen, 'count': count, 'shift': shift, 'patches': patches, 'victims': victims, 'fill': fill, 'hold': hold, 'splice': splice}[step](*args)

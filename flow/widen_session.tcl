@@ -1,0 +1,104 @@
+# One session of the clock-width stage, read from a DEF (flow/widen.tcl runs them)
+# WIDEN_STEP is check (the router's checker on WIDEN_DEF, to WIDEN_OUT), held (the router's checker on WIDEN_DEF with the clock_double nets held as special wiring, to WIDEN_OUT), route (reroute the nets that WIDEN_DEF leaves unrouted while the clock_double nets stand as special wiring, to WIDEN_OUT) or save (write WIDEN_DEF as the stage's database WIDEN_OUT).
+
+source flow/settings.tcl
+set_thread_count [expr {[info exists ::env(WIDEN_THREADS)] ? $::env(WIDEN_THREADS) : $route_thread_count}]
+read_physical_views
+set work_def $::env(WIDEN_DEF)
+read_def $work_def
+set block [ord::get_db_block]
+set step $::env(WIDEN_STEP)
+set out $::env(WIDEN_OUT)
+
+# Make each clock_double net special, its wire's shapes becoming special wiring that the router keeps as it is
+# The router otherwise reroutes a clock net beside a marker and draws its pin access at the minimum width again.
+proc hold_clock_nets {} {
+    global clock_ndr block
+    set ndr [$block findNonDefaultRule $clock_ndr]
+    set held 0
+    set boxes 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne $ndr} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set point [$piece cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr boxes
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    # The path iterator leaves out the patches (RECT) of a wire: take them from the DEF
+    global work_def
+    exec python3 flow/widen.py patches $work_def $work_def.patches
+    set tech [ord::get_db_tech]
+    set stream [open $work_def.patches]
+    while {[gets $stream row] >= 0} {
+        lassign [split $row " "] name layer x1 y1 x2 y2
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "widen_session: no net $name"
+        }
+        set swire [lindex [$net getSWires] 0]
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        incr boxes
+    }
+    close $stream
+    puts "widen_session: $held clock nets held as $boxes special shapes"
+}
+
+# Count the markers of a report
+proc count_markers {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
+}
+
+if {$step eq "check"} {
+    drt::check_drc -output_file $out -marker_name widen
+    puts "widen_session: [count_markers $out] markers"
+} elseif {$step eq "held"} {
+    hold_clock_nets
+    drt::check_drc -output_file $out -marker_name widen
+    puts "widen_session: [count_markers $out] markers"
+} elseif {$step eq "route"} {
+    hold_clock_nets
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    # The standing wires take their tracks from the global router's view; no extra derating
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
+    global_route -allow_congestion -verbose
+    # A trial on the release build of 78ce2a9 reached its last marker in the sixth iteration and kept it through the 64th; what the router leaves goes to the next round
+    detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter 12
+    puts "widen_session: [count_markers $out.drc.rpt] markers left by the router"
+    write_def $out
+} elseif {$step eq "save"} {
+    global_connect
+    write_db $out
+    set antennas [check_antennas -report_file $out.antenna.rpt]
+    set stream [open $out.antenna.txt w]
+    puts $stream $antennas
+    close $stream
+    puts "widen_session: wrote $out, $antennas nets over an antenna ratio"
+} else {
+    puts "widen_session: unknown step $step"
+    exit 1
+}
