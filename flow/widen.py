@@ -6,8 +6,9 @@ victims DEF RPT BASE OUT
                       list the other nets that a clock net's new markers name (new: not in the report BASE)
 count RPT BASE        print how many markers of RPT are not in BASE
 fill DEF RPT BASE OUT fill each new marker on one clock net alone with a patch of that net
-shift DEF ORIG RPT BASE OUT
+shift DEF ORIG RPT BASE OUT [fixed|all]
                       move the widened pieces near a new marker away from it (ORIG: the DEF before widening)
+flatten DEF OUT       copy with each clock-net segment also drawn as a patch, for the checks
 patches DEF OUT       list the clock nets' patches as net, layer and box
 hold DEF VICTIMS OUT  copy of the DEF with the victims' wiring removed, for the rerouting session
 splice WIDE ROUTED VICTIMS OUT
@@ -37,6 +38,11 @@ def nets(lines):
             out[name] = []
         out[name].append(s)
     return out
+
+
+def special_nets(lines):
+    start, end = section(lines, 'SPECIALNETS')
+    return {s.split()[1].replace('\\', '') for s in lines[start + 1:end] if s.startswith('    - ')}
 
 
 def ndr_nets(blocks):
@@ -109,7 +115,9 @@ def markers(path):
             cur = [s.split(':', 1)[1].strip(), [], '']
             out.append(cur)
         elif 'srcs:' in s:
-            cur[1] = [t.split(':', 1)[1].replace('\\', '') for t in s.split('srcs:')[1].split()]
+            # Nets by name; any other source (an instance's pin or obstruction) keeps its kind as a prefix
+            cur[1] = [t.split(':', 1)[1].replace('\\', '') if t.startswith('net:') else t.replace('\\', '')
+                      for t in s.split('srcs:')[1].split()]
         elif 'bbox' in s:
             cur[2] = s.strip()
     return out
@@ -127,14 +135,16 @@ def count(rpt, base):
 
 
 def victims(def_path, rpt, base, out):
-    """The nets other than the clock_double nets that the new markers name."""
-    clocks = ndr_nets(nets(read(def_path)))
+    """The regular nets other than the clock_double nets that the new markers name (supply nets and instances cannot be rerouted)."""
+    lines = read(def_path)
+    regular = nets(lines)
+    clocks = ndr_nets(regular)
     found = set()
     pairs = 0
     for kind, names, box in new_markers(rpt, base):
-        others = [n for n in names if n not in clocks]
+        others = [n for n in names if n not in clocks and n in regular]
         found.update(others)
-        if len(names) > 1 and not others:
+        if len(names) > 1 and all(n in clocks for n in names):
             pairs += 1
     with open(out, 'w') as f:
         f.write(''.join(n + '\n' for n in sorted(found)))
@@ -187,10 +197,12 @@ def box_of(text):
     return [int(round(float(v) * 1000)) for v in m.groups()[:4]], m.group(5)
 
 
-def shift(def_path, orig_path, rpt, base, out):
+def shift(def_path, orig_path, rpt, base, out, which='all'):
     """Move each widened piece of a clock net that lies near a new marker of that net by a quarter of the rule's width away from the marker.
 
-    The piece keeps the ground of the tapered piece that it replaces, so it still covers the vias and pins on the path's centre line."""
+    which = 'fixed' takes only the markers that name a clock net beside a supply net or an instance, which no rerouting can clear; 'all' takes every
+    marker with a clock net and another source. The piece keeps the ground of the tapered piece that it replaces, so it still covers the vias and
+    pins on the path's centre line. A piece beside a marker with an instance is drawn tapered again, as the router drew it."""
     lines = read(def_path)
     orig = nets(read(orig_path))
     widths = ndr_widths(lines)
@@ -198,10 +210,15 @@ def shift(def_path, orig_path, rpt, base, out):
     clocks = ndr_nets(current)
     near = {}
     for kind, names, text in new_markers(rpt, base):
+        if len(names) < 2:
+            continue
+        if which == 'fixed' and all(n in current for n in names):
+            continue
         box, layer = box_of(text)
+        blocked = any(n.startswith('inst:') for n in names)
         for name in names:
             if name in clocks:
-                near.setdefault(name, []).append((box, layer))
+                near.setdefault(name, []).append((box, layer, blocked))
     start, end = section(lines, 'NETS')
     index = {}
     name = None
@@ -210,6 +227,7 @@ def shift(def_path, orig_path, rpt, base, out):
             name = lines[i].split()[1].replace('\\', '')
             index[name] = i
     moved = 0
+    kept = 0
     for name, boxes in near.items():
         first = index[name]
         for k, old in enumerate(orig[name]):
@@ -237,12 +255,18 @@ def shift(def_path, orig_path, rpt, base, out):
                 grown_x = x0 == x1
             else:
                 continue
-            for box, mlayer in boxes:
+            for box, mlayer, blocked in boxes:
                 if mlayer != layer:
                     continue
                 gap = max(box[0] - shape[2], shape[0] - box[2], box[1] - shape[3], shape[1] - box[3])
                 if gap > 2 * half:
                     continue
+                if blocked:
+                    # A piece that meets an instance's own shapes (a pad's obstruction beside its pin) goes back to the router's taper
+                    restored = old if s.rstrip().endswith(';') else old.rstrip().rstrip(';').rstrip()
+                    lines[first + k] = restored
+                    kept += 1
+                    break
                 if grown_x:
                     step = quarter if (box[0] + box[2]) < (shape[0] + shape[2]) else -quarter
                     if rect:
@@ -259,7 +283,53 @@ def shift(def_path, orig_path, rpt, base, out):
                 moved += 1
                 break
     write(out, lines)
-    print('shift: %d widened pieces moved away from %d new markers' % (moved, sum(len(b) for b in near.values())))
+    print('shift: %d widened pieces moved away from %d new markers, %d left tapered beside an instance' % (moved, sum(len(b) for b in near.values()), kept))
+
+
+def flatten(def_path, out):
+    """Copy of the DEF in which every segment of a clock_double net also stands as a patch (RECT) of its full width and extension.
+
+    The router's checker passes a non-default-rule net's pieces inside its taper boxes; as patches they are judged like any shape, as sign-off judges them."""
+    lines = read(def_path)
+    widths = ndr_widths(lines)
+    start, end = section(lines, 'NETS')
+    ndr = False
+    added = 0
+    for i in range(start + 1, end):
+        s = lines[i]
+        if s.startswith('    - '):
+            ndr = False
+        if 'NONDEFAULTRULE ' + NDR in s:
+            ndr = True
+        if not ndr or ' TAPER ' in s or 'RECT' in s:
+            continue
+        m = re.search(r'(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: (\d+))? \) \( (-?\d+|\*) (-?\d+|\*)(?: (\d+))? \)', s)
+        if not m:
+            continue
+        layer = m.group(1)
+        half = widths[layer] // 2
+        x1, y1 = int(m.group(2)), int(m.group(3))
+        e1 = int(m.group(4)) if m.group(4) else half
+        x2 = x1 if m.group(5) == '*' else int(m.group(5))
+        y2 = y1 if m.group(6) == '*' else int(m.group(6))
+        e2 = int(m.group(7)) if m.group(7) else half
+        if (x1, y1) == (x2, y2):
+            continue
+        if y1 == y2:
+            lo, hi = (x1 - e1, x2 + e2) if x1 < x2 else (x2 - e2, x1 + e1)
+            box = (lo - x1, -half, hi - x1, half)
+        else:
+            lo, hi = (y1 - e1, y2 + e2) if y1 < y2 else (y2 - e2, y1 + e1)
+            box = (-half, lo - y1, half, hi - y1)
+        patch = '      NEW %s ( %d %d ) RECT ( %d %d %d %d )' % ((layer, x1, y1) + box)
+        body = s.rstrip()
+        if body.endswith(';'):
+            lines[i] = body[:-1].rstrip() + '\n' + patch + ' ;'
+        else:
+            lines[i] = s + '\n' + patch
+        added += 1
+    write(out, lines)
+    print('flatten: %d segments of the clock nets also drawn as patches' % added)
 
 
 def patches(def_path, out):
@@ -339,4 +409,4 @@ def splice(wide, routed, victims_path, out):
 
 if __name__ == '__main__':
     step, args = sys.argv[1], sys.argv[2:]
-    {'clean': clean, 'widen': widen, 'count': count, 'shift': shift, 'patches': patches, 'victims': victims, 'fill': fill, 'hold': hold, 'splice': splice}[step](*args)
+    {'clean': clean, 'flatten': flatten, 'widen': widen, 'count': count, 'shift': shift, 'patches': patches, 'victims': victims, 'fill': fill, 'hold': hold, 'splice': splice}[step](*args)

@@ -55,31 +55,29 @@ proc sessions {jobs {threads ""}} {
 }
 
 # Draw the tapered pieces at the rule's width, and judge the layout before and after with the router's checker
-# The plain check treats the clock nets as regular wiring of a non-default-rule net, and so passes their pieces within the router's taper boxes; the held check, with the clock nets as special wiring, does not (runs/clock_width.rst). The plain check finds the gaps that widening leaves between a clock net's own shapes; the held check judges spacing to the other nets.
+# The checks read a copy of each DEF in which every segment of a clock net also stands as a patch of its full size (flow/widen.py flatten), as sign-off's routing check draws them: read as a non-default-rule net's wiring, the pieces inside the router's taper boxes pass unjudged (runs/clock_width.rst).
+proc flat_check {def report} {
+    global work
+    set flat $work/[file rootname [file tail $def]]_flat.def
+    python_step flatten $def $flat
+    return [list check $flat $report]
+}
 python_step clean $work/eco.def $work/in.def
 python_step widen $work/in.def $work/wide.def
-lassign [sessions [list [list check $work/in.def $work/base_plain.rpt] [list check $work/wide.def $work/wide_plain.rpt]]] \
-    markers_plain_base markers_plain_wide
-python_step fill $work/wide.def $work/wide_plain.rpt $work/base_plain.rpt $work/filled.def
-lassign [sessions [list [list held $work/in.def $work/base.rpt] [list held $work/filled.def $work/wide.rpt]]] \
-    markers_base markers_wide
+lassign [sessions [list [flat_check $work/in.def $work/base.rpt] [flat_check $work/wide.def $work/wide.rpt]]] markers_base markers_wide
 
-# Rounds: reroute the nets other than the clock nets that the new markers name, with the clock nets held, and splice them back; judge the result with both checks
-# From the second round on, a widened piece near a marker that survived the rerouting moves away from it first, and gaps between a clock net's own shapes are filled.
-# A trial on the release build of 78ce2a9 left one marker after rerouting: a pin of the rerouted net lay 0.2 um from the widened pin access of a clock gate's output (runs/clock_width.rst).
-set widen_rounds 3
-set layout $work/filled.def
-set held $work/wide.rpt
-set plain $work/wide_plain.rpt
+# Rounds: move the widened pieces that meet a supply net or an instance, fill the gaps between a clock net's own shapes, reroute the other regular nets that the new markers name while the clock nets are held as special wiring, splice them back, and judge again
+# From the second round on, every widened piece beside a marker that outlived a rerouting moves as well.
+set widen_rounds 4
+set layout $work/wide.def
+set markers $work/wide.rpt
 set rerouted {}
 set markers_router {}
 for {set round 1} {$round <= $widen_rounds} {incr round} {
-    if {$round > 1} {
-        python_step shift $layout $work/in.def $held $work/base.rpt $work/shifted_$round.def
-        python_step fill $work/shifted_$round.def $plain $work/base_plain.rpt $work/filled_$round.def
-        set layout $work/filled_$round.def
-    }
-    python_step victims $layout $held $work/base.rpt $work/victims_$round.txt
+    python_step shift $layout $work/in.def $markers $work/base.rpt $work/shifted_$round.def [expr {$round == 1 ? "fixed" : "all"}]
+    python_step fill $work/shifted_$round.def $markers $work/base.rpt $work/filled_$round.def
+    set layout $work/filled_$round.def
+    python_step victims $layout $markers $work/base.rpt $work/victims_$round.txt
     set victims [split [string trim [exec cat $work/victims_$round.txt]] \n]
     if {[llength $victims]} {
         set rerouted [lsort -unique [concat $rerouted $victims]]
@@ -88,21 +86,17 @@ for {set round 1} {$round <= $widen_rounds} {incr round} {
         python_step splice $layout $work/routed_$round.def $work/victims_$round.txt $work/widen_$round.def
         set layout $work/widen_$round.def
     }
-    set held $work/after_$round.rpt
-    set plain $work/after_plain_$round.rpt
-    lassign [sessions [list [list held $layout $held] [list check $layout $plain]]] markers_after markers_plain_after
-    set added [exec python3 flow/widen.py count $held $work/base.rpt]
-    set added_plain [exec python3 flow/widen.py count $plain $work/base_plain.rpt]
-    puts "widen: round $round, $added held and $added_plain plain markers not in the unchanged layout"
-    if {$added == 0 && $added_plain == 0} break
+    set markers $work/after_$round.rpt
+    set markers_after [sessions [list [flat_check $layout $markers]]]
+    set added [exec python3 flow/widen.py count $markers $work/base.rpt]
+    puts "widen: round $round, $added markers not in the unchanged layout"
+    if {$added == 0} break
 }
 file copy -force $layout $work/widen.def
-file copy -force $held $work/after.rpt
+file copy -force $markers $work/after.rpt
 file copy -force $work/after.rpt $report_dir/widen_drc.rpt
 sessions [list [list save $work/widen.def $build_dir/widen.odb]]
 set figures [open $report_dir/widen_figures.txt w]
-puts $figures "plain_markers_before $markers_plain_base"
-puts $figures "plain_markers_widened $markers_plain_wide"
 puts $figures "markers_before $markers_base"
 puts $figures "markers_widened $markers_wide"
 puts $figures "nets_rerouted [llength $rerouted]"
@@ -110,13 +104,11 @@ puts $figures "rounds [expr {min($round, $widen_rounds)}]"
 puts $figures "router_markers $markers_router"
 puts $figures "markers_after $markers_after"
 puts $figures "markers_added $added"
-puts $figures "plain_markers_after $markers_plain_after"
-puts $figures "plain_markers_added $added_plain"
 puts $figures "antenna_nets [string trim [exec cat $build_dir/widen.odb.antenna.txt]]"
 puts $figures "minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $figures
-puts "widen: $markers_base held markers before, $markers_wide after widening, $markers_after after rerouting ($added not in the unchanged layout, $added_plain in the plain check)"
-if {$added > 0 || $added_plain > 0} {
-    puts "widen: FAIL markers added (reports $report_dir/widen_drc.rpt, $work/after_plain_*.rpt)"
+puts "widen: $markers_base markers before, $markers_wide after widening, $markers_after after the last round ($added not in the unchanged layout)"
+if {$added > 0} {
+    puts "widen: FAIL markers added (report $report_dir/widen_drc.rpt)"
     exit 1
 }

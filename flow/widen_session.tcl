@@ -1,5 +1,5 @@
 # One session of the clock-width stage, read from a DEF (flow/widen.tcl runs them)
-# WIDEN_STEP is check (the router's checker on WIDEN_DEF, to WIDEN_OUT), held (the router's checker on WIDEN_DEF with the clock_double nets held as special wiring, to WIDEN_OUT), route (reroute the nets that WIDEN_DEF leaves unrouted while the clock_double nets stand as special wiring, to WIDEN_OUT) or save (write WIDEN_DEF as the stage's database WIDEN_OUT).
+# WIDEN_STEP is check (the router's checker on WIDEN_DEF, to WIDEN_OUT), route (reroute the nets that WIDEN_DEF leaves unrouted while the clock_double nets stand as special wiring, to WIDEN_OUT) or save (write WIDEN_DEF as the stage's database WIDEN_OUT).
 
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(WIDEN_THREADS)] ? $::env(WIDEN_THREADS) : $route_thread_count}]
@@ -74,10 +74,6 @@ proc count_markers {report} {
 }
 
 if {$step eq "check"} {
-    drt::check_drc -output_file $out -marker_name widen
-    puts "widen_session: [count_markers $out] markers"
-} elseif {$step eq "held"} {
-    hold_clock_nets
     drt::check_drc -output_file $out -marker_name widen
     puts "widen_session: [count_markers $out] markers"
 } elseif {$step eq "route"} {
