@@ -764,6 +764,17 @@ check fails and exits with 1 when a clock has no trunk net, a trunk net is
 not routed, or any segment is under its limit. The last line is
 ``check_clock_width: PASS`` or ``check_clock_width: FAIL``.
 
+The layout that the check reads has been through the flow's clock-width
+stage (``flow/widen.tcl``, described in ``doc/spec/floorplan.rst``), which
+draws the router's tapered pin access at the rule's width. That stage judges
+its own result with the router's checker and fails when either of its checks
+holds a marker that the unchanged layout lacks; ``flow/widen.py count``
+makes that comparison. ``make widen-bad``, part of ``make ci``, gives it a
+report with one marker added to a base report
+(``tests/cases/widen_added_marker.rpt`` against
+``tests/cases/widen_base_markers.rpt``) and passes only when that marker is
+counted and the base against itself counts none.
+
 Clock insertion delay
 ---------------------
 

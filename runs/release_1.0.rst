@@ -201,8 +201,20 @@ and the own checks.
 The electromigration ratio of 0.569 lies 0.031 under the bar of 0.6, just
 outside the 0.03 at which the grid is to be strengthened; the worst
 segments are Metal1 rails under the central band. The stricter antenna
-deck of ``signoff help closing`` ran on the release GDS beside the
-sign-off runs and had not finished when this record was written.
+deck of ``signoff help closing`` (the kit's ``antenna.drc`` with a driver
+that only a higher metal joins not counted) ran on the release GDS
+afterwards, in 116 minutes: six gate areas of three nets over 200, none
+over the 220 that the help lets stand. The worst is a gate at (1709.82,
+896.62) um at a cumulative ratio of 200.5 (183.6 of it on Metal2); the
+other two nets reach 200.1 at (1338.43, 1170.20) and (1499.71, 890.48) um,
+most of it on Metal3 and Metal4. route-3's run had four gate areas at
+202.4.
+
+The ``top_layer`` row was tried again on the release build with signoff
+1.6d (run tl-1, ``signoff run signoff/abr_chip.toml --only routing``, 586
+seconds): the item failed as before, on 60 nets above Metal5 that are the
+signal ports on their TopMetal2 bond pads, the first at ``bist_mode``
+(649.000, 105.000) um.
 
 Clock-net width: an attempt to draw the pin access wide
 -------------------------------------------------------

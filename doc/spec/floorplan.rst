@@ -409,16 +409,45 @@ apart.
 
 Every clock net that drives a buffer, inverter or clock gate, the pad's own
 net included, is routed at twice the minimum width and spacing through the
-non-default rule ``clock_double`` (782 nets on the release build). The detailed router tapers
-these wires to the minimum width where they meet a pin, and the installed
-OpenROAD has no command to keep the width there, so the pin-access pieces
-of trunk nets stay at the minimum width (1,634 pieces on the release
-build of 78ce2a9, 10 of them just outside a cell outline). Drawing them at
-the rule's width after routing made 114 spacing markers in the router's
-checker (``runs/release_1.0.rst``). The nets that drive only
-register, latch and macro clock pins keep the minimum width. The tree
-builder's dummy loads, buffers whose output drives nothing, do not make a
-net a trunk net.
+non-default rule ``clock_double`` (782 nets). The detailed router tapers
+these wires to the minimum width within three pitches of every instance pin
+(1,634 pieces on the release build of 78ce2a9), and the installed OpenROAD
+has no command to stop it. The clock-width stage after the ECO
+(``make widen``, ``flow/widen.tcl``) draws those pieces at the rule's width
+instead:
+
+1. It writes the ECO's database as a DEF and removes the taper from every
+   piece of the ``clock_double`` nets, widening their patches to the rule's
+   width too (``flow/widen.py widen``).
+2. The router's checker (``drt::check_drc``) judges the layout before and
+   after, on a copy of the DEF in which every clock segment also stands as
+   a patch of its full size (``flow/widen.py flatten``), as sign-off's
+   routing check draws it; read as a non-default-rule net's wiring, the
+   pieces in the router's taper boxes would pass unjudged.
+3. In each round, a widened piece beside a marker with a supply net moves
+   0.1 um away from it, still covering the ground of the tapered piece; a
+   piece beside a marker with an instance (a pad's own metal beside its
+   pin) is drawn tapered again; a gap between a clock net's own shapes is
+   filled with a patch of that net; and every other regular net that a new
+   marker names loses its wiring and is routed again, globally and in
+   detail (12 iterations), while the clock nets stand as special wiring
+   that the router keeps as it is. The rerouted nets are spliced back into
+   the widened DEF. From the second round on, every widened piece beside a
+   marker that outlived a rerouting moves too.
+4. The stage ends when the check holds no marker that the unchanged layout
+   lacks, and fails after four rounds otherwise. It writes ``widen.odb``
+   from the result, with its antenna check, and
+   ``build/flow/reports/widen_figures.txt``. It has no antenna repair yet.
+
+Each session reads a DEF rather than the database: a routed database that
+has passed through an extraction no longer holds the router's patches (see
+the ECO stage below), and ``signoff help closing`` reports that making nets
+special in a session read from an .odb crashes. A DEF cannot carry a placement blockage that is both
+soft and partial, so the final stage makes the partial blockages soft
+again. The nets that drive only register, latch and macro
+clock pins keep the minimum width. The tree builder's dummy loads, buffers
+whose output drives nothing, do not make a net a trunk net. The record of
+the stage is ``runs/clock_width.rst``.
 
 Routing
 -------

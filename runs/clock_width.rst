@@ -1,0 +1,189 @@
+Clock-net width: the clock-width stage (widen-1, signoff-7)
+==========================================================
+
+Class attacked: the clock trunk nets' pin access at the minimum width. The
+project's own check (``make check-clock-width``) failed on the release
+build of 78ce2a9 with 1,634 pieces of the 782 trunk nets at 0.20 um, all of
+them pin access (``runs/release_1.0.rst``).
+
+Cause
+-----
+
+The detailed router draws a net with a non-default rule at the minimum
+width within three pitches of every instance pin (``TAPER`` in the DEF).
+In the router's source this is a switch of its configuration that the
+installed OpenROAD (26Q2) gives no command for. Widening every tapered
+piece after routing, as tried on release 1.0 (run cw-widen), left 114 new
+markers in the router's checker.
+
+Trials on release 1.0's layout
+------------------------------
+
+Scratch runs on the DEF of release 1.0's ``final.odb``, with the scripts
+that became ``flow/widen.py`` and ``flow/widen_session.tcl``:
+
+- The plain check (``drt::check_drc`` on the DEF as read) gave 53 markers on
+  the unchanged layout and 161 on the widened one. Of the 114 new ones, 46
+  named one clock net alone: gaps that widening leaves between shapes of
+  that net. Filling each with a patch of the net, the size of the marker,
+  removed them all; 68 new markers remained, each between a clock net and
+  another net.
+- The plain check passes what lies in the router's taper boxes. With the
+  clock nets made special wiring (the held check), the same filled layout
+  showed markers that the plain check did not, for example the widened
+  Metal2 of ``clknet_leaf_2_port_clk_core`` ending at x = 549.32 um beside
+  ``net16050`` starting at 549.50 um, 0.18 um apart where the technology LEF
+  asks 0.21 um. The stage therefore judges spacing to other nets with the
+  held check, and the gaps within a net with the plain one.
+- A first held session built the special wiring from OpenROAD's wire path
+  iterator, which leaves out patches. Rerouting 180 nets against it left
+  one router marker and a layout on which ``check-clock-width`` passed
+  (0 narrow pieces), with the flow's own extraction at setup +0.443 ns and
+  hold +0.037 ns (release 1.0: +0.442 and +0.037); but the plain check then
+  found 120 new markers, such as a rerouted wire of ``net19299`` 0.12 um from
+  a widened Metal3 patch of a clock net. The held session now takes the
+  patches from the DEF (``flow/widen.py patches``); on that layout the held
+  check found 174 markers.
+- A first run of the stage in a scratch folder stopped in its rerouting
+  session, because the session script was edited while OpenROAD was
+  reading it. It gave no result and is not counted.
+
+The stage, first version (widen-1, signoff-7)
+---------------------------------------------
+
+``make widen`` (``flow/widen.tcl``) runs between the ECO and the final
+stage. Its first version (commit 6c68e82) judged its result with two
+checks of the router's checker: the plain one, on the DEF as read, and a
+held one, with the clock nets as special wiring. Run widen-1 is that stage,
+started by ``make signoff`` in the clone that had built release 1.0: its
+build folder kept every stage up to the ECO, whose inputs had not changed,
+so make reran the clock-width stage and everything after it. Figures are
+from ``build/flow/reports/widen_figures.txt`` and the stage's log; the
+rerouting session ran on 12 threads, each check on 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Widening
+     - 1,634 segments, 3,696 patches and 7,174 via lines of the 782
+       ``clock_double`` nets without their taper
+   * - Plain check
+     - 53 markers before, 161 after widening; 46 gaps filled
+   * - Held check
+     - 59 markers before, 353 after widening and filling; 216 other nets
+       named
+   * - Round 1
+     - 216 nets rerouted; the router left 1 marker (``net28028`` beside the
+       widened pin access of ``u_core.u_tx_fifo.g_place[2].g_word[3].word_clk``
+       on Metal2 at (1794.66, 2046.81) um); held check 1 new marker, plain
+       check none
+   * - Round 2
+     - the 2 widened pieces next to that marker moved 0.1 um away from it,
+       ``net28028`` rerouted; held check 0 markers, plain check 4 new gaps
+       between the moved pieces and their own net
+   * - Round 3
+     - 4 gaps filled; held check 0 markers, plain check 45 (53 before), none
+       new
+   * - Result
+     - ``widen.odb``, 0 nets over an antenna ratio (``check_antennas``),
+       31 minutes
+   * - Final stage (own extraction, ``func``)
+     - setup +0.444 ns, hold +0.037 ns (release 1.0: +0.442 and +0.037)
+
+``make check-clock-width`` then passed on the build: 0 narrow pieces among
+9,224 segments of the 782 trunk nets, the narrowest at 2.00 times the
+minimum width; its bad case passed.
+
+The sign-off run that ``make signoff`` started on that build first failed
+``placement`` (signoff-7a, stopped): the stage writes its database from a
+DEF, which cannot carry a placement blockage that is both soft and partial,
+and the five partial blockages of the macro channels came back hard, so
+``check_placement`` found 23,729 cells outside the rows. The final stage
+now makes them soft again (commit 177c539); make reran the final stage, the
+GDS and the views, and signoff-7 judged that build. Its results, as far as
+they bear on this stage:
+
+- ``placement``, ``slack`` (57 of 57), ``lvs`` (27 of 27), ``antenna`` and
+  ``ir`` passed.
+- ``routing`` failed on 12 markers besides the ``top_layer`` row: 8 Metal2
+  spacing markers, of which 2 lie between ``VSS`` and the widened pin
+  access of ``u_core.u_rx_fifo.g_place[1].g_word[1].word_clk`` at (645.81,
+  1757.52) um and 6 within single clock nets, and 4 Metal2 shorts where the
+  widened pin access of ``port_clk_core`` and ``spi_sck_core`` meets the
+  obstruction of its pad beside the pin, at y = 319.9 um.
+- The kit's DRC deck found the same 8 spacing places as M2.b.
+
+The stage's own checks had passed all 12. The plain check reads the clock
+nets as non-default-rule wiring and passes what lies in the router's taper
+boxes; the held check makes the clock nets and the supply nets both special
+wiring, which the checker does not judge against each other. Sign-off's
+routing check writes each clock segment as a patch of its full size.
+
+The stage, second version (widen-2)
+-----------------------------------
+
+Commit 92eda1e makes the stage judge as sign-off does: every check reads a
+copy of the DEF in which each clock segment also stands as a patch of its
+full width and extension (``flow/widen.py flatten``). On widen-1's layout
+that check found exactly sign-off's 12 markers, and none on the unchanged
+layout. Each round now moves the widened pieces beside a supply net, puts a
+piece beside a pad's obstruction back to the router's taper (one on each of
+the ``port_clk`` and ``spi_sck`` pad pins, where the pad's own Metal2
+leaves 0.29 um beside the pin), fills the gaps within a net, and reroutes
+the regular nets that the markers name.
+
+Run widen-2 is that stage, made by ``make widen final`` at 92eda1e in a
+scratch clone whose build folder held release 1.0's stages up to the ECO
+(hard links; its inputs unchanged, so only the clock-width and final stages
+ran). It took 60 minutes, beside signoff-7's DRC decks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Check before and after widening
+     - 0 markers on the unchanged layout, 274 on the widened one
+   * - Round 1
+     - 5 pieces beside ``VSS`` moved, 2 pad-pin pieces tapered again, 10
+       gaps filled, 167 nets rerouted (the router ended with 63 markers in
+       its own view, with the clock nets held); check: 5 new markers (4 at
+       ``VSS`` beside the same clock gate output, 1 between ``net28028`` and
+       the clock gate output that held widen-1's last marker)
+   * - Round 2
+     - 7 pieces beside those markers moved, ``net28028`` rerouted; check: 0
+       new markers
+   * - Result
+     - ``widen.odb``; ``check_antennas`` finds 1 net over its ratio
+       (``net19328``, rerouted, cumulative 212.33 against 200 on Metal3 at
+       ``place19326/A``)
+   * - Final stage (own extraction, ``func``)
+     - setup +0.443 ns, hold +0.037 ns
+
+``make check-clock-width`` on widen-2's ``final.odb``: 2 narrow pieces of
+9,224, the two pad pins (``port_clk_core`` at (1140.88, 319.83) um and
+``spi_sck_core`` at (1755.88, 319.83) um, Metal2, 0.20 um); every other
+trunk piece at twice the minimum width or more.
+
+``signoff run signoff/abr_chip.toml --only routing,antenna`` on widen-2
+(run so-widen-2): ``antenna`` failed on ``net19328`` (ratio 212.33, at most
+200); ``routing`` was OPEN on the ``top_layer`` ``tool:`` row alone, with
+no rule marker (wire length 4,471,300 um).
+
+The stricter antenna deck of ``signoff help closing`` on widen-1's GDS (110
+minutes) found the same six gate areas as on release 1.0, at cumulative
+ratios of 200.1 to 200.5; the widened clock pieces added none.
+
+Open after widen-2
+------------------
+
+- The stage has no antenna repair: a rerouted net can break the ratio, as
+  ``net19328`` does. The ECO stage's antenna rounds (diodes, then the
+  router again) are the model for one.
+- Two pad-pin pieces stay at the minimum width, so the project's check
+  fails on 2 pieces. The pad's own Metal2 beside its pin leaves no room for
+  a piece at twice the width there; reaching the pin from another layer
+  was not tried.
+- No complete sign-off run has judged widen-2; signoff-7 judged widen-1.

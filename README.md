@@ -11,7 +11,8 @@ ten SRAM macros, and about 31,000 logic cells.
 
 ![Routed chip](runs/route.png)
 
-The routed chip of release 1.0, 2,900 um square: rate and parameter macros
+The routed chip of the closure build (widen-1 with the final stage of
+177c539, judged by signoff-7), 2,900 um square: rate and parameter macros
 in the west and east strips, the calendar macros at the top of the east
 strip, the monitor in the northeast corner, and the logic (red) around the
 central band.
@@ -46,6 +47,34 @@ The design is not signed off (no SIGNOFF PASS). What holds it: the
 `rx_clav` pad's load over its table, the `top_layer` item that counts the
 ports on their bond pads (a `tool:` row), and, among the project's own
 checks, the clock-net width.
+
+## After release 1.0: the clock-width stage
+
+The project's clock-net width check failed on release 1.0 because the
+detailed router draws every double-width clock net at the minimum width
+within three pitches of a pin. A flow stage after the ECO (`make widen`,
+[runs/clock_width.rst](runs/clock_width.rst)) now draws those pieces at the
+rule's width, reroutes the other nets that they meet while the clock nets
+are held, and judges the result with the router's checker against the
+unchanged layout.
+
+- widen-1 (commit 6c68e82, run by `make signoff` in release 1.0's clone,
+  whose stages up to the ECO had unchanged inputs): `check-clock-width`
+  passed, 0 narrow pieces of 9,224. The complete sign-off run on that build
+  (signoff-7, final stage of 177c539) SIGNOFF_SEVEN_VERDICT
+- widen-2 (commit 92eda1e, the stage as it now stands, run on release 1.0's
+  ECO database in a scratch build): its checks draw each clock segment as
+  sign-off does, and found signoff-7's 12 markers exactly. It moved the
+  pieces beside the supply net, filled the gaps, put the two pieces on the
+  `port_clk` and `spi_sck` pad pins back to the router's taper and
+  rerouted 167 nets in two rounds, ending with no marker that the
+  unchanged layout lacks. `signoff run --only routing,antenna` on it
+  (so-widen-2): `routing` OPEN on the `top_layer` `tool:` row alone, no
+  rule marker; `antenna` FAILED on one rerouted net, `net19328` (cumulative
+  ratio 212.33 against 200 on Metal3), since the stage has no antenna
+  repair yet. `check-clock-width` on it finds 2 narrow pieces, those two
+  pad pins. Timing in the flow's own extraction: setup +0.443 ns, hold
+  +0.037 ns. No complete sign-off run has judged widen-2.
 
 ## Targets and results
 
@@ -181,18 +210,23 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row, tried again with signoff 1.6d on the release build. The
   project's own signal-layer check stands in for it and passes.
-- Clock-net width (own check `make check-clock-width` fails): 1,634
-  pieces of the trunk nets at minimum width, all pin access (1,624 over a
-  cell of their net, 10 just outside a cell outline). The detailed router
-  tapers a non-default-rule wire where it meets a pin and the installed
-  OpenROAD has no command to stop that; drawing every such piece at the
-  rule's width after routing gave 114 new spacing markers in the router's
-  checker ([runs/release_1.0.rst](runs/release_1.0.rst)).
+- Clock-net width (own check `make check-clock-width`): the clock-width
+  stage leaves 2 pieces at the minimum width, on the `port_clk` and
+  `spi_sck` pad pins, where the pad's own Metal2 leaves 0.29 um beside the
+  pin (widen-2; widened there in widen-1, they shorted with the pad). The
+  router tapered 1,634 pieces on release 1.0
+  ([runs/clock_width.rst](runs/clock_width.rst)).
+- The clock-width stage has no antenna repair: on widen-2 one rerouted
+  net, `net19328`, breaks the antenna ratio (212.33 against 200, sign-off's
+  `antenna` check fails on it).
+- No complete sign-off run has judged the flow as it stands (widen-2);
+  signoff-7 judged widen-1, whose `routing` and DRC markers widen-2 no
+  longer has (`--only routing` on widen-2). A release run from a clean
+  clone of the current commit is the next step.
 - The kit's antenna deck made stricter (no credit for a diode that only a
-  higher metal joins) was last run on route-3 (four gate areas at a ratio
-  of 202.4 on Metal4 against 200; `signoff help closing` allows up to 220
-  for that deck); it has not been run on the release build. Sign-off's
-  antenna check passes the release build.
+  higher metal joins, `signoff help closing`): six gate areas of three nets
+  at 200.1 to 200.5 on release 1.0's GDS and again on widen-1's (220 may
+  stand, 200 is the limit); not run on widen-2.
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches
@@ -216,7 +250,8 @@ The test command, which CI runs through `.ci/run`:
 It lints the RTL, runs the unit bench, the unit bench and the bench each
 on a bad copy of the RTL (`unit-bad`, `bench-bad`), the four-state
 simulation and its bad cases, the electromigration and TopMetal2 checks'
-bad cases, `signoff run
+bad cases, the clock-width stage's marker count on a report with a marker
+added (`widen-bad`), `signoff run
 signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
@@ -237,7 +272,7 @@ FOLDER` runs it in a clean clone with an empty build folder and starts
 `signoff run signoff/abr_chip.toml --release` beside it.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
-`grt`, `route`, `eco`, `final`, `gds` (see
+`grt`, `route`, `eco`, `widen` (the clock-width stage), `final`, `gds` (see
 [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
 `check-clock-width`, `check-insertion`, and the hand-off checks

@@ -60,3 +60,12 @@ of each run are in this folder.
 | record-1 | release-1, `--only` timing, placement, power and routing groups with `--record` | runs/signoff.csv renewed (76101ed) | +0.305 | 0 | +0.076 | | | | [release_1.0.rst](release_1.0.rst) |
 | cw-widen | release-1's final.def with every tapered clock piece drawn at the rule's width | router's checker on the whole die | | | | | 161 markers against 53 unchanged: 114 new spacing markers | | [release_1.0.rst](release_1.0.rst) |
 | release-check-2 | release-1, `--release` at 76101ed (renewed runs/signoff.csv) | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
+| tl-1 | release-1 at 76101ed, signoff 1.6d | `signoff run --only routing` | | | | | `top_layer` fails as before (60 ports on their bond pads) | | [release_1.0.rst](release_1.0.rst) |
+| antenna-strict-1 | release-1's `final.gds` | the kit's antenna deck made stricter (`signoff help closing`), 116 minutes | | | | | 6 gate areas of 3 nets at 200.1 to 200.5 (220 may stand) | | [release_1.0.rst](release_1.0.rst) |
+| widen trials | release-1's `final.def`, scratch scripts of the clock-width stage | widening, checks, rerouting | +0.443 (own extraction, func) | 0 | +0.037 | | see the record (the held check then left out patches) | | [clock_width.rst](clock_width.rst) |
+| widen-1 | 6c68e82 in release-1's clone (stages to the ECO kept, inputs unchanged) | clock-width stage, final, GDS, views | +0.444 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers in either check, 216 nets rerouted in 3 rounds, 0 antenna nets | 0.94 | [clock_width.rst](clock_width.rst) |
+| signoff-7a | widen-1 | sign-off, stopped after its first groups | | | | | `placement` failed: 23,729 cells outside the rows (partial blockages left hard by the DEF round trip) | | [clock_width.rst](clock_width.rst) |
+| signoff-7 | widen-1 with the final stage of 177c539 (blockages soft again) | complete sign-off, SIGNOFF_SEVEN_ROW |
+| antenna-strict-2 | widen-1's `final.gds` | stricter antenna deck, 110 minutes | | | | | the same 6 gate areas at 200.1 to 200.5 | | [clock_width.rst](clock_width.rst) |
+| widen-2 | 92eda1e, `make widen final` on release-1's ECO database (scratch build) | clock-width stage (judged as sign-off draws the clock nets), final | +0.443 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers after 2 rounds, 167 nets rerouted; 1 antenna net; 2 narrow pad-pin pieces | 0.94 | [clock_width.rst](clock_width.rst) |
+| so-widen-2 | widen-2 | `signoff run --only routing,antenna` | | | | | `routing` OPEN (tool row only), `antenna` FAIL (`net19328`, 212.33) | | [clock_width.rst](clock_width.rst) |
