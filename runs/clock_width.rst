@@ -113,7 +113,23 @@ they bear on this stage:
   1757.52) um and 6 within single clock nets, and 4 Metal2 shorts where the
   widened pin access of ``port_clk_core`` and ``spi_sck_core`` meets the
   obstruction of its pad beside the pin, at y = 319.9 um.
-- The kit's DRC deck found the same 8 spacing places as M2.b.
+- The kit's DRC deck found the same 8 spacing places as M2.b (``drc``
+  failed, 7,384 seconds); every other deck had no marker but the 965 Pad.fR
+  markers inside black boxes that it does not count.
+- The verdict was SIGNOFF FAIL: 26 checks passed, ``routing`` and ``drc``
+  failed, ``electrical`` open on the ``rx_clav`` row. Setup +0.305 ns and
+  hold +0.076 ns, power 53.46 mW, IR drop 0.55% and 0.38%, wire length
+  4,471,211 um, as on release 1.0 within 0.3%; ``record`` passed (25 of 25
+  within 2% of ``runs/signoff.csv``).
+- The own checks of ``make signoff`` on the same build: clock width,
+  insertion delay (2.898, 2.473 and 1.264 ns), TopMetal2 spacing, signal
+  layers, scan shift, four-state simulation on RTL and ``final.v``, memory
+  BIST on ``final.v`` (ten of ten macros) and every bad case passed.
+  After the run, electromigration passed at 0.568 of the allowed current
+  (VSS Metal1 at (1621.86, 1311.37) um, the place of release 1.0's 0.569)
+  and the hand-off views agreed with sign-off within +0.084 ns
+  (``check-views`` and its bad case). ``doc/ir_em_report.rst`` stays the
+  report of release 1.0.
 
 The stage's own checks had passed all 12. The plain check reads the clock
 nets as non-default-rule wiring and passes what lies in the router's taper

@@ -61,10 +61,17 @@ unchanged layout.
 - widen-1 (commit 6c68e82, run by `make signoff` in release 1.0's clone,
   whose stages up to the ECO had unchanged inputs): `check-clock-width`
   passed, 0 narrow pieces of 9,224. The complete sign-off run on that build
-  (signoff-7, final stage of 177c539) SIGNOFF_SEVEN_VERDICT
+  (signoff-7, final stage of 177c539) ended SIGNOFF FAIL: 26 checks
+  passed and `electrical` stayed open on the `rx_clav` row, but `routing`
+  and `drc` failed on what the widening had added and the stage's own
+  checks had passed: 8 Metal2 spacing places (M2.b in the kit's deck; 2
+  beside `VSS`, 6 within single clock nets) and 4 shorts of the `port_clk`
+  and `spi_sck` pad-pin pieces with their pads. Setup +0.305 ns, hold
+  +0.076 ns and LVS 27 of 27 came out as on release 1.0.
 - widen-2 (commit 92eda1e, the stage as it now stands, run on release 1.0's
   ECO database in a scratch build): its checks draw each clock segment as
-  sign-off does, and found signoff-7's 12 markers exactly. It moved the
+  sign-off does; on widen-1's layout they found exactly signoff-7's 12
+  markers. It moved the
   pieces beside the supply net, filled the gaps, put the two pieces on the
   `port_clk` and `spi_sck` pad pins back to the router's taper and
   rerouted 167 nets in two rounds, ending with no marker that the
@@ -78,45 +85,46 @@ unchanged layout.
 
 ## Targets and results
 
-Figures from signoff-6 and the own checks of `make signoff` on the release
-build of 78ce2a9 (timing from record-1, `--only ... --record` on the same
-build); the last column gives signoff-5 on route-3 (a make build of
-3b1b1b5, before the ECO stage's timing round).
+Figures from the newest complete sign-off run, signoff-7, and the own
+checks of its `make signoff`, on the closure build (widen-1 with the final
+stage of 177c539), beside release 1.0's (signoff-6 and record-1 on the
+release build of 78ce2a9).
 
-| Target | Specification | Release 1.0 (78ce2a9), signoff-6 | route-3, signoff-5 |
+| Target | Specification | Closure build (177c539), signoff-7 | Release 1.0 (78ce2a9), signoff-6 |
 |---|---|---|---|
 | Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) | same |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill | same |
 | Utilization | 52% at start | 54.2% placed | 54.2% placed |
-| Setup per mode and corner | met | met, worst +0.305 ns (`func`, `bist`, slow) | met, +0.141 ns |
-| Hold per mode and corner | met | met, worst +0.076 ns (fast) | -0.147 ns at `u_rate1` `A_DIN[8]` |
-| Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss | 5 SRAM BIST input pins over slew, `rx_clav` |
-| Clock-pin slew, typical corner | at most 150 ps | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over | 66.4 ps |
+| Setup per mode and corner | met | met, worst +0.305 ns (`func`, `bist`, slow) | met, +0.305 ns |
+| Hold per mode and corner | met | met, worst +0.076 ns (fast) | met, +0.076 ns |
+| Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss | same |
+| Clock-pin slew, typical corner | at most 150 ps | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over | same |
 | Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,506 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.901 ns core, 2.475 ns port, 1.266 ns spi | 2.650, 2.445, 1.216 ns |
-| Clock nets, pad to last level above the leaves | twice minimum width | 1,634 pin-access pieces at minimum width (10 of them just outside a cell outline); no other piece | 1,606 (7 outside) |
-| Global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | same |
-| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | 0.55% VDD, 0.38% VSS |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.569 of the allowed current (VSS Metal1), `make check-em` | 0.565 |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.898 ns core, 2.473 ns port, 1.264 ns spi | 2.901, 2.475, 1.266 ns |
+| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets (0 narrow of 9,224); widen-2, the stage as it now stands: 2 narrow (pad pins) | 1,634 pin-access pieces at minimum width |
+| Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: 12 markers added by the widening (widen-2: none) | 0 overflow, 0 router violations, 0 antenna nets |
+| Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | same |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.568 of the allowed current (VSS Metal1, same place), `make check-em` | worst ratio 0.569 of the allowed current (VSS Metal1), `make check-em` |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
-| DRC | clean | every deck without a marker, extra decks included (965 Pad.fR markers where the bond pads meet their I/O cells, inside black boxes, not counted) | every deck without a marker |
+| DRC | clean | 8 M2.b markers where the widening came too close (widen-2 has none of them in the router's checker; its DRC was not run); every other deck without a marker (965 Pad.fR markers inside black boxes not counted, as before) | every deck without a marker |
 | LVS | clean | 27 of 27 items | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
 | Testbench, gate-level simulation | all runs pass | bench 14 of 14 items; synthesized and final netlists 18 of 18 | same |
 | Line and branch coverage | 90% | 99.5%, 98.65% | same |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (survivor 12, see below) | same |
 | Equivalence, RTL match, crossings, structure, SDC | pass | pass | pass |
-| Memory BIST on the final netlist | every macro's march passes | all ten macros on the release `final.v`, 2,560 writes and reads each over 512 words | all ten on route-3 |
-| Four-state simulation after reset | no unknown control output | passes on RTL and the release `final.v` | passes on route-3's |
-| Power at the workload, slow corner | | 53.48 mW (pads 4.36 mW) | 53.44 mW |
+| Memory BIST on the final netlist | every macro's march passes | all ten macros on `final.v`, 2,560 writes and reads each over 512 words | same, on the release `final.v` |
+| Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | same |
+| Power at the workload, slow corner | | 53.46 mW (pads 4.36 mW) | 53.48 mW |
 
-Worst setup and hold slack (ns) per mode and corner, release 1.0 (record-1):
+Worst setup and hold slack (ns) per mode and corner, signoff-7 (release 1.0
+differs by at most 0.001 ns):
 
 | Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
-| `func` | +0.305, +0.288 | +3.494, +0.152 | +4.125, +0.076 |
-| `shift` | +4.172, +0.288 | +6.040, +0.152 | +7.082, +0.076 |
-| `bist` | +0.305, +0.288 | +3.494, +0.152 | +4.125, +0.076 |
+| `func` | +0.305, +0.289 | +3.494, +0.153 | +4.125, +0.076 |
+| `shift` | +4.172, +0.289 | +6.040, +0.153 | +7.082, +0.076 |
+| `bist` | +0.305, +0.289 | +3.494, +0.153 | +4.125, +0.076 |
 
 From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
 generated by `make ir-em-report` from signoff-6 on the release build): the
@@ -142,7 +150,11 @@ its commit message.
 
 Release 1.0 is made (commit 78ce2a9, record
 [runs/release_1.0.rst](runs/release_1.0.rst)). It is not signed off: the
-sign-off command's verdict is SIGNOFF OPEN (signoff-6), held by the items under Open.
+sign-off command's verdict on it is SIGNOFF OPEN (signoff-6). The newest
+complete run, signoff-7 on the closure build (widen-1, 177c539), is SIGNOFF
+FAIL on markers that the first version of the clock-width stage added;
+the stage as it now stands (widen-2, 92eda1e) no longer adds them but has
+not had a complete run. The items under Open hold it.
 
 Done:
 
@@ -173,6 +185,12 @@ Done:
   [runs/release_1.0.rst](runs/release_1.0.rst)). On the release build it
   took setup from -0.750 to +0.091 ns and hold from -0.133 to +0.036 ns in
   its own extraction, and left no pin over a limit but the pads.
+- The clock-width stage (`make widen`, `flow/widen.tcl`): the router's
+  tapered pin access of the 782 double-width clock nets drawn at the
+  rule's width, the nets that the wider pieces meet rerouted with the
+  clock nets held, judged as sign-off's routing check draws the clock nets
+  ([runs/clock_width.rst](runs/clock_width.rst)). On widen-2 it left 2 of
+  1,634 pieces narrow and no routing marker.
 - Timing in all three modes and corners, with every margin kept (scan
   flops, clock gates, 5% OCV, the specification's uncertainties):
   sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
@@ -256,8 +274,8 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 21 minutes in a clean clone of
-78ce2a9, beside the release run's first stages.
+--early` on the placed database. CI took about 22 minutes in a clean
+clone of 92eda1e with an empty HOME, beside sign-off runs.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
@@ -267,7 +285,8 @@ of [doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read
 only the layout beside the command, those that read its results after it.
 It takes hours and is not part of CI: from a clean clone of 78ce2a9
 the flow took 157 minutes and the sign-off run about 125 minutes more, beside
-the command's release run. `scripts/release_run.sh COMMIT
+the command's release run; the clock-width stage, added since, took 31
+(widen-1) and 60 minutes (widen-2, beside a sign-off run). `scripts/release_run.sh COMMIT
 FOLDER` runs it in a clean clone with an empty build folder and starts
 `signoff run signoff/abr_chip.toml --release` beside it.
 

@@ -65,7 +65,7 @@ of each run are in this folder.
 | widen trials | release-1's `final.def`, scratch scripts of the clock-width stage | widening, checks, rerouting | +0.443 (own extraction, func) | 0 | +0.037 | | see the record (the held check then left out patches) | | [clock_width.rst](clock_width.rst) |
 | widen-1 | 6c68e82 in release-1's clone (stages to the ECO kept, inputs unchanged) | clock-width stage, final, GDS, views | +0.444 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers in either check, 216 nets rerouted in 3 rounds, 0 antenna nets | 0.94 | [clock_width.rst](clock_width.rst) |
 | signoff-7a | widen-1 | sign-off, stopped after its first groups | | | | | `placement` failed: 23,729 cells outside the rows (partial blockages left hard by the DEF round trip) | | [clock_width.rst](clock_width.rst) |
-| signoff-7 | widen-1 with the final stage of 177c539 (blockages soft again) | complete sign-off, SIGNOFF_SEVEN_ROW |
+| signoff-7 | widen-1 with the final stage of 177c539 (blockages soft again) | complete sign-off, SIGNOFF FAIL (`routing`, `drc`; `electrical` open on rx_clav), 26 passed | +0.305 (func, bist) | 0 | +0.076 (fast) | 0 | 8 M2.b markers and 4 pad-pin shorts added by the widening; LVS 27 of 27; clock width 0 narrow | 0.94 | [clock_width.rst](clock_width.rst) |
 | antenna-strict-2 | widen-1's `final.gds` | stricter antenna deck, 110 minutes | | | | | the same 6 gate areas at 200.1 to 200.5 | | [clock_width.rst](clock_width.rst) |
 | widen-2 | 92eda1e, `make widen final` on release-1's ECO database (scratch build) | clock-width stage (judged as sign-off draws the clock nets), final | +0.443 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers after 2 rounds, 167 nets rerouted; 1 antenna net; 2 narrow pad-pin pieces | 0.94 | [clock_width.rst](clock_width.rst) |
 | so-widen-2 | widen-2 | `signoff run --only routing,antenna` | | | | | `routing` OPEN (tool row only), `antenna` FAIL (`net19328`, 212.33) | | [clock_width.rst](clock_width.rst) |
