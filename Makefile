@@ -28,8 +28,8 @@ CTS_INPUTS := flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/place.odb
 GRT_INPUTS := flow/grt.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/grt.odb
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route.odb
-WIDEN_INPUTS := flow/widen.tcl flow/widen_session.tcl flow/widen.py $(SETTINGS) $(FLOW_BUILD)/eco.odb
-FINAL_INPUTS := flow/final.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/widen.odb
+WIDEN_INPUTS := flow/widen.tcl flow/widen_session.tcl flow/widen.py flow/blockages.tcl $(SETTINGS) $(FLOW_BUILD)/eco.odb
+FINAL_INPUTS := flow/final.tcl flow/blockages.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/widen.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
 PLACE_INPUTS := flow/place.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
 

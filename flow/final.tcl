@@ -1,6 +1,7 @@
 # Final database, parasitics and netlist
 
 source flow/settings.tcl
+source flow/blockages.tcl
 set_thread_count $thread_count
 
 # Read views and the database after the ECO and the clock-width stage
@@ -9,16 +10,8 @@ read_timing_views
 read_db $build_dir/widen.odb
 global_connect
 
-# Make the partial placement blockages soft again
-# The clock-width stage reads its result from a DEF, and a DEF blockage cannot be both soft and partial (OpenROAD writes both, and its reader refuses them). Left hard, the partial blockages along the macro channels made check_placement find 23,729 cells outside the rows (run signoff-7a, runs/clock_width.rst); every partial blockage that the floorplan makes is soft.
-set softened 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && ![$blockage isSoft]} {
-        $blockage setSoft
-        incr softened
-    }
-}
-puts "final: $softened partial placement blockages made soft again"
+# Make the partial placement blockages soft again (the clock-width stage reads its result from a DEF)
+puts "final: [soften_partial_blockages] partial placement blockages made soft again"
 check_placement -verbose
 
 # Write the database, the DEF and the netlists before extraction

@@ -8,11 +8,13 @@ count RPT BASE        print how many markers of RPT are not in BASE
 fill DEF RPT BASE OUT fill each new marker on one clock net alone with a patch of that net
 shift DEF ORIG RPT BASE OUT [fixed|all]
                       move the widened pieces near a new marker away from it (ORIG: the DEF before widening)
+lift ORIG WIDE LEF OUT
+                      draw each tapered piece that reaches a pad's pin on the pin's upper layer instead (ORIG: the DEF before widening)
 flatten DEF OUT       copy with each clock-net segment also drawn as a patch, for the checks
 patches DEF OUT       list the clock nets' patches as net, layer and box
 hold DEF VICTIMS OUT  copy of the DEF with the victims' wiring removed, for the rerouting session
 splice WIDE ROUTED VICTIMS OUT
-                      the widened DEF with every net that the rerouting session changed taken from it
+                      the widened DEF with every net that the rerouting session changed taken from it, and its components if they changed
 """
 import re
 import sys
@@ -68,12 +70,7 @@ def clean(src, dst):
 def widen(src, dst):
     """Remove TAPER from the clock_double nets' wiring and widen their patches to the rule's width."""
     lines = read(src)
-    widths = {}
-    start, end = section(lines, 'NONDEFAULTRULES')
-    for s in lines[start:end]:
-        m = re.match(r'\s+\+ LAYER (\S+) WIDTH (\d+)', s)
-        if m:
-            widths[m.group(1)] = int(m.group(2))
+    widths = ndr_widths(lines)
     nstart, nend = section(lines, 'NETS')
     in_ndr = False
     counts = {'segments': 0, 'patches': 0, 'vias': 0}
@@ -286,6 +283,124 @@ def shift(def_path, orig_path, rpt, base, out, which='all'):
     print('shift: %d widened pieces moved away from %d new markers, %d left tapered beside an instance' % (moved, sum(len(b) for b in near.values()), kept))
 
 
+def pad_pins(lef_path):
+    """Each pad master's pin shapes from the pad LEF: {master: {pin: [(layer, x1, y1, x2, y2)]}} in database units, and each master's size."""
+    pins, sizes = {}, {}
+    master = pin = layer = None
+    for s in open(lef_path):
+        t = s.split()
+        if not t:
+            continue
+        if t[0] == 'MACRO':
+            master, pin = t[1], None
+            pins[master] = {}
+        elif t[0] == 'SIZE' and master:
+            sizes[master] = (int(round(float(t[1]) * 1000)), int(round(float(t[3]) * 1000)))
+        elif t[0] == 'PIN' and master:
+            pin = t[1]
+            pins[master].setdefault(pin, [])
+        elif t[0] in ('OBS', 'END') and len(t) > 1 and t[1] == pin:
+            pin = None
+        elif t[0] == 'OBS':
+            pin = None
+        elif t[0] == 'LAYER':
+            layer = t[1]
+        elif t[0] == 'RECT' and pin:
+            pins[master][pin].append((layer,) + tuple(int(round(float(v) * 1000)) for v in t[1:5]))
+    return pins, sizes
+
+
+def place(box, origin, orient, size):
+    """A master's box (x1, y1, x2, y2) placed at a DEF origin and orientation."""
+    (px, py), (w, h) = origin, size
+    x1, y1, x2, y2 = box
+    maps = {'N': lambda x, y: (x, y), 'S': lambda x, y: (w - x, h - y), 'FN': lambda x, y: (w - x, y),
+            'FS': lambda x, y: (x, h - y), 'W': lambda x, y: (h - y, x), 'E': lambda x, y: (y, w - x),
+            'FW': lambda x, y: (y, x), 'FE': lambda x, y: (h - y, w - x)}
+    (ax, ay), (bx, by) = maps[orient](x1, y1), maps[orient](x2, y2)
+    return (px + min(ax, bx), py + min(ay, by), px + max(ax, bx), py + max(ay, by))
+
+
+def lift(orig_path, wide_path, lef_path, out):
+    """Draw each tapered segment of a clock net that ends on a pad's pin on the layer above, where the pin has a shape too.
+
+    The pad's obstruction on the pin's lower layer leaves no room beside the pin for the rule's width; the router drew the trunk of one clock net
+    (core_clk_core) onto the pin's upper shape at full width. The lifted segment runs from the centre of the upper shape to the segment's other end,
+    where a via takes it down to the rest of the path; it stays one DEF line, so the later steps find each line where the unchanged DEF has it."""
+    orig_lines = read(orig_path)
+    lines = read(wide_path)
+    pins, sizes = pad_pins(lef_path)
+    layers = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
+    vias = {}
+    for s in lines:
+        m = re.search(r'NEW (Metal\d) \( -?\d+ -?\d+ \) (Via\d\w*)', s)
+        if m:
+            vias.setdefault(m.group(1), m.group(2))
+    comps = {}
+    cstart, cend = section(lines, 'COMPONENTS')
+    for s in lines[cstart + 1:cend]:
+        m = re.match(r'\s+- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)', s)
+        if m and m.group(2) in pins:
+            comps[m.group(1).replace('\\', '')] = (m.group(2), (int(m.group(3)), int(m.group(4))), m.group(5))
+    orig = nets(orig_lines)
+    start, end = section(lines, 'NETS')
+    index = {}
+    for i in range(start + 1, end):
+        if lines[i].startswith('    - '):
+            index[lines[i].split()[1].replace('\\', '')] = i
+    widths = ndr_widths(lines)
+    lifted = 0
+    for name in ndr_nets(orig):
+        header = ' '.join(orig[name][:1])
+        shapes = []
+        for inst, term in re.findall(r'\( (\S+) (\S+) \)', header):
+            inst = inst.replace('\\', '')
+            if inst in comps:
+                master, origin, orient = comps[inst]
+                for layer, *box in pins[master].get(term, []):
+                    shapes.append((layer, place(box, origin, orient, sizes[master])))
+        if not shapes:
+            continue
+        for k, old in enumerate(orig[name]):
+            m = re.search(r'(ROUTED|NEW) (\S+) TAPER \( (-?\d+) (-?\d+)(?: \d+)? \) \( (-?\d+|\*) (-?\d+|\*)(?: \d+)? \)', old)
+            if not m:
+                continue
+            keyword, layer = m.group(1), m.group(2)
+            x0, y0 = int(m.group(3)), int(m.group(4))
+            x1 = x0 if m.group(5) == '*' else int(m.group(5))
+            y1 = y0 if m.group(6) == '*' else int(m.group(6))
+            upper = layers[layers.index(layer) + 1]
+            for (px0, py0, px1, py1) in (b for l, b in shapes if l == layer):
+                # The end on the pin, and the other end that joins the path
+                if px0 <= x0 <= px1 and py0 <= y0 <= py1:
+                    (ex, ey), (jx, jy) = (x0, y0), (x1, y1)
+                elif px0 <= x1 <= px1 and py0 <= y1 <= py1:
+                    (ex, ey), (jx, jy) = (x1, y1), (x0, y0)
+                else:
+                    continue
+                # The pin's shapes on the layer above that overlap the shape that the segment ends on
+                tops = [b for l, b in shapes if l == upper and b[0] <= px1 and b[2] >= px0 and b[1] <= py1 and b[3] >= py0]
+                if not tops:
+                    continue
+                tx0, ty0, tx1, ty1 = min(tops, key=lambda b: abs((b[0] + b[2]) // 2 - ex) + abs((b[1] + b[3]) // 2 - ey))
+                # The lifted segment starts at the centre of the upper shape, along the segment's own axis
+                if ex == jx:
+                    sx, sy = ex, (ty0 + ty1) // 2
+                else:
+                    sx, sy = (tx0 + tx1) // 2, ey
+                half = widths[upper] // 2
+                end_point = '( * %d %d )' % (jy, half) if sx == jx else '( %d * %d )' % (jx, half)
+                s = '      %s %s ( %d %d %d ) %s %s' % ('+ ROUTED' if keyword == 'ROUTED' else 'NEW', upper, sx, sy, half, end_point, vias[layer])
+                line = lines[index[name] + k]
+                if line.rstrip().endswith(';'):
+                    s += ' ;'
+                lines[index[name] + k] = s
+                lifted += 1
+                break
+    write(out, lines)
+    print('lift: %d tapered pieces at pad pins drawn on the layer above' % lifted)
+
+
 def flatten(def_path, out):
     """Copy of the DEF in which every segment of a clock_double net also stands as a patch (RECT) of its full width and extension.
 
@@ -391,8 +506,15 @@ def splice(wide, routed, victims_path, out):
     names = set(open(victims_path).read().split())
     vstart, vend = section(base, 'VIAS')
     nvstart, nvend = section(new, 'VIAS')
+    cstart, cend = section(base, 'COMPONENTS')
+    ncstart, ncend = section(new, 'COMPONENTS')
     start, end = section(base, 'NETS')
-    lines = base[:vstart] + new[nvstart:nvend] + base[vend:start + 1]
+    # The components too, where the session put diodes on a net over an antenna ratio and placed the fillers again
+    components = base[cstart:cend] != new[ncstart:ncend]
+    if components:
+        lines = base[:vstart] + new[nvstart:nvend] + base[vend:cstart] + new[ncstart:ncend] + base[cend:start + 1]
+    else:
+        lines = base[:vstart] + new[nvstart:nvend] + base[vend:start + 1]
     changed = 0
     missing = [n for n in names if n not in new_nets]
     if missing:
@@ -404,9 +526,10 @@ def splice(wide, routed, victims_path, out):
         lines += text
     lines += base[end:]
     write(out, lines)
-    print('splice: %d nets taken from the rerouting session (%d victims)' % (changed, len(names)))
+    print('splice: %d nets taken from the rerouting session (%d victims)%s'
+          % (changed, len(names), ', components taken from it' if components else ''))
 
 
 if __name__ == '__main__':
     step, args = sys.argv[1], sys.argv[2:]
-    {'clean': clean, 'flatten': flatten, 'widen': widen, 'count': count, 'shift': shift, 'patches': patches, 'victims': victims, 'fill': fill, 'hold': hold, 'splice': splice}[step](*args)
+    {'clean': clean, 'lift': lift, 'flatten': flatten, 'widen': widen, 'count': count, 'shift': shift, 'patches': patches, 'victims': victims, 'fill': fill, 'hold': hold, 'splice': splice}[step](*args)

@@ -63,7 +63,9 @@ proc flat_check {def report} {
     return [list check $flat $report]
 }
 python_step clean $work/eco.def $work/in.def
-python_step widen $work/in.def $work/wide.def
+python_step widen $work/in.def $work/widened.def
+# A clock net's piece that ends on a pad's pin goes to the pin's shape on the layer above, where the pad's obstruction leaves room for the rule's width
+python_step lift $work/in.def $work/widened.def $pad_lef $work/wide.def
 lassign [sessions [list [flat_check $work/in.def $work/base.rpt] [flat_check $work/wide.def $work/wide.rpt]]] markers_base markers_wide
 
 # Rounds: move the widened pieces that meet a supply net or an instance, fill the gaps between a clock net's own shapes, reroute the other regular nets that the new markers name while the clock nets are held as special wiring, splice them back, and judge again

@@ -2,6 +2,7 @@
 # WIDEN_STEP is check (the router's checker on WIDEN_DEF, to WIDEN_OUT), route (reroute the nets that WIDEN_DEF leaves unrouted while the clock_double nets stand as special wiring, to WIDEN_OUT) or save (write WIDEN_DEF as the stage's database WIDEN_OUT).
 
 source flow/settings.tcl
+source flow/blockages.tcl
 set_thread_count [expr {[info exists ::env(WIDEN_THREADS)] ? $::env(WIDEN_THREADS) : $route_thread_count}]
 read_physical_views
 set work_def $::env(WIDEN_DEF)
@@ -73,6 +74,42 @@ proc count_markers {report} {
     return $count
 }
 
+# Put diodes on the rerouted nets that break an antenna ratio, and route them again, as the ECO stage does (flow/eco.tcl)
+# The rerouted nets take other layers and lengths than the router first gave them: widen-2 left one net at 212.33 against 200 on Metal3. The held clock nets are special wiring here and out of the check; the stage's last session checks them.
+# Diodes need free sites, so the fillers go out while every placed cell is locked, and come back after.
+set widen_antenna_rounds 3
+set widen_antenna_margin 30
+proc repair_antenna_rounds {out} {
+    global antenna_cell filler_cells widen_antenna_rounds widen_antenna_margin
+    set rounds 0
+    set antennas [check_antennas -report_file $out.antenna_before.rpt]
+    puts "widen_session: $antennas nets over an antenna ratio after rerouting"
+    if {$antennas == 0} {
+        return
+    }
+    puts "widen_session: [soften_partial_blockages] partial placement blockages made soft again"
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    while {$antennas > 0 && $rounds < $widen_antenna_rounds} {
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin $widen_antenna_margin
+        detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter 12
+        incr rounds
+        set antennas [check_antennas -report_file $out.antenna.rpt]
+        puts "widen_session: antenna round $rounds, $antennas nets over an antenna ratio"
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # No check_placement here: with the clock nets as special wiring over their sinks' pins, its blocked-layers check fails on 3,193 cells (trial on widen-2's first round); the final stage checks the placement of the stage's database
+    filler_placement $filler_cells
+}
+
 if {$step eq "check"} {
     drt::check_drc -output_file $out -marker_name widen
     puts "widen_session: [count_markers $out] markers"
@@ -84,6 +121,7 @@ if {$step eq "check"} {
     global_route -allow_congestion -verbose
     # A trial on the release build of 78ce2a9 reached its last marker in the sixth iteration and kept it through the 64th; what the router leaves goes to the next round
     detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter 12
+    repair_antenna_rounds $out
     puts "widen_session: [count_markers $out.drc.rpt] markers left by the router"
     write_def $out
 } elseif {$step eq "save"} {
