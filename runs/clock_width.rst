@@ -1,5 +1,5 @@
-Clock-net width: the clock-width stage (widen-1, signoff-7)
-==========================================================
+Clock-net width: the clock-width stage (widen-1 to widen-3)
+===========================================================
 
 Class attacked: the clock trunk nets' pin access at the minimum width. The
 project's own check (``make check-clock-width``) failed on the release
@@ -195,11 +195,80 @@ ratios of 200.1 to 200.5; the widened clock pieces added none.
 Open after widen-2
 ------------------
 
-- The stage has no antenna repair: a rerouted net can break the ratio, as
-  ``net19328`` does. The ECO stage's antenna rounds (diodes, then the
-  router again) are the model for one.
-- Two pad-pin pieces stay at the minimum width, so the project's check
-  fails on 2 pieces. The pad's own Metal2 beside its pin leaves no room for
-  a piece at twice the width there; reaching the pin from another layer
-  was not tried.
-- No complete sign-off run has judged widen-2; signoff-7 judged widen-1.
+- The stage had no antenna repair: a rerouted net could break the ratio, as
+  ``net19328`` did.
+- Two pad-pin pieces stayed at the minimum width, so the project's check
+  failed on 2 pieces.
+- No complete sign-off run had judged widen-2; signoff-7 judged widen-1.
+
+The stage, third version (widen-3)
+----------------------------------
+
+Trials first, each on widen-2's files in a scratch folder:
+
+- Pad pins. The ``p2c`` pin of ``sg13g2_IOPadIn`` has a Metal2 shape 0.29
+  um wide inside the pad's Metal2 obstruction and a Metal3 shape of 0.50 by
+  0.29 um at the pad's edge, with the Metal3 obstruction ending 2 um before
+  it. The router had reached the ``core_clk`` pad that way, from Metal4 at
+  full width. ``flow/widen.py lift`` draws the two tapered Metal2 pieces of
+  ``port_clk_core`` and ``spi_sck_core`` as a Metal3 segment at the rule's
+  width from the centre of that shape to the piece's other end, with a
+  ``Via2`` there. On widen-2's layout the check then found 2 new markers,
+  both Metal3 shorts of the lifted ``spi_sck_core`` piece with the pad nets
+  ``spi_rst_n_core`` and ``spi_mosi_core`` that run along the pad row, and
+  none at ``port_clk_core``: regular nets, which the stage's rounds reroute.
+- Antennas. The rerouting session of widen-2's first round, run again with
+  ``check_antennas`` after the router, found ``net19328`` over its ratio
+  and put a diode at ``place19326/A``; the net, routed again, then broke
+  the ratio at ``place19327/A`` (207.86 against 200), and the second round
+  cleared it. ``check_placement`` in that session then failed on 3,193
+  cells (its blocked-layers check, with the clock nets as special wiring
+  over their sinks' pins), so the session leaves the placement check to the
+  final stage. This trial wrote no DEF.
+
+Commit a33e89d puts both into the stage: the lift after widening, and up
+to three antenna rounds in each rerouting session (diodes with
+``repair_antennas`` at a margin of 30%, the fillers out and every placed
+cell locked, then the router again), with the components spliced back when
+diodes were added. Run widen-3 is that stage, started by ``make signoff``
+at a33e89d in a scratch clone whose build folder held widen-2's stages up
+to the ECO (copies; their inputs unchanged, so make began at the
+clock-width stage). Figures from ``build/flow/reports/widen_figures.txt``
+and the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Widening
+     - 1,634 segments, 3,696 patches and 7,174 via lines without their
+       taper; the 2 pad-pin pieces lifted to Metal3
+   * - Check before and after widening
+     - 0 markers on the unchanged layout, 272 on the widened one
+   * - Round 1
+     - 5 pieces beside ``VSS`` moved, 10 gaps filled, 169 nets rerouted
+       (widen-2's 167 with ``spi_rst_n_core`` and ``spi_mosi_core``); 2
+       nets over their antenna ratio, 3 diodes in two antenna rounds
+       (``net19328`` twice, ``spi_mosi_core``), 0 nets over a ratio after;
+       196 nets taken back (the router's antenna passes touched 27 more);
+       check: 6 new markers (4 at ``VSS`` beside the same clock gate
+       output as before, 2 between ``net28028`` and a clock gate output)
+   * - Round 2
+     - 7 pieces moved, ``net28028`` rerouted; 1 net over its ratio
+       (``net27428``), 1 diode, 0 after; 38 nets taken back; check: 2 new
+       markers, Metal2 shorts between ``net19327`` and the leaf clock net
+       ``clknet_2_1__leaf_u_core.u_rx_fifo.g_place[2].g_word[3].word_clk``
+   * - Round 3
+     - those 2 nets rerouted, no antenna net; check: 0 new markers
+   * - Result
+     - ``widen.odb``, 0 nets over an antenna ratio, 4 diodes and 171
+       rerouted nets in all, 114 minutes
+   * - Final stage (own extraction, ``func``)
+     - setup +0.443 ns, hold +0.037 ns
+
+The rerouting sessions ended with 193, 128 and 62 markers in the router's
+own view, where the clock nets are special wiring; the stage's check, which
+draws them as sign-off does, found the numbers above. Each antenna round
+runs the router's passes again (10 to 15 minutes a round), which made this
+run twice as long as widen-2.

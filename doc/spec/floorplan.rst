@@ -418,7 +418,12 @@ instead:
 
 1. It writes the ECO's database as a DEF and removes the taper from every
    piece of the ``clock_double`` nets, widening their patches to the rule's
-   width too (``flow/widen.py widen``).
+   width too (``flow/widen.py widen``). A tapered piece that ends on a
+   pad's pin, where the pad's own Metal2 leaves 0.29 um beside the pin, is
+   drawn on the pin's Metal3 shape instead, from that shape's centre to
+   the piece's other end, where a via joins the path at the rule's width
+   (``flow/widen.py lift``; the router itself reached the ``core_clk`` pad
+   this way, from Metal4).
 2. The router's checker (``drt::check_drc``) judges the layout before and
    after, on a copy of the DEF in which every clock segment also stands as
    a patch of its full size (``flow/widen.py flatten``), as sign-off's
@@ -431,20 +436,25 @@ instead:
    filled with a patch of that net; and every other regular net that a new
    marker names loses its wiring and is routed again, globally and in
    detail (12 iterations), while the clock nets stand as special wiring
-   that the router keeps as it is. The rerouted nets are spliced back into
-   the widened DEF. From the second round on, every widened piece beside a
+   that the router keeps as it is. A rerouted net that then breaks an
+   antenna ratio gets a diode (``repair_antennas``, margin 30%, with the
+   fillers out and every placed cell locked) and is routed again, up to
+   three times; the fillers then go back into the rows. The rerouted nets,
+   and the components if diodes were added, are spliced back into the
+   widened DEF. From the second round on, every widened piece beside a
    marker that outlived a rerouting moves too.
 4. The stage ends when the check holds no marker that the unchanged layout
    lacks, and fails after four rounds otherwise. It writes ``widen.odb``
    from the result, with its antenna check, and
-   ``build/flow/reports/widen_figures.txt``. It has no antenna repair yet.
+   ``build/flow/reports/widen_figures.txt``.
 
 Each session reads a DEF rather than the database: a routed database that
 has passed through an extraction no longer holds the router's patches (see
 the ECO stage below), and ``signoff help closing`` reports that making nets
 special in a session read from an .odb crashes. A DEF cannot carry a placement blockage that is both
-soft and partial, so the final stage makes the partial blockages soft
-again. The nets that drive only register, latch and macro
+soft and partial, so the rerouting session (before it places diodes) and
+the final stage make the partial blockages soft again
+(``flow/blockages.tcl``). The nets that drive only register, latch and macro
 clock pins keep the minimum width. The tree builder's dummy loads, buffers
 whose output drives nothing, do not make a net a trunk net. The record of
 the stage is ``runs/clock_width.rst``.

@@ -68,7 +68,7 @@ unchanged layout.
   beside `VSS`, 6 within single clock nets) and 4 shorts of the `port_clk`
   and `spi_sck` pad-pin pieces with their pads. Setup +0.305 ns, hold
   +0.076 ns and LVS 27 of 27 came out as on release 1.0.
-- widen-2 (commit 92eda1e, the stage as it now stands, run on release 1.0's
+- widen-2 (commit 92eda1e, run on release 1.0's
   ECO database in a scratch build): its checks draw each clock segment as
   sign-off does; on widen-1's layout they found exactly signoff-7's 12
   markers. It moved the
@@ -82,6 +82,16 @@ unchanged layout.
   repair yet. `check-clock-width` on it finds 2 narrow pieces, those two
   pad pins. Timing in the flow's own extraction: setup +0.443 ns, hold
   +0.037 ns. No complete sign-off run has judged widen-2.
+- widen-3 (commit a33e89d, run by `make signoff` on widen-2's stages up to
+  the ECO in a scratch build): the stage now draws the two pad-pin pieces
+  on the pin's Metal3 shape at the rule's width, as the router reached the
+  `core_clk` pad, and puts diodes on rerouted nets that break an antenna
+  ratio before routing them again. It rerouted 171 nets in three rounds,
+  added 4 diodes, and ended with no marker that the unchanged layout lacks
+  and no net over an antenna ratio (114 minutes). `check-clock-width` on
+  its `final.odb`: PASS, 0 narrow pieces of 9,224. Setup +0.443 ns and hold
+  +0.037 ns in the flow's own extraction. The complete sign-off run on
+  that build (signoff-8) had not finished at this commit.
 
 ## Targets and results
 
@@ -101,7 +111,7 @@ release build of 78ce2a9).
 | Clock-pin slew, typical corner | at most 150 ps | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over | same |
 | Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,506 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
 | Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.898 ns core, 2.473 ns port, 1.264 ns spi | 2.901, 2.475, 1.266 ns |
-| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets (0 narrow of 9,224); widen-2, the stage as it now stands: 2 narrow (pad pins) | 1,634 pin-access pieces at minimum width |
+| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets (0 narrow of 9,224); widen-2: 2 narrow (pad pins); widen-3, the stage as it now stands: 0 narrow of 9,224 | 1,634 pin-access pieces at minimum width |
 | Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: 12 markers added by the widening (widen-2: none) | 0 overflow, 0 router violations, 0 antenna nets |
 | Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | same |
 | Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.568 of the allowed current (VSS Metal1, same place), `make check-em` | worst ratio 0.569 of the allowed current (VSS Metal1), `make check-em` |
@@ -153,8 +163,9 @@ Release 1.0 is made (commit 78ce2a9, record
 sign-off command's verdict on it is SIGNOFF OPEN (signoff-6). The newest
 complete run, signoff-7 on the closure build (widen-1, 177c539), is SIGNOFF
 FAIL on markers that the first version of the clock-width stage added;
-the stage as it now stands (widen-2, 92eda1e) no longer adds them but has
-not had a complete run. The items under Open hold it.
+the stage as it now stands (widen-3, a33e89d) adds none in its own check,
+which finds what signoff-7 found, and its complete run (signoff-8) is
+not yet recorded. The items under Open hold it.
 
 Done:
 
@@ -189,8 +200,10 @@ Done:
   tapered pin access of the 782 double-width clock nets drawn at the
   rule's width, the nets that the wider pieces meet rerouted with the
   clock nets held, judged as sign-off's routing check draws the clock nets
-  ([runs/clock_width.rst](runs/clock_width.rst)). On widen-2 it left 2 of
-  1,634 pieces narrow and no routing marker.
+  ([runs/clock_width.rst](runs/clock_width.rst)). The pieces on pad pins go
+  to the pin's Metal3 shape, and rerouted nets over an antenna ratio get
+  diodes. On widen-3 it left no piece narrow, no routing marker in its own
+  check and no antenna net.
 - Timing in all three modes and corners, with every margin kept (scan
   flops, clock gates, 5% OCV, the specification's uncertainties):
   sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
@@ -228,19 +241,11 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row, tried again with signoff 1.6d on the release build. The
   project's own signal-layer check stands in for it and passes.
-- Clock-net width (own check `make check-clock-width`): the clock-width
-  stage leaves 2 pieces at the minimum width, on the `port_clk` and
-  `spi_sck` pad pins, where the pad's own Metal2 leaves 0.29 um beside the
-  pin (widen-2; widened there in widen-1, they shorted with the pad). The
-  router tapered 1,634 pieces on release 1.0
-  ([runs/clock_width.rst](runs/clock_width.rst)).
-- The clock-width stage has no antenna repair: on widen-2 one rerouted
-  net, `net19328`, breaks the antenna ratio (212.33 against 200, sign-off's
-  `antenna` check fails on it).
-- No complete sign-off run has judged the flow as it stands (widen-2);
-  signoff-7 judged widen-1, whose `routing` and DRC markers widen-2 no
-  longer has (`--only routing` on widen-2). A release run from a clean
-  clone of the current commit is the next step.
+- No complete sign-off run has judged the flow as it stands (widen-3,
+  a33e89d): signoff-8 on widen-3 was running at this commit. signoff-7
+  judged widen-1, whose `routing` and DRC markers widen-2 and widen-3 no
+  longer have in the stage's check. A release run from a clean clone of
+  the closing commit follows a passing run.
 - The kit's antenna deck made stricter (no credit for a diode that only a
   higher metal joins, `signoff help closing`): six gate areas of three nets
   at 200.1 to 200.5 on release 1.0's GDS and again on widen-1's (220 may
@@ -286,7 +291,7 @@ only the layout beside the command, those that read its results after it.
 It takes hours and is not part of CI: from a clean clone of 78ce2a9
 the flow took 157 minutes and the sign-off run about 125 minutes more, beside
 the command's release run; the clock-width stage, added since, took 31
-(widen-1) and 60 minutes (widen-2, beside a sign-off run). `scripts/release_run.sh COMMIT
+(widen-1), 60 (widen-2, beside a sign-off run) and 114 minutes (widen-3, with its antenna rounds). `scripts/release_run.sh COMMIT
 FOLDER` runs it in a clean clone with an empty build folder and starts
 `signoff run signoff/abr_chip.toml --release` beside it.
 

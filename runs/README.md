@@ -69,3 +69,6 @@ of each run are in this folder.
 | antenna-strict-2 | widen-1's `final.gds` | stricter antenna deck, 110 minutes | | | | | the same 6 gate areas at 200.1 to 200.5 | | [clock_width.rst](clock_width.rst) |
 | widen-2 | 92eda1e, `make widen final` on release-1's ECO database (scratch build) | clock-width stage (judged as sign-off draws the clock nets), final | +0.443 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers after 2 rounds, 167 nets rerouted; 1 antenna net; 2 narrow pad-pin pieces | 0.94 | [clock_width.rst](clock_width.rst) |
 | so-widen-2 | widen-2 | `signoff run --only routing,antenna` | | | | | `routing` OPEN (tool row only), `antenna` FAIL (`net19328`, 212.33) | | [clock_width.rst](clock_width.rst) |
+| lift-1 | widen-2's layout with the two pad-pin pieces lifted to Metal3 (`flow/widen.py lift`) | the stage's check | | | | | 2 new Metal3 shorts of `spi_sck_core` with two pad nets, none at `port_clk_core` | | [clock_width.rst](clock_width.rst) |
+| antenna-trial-1 | widen-2's first rerouting session with antenna rounds | diodes and routing again; no DEF (stopped at `check_placement`) | | | | | `net19328` cleared in 2 antenna rounds (2 diodes) | | [clock_width.rst](clock_width.rst) |
+| widen-3 | a33e89d, `make signoff` on widen-2's stages up to the ECO (scratch build) | clock-width stage with pad-pin lift and antenna rounds, final | +0.443 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers after 3 rounds, 171 nets rerouted, 4 diodes, 0 antenna nets (114 minutes) | 0.94 | [clock_width.rst](clock_width.rst) |
