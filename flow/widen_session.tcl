@@ -77,10 +77,14 @@ proc count_markers {report} {
 # Put diodes on the rerouted nets that break an antenna ratio, and route them again, as the ECO stage does (flow/eco.tcl)
 # The rerouted nets take other layers and lengths than the router first gave them: widen-2 left one net at 212.33 against 200 on Metal3. The held clock nets are special wiring here and out of the check; the stage's last session checks them.
 # Diodes need free sites, so the fillers go out while every placed cell is locked, and come back after.
+# The router's passes: iterations 0 to widen_route_iterations after the rerouted nets lost their wiring, 0 to widen_antenna_route_iterations after diodes
+# What the router leaves goes to the stage's next round, judged by the stage's check. In widen-3 (all at 12) the first routes of its three rounds reached 66, 64 and 63 markers in the router's view by the fourth iteration and 65, 64 and 62 by the twelfth, their "stubborn tiles" passes taking 5 to 6 minutes each; after a diode, the count stood still from the first iteration on (129, 193 and 128 markers, 13 passes of about 1.5 minutes). The stage's check, which draws the clock nets as sign-off does, found 6, 2 and 0 new markers after those rounds. Of the last session's 62 markers in the router's view, 53 lie between a held clock net and another net, 8 between two clock nets.
+set widen_route_iterations 4
+set widen_antenna_route_iterations 1
 set widen_antenna_rounds 3
 set widen_antenna_margin 30
 proc repair_antenna_rounds {out} {
-    global antenna_cell filler_cells widen_antenna_rounds widen_antenna_margin
+    global antenna_cell filler_cells widen_antenna_rounds widen_antenna_margin widen_antenna_route_iterations
     set rounds 0
     set antennas [check_antennas -report_file $out.antenna_before.rpt]
     puts "widen_session: $antennas nets over an antenna ratio after rerouting"
@@ -98,7 +102,7 @@ proc repair_antenna_rounds {out} {
     }
     while {$antennas > 0 && $rounds < $widen_antenna_rounds} {
         repair_antennas $antenna_cell -iterations 1 -ratio_margin $widen_antenna_margin
-        detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter 12
+        detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter $widen_antenna_route_iterations
         incr rounds
         set antennas [check_antennas -report_file $out.antenna.rpt]
         puts "widen_session: antenna round $rounds, $antennas nets over an antenna ratio"
@@ -119,8 +123,7 @@ if {$step eq "check"} {
     # The standing wires take their tracks from the global router's view; no extra derating
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
     global_route -allow_congestion -verbose
-    # A trial on the release build of 78ce2a9 reached its last marker in the sixth iteration and kept it through the 64th; what the router leaves goes to the next round
-    detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter 12
+    detailed_route -output_drc $out.drc.rpt -verbose 1 -droute_end_iter $widen_route_iterations
     repair_antenna_rounds $out
     puts "widen_session: [count_markers $out.drc.rpt] markers left by the router"
     write_def $out
