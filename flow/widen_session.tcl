@@ -78,8 +78,8 @@ proc count_markers {report} {
 # The rerouted nets take other layers and lengths than the router first gave them: widen-2 left one net at 212.33 against 200 on Metal3. The held clock nets are special wiring here and out of the check; the stage's last session checks them.
 # Diodes need free sites, so the fillers go out while every placed cell is locked, and come back after.
 # The router's passes: iterations 0 to widen_route_iterations after the rerouted nets lost their wiring, 0 to widen_antenna_route_iterations after diodes
-# What the router leaves goes to the stage's next round, judged by the stage's check. In widen-3 (all at 12) the first routes of its three rounds reached 66, 64 and 63 markers in the router's view by the fourth iteration and 65, 64 and 62 by the twelfth, their "stubborn tiles" passes taking 5 to 6 minutes each; after a diode, the count stood still from the first iteration on (129, 193 and 128 markers, 13 passes of about 1.5 minutes). The stage's check, which draws the clock nets as sign-off does, found 6, 2 and 0 new markers after those rounds. Of the last session's 62 markers in the router's view, 53 lie between a held clock net and another net, 8 between two clock nets.
-set widen_route_iterations 4
+# In widen-3 (both at 12), after each diode the router's count stood still from the first iteration on (129, 193 and 128 markers in its view, 13 passes of about 1.5 minutes each). Its first routes need their later passes: stopped after the fourth iteration (widen-4), they left shorts with VSS that three more rounds did not clear, where the later "stubborn tiles" passes of widen-3 (5 to 6 minutes each) had left none.
+set widen_route_iterations 12
 set widen_antenna_route_iterations 1
 set widen_antenna_rounds 3
 set widen_antenna_margin 30
