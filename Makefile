@@ -141,6 +141,10 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sha
 	@echo "final: openroad"
 	openroad -no_init -exit flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -30 $(FLOW_BUILD)/final.log; exit 1)
 	@grep -h "^final:" $(FLOW_BUILD)/final.log
+	@# The commit that made the final database, for the IR and EM report (scripts/ir_em_report.py reads this stamp); "-dirty" if files differ from it
+	@rm -f $(FLOW_BUILD)/commit
+	@if git rev-parse --verify -q HEAD > /dev/null 2>&1; then \
+	    echo "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo -dirty)" > $(FLOW_BUILD)/commit; cat $(FLOW_BUILD)/commit; fi
 
 # GDS: seal ring, stream with the kit's cell layouts, and fill
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

@@ -272,3 +272,51 @@ own view, where the clock nets are special wiring; the stage's check, which
 draws them as sign-off does, found the numbers above. Each antenna round
 runs the router's passes again (10 to 15 minutes a round), which made this
 run twice as long as widen-2.
+
+Sign-off of widen-3 (signoff-8)
+-------------------------------
+
+``make signoff`` went on from widen-3 to the final stage, the GDS, the
+views, the sign-off command and every own check; the command took 116
+minutes, its DRC decks 6,235 s.
+
+- ``signoff run signoff/abr_chip.toml``: SIGNOFF OPEN, 27 checks passed,
+  ``routing`` open on the ``top_layer`` ``tool:`` row alone (no rule
+  marker) and ``electrical`` on the ``rx_clav`` row alone (10.25 pF
+  against 10 pF), no check failed. ``drc`` passed with no marker in any
+  deck (the 965 Pad.fR markers inside black boxes not counted, as before),
+  ``lvs`` 27 of 27, ``antenna`` passed, ``placement`` passed.
+- Timing: setup +0.302 ns (``func`` and ``bist``, slow), hold +0.075 ns
+  (fast); power 53.46 mW; IR drop 0.550% on VDD; wire length 4,471,333
+  um; ``record`` 25 of 25 figures within 2% of ``runs/signoff.csv``.
+- Own checks of the same run, all passed: clock width (0 narrow pieces of
+  9,224, narrowest 2.00 times the minimum; the two pad-pin pieces are
+  drawn at 0.400 um on Metal3), insertion delay (2.898, 2.475 and 1.268 ns), TopMetal2
+  spacing (closest 5.000 um), signal layers, scan shift, four-state
+  simulation on RTL and ``final.v``, memory BIST on ``final.v`` (ten of ten
+  macros), electromigration (0.568 of the allowed current, VSS Metal1 at
+  (1621.86, 1311.37) um), the hand-off views against sign-off (largest
+  difference +0.084 ns, ``rx_clav``, typical corner), the IR and EM
+  report, and every bad case.
+- The kit's antenna deck made stricter (``signoff help closing``), on
+  widen-3's GDS (antenna-strict-3, 89 minutes): the same six gate areas as
+  on release 1.0 and widen-1, at 200.07 to 200.53, where 220 may stand.
+
+Shorter rerouting sessions (widen-4)
+------------------------------------
+
+The antenna rounds made widen-3 twice as long as widen-2. In its logs,
+after each diode the router's count stood still from the first iteration
+on (129, 193 and 128 markers in its own view, 13 passes of about 1.5
+minutes each), and its first routes reached within one marker of their
+final count by the fourth iteration, while each later "stubborn tiles"
+pass took 5 to 6 minutes. Commit 362b7c6 stopped the router after
+iteration 4 of a first route and after iteration 1 of an antenna round.
+Run widen-4, from the same scratch start as widen-3, failed: after four
+rounds (60 minutes) the check held 2 markers that the unchanged layout
+lacks, shorts with ``VSS`` of ``net27053`` (Metal4 at (652.22, 1591.24)
+um, left by the first round and kept through three reroutes) and of
+``_21108_`` (Metal2 at (1133.66, 1734.88) um, from the last round). The
+later passes of a first route clear such shorts, so commit 1ddbbe1 gives
+the first routes their 12 iterations again and keeps the antenna rounds
+at 1.

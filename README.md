@@ -11,8 +11,8 @@ ten SRAM macros, and about 31,000 logic cells.
 
 ![Routed chip](runs/route.png)
 
-The routed chip of the closure build (widen-1 with the final stage of
-177c539, judged by signoff-7), 2,900 um square: rate and parameter macros
+The routed chip of the closure build (widen-3, commit a33e89d, judged by
+signoff-8), 2,900 um square: rate and parameter macros
 in the west and east strips, the calendar macros at the top of the east
 strip, the monitor in the northeast corner, and the logic (red) around the
 central band.
@@ -90,33 +90,45 @@ unchanged layout.
   added 4 diodes, and ended with no marker that the unchanged layout lacks
   and no net over an antenna ratio (114 minutes). `check-clock-width` on
   its `final.odb`: PASS, 0 narrow pieces of 9,224. Setup +0.443 ns and hold
-  +0.037 ns in the flow's own extraction. The complete sign-off run on
-  that build (signoff-8) had not finished at this commit.
+  +0.037 ns in the flow's own extraction.
+- signoff-8, the complete sign-off run that `make signoff` started on
+  widen-3: SIGNOFF OPEN, 27 checks passed, `routing` open on the
+  `top_layer` `tool:` row alone and `electrical` on the `rx_clav` pad load
+  alone, no check failed. DRC 0 markers in every deck (6,235 s), LVS 27 of
+  27, antenna passed, setup +0.302 ns, hold +0.075 ns, `record` 25 of 25
+  within 2%. Every own check of the same `make signoff` passed, clock
+  width among them (116 minutes from the command's start). The kit's
+  antenna deck made stricter found the same six gate areas as on release
+  1.0, at 200.07 to 200.53 (antenna-strict-3; 220 may stand).
+- widen-4 (362b7c6) stopped the rerouting sessions' router early to save
+  time and failed with two shorts to `VSS` after four rounds; commit
+  1ddbbe1 gives the first routes their 12 iterations again and keeps the
+  antenna rounds short (runs/clock_width.rst).
 
 ## Targets and results
 
-Figures from the newest complete sign-off run, signoff-7, and the own
-checks of its `make signoff`, on the closure build (widen-1 with the final
-stage of 177c539), beside release 1.0's (signoff-6 and record-1 on the
-release build of 78ce2a9).
+Figures from the newest complete sign-off run, signoff-8, and the own
+checks of its `make signoff`, on the closure build (widen-3, commit
+a33e89d), beside release 1.0's (signoff-6 and record-1 on the release
+build of 78ce2a9).
 
-| Target | Specification | Closure build (177c539), signoff-7 | Release 1.0 (78ce2a9), signoff-6 |
+| Target | Specification | Closure build (a33e89d), signoff-8 | Release 1.0 (78ce2a9), signoff-6 |
 |---|---|---|---|
 | Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) | same |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill | same |
 | Utilization | 52% at start | 54.2% placed | 54.2% placed |
-| Setup per mode and corner | met | met, worst +0.305 ns (`func`, `bist`, slow) | met, +0.305 ns |
-| Hold per mode and corner | met | met, worst +0.076 ns (fast) | met, +0.076 ns |
+| Setup per mode and corner | met | met, worst +0.302 ns (`func`, `bist`, slow) | met, +0.305 ns |
+| Hold per mode and corner | met | met, worst +0.075 ns (fast) | met, +0.076 ns |
 | Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss | same |
-| Clock-pin slew, typical corner | at most 150 ps | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over | same |
+| Clock-pin slew, typical corner | at most 150 ps | 72.2 ps worst, `clocks` passed | 71.6 ps worst (`spi_miso_core`), 0 of 9,058 pins over |
 | Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,506 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` | same |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.898 ns core, 2.473 ns port, 1.264 ns spi | 2.901, 2.475, 1.266 ns |
-| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets (0 narrow of 9,224); widen-2: 2 narrow (pad pins); widen-3, the stage as it now stands: 0 narrow of 9,224 | 1,634 pin-access pieces at minimum width |
-| Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: 12 markers added by the widening (widen-2: none) | 0 overflow, 0 router violations, 0 antenna nets |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.898 ns core, 2.475 ns port, 1.268 ns spi | 2.901, 2.475, 1.266 ns |
+| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets, the pad pins included (0 narrow of 9,224) | 1,634 pin-access pieces at minimum width |
+| Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: no marker (open on the `top_layer` `tool:` row only); 0 antenna nets | 0 overflow, 0 router violations, 0 antenna nets |
 | Static IR drop per rail at the workload | at most 1.6% | 0.55% VDD, 0.38% VSS | same |
 | Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.568 of the allowed current (VSS Metal1, same place), `make check-em` | worst ratio 0.569 of the allowed current (VSS Metal1), `make check-em` |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker | same |
-| DRC | clean | 8 M2.b markers where the widening came too close (widen-2 has none of them in the router's checker; its DRC was not run); every other deck without a marker (965 Pad.fR markers inside black boxes not counted, as before) | every deck without a marker |
+| DRC | clean | every deck without a marker (965 Pad.fR markers inside black boxes not counted, as before) | every deck without a marker |
 | LVS | clean | 27 of 27 items | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) | same |
 | Testbench, gate-level simulation | all runs pass | bench 14 of 14 items; synthesized and final netlists 18 of 18 | same |
@@ -127,14 +139,14 @@ release build of 78ce2a9).
 | Four-state simulation after reset | no unknown control output | passes on RTL and `final.v` | same |
 | Power at the workload, slow corner | | 53.46 mW (pads 4.36 mW) | 53.48 mW |
 
-Worst setup and hold slack (ns) per mode and corner, signoff-7 (release 1.0
-differs by at most 0.001 ns):
+Worst setup and hold slack (ns) per mode and corner, signoff-8 (release 1.0
+differs by at most 0.003 ns):
 
 | Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
-| `func` | +0.305, +0.289 | +3.494, +0.153 | +4.125, +0.076 |
-| `shift` | +4.172, +0.289 | +6.040, +0.153 | +7.082, +0.076 |
-| `bist` | +0.305, +0.289 | +3.494, +0.153 | +4.125, +0.076 |
+| `func` | +0.302, +0.288 | +3.491, +0.153 | +4.125, +0.075 |
+| `shift` | +4.173, +0.289 | +6.040, +0.153 | +7.083, +0.075 |
+| `bist` | +0.302, +0.288 | +3.491, +0.153 | +4.125, +0.075 |
 
 From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
 generated by `make ir-em-report` from signoff-6 on the release build): the
@@ -161,11 +173,10 @@ its commit message.
 Release 1.0 is made (commit 78ce2a9, record
 [runs/release_1.0.rst](runs/release_1.0.rst)). It is not signed off: the
 sign-off command's verdict on it is SIGNOFF OPEN (signoff-6). The newest
-complete run, signoff-7 on the closure build (widen-1, 177c539), is SIGNOFF
-FAIL on markers that the first version of the clock-width stage added;
-the stage as it now stands (widen-3, a33e89d) adds none in its own check,
-which finds what signoff-7 found, and its complete run (signoff-8) is
-not yet recorded. The items under Open hold it.
+complete run, signoff-8 on the closure build (widen-3, a33e89d), is
+SIGNOFF OPEN on the same two rows as release 1.0 (the `top_layer` `tool:`
+row and the `rx_clav` pad load), with every other check and every own
+check passing. The items under Open hold it.
 
 Done:
 
@@ -222,8 +233,9 @@ Done:
   it.
 - Complete sign-off runs of the whole design in all three modes:
   signoff-2 (route-1), signoff-3 (route-2), signoff-4 (route-2 with the
-  ECO, longest DRC deck unfinished), signoff-5 (route-3) and signoff-6
-  (release 1.0), each with every miss listed.
+  ECO, longest DRC deck unfinished), signoff-5 (route-3), signoff-6
+  (release 1.0), signoff-7 (widen-1) and signoff-8 (widen-3), each with
+  every miss listed.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
   four-state simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, `signoff` lock,
@@ -241,15 +253,18 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row, tried again with signoff 1.6d on the release build. The
   project's own signal-layer check stands in for it and passes.
-- No complete sign-off run has judged the flow as it stands (widen-3,
-  a33e89d): signoff-8 on widen-3 was running at this commit. signoff-7
-  judged widen-1, whose `routing` and DRC markers widen-2 and widen-3 no
-  longer have in the stage's check. A release run from a clean clone of
-  the closing commit follows a passing run.
+- The closure build (widen-3) was made in a scratch clone whose stages up
+  to the ECO came from release 1.0's clean build, their inputs unchanged;
+  no release run from a clean clone with an empty build folder has yet
+  been made of it. The flow as it stands (1ddbbe1: the antenna rounds
+  shortened) differs from a33e89d in the router's iteration count after a
+  diode only; its own run (widen-5) had not ended at this commit. The
+  release 1.0 record, the IR and EM report and the hand-off views are
+  still those of 78ce2a9.
 - The kit's antenna deck made stricter (no credit for a diode that only a
   higher metal joins, `signoff help closing`): six gate areas of three nets
-  at 200.1 to 200.5 on release 1.0's GDS and again on widen-1's (220 may
-  stand, 200 is the limit); not run on widen-2.
+  at 200.1 to 200.5 on release 1.0's GDS and again on widen-1's and
+  widen-3's (220 may stand, 200 is the limit).
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches
