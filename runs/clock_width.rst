@@ -320,3 +320,10 @@ um, left by the first round and kept through three reroutes) and of
 later passes of a first route clear such shorts, so commit 1ddbbe1 gives
 the first routes their 12 iterations again and keeps the antenna rounds
 at 1.
+
+Run widen-5, at 1ddbbe1 from the same scratch start, passed: three rounds
+as in widen-3 (5, then 2, then 0 new markers; 171 nets rerouted; 0 nets
+over an antenna ratio at the end), in 112 minutes. Its layout is not
+widen-3's (the DEFs differ), and the first routes of its later rounds took
+longer, so the shorter antenna rounds saved 2 minutes in all. No sign-off
+run has judged widen-5; signoff-8 judged widen-3.

@@ -258,7 +258,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   no release run from a clean clone with an empty build folder has yet
   been made of it. The flow as it stands (1ddbbe1: the antenna rounds
   shortened) differs from a33e89d in the router's iteration count after a
-  diode only; its own run (widen-5) had not ended at this commit. The
+  diode only; its own run (widen-5) ended with no new marker and no
+  antenna net in 112 minutes, and no sign-off run has judged it. The
   release 1.0 record, the IR and EM report and the hand-off views are
   still those of 78ce2a9.
 - The kit's antenna deck made stricter (no credit for a diode that only a

@@ -75,3 +75,4 @@ of each run are in this folder.
 | widen-4 | 362b7c6 (router stopped after iteration 4, and after iteration 1 in antenna rounds), same scratch start | clock-width stage, failed after 4 rounds (60 minutes) | | | | | 2 new markers left: shorts with `VSS` of `net27053` (Metal4) and `_21108_` (Metal2) | | [clock_width.rst](clock_width.rst) |
 | signoff-8 | widen-3 (a33e89d), started by its make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed; every own check passed | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (6,235 s); LVS 27 of 27; antenna pass; clock width 0 narrow of 9,224 | 0.94 | [clock_width.rst](clock_width.rst) |
 | antenna-strict-3 | widen-3's `final.gds` | stricter antenna deck, 89 minutes | | | | | the same 6 gate areas at 200.07 to 200.53 (220 may stand) | | [clock_width.rst](clock_width.rst) |
+| widen-5 | 1ddbbe1 (antenna rounds at 1 iteration), same scratch start as widen-3 | clock-width stage, final | | | | 0 | 0 new markers after 3 rounds, 171 nets rerouted, 0 antenna nets (112 minutes); not signed off | | [clock_width.rst](clock_width.rst) |
