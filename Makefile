@@ -160,6 +160,13 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 	    -rd sealring_file=$(FLOW_BUILD)/sealring.gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 	@grep -h "^gds:" $(FLOW_BUILD)/gds.log | tail -3
 
+# Picture of the routed layout (runs/route.png is a copy of it from the release build)
+.PHONY: route-picture
+route-picture: $(FLOW_BUILD)/final.odb
+	klayout -b -rd def_file=$(abspath $(FLOW_BUILD)/final.def) -rd png_file=$(abspath $(REPORTS)/route.png) \
+	    -rd lef_files=$(PICTURE_LEFS) -r flow/picture.py > $(FLOW_BUILD)/route_picture.log 2>&1
+	@echo "route-picture: wrote $(REPORTS)/route.png"
+
 # Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 VIEW_DIR := $(FLOW_BUILD)/views
 

@@ -80,11 +80,12 @@ with the kit's SRAM and cell models, and watches the BIST port of each macro
 in the netlist. A macro passes when its march wrote and read each of its 512
 words five times (2,560 writes and 2,560 reads), every read returned what was
 last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
-march did not reach fails. On route-2, on route-3 and on the release
-build of 78ce2a9 (release 1.0) all ten macros passed, and ``BIST_RESULT``
-read 0x00010000. The Verilator build of the netlist took
-694 s on four cores, and each run 71 to 74 s on one core for 343 us of
-simulated time.
+march did not reach fails. On the release 1.0 build (commit 38fb1be, run
+release-2 of ``runs/release_1.0.rst``) all ten macros passed, and
+``BIST_RESULT`` read 0x00010000; so they did on route-2, route-3, the
+first release run (78ce2a9) and the closure build widen-3 (a33e89d). The
+Verilator build of the netlist took 527 s on four cores, and the
+run 65 s on one core for 343 us of simulated time (release-2).
 ``make bist-final-bad`` holds bit 17 of ``u_param2``'s read data at 0, and
 the run then fails that macro alone (1,024 wrong reads, ``BIST_RESULT``
 0x00010040).
@@ -173,58 +174,90 @@ applies, and the board load of 10 pF lies inside their output tables. Apply
 the chip's own derating when you time against them. ``make check-views``
 compares the clock-to-output delay of every UTOPIA output at 10 pF, with
 sign-off's late derate applied, against the arrival that sign-off's run
-reports, and fails on a difference above 0.1 ns. The table gives the
-figures of route-2 against its sign-off run, signoff-3. On route-3 against
-signoff-5, and on the release build of 78ce2a9 against signoff-6, the check
-passed with a largest difference of +0.084 ns (``rx_clav``, typical
-corner); on the release build the largest differences were +0.067,
-+0.084 and +0.054 ns at the slow, typical and fast corners, all at
-``rx_clav``; ``tx_data[0]`` read 8.549, 5.264 and 3.582 ns in the
-derated Liberty against sign-off's arrivals of 8.531, 5.248 and 3.568 ns.
+reports, and fails on a difference above 0.1 ns. The table gives, for
+each corner, the check's three listed outputs on the release 1.0 build
+against signoff-10 (``build/checks/check-views.log`` of run release-2):
+the model's clock-to-output delay at 10 pF, the same derated by 1.05, and
+sign-off's arrival. All 24 outputs were judged at each corner; the largest
+difference of any output was +0.084 ns (``rx_clav``, typical corner), within the check's 0.1 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Slowest output, Liberty
-     - Same, derated by 1.05
-     - Sign-off arrival
-     - Largest difference, any output
-     - Slowest input setup, Liberty
+     - Output
+     - Liberty (ns)
+     - Derated (ns)
+     - Sign-off (ns)
+     - Difference (ns)
    * - slow
-     - 8.083 ns (``tx_data[4]``)
-     - 8.487 ns
-     - 8.468 ns
-     - +0.066 ns (``rx_clav``)
-     - 1.458 ns (``rx_addr[1]``)
+     - ``rx_clav``
+     - 7.369
+     - 7.737
+     - 7.804
+     - +0.067
+   * - slow
+     - ``tx_data[0]``
+     - 8.141
+     - 8.548
+     - 8.530
+     - -0.018
+   * - slow
+     - ``tx_soc``
+     - 7.070
+     - 7.423
+     - 7.407
+     - -0.016
    * - typical
-     - 4.957 ns (``tx_data[4]``)
-     - 5.204 ns
-     - 5.188 ns
-     - +0.085 ns (``rx_clav``)
-     - 0.836 ns (``rx_addr[1]``)
+     - ``rx_clav``
+     - 4.538
+     - 4.764
+     - 4.849
+     - +0.084
+   * - typical
+     - ``tx_data[0]``
+     - 5.013
+     - 5.264
+     - 5.249
+     - -0.015
+   * - typical
+     - ``tx_soc``
+     - 4.370
+     - 4.588
+     - 4.575
+     - -0.013
    * - fast
-     - 3.350 ns (``tx_data[3]``)
-     - 3.517 ns
-     - 3.503 ns
-     - +0.054 ns (``rx_clav``)
-     - 0.480 ns (``rx_addr[1]``)
+     - ``rx_clav``
+     - 3.101
+     - 3.256
+     - 3.309
+     - +0.054
+   * - fast
+     - ``tx_data[0]``
+     - 3.412
+     - 3.582
+     - 3.568
+     - -0.014
+   * - fast
+     - ``tx_soc``
+     - 3.013
+     - 3.163
+     - 3.152
+     - -0.012
 
 Input setup is not judged against sign-off, because its run lists an input
 only where it starts the worst path of some endpoint, which need not be that
-input's own worst path. For ``rx_data[0]`` at the typical corner the
-Liberty gives -0.044 ns and sign-off's listed path 0.034 ns. With the 8 ns
-output budget of the 20 ns ``port_clk`` period, sign-off leaves 3.0 ns of
-slack on the slowest output at the slow corner, and the Liberty leaves
-9.0 ns on the slowest input against its 9 ns budget. ``make check-views-bad`` reads the slow model as the fast one
+input's own worst path. The check prints the inputs as "shown only": for
+``rx_data[0]`` at the typical corner the Liberty gives -0.111 ns of
+setup and sign-off's listed path -0.030 ns (release-2). ``make check-views-bad`` reads the slow model as the fast one
 and is rejected on every output of the fast corner.
 
 Supply
 ------
 
 The core supply takes 49.1 mW on VDD and VSS at the peak workload, 45.5 mA
-at 1.08 V, and the pads take 4.36 mW more (sign-off run signoff-6 on the
-release build of 78ce2a9).
+at 1.08 V, and the pads take 4.36 mW more (sign-off run signoff-10 on the
+release 1.0 build of 38fb1be).
 :doc:`ir_em_report` gives the static drop, the electromigration ratios
 and the derating, and is written by ``make ir-em-report``. Budget the I/O
 supply from the pad library, because the grid analysis leaves it out.

@@ -4,7 +4,7 @@ Clock-net width: the clock-width stage (widen-1 to widen-3)
 Class attacked: the clock trunk nets' pin access at the minimum width. The
 project's own check (``make check-clock-width``) failed on the release
 build of 78ce2a9 with 1,634 pieces of the 782 trunk nets at 0.20 um, all of
-them pin access (``runs/release_1.0.rst``).
+them pin access (``runs/release_first.rst``).
 
 Cause
 -----
@@ -13,13 +13,13 @@ The detailed router draws a net with a non-default rule at the minimum
 width within three pitches of every instance pin (``TAPER`` in the DEF).
 In the router's source this is a switch of its configuration that the
 installed OpenROAD (26Q2) gives no command for. Widening every tapered
-piece after routing, as tried on release 1.0 (run cw-widen), left 114 new
+piece after routing, as tried on release-1 (run cw-widen), left 114 new
 markers in the router's checker.
 
-Trials on release 1.0's layout
+Trials on release-1's layout
 ------------------------------
 
-Scratch runs on the DEF of release 1.0's ``final.odb``, with the scripts
+Scratch runs on the DEF of release-1's ``final.odb``, with the scripts
 that became ``flow/widen.py`` and ``flow/widen_session.tcl``:
 
 - The plain check (``drt::check_drc`` on the DEF as read) gave 53 markers on
@@ -39,7 +39,7 @@ that became ``flow/widen.py`` and ``flow/widen_session.tcl``:
   iterator, which leaves out patches. Rerouting 180 nets against it left
   one router marker and a layout on which ``check-clock-width`` passed
   (0 narrow pieces), with the flow's own extraction at setup +0.443 ns and
-  hold +0.037 ns (release 1.0: +0.442 and +0.037); but the plain check then
+  hold +0.037 ns (release-1: +0.442 and +0.037); but the plain check then
   found 120 new markers, such as a rerouted wire of ``net19299`` 0.12 um from
   a widened Metal3 patch of a clock net. The held session now takes the
   patches from the DEF (``flow/widen.py patches``); on that layout the held
@@ -55,7 +55,7 @@ The stage, first version (widen-1, signoff-7)
 stage. Its first version (commit 6c68e82) judged its result with two
 checks of the router's checker: the plain one, on the DEF as read, and a
 held one, with the clock nets as special wiring. Run widen-1 is that stage,
-started by ``make signoff`` in the clone that had built release 1.0: its
+started by ``make signoff`` in the clone that had built release-1: its
 build folder kept every stage up to the ECO, whose inputs had not changed,
 so make reran the clock-width stage and everything after it. Figures are
 from ``build/flow/reports/widen_figures.txt`` and the stage's log; the
@@ -90,7 +90,7 @@ rerouting session ran on 12 threads, each check on 6.
      - ``widen.odb``, 0 nets over an antenna ratio (``check_antennas``),
        31 minutes
    * - Final stage (own extraction, ``func``)
-     - setup +0.444 ns, hold +0.037 ns (release 1.0: +0.442 and +0.037)
+     - setup +0.444 ns, hold +0.037 ns (release-1: +0.442 and +0.037)
 
 ``make check-clock-width`` then passed on the build: 0 narrow pieces among
 9,224 segments of the 782 trunk nets, the narrowest at 2.00 times the
@@ -119,17 +119,17 @@ they bear on this stage:
 - The verdict was SIGNOFF FAIL: 26 checks passed, ``routing`` and ``drc``
   failed, ``electrical`` open on the ``rx_clav`` row. Setup +0.305 ns and
   hold +0.076 ns, power 53.46 mW, IR drop 0.55% and 0.38%, wire length
-  4,471,211 um, as on release 1.0 within 0.3%; ``record`` passed (25 of 25
+  4,471,211 um, as on release-1 within 0.3%; ``record`` passed (25 of 25
   within 2% of ``runs/signoff.csv``).
 - The own checks of ``make signoff`` on the same build: clock width,
   insertion delay (2.898, 2.473 and 1.264 ns), TopMetal2 spacing, signal
   layers, scan shift, four-state simulation on RTL and ``final.v``, memory
   BIST on ``final.v`` (ten of ten macros) and every bad case passed.
   After the run, electromigration passed at 0.568 of the allowed current
-  (VSS Metal1 at (1621.86, 1311.37) um, the place of release 1.0's 0.569)
+  (VSS Metal1 at (1621.86, 1311.37) um, the place of release-1's 0.569)
   and the hand-off views agreed with sign-off within +0.084 ns
   (``check-views`` and its bad case). ``doc/ir_em_report.rst`` stays the
-  report of release 1.0.
+  report of release-1.
 
 The stage's own checks had passed all 12. The plain check reads the clock
 nets as non-default-rule wiring and passes what lies in the router's taper
@@ -151,7 +151,7 @@ leaves 0.29 um beside the pin), fills the gaps within a net, and reroutes
 the regular nets that the markers name.
 
 Run widen-2 is that stage, made by ``make widen final`` at 92eda1e in a
-scratch clone whose build folder held release 1.0's stages up to the ECO
+scratch clone whose build folder held release-1's stages up to the ECO
 (hard links; its inputs unchanged, so only the clock-width and final stages
 ran). It took 60 minutes, beside signoff-7's DRC decks.
 
@@ -189,7 +189,7 @@ trunk piece at twice the minimum width or more.
 no rule marker (wire length 4,471,300 um).
 
 The stricter antenna deck of ``signoff help closing`` on widen-1's GDS (110
-minutes) found the same six gate areas as on release 1.0, at cumulative
+minutes) found the same six gate areas as on release-1, at cumulative
 ratios of 200.1 to 200.5; the widened clock pieces added none.
 
 Open after widen-2
@@ -300,7 +300,7 @@ minutes, its DRC decks 6,235 s.
   report, and every bad case.
 - The kit's antenna deck made stricter (``signoff help closing``), on
   widen-3's GDS (antenna-strict-3, 89 minutes): the same six gate areas as
-  on release 1.0 and widen-1, at 200.07 to 200.53, where 220 may stand.
+  on release-1 and widen-1, at 200.07 to 200.53, where 220 may stand.
 
 Shorter rerouting sessions (widen-4)
 ------------------------------------
@@ -325,5 +325,29 @@ Run widen-5, at 1ddbbe1 from the same scratch start, passed: three rounds
 as in widen-3 (5, then 2, then 0 new markers; 171 nets rerouted; 0 nets
 over an antenna ratio at the end), in 112 minutes. Its layout is not
 widen-3's (the DEFs differ), and the first routes of its later rounds took
-longer, so the shorter antenna rounds saved 2 minutes in all. No sign-off
-run has judged widen-5; signoff-8 judged widen-3.
+longer, so the shorter antenna rounds saved 2 minutes in all.
+
+Sign-off of widen-5 (signoff-9)
+-------------------------------
+
+In widen-5's scratch clone (1ddbbe1), ``make build/flow/final.gds views``
+wrote the GDS and the views, and ``signoff run signoff/abr_chip.toml -j 4``
+judged them (signoff-9, 138 minutes beside the release build's flow
+stages, its DRC decks 8,276 s). The own checks of ``make signoff`` were
+not run on this build, except ``check-views`` and ``ir-em-report`` against
+signoff-9, which both passed (largest difference +0.084 ns at ``rx_clav``,
+typical corner; the report was not committed).
+
+- SIGNOFF OPEN, 27 checks passed, ``routing`` open on the ``top_layer``
+  ``tool:`` row alone and ``electrical`` on the ``rx_clav`` row alone, no
+  check failed: DRC without a marker in any deck, LVS 27 of 27, antenna
+  passed, ``record`` 25 of 25.
+- Setup +0.302 ns (``func`` and ``bist``, slow), hold +0.075 ns (fast),
+  power 53.46 mW, IR drop 0.550% on VDD, 4,471,333 um of signal wire: the
+  per-mode and per-corner slacks equal signoff-8's to the picosecond.
+
+The release build of 38fb1be reproduced the stages up to detailed routing
+and the ECO bit for bit (its ``route.odb`` and ``eco.odb`` have the same
+checksums as those that release-1 built and widen-3 and widen-5 started
+from), so its clock-width stage starts where widen-5 started, with the
+same scripts; see ``runs/release_1.0.rst``.

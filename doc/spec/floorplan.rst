@@ -411,7 +411,7 @@ Every clock net that drives a buffer, inverter or clock gate, the pad's own
 net included, is routed at twice the minimum width and spacing through the
 non-default rule ``clock_double`` (782 nets). The detailed router tapers
 these wires to the minimum width within three pitches of every instance pin
-(1,634 pieces on the release build of 78ce2a9), and the installed OpenROAD
+(1,634 pieces on the first release build, 78ce2a9), and the installed OpenROAD
 has no command to stop it. The clock-width stage after the ECO
 (``make widen``, ``flow/widen.tcl``) draws those pieces at the rule's width
 instead:
@@ -547,12 +547,14 @@ is ``runs/eco_stage.rst``. On route-3 the repair round with strong drivers
 (58 minutes) left 5 SRAM input pins over their slew limit and hold missed
 by 0.147 ns at sign-off (signoff-5); the timing round was added after that
 run, and trials of it on route-3's database are in
-``runs/closure_third.rst``. On the release build of 78ce2a9 both rounds
+``runs/closure_third.rst``. On the first release build (78ce2a9) both rounds
 took 71 minutes on 12 threads: the repair round took setup from -0.750 to
 +0.091 ns and hold from -0.133 to -0.085 ns, and buffered 47 SRAM pins;
 the timing round buffered 3 more and brought hold to +0.036 ns, leaving
 only the pads over a limit. Sign-off then found setup +0.305 ns and hold
-+0.076 ns in every mode and corner (signoff-6, ``runs/release_1.0.rst``).
++0.076 ns in every mode and corner (signoff-6, ``runs/release_first.rst``).
+The release 1.0 build (38fb1be) made the same ECO database bit for bit in
+68 minutes (``runs/release_1.0.rst``).
 
 Floorplan check
 ---------------

@@ -54,14 +54,14 @@ of each run are in this folder.
 | signoff-5 | route-3 (make build of 3b1b1b5) | GDS, complete sign-off, SIGNOFF FAIL (hold; stale clock-slew row) | +0.141 (func, bist) | 0 | -0.147 (fast, typical) | 0 | 0 markers | 0.94 | [closure_third.rst](closure_third.rst) |
 | trial-1 | route-3's ECO database, timing round of the ECO stage | ECO round, sign-off of slack and electrical only | +0.026 (sign-off) | 0 | +0.040 (sign-off) | | 0 router violations, 0 antenna nets | | [closure_third.rst](closure_third.rst) |
 | trial-2 | trial-1's database, 6 SRAM pins buffered at the pin (ECO stage of 1f59875) | ECO round, detailed route | | | | | stopped unfinished in the router's third iteration (2,467 markers) | | [closure_third.rst](closure_third.rst) |
-| release-1 | make signoff from a clean clone of 78ce2a9, empty build folder | GDS and views (157 minutes) | +0.091 after the ECO (own extraction, slow) | 0 | +0.036 after the ECO (own) | 0 | 0 router violations, 0 antenna nets | 0.94 | [release_1.0.rst](release_1.0.rst) |
-| signoff-6 | release-1, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav) | +0.305 (func, bist) | 0 | +0.076 (fast) | 0 | 0 markers, every deck | 0.94 | [release_1.0.rst](release_1.0.rst) |
-| release-check-1 | release-1, `--release` beside signoff-6 | release run, SIGNOFF FAIL (`routing`, `electrical`, `record`) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
-| record-1 | release-1, `--only` timing, placement, power and routing groups with `--record` | runs/signoff.csv renewed (76101ed) | +0.305 | 0 | +0.076 | | | | [release_1.0.rst](release_1.0.rst) |
-| cw-widen | release-1's final.def with every tapered clock piece drawn at the rule's width | router's checker on the whole die | | | | | 161 markers against 53 unchanged: 114 new spacing markers | | [release_1.0.rst](release_1.0.rst) |
-| release-check-2 | release-1, `--release` at 76101ed (renewed runs/signoff.csv) | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_1.0.rst) |
-| tl-1 | release-1 at 76101ed, signoff 1.6d | `signoff run --only routing` | | | | | `top_layer` fails as before (60 ports on their bond pads) | | [release_1.0.rst](release_1.0.rst) |
-| antenna-strict-1 | release-1's `final.gds` | the kit's antenna deck made stricter (`signoff help closing`), 116 minutes | | | | | 6 gate areas of 3 nets at 200.1 to 200.5 (220 may stand) | | [release_1.0.rst](release_1.0.rst) |
+| release-1 | make signoff from a clean clone of 78ce2a9, empty build folder | GDS and views (157 minutes) | +0.091 after the ECO (own extraction, slow) | 0 | +0.036 after the ECO (own) | 0 | 0 router violations, 0 antenna nets | 0.94 | [release_1.0.rst](release_first.rst) |
+| signoff-6 | release-1, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav) | +0.305 (func, bist) | 0 | +0.076 (fast) | 0 | 0 markers, every deck | 0.94 | [release_1.0.rst](release_first.rst) |
+| release-check-1 | release-1, `--release` beside signoff-6 | release run, SIGNOFF FAIL (`routing`, `electrical`, `record`) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_first.rst) |
+| record-1 | release-1, `--only` timing, placement, power and routing groups with `--record` | runs/signoff.csv renewed (76101ed) | +0.305 | 0 | +0.076 | | | | [release_1.0.rst](release_first.rst) |
+| cw-widen | release-1's final.def with every tapered clock piece drawn at the rule's width | router's checker on the whole die | | | | | 161 markers against 53 unchanged: 114 new spacing markers | | [release_1.0.rst](release_first.rst) |
+| release-check-2 | release-1, `--release` at 76101ed (renewed runs/signoff.csv) | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only) | +0.305 | 0 | +0.076 | 0 | 0 markers (extra decks left out by the release bars) | | [release_1.0.rst](release_first.rst) |
+| tl-1 | release-1 at 76101ed, signoff 1.6d | `signoff run --only routing` | | | | | `top_layer` fails as before (60 ports on their bond pads) | | [release_1.0.rst](release_first.rst) |
+| antenna-strict-1 | release-1's `final.gds` | the kit's antenna deck made stricter (`signoff help closing`), 116 minutes | | | | | 6 gate areas of 3 nets at 200.1 to 200.5 (220 may stand) | | [release_1.0.rst](release_first.rst) |
 | widen trials | release-1's `final.def`, scratch scripts of the clock-width stage | widening, checks, rerouting | +0.443 (own extraction, func) | 0 | +0.037 | | see the record (the held check then left out patches) | | [clock_width.rst](clock_width.rst) |
 | widen-1 | 6c68e82 in release-1's clone (stages to the ECO kept, inputs unchanged) | clock-width stage, final, GDS, views | +0.444 (own extraction, func) | 0 | +0.037 | 0 | 0 new markers in either check, 216 nets rerouted in 3 rounds, 0 antenna nets | 0.94 | [clock_width.rst](clock_width.rst) |
 | signoff-7a | widen-1 | sign-off, stopped after its first groups | | | | | `placement` failed: 23,729 cells outside the rows (partial blockages left hard by the DEF round trip) | | [clock_width.rst](clock_width.rst) |
@@ -76,3 +76,9 @@ of each run are in this folder.
 | signoff-8 | widen-3 (a33e89d), started by its make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed; every own check passed | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (6,235 s); LVS 27 of 27; antenna pass; clock width 0 narrow of 9,224 | 0.94 | [clock_width.rst](clock_width.rst) |
 | antenna-strict-3 | widen-3's `final.gds` | stricter antenna deck, 89 minutes | | | | | the same 6 gate areas at 200.07 to 200.53 (220 may stand) | | [clock_width.rst](clock_width.rst) |
 | widen-5 | 1ddbbe1 (antenna rounds at 1 iteration), same scratch start as widen-3 | clock-width stage, final | | | | 0 | 0 new markers after 3 rounds, 171 nets rerouted, 0 antenna nets (112 minutes); not signed off | | [clock_width.rst](clock_width.rst) |
+| tl-2 | signoff-8's build (widen-3, a33e89d), signoff 1.6d | `signoff run --only routing`, 490 s | | | | | `top_layer` fails as before (60 ports on their bond pads); the rest of `routing` passes | | [release_1.0.rst](release_1.0.rst) |
+| signoff-9 | widen-5 (1ddbbe1), GDS and views made in its scratch clone | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed; own checks not run but `check-views` and `ir-em-report` | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (8,276 s on 4 threads); LVS 27 of 27; antenna pass | 0.94 | [clock_width.rst](clock_width.rst) |
+| release-2 (release 1.0) | make signoff from a clean clone of 38fb1be, empty build folder | every stage, GDS and views (270 minutes, 105 in the clock-width stage); `route.odb`, `eco.odb` as release-1, `final.def` as widen-5 | +0.443 after the clock-width stage (own extraction, func) | 0 | +0.037 (own) | 0 | 0 new markers, 171 nets rerouted, 4 diodes, 0 antenna nets; clock width 0 narrow of 9,224 | 0.94 | [release_1.0.rst](release_1.0.rst) |
+| signoff-10 | release-2, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed, 107 minutes; all 22 own checks passed | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (6,420 s); LVS 27 of 27; antenna pass | 0.94 | [release_1.0.rst](release_1.0.rst) |
+| release-check-3 | release-2, `--release` beside signoff-10 | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only), 27 passed, `record` 25 of 25 | +0.302 | 0 | +0.075 | 0 | 0 markers (extra decks left out by the release bars, 3,406 s) | | [release_1.0.rst](release_1.0.rst) |
+| antenna-strict-4 | release-2's `final.gds` | stricter antenna deck, started beside signoff-10 | | | | | not ended when the records were written | | [release_1.0.rst](release_1.0.rst) |
