@@ -304,10 +304,15 @@ widen-5's (``runs/clock_width.rst``).
 - ``runs/signoff.csv`` still holds the figures that record-1 wrote from
   release-1 (76101ed); both runs' ``record`` check found all 25 of this
   build's figures within 2% of them, so the file was not renewed.
-- The stricter antenna deck of ``signoff help closing`` was started on the
-  release GDS beside the sign-off run (antenna-strict-4, at low priority);
-  it had not ended when this record was written. On widen-3's GDS it found
-  six gate areas of three nets at 200.07 to 200.53 (220 may stand).
+- The stricter antenna deck of ``signoff help closing`` ran on the
+  release GDS beside the sign-off run (antenna-strict-4, at low priority,
+  97 minutes). It found the six gate areas of three nets that it found on
+  every GDS since release-1, at cumulative ratios of 200.07 to 200.53
+  against 200, where 220 may stand: (1709.82, 896.62) and (1709.82,
+  898.20) um at 200.53 (183.6 of it on Metal2), (1499.71, 890.48) and
+  (1499.09, 888.78) um at 200.09 (171.2 on Metal4), (1338.43, 1170.20) and
+  (1337.81, 1168.50) um at 200.07 (153.9 on Metal3). None has a diode that
+  the strict deck credits.
 - The layout picture ``runs/route.png`` was drawn from the release build's
   ``final.def`` by ``flow/picture.py`` (``make route-picture``, added after
   38fb1be; the same command by hand on the release build).

@@ -198,11 +198,11 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 Weaknesses written down, not open rows:
 
 - The kit's antenna deck made stricter (no credit for a diode that only a
-  higher metal joins, `signoff help closing`): six gate areas of three nets at 200.07 to 200.53 on widen-3's GDS
-  (antenna-strict-3), and the same at 200.1 to 200.5 on the first release
-  run's and widen-1's; its run on the release 1.0 GDS (antenna-strict-4)
-  had not ended when this was written (220 may stand,
-  200 is the limit).
+  higher metal joins, `signoff help closing`): six gate areas of three
+  nets at cumulative ratios of 200.07 to 200.53 on the release 1.0 GDS
+  (antenna-strict-4, 97 minutes), the worst at (1709.82, 896.62) um with
+  183.6 of it on Metal2; the same six on every GDS since the first
+  release run (220 may stand, 200 is the limit).
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches

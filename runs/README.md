@@ -81,4 +81,4 @@ of each run are in this folder.
 | release-2 (release 1.0) | make signoff from a clean clone of 38fb1be, empty build folder | every stage, GDS and views (270 minutes, 105 in the clock-width stage); `route.odb`, `eco.odb` as release-1, `final.def` as widen-5 | +0.443 after the clock-width stage (own extraction, func) | 0 | +0.037 (own) | 0 | 0 new markers, 171 nets rerouted, 4 diodes, 0 antenna nets; clock width 0 narrow of 9,224 | 0.94 | [release_1.0.rst](release_1.0.rst) |
 | signoff-10 | release-2, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed, 107 minutes; all 22 own checks passed | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (6,420 s); LVS 27 of 27; antenna pass | 0.94 | [release_1.0.rst](release_1.0.rst) |
 | release-check-3 | release-2, `--release` beside signoff-10 | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only), 27 passed, `record` 25 of 25 | +0.302 | 0 | +0.075 | 0 | 0 markers (extra decks left out by the release bars, 3,406 s) | | [release_1.0.rst](release_1.0.rst) |
-| antenna-strict-4 | release-2's `final.gds` | stricter antenna deck, started beside signoff-10 | | | | | not ended when the records were written | | [release_1.0.rst](release_1.0.rst) |
+| antenna-strict-4 | release-2's `final.gds` | stricter antenna deck beside signoff-10, 97 minutes | | | | | the same 6 gate areas of 3 nets at 200.07 to 200.53 (220 may stand) | | [release_1.0.rst](release_1.0.rst) |
