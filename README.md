@@ -261,8 +261,8 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took about 22 minutes in a clean
-clone of 92eda1e with an empty HOME, beside sign-off runs.
+--early` on the placed database. CI took about 21 minutes in a clean
+clone of 91dd8ed with an empty HOME.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
