@@ -14,9 +14,10 @@ side by side. Flow figures come from the flow's own reports and logs,
 sign-off figures from the two runs' ``report.json`` and logs, times from
 the build folder's file times. The run started at 20:08 UTC.
 
-The commits after 38fb1be change records only (``runs/``, ``doc/``,
-``README.md`` and the reasons in ``signoff/pending``); no flow script,
-constraint, RTL or configuration file.
+The commits after 38fb1be change records (``runs/``, ``doc/``,
+``README.md`` and the reasons in ``signoff/pending``) and add the
+``route-picture`` target to the Makefile, which no flow stage reads; no
+flow script, constraint, RTL or configuration file changed.
 
 Flow
 ----
