@@ -31,7 +31,7 @@ ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUIL
 WIDEN_INPUTS := flow/widen.tcl flow/widen_session.tcl flow/widen.py flow/blockages.tcl $(SETTINGS) $(FLOW_BUILD)/eco.odb
 FINAL_INPUTS := flow/final.tcl flow/blockages.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/widen.odb
 GDS_INPUTS := flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef $(FLOW_BUILD)/final.odb
-PLACE_INPUTS := flow/place.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
+PLACE_INPUTS := flow/place.tcl flow/spares.tcl flow/picture.py $(SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
 PICTURE_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT)/sg13g2_io/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(CURDIR)/views/pvt_monitor.lef
 
@@ -161,6 +161,14 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 	@grep -h "^gds:" $(FLOW_BUILD)/gds.log | tail -3
 
 # Picture of the routed layout (runs/route.png is a copy of it from the release build)
+# Spare cells over the placed layout, from the list that the placement stage writes
+.PHONY: spares-picture
+spares-picture: $(FLOW_BUILD)/place.odb
+	klayout -b -rd def_file=$(abspath $(FLOW_BUILD)/place.def) -rd png_file=$(abspath $(REPORTS)/spares.png) \
+	    -rd spares_file=$(abspath $(REPORTS)/spares.txt) -rd lef_files=$(PICTURE_LEFS) -r flow/picture.py \
+	    > $(FLOW_BUILD)/spares_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/spares_picture.log; exit 1; }
+	@grep "^picture:" $(FLOW_BUILD)/spares_picture.log
+
 .PHONY: route-picture
 route-picture: $(FLOW_BUILD)/final.odb
 	klayout -b -rd def_file=$(abspath $(FLOW_BUILD)/final.def) -rd png_file=$(abspath $(REPORTS)/route.png) \
@@ -369,6 +377,23 @@ check-insertion-bad: $(FLOW_BUILD)/final.odb
 check-signal-layers: $(FLOW_BUILD)/final.odb
 	openroad -no_init -exit scripts/check_signal_layers.tcl
 
+# Spare cells on the final database: fixed, tied within their cluster, outputs open
+check-spares: $(FLOW_BUILD)/final.odb
+	openroad -no_init -exit scripts/check_spares.tcl
+
+# The check must fail on a spare whose output drives a net
+check-spares-bad: $(FLOW_BUILD)/final.odb
+	@echo "check-spares-bad: expecting a failure"
+	@if CHECK_CASE=tests/cases/spare_output_used.tcl openroad -no_init -exit scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_bad.log 2>&1; then \
+	    echo "check-spares-bad: FAIL, the used spare passed"; exit 1; \
+	elif grep -q "FAIL 1 faults, first: spare_00_nand2_1_0/Y drives spare_case_net" $(FLOW_BUILD)/check_spares_bad.log; then \
+	    echo "check-spares-bad: PASS, the used spare was rejected"; \
+	else \
+	    tail -5 $(FLOW_BUILD)/check_spares_bad.log; \
+	    echo "check-spares-bad: FAIL, the check failed for another reason"; exit 1; \
+	fi
+
 # The check must fail on a TopMetal1 wire drawn on a clock net
 check-signal-layers-bad: $(FLOW_BUILD)/final.odb
 	@echo "check-signal-layers-bad: expecting a failure"
@@ -509,7 +534,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
+OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
 
 # Own checks that read only the layout and the netlists run beside the sign-off command; the rest read its results afterwards
 OWN_CHECKS_RUN := $(filter check-em check-views check-views-bad ir-em-report ir-em-report-bad,$(OWN_CHECKS))
@@ -540,4 +565,4 @@ signoff: $(FLOW_BUILD)/final.gds views
 ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad

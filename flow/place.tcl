@@ -40,6 +40,14 @@ puts "place: [llength $scan_flops] scan flops"
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $build_dir/global_place.odb
 
+# Add the spare clusters where the logic is densest; their flops are scan flops on core_clk and join the chains below
+source flow/spares.tcl
+set core_clock_net [[$block findITerm ${pad_prefix}core_clk/p2c] getNet]
+foreach inst [spare_create $block $core_clock_net $scan_enable] {
+    lappend scan_flops $inst
+    set is_scan($inst) 1
+}
+
 # Order flops by location in bands of 100 um, alternating direction
 proc by_location {insts} {
     set keyed {}
@@ -213,6 +221,9 @@ set tie_separation 1.0
 repair_tie_fanout -separation $tie_separation [join $tie_high /]
 repair_tie_fanout -separation $tie_separation [join $tie_low /]
 
+# Tie the spares' inputs through tie cells of their own clusters, which repair leaves alone
+spare_tie $block
+
 # Repair slew, capacitance and fanout, then legalize
 # Case analysis holds the test pins constant, which hides their nets from repair_design, so it is lifted while the nets are buffered.
 unset_case_analysis [get_ports {scan_en scan_mode bist_mode}]
@@ -222,6 +233,11 @@ set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
 
 # Allow long moves, because cells pulled toward the east and west pads can land over a macro's halo
 detailed_placement -max_displacement {1000 200}
+
+# Fix the spares where they were legalized, and report them per region
+file mkdir $report_dir
+spare_fix $block $report_dir/spare_figures.txt
+spare_list $block $report_dir/spares.txt
 
 # Repair setup on every failing path, then legalize again
 repair_setup

@@ -1,6 +1,6 @@
 # Clock-net width: the clock trunk nets' pin access drawn at the rule's width, after the ECO
 # The detailed router draws every clock_double net at the minimum width within three pitches of an instance pin (its automatic taper of non-default-rule nets, which the installed OpenROAD has no command to turn off). This stage draws those pieces at the rule's width on the routed database, reroutes the other nets that then break a spacing rule while the clock nets stand as special wiring, and takes the rerouted nets back into the layout.
-# Each session reads a DEF, since wires that pass through an extraction or an .odb holding special clock wiring are not what the router drew (flow/eco.tcl, flow/widen_session.tcl).
+# Each session reads a DEF, because a routed database that has passed through an extraction no longer holds the router's patches (flow/eco.tcl), and making nets special in a session read from an .odb crashes.
 
 source flow/settings.tcl
 set start_time [clock seconds]

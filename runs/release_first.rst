@@ -200,9 +200,12 @@ every other own check passed. From the start of the clone to the end of
 ``make signoff`` took 291 minutes: 157 for the flow and 134 for sign-off
 and the own checks.
 
-The electromigration ratio of 0.569 lies 0.031 under the bar of 0.6, just
-outside the 0.03 at which the grid is to be strengthened; the worst
-segments are Metal1 rails under the central band. The stricter antenna
+The worst electromigration ratio was 0.569, against the check's bar of
+1.0. ``make check-em`` divides 1.25 times each segment's current by 60% of
+its LEF limit, so the worst supply wire, a Metal1 rail under the central
+band, carried 34% of its LEF limit at 1.25 times the workload, where 60% is
+allowed. An earlier version of this record gave the bar as 0.6, which was
+wrong. The stricter antenna
 deck of ``signoff help closing`` (the kit's ``antenna.drc`` with a driver
 that only a higher metal joins not counted) ran on the release GDS
 afterwards, in 116 minutes: six gate areas of three nets over 200, none

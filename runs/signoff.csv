@@ -17,7 +17,7 @@ abr_chip,exceptions,14
 abr_chip,hold_slack_ns,0.076053
 abr_chip,max_delays_ns,8.573
 abr_chip,period_ns,8.573
-abr_chip,power_mw,53.4767
+abr_chip,power_mw,55.0214
 abr_chip,setup_slack_ns,0.304882
 abr_chip,synth_cells,31174
 abr_chip,timed_endpoints,69140

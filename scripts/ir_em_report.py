@@ -227,7 +227,7 @@ def build(args):
             commit = (report[key], f"``{key}`` of the sign-off report")
     for stamp in (os.path.join(run, "commit"), os.path.join(os.path.dirname(os.path.abspath(args.layout)), "commit")):
         if commit is None and os.path.isfile(stamp):
-            commit = (read_text(stamp).strip(), f"the stamp {stamp}")
+            commit = (read_text(stamp).strip(), f"the stamp {os.path.relpath(stamp)}")
 
     # Read the verdict of make check-em
     em_text = read_text(args.em)

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Release run: make signoff from a clean clone of one commit with an empty build folder, and the sign-off command's release run on the same build
 # Usage: scripts/release_run.sh COMMIT FOLDER
-# FOLDER gets the clone (repo/), its build folder (build/, linked from repo/build) and the logs. The release run starts once make signoff has
-# started its own sign-off run, so that both judge the same layout side by side.
+# FOLDER gets the clone (repo/), its build folder (build/, linked from repo/build) and the logs. The release run starts after make signoff
+# has ended, so that each has the cores to itself and its time is its own.
 set -euo pipefail
 
 commit=${1:?usage: release_run.sh COMMIT FOLDER}
@@ -22,34 +22,38 @@ ln -s "$folder/build" build
 echo "release_run: commit $(git rev-parse HEAD), build folder $folder/build"
 
 start=$(date +%s)
-make signoff > "$folder/make_signoff.log" 2>&1 &
-make_job=$!
+make_status=0
+make signoff > "$folder/make_signoff.log" 2>&1 || make_status=$?
+minutes=$(( ($(date +%s) - start) / 60 ))
+echo "release_run: make signoff exit $make_status after $minutes minutes"
+echo "release_run: make signoff's sign-off run: $(tail -1 build/checks/signoff.log 2>/dev/null || echo 'no log')"
+grep "^signoff: " "$folder/make_signoff.log" || true
 
-# Wait for make signoff's own sign-off run to start, then start the release run beside it
-while [ ! -e build/checks/signoff.log ]; do
-    if ! kill -0 $make_job 2>/dev/null; then
-        break
+# Give each stage's minutes, from the clone's start to each stage's last output, and the sign-off from the views to the end of make signoff
+end=$(date +%s)
+previous=$start
+for stage in synth.v floorplan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco.odb widen.odb final.odb final.gds views/abr_chip_fast.lib; do
+    if [ -e "build/flow/$stage" ]; then
+        stamp=$(stat -c %Y "build/flow/$stage")
+        echo "release_run: stage $(basename "${stage%%.*}") $(( (stamp - previous + 30) / 60 )) minutes"
+        previous=$stamp
+    else
+        echo "release_run: stage $(basename "${stage%%.*}") has no output"
     fi
-    sleep 30
 done
+echo "release_run: stage signoff $(( (end - previous + 30) / 60 )) minutes"
+
 release_status=not-run
-if [ -e build/checks/signoff.log ]; then
-    flow_minutes=$(( ($(date +%s) - start) / 60 ))
-    echo "release_run: flow done after $flow_minutes minutes, release run started"
-    if signoff run signoff/abr_chip.toml --release -j 6 --out build/signoff_release > "$folder/release.log" 2>&1; then
+if [ -e build/flow/final.gds ]; then
+    release_start=$(date +%s)
+    if signoff run signoff/abr_chip.toml --release -j 12 --out build/signoff_release > "$folder/release.log" 2>&1; then
         release_status=0
     else
         release_status=$?
     fi
+    echo "release_run: release run took $(( ($(date +%s) - release_start) / 60 )) minutes"
 fi
-
-make_status=0
-wait $make_job || make_status=$?
-minutes=$(( ($(date +%s) - start) / 60 ))
-echo "release_run: make signoff exit $make_status after $minutes minutes"
-echo "release_run: make signoff's sign-off run: $(tail -1 build/checks/signoff.log 2>/dev/null || echo 'no log')"
 echo "release_run: release run exit $release_status: $(tail -1 "$folder/release.log" 2>/dev/null || echo 'no log')"
-grep "^signoff: " "$folder/make_signoff.log" || true
 if [ "$make_status" != 0 ]; then
     exit "$make_status"
 fi

@@ -57,8 +57,11 @@ sdc = ["sdc/bist.sdc"]
 name = ["u_pad_tx_*/pad", "u_pad_rx_clav/pad", "u_pad_spi_miso/pad"]
 reason = "each output pad drives the 10 pF board load of the UTOPIA and SPI budgets, inside its Liberty tables though above its max_capacitance"
 
+# Power, drop and supply currents on the peak workload: the line-full window that the workload run measures its release rate over, after reset, table fill and warm-up
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Cell FIFOs
 # The Gray pointer flops are named after the synchronizer inputs that they drive, because synthesis keeps the port name of the wrapper.

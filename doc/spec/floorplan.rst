@@ -276,15 +276,15 @@ not match them.
      - Clocks along the chain
      - Lockup latches
    * - 0 to 3
-     - 1,509 each
+     - 1,525 each
      - ``port_clk`` head, then ``core_clk``
      - 1 each
    * - 4
-     - 1,509
+     - 1,525
      - ``port_clk`` head, ``core_clk``, then ``port_clk``
      - 2
    * - 5
-     - 1,507
+     - 1,520
      - ``port_clk``, then ``spi_sck`` (its one falling-edge flop first)
      - none
 
@@ -296,6 +296,122 @@ fanout limit of 8. The test pins ``scan_en``, ``scan_mode`` and
 ``bist_mode`` are held by case analysis in every mode, which hides their
 nets from the repair, so their case analysis is lifted while it runs.
 Setup is then repaired on every failing path.
+
+Spare cells
+-----------
+
+The base layers hold 31 clusters of spare cells, so that a later functional
+fix can be made in the metal layers alone. One cluster has 20 cells in the
+proportions of the synthesized netlist, in which flip-flops, muxes and
+AND-OR-invert gates are the most common cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Cell
+     - Count
+   * - ``sg13g2_sdfrbpq_1`` (the design's flip-flop)
+     - 3
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``sg13g2_mux2_1``
+     - 2
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - ``sg13g2_buf_8`` (a clock tree buffer)
+     - 1
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+
+One cluster can build, for example, three bits of a counter (a flip-flop,
+an XOR and an AND per bit, with the spare NAND and NOR gates for the third
+bit's carry), a 4-bit equality comparator (XNOR gates with the AND-OR-invert
+gates as the reduction), or a register bit with a load enable (a flip-flop
+and a mux). The 620 spare logic cells are 2.0% of the 31,111 logic cells
+that placement counts, buffers left out because the timing-driven placer
+adds and removes them.
+
+The placement stage (``flow/spares.tcl``, called from ``flow/place.tcl``)
+counts the logic cells of the global placement in bins of 350 um and gives
+each bin clusters in proportion to its count. Each cluster is put at the
+logic cell nearest to the centroid of its share of the bin, since a bin's
+centroid can fall on a macro. Every spare is named ``spare_<cluster>_<cell>``.
+The spare gates' inputs are tied low through the cluster's own tie cells, at
+most 8 inputs a tie cell, and their outputs are left open. The gates and tie
+cells are ``dont_touch``, so repair never resizes or buffers them. After the
+first legalization every spare is ``FIRM``, and no later stage moves it.
+
+The spare flip-flops are on ``core_clk``, with ``D`` tied low and
+``RESET_B`` tied high, and they are not ``dont_touch``, because a
+``dont_touch`` flip-flop stops the tree builder. They are created before
+the chains are stitched and join them like any other scan flop. The
+clock tree therefore balances them, and the scan test covers their faults,
+so a flip-flop taken into use by an ECO is already clocked and tested and
+keeps its place in a chain. The 93 spare flip-flops lengthen the chains to
+1,520 to 1,525 flops.
+
+The region of a cluster is named after the module with the most named cells
+within 100 um of it. The table gives the placement of the release build;
+``runs/spares.png`` shows where the clusters stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cells with tie cells
+     - Area (um2)
+   * - Rate engine, in the central band
+     - 9
+     - 234
+     - 3,772.1
+   * - Transmit logic, north and north-east
+     - 8
+     - 208
+     - 3,353.0
+   * - Host registers
+     - 5
+     - 130
+     - 2,095.6
+   * - Calendar and token buffer
+     - 4
+     - 104
+     - 1,676.5
+   * - Receive logic, north-west
+     - 4
+     - 104
+     - 1,676.5
+   * - East pin channel (``u_core`` read-data registers)
+     - 1
+     - 26
+     - 419.1
+   * - Total
+     - 31
+     - 806
+     - 12,992.9
+
+The BIST controller has 31 cells and gets no cluster of its own. The
+nearest cluster stands 134 um from their centroid.
+
+``make check-spares`` confirms on ``final.odb`` that every spare is still
+``FIRM``, tied within its own cluster and unused, and that every cluster
+holds the whole mix. ``make check-spares-bad`` connects one spare's output
+and must fail. A metal-only ECO starts from the released ``final.odb``:
+global routing is started incrementally, the spares' tie nets are replaced
+by the new connections, the wires of every touched net are destroyed, and
+global and detailed routing finish incrementally. The stages ``final``,
+``gds`` and ``views`` then run on the result as they do after the
+clock-width stage.
 
 Wire estimates
 --------------

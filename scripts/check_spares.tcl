@@ -1,0 +1,100 @@
+# Spare cells
+
+source flow/settings.tcl
+source flow/spares.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
+puts "check_spares: reading $database"
+read_physical_views
+read_db $database
+set block [ord::get_db_block]
+
+# Apply a deliberate fault for the negative test
+if {[info exists ::env(CHECK_CASE)]} {
+    puts "check_spares: applying $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+# Count the clusters and cells that the placement stage creates
+set per_cluster 0
+foreach {master count} $spare_cluster {
+    incr per_cluster $count
+    set expected($master) $count
+}
+
+# Judge every spare: fixed in place, gates dont_touch with every output open, every input on a tie net of its own cluster, flops on core_clk
+set faults {}
+set cells 0
+set ties 0
+array set found {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    incr cells
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend faults "$name is [$inst getPlacementStatus], not FIRM"
+    }
+    if {[string match "sg13g2_tie*" $master]} {
+        incr ties
+        if {![$inst isDoNotTouch]} {
+            lappend faults "$name is not dont_touch"
+        }
+        continue
+    }
+    incr found($cluster,$master)
+    set flop [expr {$master eq $spare_flop_master}]
+    if {!$flop && ![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL"} {
+                lappend faults "$name/$pin has no supply"
+            }
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {!$flop && $net ne "NULL"} {
+                lappend faults "$name/$pin drives [$net getName]"
+            }
+            continue
+        }
+        if {$flop && $pin in {CLK SCD SCE}} {
+            if {$net eq "NULL"} {
+                lappend faults "$name/$pin is open"
+            } elseif {$pin eq "CLK" && ![string match "*core_clk*" [$net getName]]} {
+                lappend faults "$name/CLK is on [$net getName], not on the core_clk tree"
+            }
+            continue
+        }
+        if {$net eq "NULL" || ![string match "${cluster}_tie*" [$net getName]]} {
+            lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie of $cluster"
+        }
+    }
+}
+
+# Every cluster holds the whole mix
+set clusters [lsort -unique [lmap key [array names found] {lindex [split $key ,] 0}]]
+foreach cluster $clusters {
+    foreach {master count} $spare_cluster {
+        set have [expr {[info exists found($cluster,$master)] ? $found($cluster,$master) : 0}]
+        if {$have != $count} {
+            lappend faults "$cluster has $have $master, not $count"
+        }
+    }
+}
+puts "check_spares: [llength $clusters] clusters, $cells cells of which $ties tie cells"
+if {[llength $clusters] == 0} {
+    puts "check_spares: FAIL no spare cell found"
+    exit 1
+}
+if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] {
+        puts "check_spares: $fault"
+    }
+    puts "check_spares: FAIL [llength $faults] faults, first: [lindex $faults 0]"
+    exit 1
+}
+puts "check_spares: PASS every spare is fixed, tied within its cluster and unused"
