@@ -306,18 +306,26 @@ set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells only
+# repair_antennas leaves the gates of the nets that it repairs FIRM, and a resized one at a row's end then overhangs the row (place20377 on release-3 stopped the stage with DPL-0033), so resized FIRM cells are legalized too; spares are fixed again afterwards.
 proc legalize_changed {} {
     global master_before
     set fresh 0
+    set spares {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
+        if {[$inst getPlacementStatus] in {LOCKED FIRM}} {
+            if {[string match "spare_*" $name] && [$inst getPlacementStatus] eq "FIRM"} {
+                lappend spares $inst
+            }
             $inst setPlacementStatus PLACED
         }
         incr fresh
     }
     detailed_placement
+    foreach inst $spares {
+        $inst setPlacementStatus FIRM
+    }
     check_placement -verbose
     return $fresh
 }

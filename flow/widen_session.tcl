@@ -11,6 +11,20 @@ set block [ord::get_db_block]
 set step $::env(WIDEN_STEP)
 set out $::env(WIDEN_OUT)
 
+# Hold one rectangle of a clock net as a special box that the router sees at its true size
+# The router draws a special box as a path whose ends extend by half its width, so the box is given its direction and shortened by that much at both ends; drawn as they were, the held shapes stood longer than the layout's and left markers that no pass could clear (hx-1 to hx-4 in runs/clock_width.rst).
+proc held_box {swire layer x1 y1 x2 y2} {
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    if {$dx >= $dy} {
+        set half [expr {$dy / 2}]
+        odb::dbSBox_create $swire $layer [expr {$x1 + $half}] $y1 [expr {$x2 - $half}] $y2 NONE 1
+    } else {
+        set half [expr {$dx / 2}]
+        odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $half}] $x2 [expr {$y2 - $half}] NONE 2
+    }
+}
+
 # Make each clock_double net special, its wire's shapes becoming special wiring that the router keeps as it is
 # The router otherwise reroutes a clock net beside a marker and draws its pin access at the minimum width again.
 proc hold_clock_nets {} {
@@ -38,7 +52,7 @@ proc hold_clock_nets {} {
                     }
                     odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
                 } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
                 }
                 incr boxes
             }
@@ -59,7 +73,7 @@ proc hold_clock_nets {} {
             error "widen_session: no net $name"
         }
         set swire [lindex [$net getSWires] 0]
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        held_box $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2
         incr boxes
     }
     close $stream
