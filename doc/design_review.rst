@@ -172,3 +172,57 @@ found during the work.
        slot.
      - ``workload`` (release in every slot, slight overload); ``calendar``
        (1,008 connections at 5,832 cells/s)
+   * - F2
+     - Sign-off's power, static drop and supply currents came from the
+       average of the whole ``workload`` run (0 to 1,308,483 ns). The
+       line-full window that the run measures its release rate over
+       (527,783 to 1,262,563 ns) is 56% of it, and reset, table fill and
+       warm-up diluted the peak activity by 2.9% of power.
+     - moderate
+     - ``[power]`` in ``signoff/abr_chip.toml`` counts activity from the
+       bench's ``window_start_ns`` to its ``window_end_ns`` figure. On the
+       release 1.0 layout this gave 55.02 mW against 53.46 mW (run pw-1).
+     - sign-off's ``power`` note of the span counted; ``make check-em``
+       and ``make ir-em-report`` on the same run
+   * - F3
+     - The README gave the electromigration bar as 0.6 and the margin as
+       0.032. ``scripts/check_em.py`` already divides 1.25 times the current
+       by 60% of the LEF limit, so the ratio's bar is 1.0.
+     - minor
+     - The README and the first release record state the ratio against
+       1.0 and the worst current as a share of the LEF limit.
+     - ``make check-em`` and ``make check-em-bad``
+   * - F4
+     - The IR and EM report named the absolute path of the build's commit
+       stamp on the machine that made it.
+     - minor
+     - ``scripts/ir_em_report.py`` names the stamp relative to the
+       repository.
+     - ``make ir-em-report`` on the release build
+   * - F5
+     - The header of ``flow/widen.tcl`` and the floorplan chapter gave
+       different reasons for reading a DEF in every session.
+     - minor
+     - Both give the same two reasons: an extracted database has lost the
+       router's patches, and making nets special in a session read from an
+       .odb crashes.
+     - none, text only
+   * - F6
+     - The stricter antenna deck found six gate areas of three nets at
+       200.07 to 200.53 on every build since the first release (limit 200,
+       220 may stand).
+     - minor
+     - Open: to be looked at again on the release 1.1 GDS, which is not
+       yet built. Where the same nets come back, a diode at the gate or a
+       layer hop on the long piece is the fix.
+     - the stricter deck on the release 1.1 GDS (not yet run)
+   * - F7
+     - Release 1.0 had no spare cells, so any functional fix after tapeout
+       would need new base masks.
+     - serious
+     - 31 clusters of 20 spare cells, 2.0% of the logic cells, placed after
+       global placement where the logic is densest, tied through their own
+       tie cells and fixed (floorplan chapter, Spare cells).
+     - ``make check-spares`` and ``make check-spares-bad``; sign-off's
+       ``structure``, ``equiv``, ``rtl`` and ``crossings`` on the placed
+       database (run spares-logic-1); on the final database not yet run

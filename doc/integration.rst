@@ -98,6 +98,20 @@ In ``shift`` mode six scan chains enter on ``rx_data[5:0]`` and leave on
 ``spi_miso`` is held low. ``scan_mode`` opens every clock gate and hands the
 resets to their pins.
 
+The chains hold 1,520 to 1,525 flip-flops each, the 93 spare flip-flops
+among them.
+
+Spare cells
+-----------
+
+The netlist and the layout hold 806 spare cells named ``spare_<cluster>_<cell>``
+in 31 clusters over the core, for fixes in the metal layers alone. Their
+gates have every input tied low through the cluster's own tie cells and
+every output open, so a netlist reader can report them as unloaded cells.
+The spare flip-flops are clocked by ``core_clk`` and lie on the scan chains,
+with ``D`` tied low and ``RESET_B`` tied high. The floorplan chapter gives
+the mix and where the clusters stand.
+
 Process and temperature monitor
 -------------------------------
 

@@ -4,13 +4,13 @@ Sign-off scripts
 The ``signoff`` command judges the design. A few targets of the
 specification lie outside what it measures, and ``make signoff`` runs a
 script of the project for each of them after the command: a scan shift
-simulation through every chain, a four-state simulation after reset,
-supply electromigration, TopMetal2 spacing beside wide lines, clock-net
-width and insertion delay. Every script prints its progress and ends on one
-PASS or FAIL line, and each has a bad input under ``tests/cases`` on which it
-is seen to fail. The SDC sets no limit on clock-path slew, so no clock-pin
-slew script is needed; sign-off's own ``clocks`` check holds the clock pins
-to 150 ps at the typical corner.
+simulation through every chain, a four-state simulation after reset, supply
+electromigration, TopMetal2 spacing beside wide lines, clock-net width,
+insertion delay, signal layers and the spare cells. Every script prints its
+progress and ends on one PASS or FAIL line, and each has a bad input under
+``tests/cases`` on which it is seen to fail. The SDC sets no limit on
+clock-path slew, so no clock-pin slew script is needed; sign-off's own
+``clocks`` check holds the clock pins to 150 ps at the typical corner.
 
 Scan shift simulation
 ---------------------
@@ -931,6 +931,26 @@ check-signal-layers-bad`` draws a TopMetal1 stripe on the core clock's pad
 net (``tests/cases/signal_on_topmetal.tcl``) and passes only if the check
 rejects it. On the final database of commit 1f97fe4 the check read 47,785
 signal nets with 847,096 wire shapes and vias and found none above Metal5.
+
+
+Spare cells
+-----------
+
+The spare clusters (see the floorplan chapter, Spare cells) must reach the
+final database as they were placed, or a later metal-only ECO finds less
+than it expects. ``scripts/check_spares.tcl`` reads ``build/flow/final.odb``
+(or ``CHECK_DB``) and fails when a spare is not ``FIRM``, a spare gate or tie
+cell is not ``dont_touch``, a spare gate's output drives a net, an input is
+on anything but a tie net of its own cluster, a spare flop's clock is off the
+``core_clk`` tree or its scan pins are open, or a cluster lacks part of the
+mix. It also fails when it finds no spare at all.
+
+You run it with ``make check-spares``. ``make check-spares-bad`` connects
+the output of ``spare_00_nand2_1_0`` to a new net
+(``tests/cases/spare_output_used.tcl``) and passes only if the check rejects
+it with that fault alone. On the placed database of commit 1c63a05 the check
+found 31 clusters and 806 cells, 186 of them tie cells, and the bad case
+failed with its one fault.
 
 
 Hand-off checks

@@ -351,3 +351,51 @@ and the ECO bit for bit (its ``route.odb`` and ``eco.odb`` have the same
 checksums as those that release-1 built and widen-3 and widen-5 started
 from), so its clock-width stage starts where widen-5 started, with the
 same scripts; see ``runs/release_1.0.rst``.
+
+The router's held view (hx-1 to hx-4)
+-------------------------------------
+
+Every rerouting session of the stage ends on a count of markers that the
+router cannot clear and that the stage's own check does not find: 193, 128
+and 62 in the three rounds of the release 1.0 build. The router then runs
+all its passes over them, and its passes with the largest windows take 6
+to 6.5 minutes each, so that each session took 23 to 38 minutes
+(``route.hold_1.log`` to ``route.hold_3.log`` of that build). All 62
+markers of the last round are Metal2 spacing markers, 61 of them between a
+held clock net and another net, with boxes 0.02 to 0.3 um across.
+
+On the release 1.0 build, 52 of the 62 lie within half a wire width beyond
+the end of a held clock shape as the routed DEF writes it. The held view
+was then judged without any routing by the router's own checker: a session
+read round 3's input (``hold_3.def``), held the clock nets as the stage
+does and ran ``drt::check_drc`` on two threads (about 10 minutes each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Held clock shapes
+     - Markers
+   * - hx-1
+     - as the stage draws them: boxes of undefined direction
+     - 62, the same count and the same mix of nets as the router left
+   * - hx-2
+     - boxes given their direction, same size
+     - 63
+   * - hx-3
+     - boxes given their direction and shortened by half their width at
+       both ends, square boxes left as they were
+     - 2, both at a square patch
+   * - hx-4
+     - every box given its direction and shortened by half its width at
+       both ends, squares to zero length
+     - 0
+
+The router draws every special box as a path whose ends extend by half the
+box's width, so each held piece of a clock net stood 0.1 to 0.2 um longer
+at both ends in the router's view than in the layout, and the markers
+against those ends can never be cleared. Holding the clock nets as hx-4
+does gives the router the layout as it is, so that its passes end when the
+rerouted nets are clean. ``flow/widen_session.tcl`` holds the clock nets
+so from e369bb0 on (``held_box``). No stage run has used it yet: release-3b, which would have, was stopped in
+the ECO stage before it (``runs/release_1.1.rst``).

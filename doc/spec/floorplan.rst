@@ -355,14 +355,14 @@ The spare flip-flops are on ``core_clk``, with ``D`` tied low and
 ``RESET_B`` tied high, and they are not ``dont_touch``, because a
 ``dont_touch`` flip-flop stops the tree builder. They are created before
 the chains are stitched and join them like any other scan flop. The
-clock tree therefore balances them, and the scan test covers their faults,
-so a flip-flop taken into use by an ECO is already clocked and tested and
-keeps its place in a chain. The 93 spare flip-flops lengthen the chains to
+clock tree therefore balances them and the chains shift through them, so
+a flip-flop taken into use by an ECO is already clocked and keeps its
+place in a chain. The 93 spare flip-flops lengthen the chains to
 1,520 to 1,525 flops.
 
 The region of a cluster is named after the module with the most named cells
-within 100 um of it. The table gives the placement of the release build;
-``runs/spares.png`` shows where the clusters stand.
+within 100 um of it. The table gives the placement of release-3 (a clean
+clone of 1c63a05); ``runs/spares.png`` shows where the clusters stand.
 
 .. list-table::
    :header-rows: 1
@@ -627,6 +627,9 @@ The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
    driving that pin alone. Then repair setup, and hold at a margin of
    0.05 ns (``eco_hold_margin``).
 #. Legalize the new and resized cells, with every other cell locked.
+   Antenna repair leaves the gates that it repairs ``FIRM``, so a resized
+   ``FIRM`` cell is freed for legalization too, and a spare among them is
+   fixed again afterwards.
 #. Remove the wires of every net whose pins changed, moved or were resized,
    and close the incremental global route, which gives those nets new
    guides.

@@ -134,6 +134,9 @@ What is open
 ------------
 
 Sign-off's ``power`` and ``ir`` checks on the routed chip with the peak
-workload's activity replace the estimate above. The project's own
+workload's activity replace the estimate above. The activity is counted
+over the testbench's line-full window only, from its ``window_start_ns``
+to its ``window_end_ns`` figure (527,783 to 1,262,563 ns of the
+``workload`` run), so that reset, table fill and warm-up do not dilute it. The project's own
 electromigration script then reads sign-off's segment currents and holds
 every supply wire and via to the limits in the table.

@@ -17,43 +17,48 @@ parameter macros in the west and east strips, the calendar macros at the
 top of the east strip, the monitor in the northeast corner, and the logic
 (red) around the central band.
 
-## Release 1.0
+## Release 1.1, in progress
 
-Release 1.0 is commit 38fb1be. `scripts/release_run.sh 38fb1be FOLDER`
-cloned it, linked an empty build folder and ran `make signoff`, which built
-every flow stage, the GDS and the hand-off views, ran the sign-off command
-and every own check; the command's release run judged the same build
-beside it. Record: [runs/release_1.0.rst](runs/release_1.0.rst) (run
-release-2). From the clone to the end of `make signoff` took 394
-minutes: 270 for the flow (105 of them for the clock-width
-stage) and 124 for sign-off and the own checks.
+Release 1.0 (commit 38fb1be) is the current release; its figures fill the
+tables below. Release 1.1 is not yet made. Its changes are on main:
 
-- `signoff run signoff/abr_chip.toml` (signoff-10), every group and deck
-  in `func`, `shift` and `bist` at the slow, typical and fast corners:
-  SIGNOFF OPEN: 27 checks passed, `routing` and
-  `electrical` open on their rows (the `top_layer` `tool:` row and the
-  `rx_clav` pad load), no check failed. DRC 0 markers in every deck, the
-  kit's extra decks included (6,420 s); LVS 27 of 27; antenna passed;
-  `record` 25 of 25 figures within 2%; 107 minutes.
-- `signoff run signoff/abr_chip.toml --release` (release-check-3), beside
-  it: SIGNOFF FAIL on `routing` and
-  `electrical` alone, whose open rows a release run counts as failures:
-  the `top_layer` `tool:` row and the `rx_clav` pad load. Its other 27
-  checks passed, `record` with 25 of 25 figures within 2% of
-  `runs/signoff.csv`, DRC (without the kit's extra decks, as the release
-  bars allow above 10,000 cells) in 3,406 s, LVS 27 of 27. While those two
-  rows stand, a release run cannot pass.
-- The project's own checks of the same `make signoff`: all 22 passed, every bad case
-  rejected: clock-net width (0 narrow pieces of 9,224), insertion delay,
-  TopMetal2 spacing, signal layers, scan shift and four-state simulation
-  on `final.v`, memory BIST of all ten macros on `final.v`,
-  electromigration, the hand-off views against sign-off and the IR and EM
-  report.
+- Spare cells: 31 clusters of 20 cells (flip-flops, inverters, buffers,
+  NAND, NOR, AND, OR, XOR, XNOR, mux, AND-OR-invert gates and a clock
+  buffer, in the proportions of the synthesized netlist), 620 logic cells
+  or 2.0% of the logic, 806 with their tie cells, placed after global
+  placement where the logic is densest and fixed there. The gates are
+  `dont_touch`; the spare flip-flops are on `core_clk` and on the scan
+  chains. `make check-spares` checks them on the final database
+  ([doc/spec/floorplan.rst](doc/spec/floorplan.rst), Spare cells;
+  picture: [runs/spares.png](runs/spares.png)).
+- Power, static drop and supply currents come from the bench's line-full
+  window (527,783 to 1,262,563 ns of the `workload` run) instead of the
+  whole run (`[power]` in `signoff/abr_chip.toml`). On the release 1.0
+  layout the window gives 55.02 mW, 0.560% drop on VDD and an
+  electromigration ratio of 0.584 (run pw-1), against 53.46 mW, 0.550%
+  and 0.568 over the whole run.
+- The ECO stage legalizes resized cells that antenna repair had fixed in
+  place, which stopped the first release run of 1.1 (release-3).
+- The clock-width stage holds the clock nets in the router's view at
+  their true size. Held as before, every shape stood half a wire width
+  longer at both ends, and the router spent its last passes on 62 markers
+  that it could not clear (runs hx-1 to hx-4). No stage run has used the
+  new held view yet.
+- The release script runs the command's release run after `make signoff`
+  instead of beside it, and gives the minutes of each stage.
+- Corrections: the electromigration margin (the ratio's bar is 1.0, see
+  below), the IR and EM report's stamp path, and the reason that the
+  clock-width stage gives for its DEF sessions.
 
-The design is not signed off: the command's verdict is SIGNOFF OPEN, not
-SIGNOFF PASS. Two rows hold it, each in [signoff/pending](signoff/pending):
-the `rx_clav` pad's load over its table, and the `top_layer` item that
-counts the ports on their bond pads (a `tool:` row).
+The first clean release run of these changes (release-3, a clean clone of
+1c63a05 running `make signoff` alone) stopped in the ECO stage after 97
+minutes on a placement check. With the fix (e369bb0) the same build passed
+that point; its ECO stage ended the repair round at -0.307 ns of setup
+and -0.145 ns of hold in its own extraction and was in its timing round
+when the session ended. No 1.1 layout has reached the GDS or been signed
+off. The next step is a clean release run of main.
+
+Record: [runs/release_1.1.rst](runs/release_1.1.rst).
 
 ## Targets and results
 
@@ -159,15 +164,15 @@ Done:
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
-  width, insertion delay and signal layers, and the hand-off checks:
+  width, insertion delay, signal layers and spare cells, and the hand-off checks:
   memory BIST of all ten macros on the final netlist (`bist-final`), the
   hand-off views against sign-off's port timing (`check-views`) and the
   generated IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
   made from signoff-10 on the release build). `make signoff` runs the
   command and all of them, the checks on the layout beside the command;
   `scripts/release_run.sh` runs `make signoff` in a clean clone of one
-  commit with an empty build folder and the command's release run beside
-  it.
+  commit with an empty build folder, then the command's release run on
+  the same build.
 - The hand-off views of the release build (`make views`): GDS with seal
   ring and fill, LEF abstract, Liberty and SPEF at three corners, netlist
   with and without physical cells, SDC of each mode and the monitor's
@@ -181,7 +186,15 @@ Done:
   coverage and mutants, the flow through placement, the floorplan and scan
   check with two bad cases, and `signoff`'s early run.
 
-Open (each with its figure in [signoff/pending](signoff/pending)):
+Open:
+
+- Release 1.1 is not yet made: its clean release run, its sign-off and
+  its release run are still to come (see above and
+  [runs/release_1.1.rst](runs/release_1.1.rst)). The make signoff of
+  release 1.0 took 394 minutes, more than the 300 that a rebuild within
+  one working session allows.
+
+Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
   corner (signoff-10): its own 0.25 pF pin capacitance adds to the 10 pF
@@ -208,9 +221,25 @@ Weaknesses written down, not open rows:
   top-level bench may not look inside the design. The unit bench catches
   it at the macro's BIST pins (`make unit-bad`), see
   [doc/verification.rst](doc/verification.rst).
-- The electromigration ratio of 0.568 lies 0.032 under the bar of 0.6,
-  just outside the 0.03 at which the grid is to be strengthened; the worst
-  segments are Metal1 rails under the central band.
+- The worst electromigration ratio of release 1.0 is 0.568 (0.584 on the
+  line-full window, pw-1) against the check's bar of 1.0: `make check-em`
+  divides 1.25 times each segment's current by 60% of its LEF limit, so
+  the worst supply wire, a Metal1 rail under the central band, carries 34%
+  (35%) of its LEF limit at 1.25 times the peak workload, where 60% is
+  allowed. Earlier versions of this README gave the bar as
+  0.6, which was wrong.
+
+## Release 1.0
+
+Release 1.0 is commit 38fb1be, recorded in
+[runs/release_1.0.rst](runs/release_1.0.rst) (run release-2): `make
+signoff` from a clean clone took 394 minutes, with the command's release
+run beside it. signoff-10 was SIGNOFF OPEN on the two open rows below, with 27
+checks and all 22 own checks passing, and the release run
+(release-check-3) SIGNOFF FAIL on those two rows alone. It had no spare
+cells, and its power, drop and supply currents were averaged over the
+whole `workload` run (53.46 mW, 0.550% drop on VDD, electromigration ratio
+0.568).
 
 ## Before release 1.0
 
@@ -261,8 +290,9 @@ signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took about 21 minutes in a clean
-clone of 91dd8ed with an empty HOME.
+--early` on the placed database. CI took about 25 minutes in a clean
+clone of 1c63a05 with an empty HOME, beside the first stages of a release
+run.
 
 `make signoff` builds everything from a clean checkout to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
@@ -274,14 +304,16 @@ It takes hours and is not part of CI: from a clean clone of 38fb1be
 (release 1.0) the flow took 270 minutes, 105 of them in the clock-width
 stage, and sign-off with the own checks 124 minutes more, beside the
 command's release run. `scripts/release_run.sh COMMIT
-FOLDER` runs it in a clean clone with an empty build folder and starts
-`signoff run signoff/abr_chip.toml --release` beside it.
+FOLDER` runs it in a clean clone with an empty build folder, then
+`signoff run signoff/abr_chip.toml --release` on the same build, and
+gives the minutes of each stage.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `widen` (the clock-width stage), `final`, `gds` (see
 [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
-`check-clock-width`, `check-insertion`, `route-picture` (the layout
+`check-clock-width`, `check-insertion`, `check-spares`, `spares-picture`
+(the spare cells over the placed layout), `route-picture` (the layout
 picture from `final.def`), and the hand-off checks
 `bist-final` (memory BIST on the final netlist), `ir-em-report` (writes
 [doc/ir_em_report.rst](doc/ir_em_report.rst)) and `check-views`, each with

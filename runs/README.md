@@ -82,3 +82,11 @@ of each run are in this folder.
 | signoff-10 | release-2, started by make signoff | complete sign-off, SIGNOFF OPEN (`routing` tool row, `electrical` rx_clav), 27 passed, 107 minutes; all 22 own checks passed | +0.302 (func, bist) | 0 | +0.075 (fast) | 0 | 0 markers, every deck (6,420 s); LVS 27 of 27; antenna pass | 0.94 | [release_1.0.rst](release_1.0.rst) |
 | release-check-3 | release-2, `--release` beside signoff-10 | release run, SIGNOFF FAIL (`routing` tool row, `electrical` rx_clav only), 27 passed, `record` 25 of 25 | +0.302 | 0 | +0.075 | 0 | 0 markers (extra decks left out by the release bars, 3,406 s) | | [release_1.0.rst](release_1.0.rst) |
 | antenna-strict-4 | release-2's `final.gds` | stricter antenna deck beside signoff-10, 97 minutes | | | | | the same 6 gate areas of 3 nets at 200.07 to 200.53 (220 may stand) | | [release_1.0.rst](release_1.0.rst) |
+| pw-1 | release-2's build (38fb1be) with the `[power]` window of 1c63a05 | `signoff run --only power,ir --record`, then `check-em` on its currents | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| place-16 | 1c63a05 (development build) | placement with 31 spare clusters | +0.008 | 0 | not judged | | | 0.95 | [release_1.1.rst](release_1.1.rst) |
+| spares-logic-1 | place-16 | `signoff run --only equiv,rtl,structure,crossings -D stage=place`, and `--early` | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| cts-8, grt-5 | 1c63a05 (development build) | clock trees, global route | +0.052 (cts), -0.934 (grt, not repaired) | -142.6 (grt) | +0.023 (cts), -0.567 (grt) | 0 | | | [release_1.1.rst](release_1.1.rst) |
+| hx-1 to hx-4 | release-2's clock-width round 3 input | the router's checker on the held view, four ways of holding the clock shapes | | | | | 62, 63, 2 and 0 markers | | [clock_width.rst](clock_width.rst) |
+| release-3 | make signoff from a clean clone of 1c63a05, empty build folder | stopped in the ECO stage after 97 minutes (DPL-0033, a resized `FIRM` gate over a row's end); detailed route 79 minutes, 0 violations | | | | 0 | | | [release_1.1.rst](release_1.1.rst) |
+| release-3b | release-3's build at e369bb0, `make views` from the ECO stage | ECO repair round done (30 router passes, 0 violations, 0 antenna nets); stopped in its timing round at the session's end | -0.307 after the repair round (own extraction) | -4.62 | -0.145 | 0 | | | [release_1.1.rst](release_1.1.rst) |
+| ci-10 | clean clone of 1c63a05, empty HOME | `.ci/run`, passed in 24.7 minutes | | | | | | | [release_1.1.rst](release_1.1.rst) |
