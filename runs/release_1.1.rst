@@ -195,7 +195,8 @@ stage routed clean in its 12th pass. One antenna round followed (17 nets, then 1
      - 211 cells, 376 nets
 
 The timing round was still routing its 376 nets when the session had to
-end, about 135 minutes into the stage, and the run was stopped there. The
+end, about 150 minutes into the stage (56 markers at its latest pass),
+and the run was stopped there. The
 stage has no result, and the clock-width stage with the new held view did
 not run. The repair round leaves more setup to the timing round than on
 release 1.0; whether one timing round closes it is not known.
