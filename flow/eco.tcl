@@ -415,7 +415,9 @@ report_figures after
 
 # A timing round on the fresh extraction, while setup or hold is missed or a pin other than a pad's is over its slew or capacitance limit
 # The repair round reroutes the clock nets whose wires had extended points, so the clocks arrive otherwise than the repair saw. On route-3 the repair round ended with hold at -0.185 ns on six SRAM data inputs of u_rate1 and u_param0, whose shared leaf clock net had been rerouted, and setup at -0.072 ns.
-set eco_timing_rounds 1
+# Two rounds at most: on release-3b the repair round ended at setup -0.307 ns (u_cal_head A_BIST_DIN) and hold -0.145 ns after its 382 hold buffers and the reroute,
+# so one timing round may not be enough. A second round runs only while the first leaves a miss, and the router must end each round clean.
+set eco_timing_rounds 2
 set timing_round 0
 while {$violations == 0 && $timing_round < $eco_timing_rounds &&
        ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength [core_limit_violators]] > 0)} {
