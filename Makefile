@@ -381,9 +381,9 @@ check-signal-layers: $(FLOW_BUILD)/final.odb
 check-spares: $(FLOW_BUILD)/final.odb
 	openroad -no_init -exit scripts/check_spares.tcl
 
-# The check must fail on a spare whose output drives a net
+# The check must fail on a spare whose output drives a net, and on a spare flop clocked off the core_clk tree
 check-spares-bad: $(FLOW_BUILD)/final.odb
-	@echo "check-spares-bad: expecting a failure"
+	@echo "check-spares-bad: expecting two failures"
 	@if CHECK_CASE=tests/cases/spare_output_used.tcl openroad -no_init -exit scripts/check_spares.tcl \
 	    > $(FLOW_BUILD)/check_spares_bad.log 2>&1; then \
 	    echo "check-spares-bad: FAIL, the used spare passed"; exit 1; \
@@ -391,6 +391,16 @@ check-spares-bad: $(FLOW_BUILD)/final.odb
 	    echo "check-spares-bad: PASS, the used spare was rejected"; \
 	else \
 	    tail -5 $(FLOW_BUILD)/check_spares_bad.log; \
+	    echo "check-spares-bad: FAIL, the check failed for another reason"; exit 1; \
+	fi
+	@if CHECK_CASE=tests/cases/spare_clock_off_tree.tcl openroad -no_init -exit scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_clock_bad.log 2>&1; then \
+	    echo "check-spares-bad: FAIL, the flop clocked off the tree passed"; exit 1; \
+	elif grep -q "^check_spares: spare_00_sdfrbpq_1_0/CLK is on spare_case_clock, not on the core_clk tree" $(FLOW_BUILD)/check_spares_clock_bad.log && \
+	    grep -q "FAIL 2 faults" $(FLOW_BUILD)/check_spares_clock_bad.log; then \
+	    echo "check-spares-bad: PASS, the flop clocked off the tree was rejected"; \
+	else \
+	    tail -5 $(FLOW_BUILD)/check_spares_clock_bad.log; \
 	    echo "check-spares-bad: FAIL, the check failed for another reason"; exit 1; \
 	fi
 

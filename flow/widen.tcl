@@ -10,6 +10,22 @@ set work $build_dir/widen
 file mkdir $work $report_dir
 write_def $work/eco.def
 
+# A DEF carries no dont_touch, so the names of the dont_touch instances and nets go beside it, and the saving session sets them again
+# Without this the spare gates and ties reached the final database free of dont_touch (check-spares on release-3c's final.odb: 713 spare cells).
+set block [ord::get_db_block]
+set stream [open $work/dont_touch.txt w]
+set kept 0
+foreach kind {inst net} objects [list [$block getInsts] [$block getNets]] {
+    foreach object $objects {
+        if {[$object isDoNotTouch]} {
+            puts $stream "$kind [$object getName]"
+            incr kept
+        }
+    }
+}
+close $stream
+puts "widen: $kept dont_touch instances and nets listed for the saving session"
+
 # Run one step of flow/widen.py, echoing its result line
 proc python_step {args} {
     set result [exec python3 flow/widen.py {*}$args]

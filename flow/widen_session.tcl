@@ -143,6 +143,22 @@ if {$step eq "check"} {
     write_def $out
 } elseif {$step eq "save"} {
     global_connect
+    # Set dont_touch again on what the ECO database had it on (flow/widen.tcl lists them), after global_connect, which leaves dont_touch cells unconnected
+    set stream [open [file dirname $work_def]/dont_touch.txt]
+    set kept 0
+    foreach line [split [string trim [read $stream]] \n] {
+        set space [string first " " $line]
+        set kind [string range $line 0 [expr {$space - 1}]]
+        set name [string range $line [expr {$space + 1}] end]
+        set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+        if {$object eq "NULL"} {
+            error "widen_session: $kind $name of the dont_touch list is not in $work_def"
+        }
+        $object setDoNotTouch 1
+        incr kept
+    }
+    close $stream
+    puts "widen_session: dont_touch set again on $kept instances and nets"
     write_db $out
     set antennas [check_antennas -report_file $out.antenna.rpt]
     set stream [open $out.antenna.txt w]

@@ -21,6 +21,36 @@ foreach {master count} $spare_cluster {
     set expected($master) $count
 }
 
+# Whether a clock net lies on the core_clk tree: its drivers, followed back through single-input buffers and inverters, reach a net named after core_clk
+# The tree's own nets carry the clock's name, but the clock-tree stage moves some sinks onto leaf nets of its own (clknet_sink_*, flow/cts.tcl), so the name of the net at the pin alone does not tell.
+proc on_core_clk_tree {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[string match "*core_clk*" [$net getName]]} {
+            return 1
+        }
+        set inputs {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
 # Judge every spare: fixed in place, gates dont_touch with every output open, every input on a tie net of its own cluster, flops on core_clk
 set faults {}
 set cells 0
@@ -64,7 +94,7 @@ foreach inst [$block getInsts] {
         if {$flop && $pin in {CLK SCD SCE}} {
             if {$net eq "NULL"} {
                 lappend faults "$name/$pin is open"
-            } elseif {$pin eq "CLK" && ![string match "*core_clk*" [$net getName]]} {
+            } elseif {$pin eq "CLK" && ![on_core_clk_tree $net]} {
                 lappend faults "$name/CLK is on [$net getName], not on the core_clk tree"
             }
             continue
