@@ -212,9 +212,10 @@ found during the work.
        200.07 to 200.53 on every build since the first release (limit 200,
        220 may stand).
      - minor
-     - Open: to be looked at again on the release 1.1 GDS, which is not
-       yet built. Where the same nets come back, a diode at the gate or a
-       layer hop on the long piece is the fix.
+     - Open: to be looked at again on the release 1.1 GDS, which now
+       exists (release-3c and release-3d) but has not yet been through the
+       stricter deck. Where the same nets come back, a diode at the gate or
+       a layer hop on the long piece is the fix.
      - the stricter deck on the release 1.1 GDS (not yet run)
    * - F7
      - Release 1.0 had no spare cells, so any functional fix after tapeout
@@ -223,6 +224,10 @@ found during the work.
      - 31 clusters of 20 spare cells, 2.0% of the logic cells, placed after
        global placement where the logic is densest, tied through their own
        tie cells and fixed (floorplan chapter, Spare cells).
-     - ``make check-spares`` and ``make check-spares-bad``; sign-off's
-       ``structure``, ``equiv``, ``rtl`` and ``crossings`` on the placed
-       database (run spares-logic-1); on the final database not yet run
+     - ``make check-spares`` and ``make check-spares-bad`` (two cases
+       since f6d962e); sign-off's ``structure``, ``equiv``, ``rtl`` and
+       ``crossings`` on the placed database (run spares-logic-1) and on the
+       release-3c layout (signoff-11a, stopped before its rule decks).
+       ``check-spares`` failed on release-3c's final database: the
+       clock-width stage had dropped the spares' ``dont_touch``, mended in
+       f6d962e (release-3d)

@@ -943,14 +943,28 @@ than it expects. ``scripts/check_spares.tcl`` reads ``build/flow/final.odb``
 cell is not ``dont_touch``, a spare gate's output drives a net, an input is
 on anything but a tie net of its own cluster, a spare flop's clock is off the
 ``core_clk`` tree or its scan pins are open, or a cluster lacks part of the
-mix. It also fails when it finds no spare at all.
+mix. It also fails when it finds no spare at all. A flop's clock counts as
+on the tree when its net, followed back through the drivers of single-input
+cells, reaches a net named after ``core_clk``; the clock-tree stage moves
+some sinks onto leaf nets of its own (``clknet_sink_*``), whose names do not
+carry the clock's.
 
-You run it with ``make check-spares``. ``make check-spares-bad`` connects
-the output of ``spare_00_nand2_1_0`` to a new net
-(``tests/cases/spare_output_used.tcl``) and passes only if the check rejects
-it with that fault alone. On the placed database of commit 1c63a05 the check
-found 31 clusters and 806 cells, 186 of them tie cells, and the bad case
-failed with its one fault.
+You run it with ``make check-spares``. ``make check-spares-bad`` runs two
+bad cases and passes only if the check rejects each with its own faults:
+``tests/cases/spare_output_used.tcl`` connects the output of
+``spare_00_nand2_1_0`` to a new net (one fault), and
+``tests/cases/spare_clock_off_tree.tcl`` clocks ``spare_00_sdfrbpq_1_0``
+from the output of a spare inverter whose input is tied low (two faults:
+the inverter's output in use and the flop's clock off the tree). On the
+placed database of commit 1c63a05 the check found 31 clusters and 806
+cells, 186 of them tie cells, and the first bad case failed with its one
+fault. On the final database of release-3c (9fcba7c) it failed with 714
+faults: 713 spare gates and tie cells had lost ``dont_touch`` in the
+clock-width stage, whose sessions read a DEF, and the flop
+``spare_17_sdfrbpq_1_1`` sat on ``clknet_sink_21``, which the check then
+judged by its name. Since f6d962e the clock-width stage lists the
+``dont_touch`` instances and nets of the ECO database and its saving
+session sets them again, and the check follows the clock back as above.
 
 
 Hand-off checks

@@ -404,9 +404,12 @@ The BIST controller has 31 cells and gets no cluster of its own. The
 nearest cluster stands 134 um from their centroid.
 
 ``make check-spares`` confirms on ``final.odb`` that every spare is still
-``FIRM``, tied within its own cluster and unused, and that every cluster
-holds the whole mix. ``make check-spares-bad`` connects one spare's output
-and must fail. A metal-only ECO starts from the released ``final.odb``:
+``FIRM``, tied within its own cluster and unused, that the gates and ties
+are still ``dont_touch``, and that every cluster holds the whole mix.
+``make check-spares-bad`` connects one spare's output, and clocks one spare
+flop off the tree, and each must fail. The clock-width stage reads and
+writes DEF, which carries no ``dont_touch``; it lists the ``dont_touch``
+instances and nets before and sets them again when it writes its database. A metal-only ECO starts from the released ``final.odb``:
 global routing is started incrementally, the spares' tie nets are replaced
 by the new connections, the wires of every touched net are destroyed, and
 global and detailed routing finish incrementally. The stages ``final``,

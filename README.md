@@ -38,25 +38,45 @@ tables below. Release 1.1 is not yet made. Its changes are on main:
   electromigration ratio of 0.584 (run pw-1), against 53.46 mW, 0.550%
   and 0.568 over the whole run.
 - The ECO stage legalizes resized cells that antenna repair had fixed in
-  place, which stopped the first release run of 1.1 (release-3).
+  place, which stopped the first release run of 1.1 (release-3), and runs
+  a second timing round while the first leaves a miss (9fcba7c).
 - The clock-width stage holds the clock nets in the router's view at
   their true size. Held as before, every shape stood half a wire width
   longer at both ends, and the router spent its last passes on 62 markers
-  that it could not clear (runs hx-1 to hx-4). No stage run has used the
-  new held view yet.
+  that it could not clear (runs hx-1 to hx-4). On the 1.1 build the stage
+  took 36 minutes, against 105 on release 1.0's (release-3c).
 - The release script runs the command's release run after `make signoff`
   instead of beside it, and gives the minutes of each stage.
 - Corrections: the electromigration margin (the ratio's bar is 1.0, see
   below), the IR and EM report's stamp path, and the reason that the
   clock-width stage gives for its DEF sessions.
 
-The first clean release run of these changes (release-3, a clean clone of
-1c63a05 running `make signoff` alone) stopped in the ECO stage after 97
-minutes on a placement check. With the fix (e369bb0) the same build passed
-that point; its ECO stage ended the repair round at -0.307 ns of setup
-and -0.145 ns of hold in its own extraction and was in its timing round
-when the session ended. No 1.1 layout has reached the GDS or been signed
-off. The next step is a clean release run of main.
+The 1.1 layout exists but is not signed off. The first clean release run
+(release-3, a clean clone of 1c63a05 running `make signoff` alone) built
+synthesis to detailed routing in 94 minutes and stopped in the ECO stage
+on a placement check. The same build, checked out at 9fcba7c, went on
+from the ECO stage to the GDS and the views (release-3c): ECO 193 minutes
+(a repair round of 115 and two timing rounds), clock-width stage 36,
+final database, GDS and views 13; 336 minutes for the flow in all, so a
+clean `make signoff` of this build is over the 300 minutes allowed, by
+the ECO stage. The ECO stage's own extraction ended at setup -0.043 ns
+and hold +0.031 ns; the final stage's timing gave +0.369 ns and +0.035
+ns. The build holds 1,341 hold buffers (release 1.0: 1,890) and 806 spare
+cells, and 0.9% more standard-cell area.
+
+Its sign-off (signoff 1.6d, run signoff-11a) was stopped before the kit's
+rule decks had ended, after 24 groups had passed, LVS and timing among
+them (setup +0.125 ns and hold +0.072 ns, the worst over every mode and corner; release
+1.0: +0.305 and +0.076), and `electrical` and `routing` were open on the
+two standing rows only. Power on the line-full window was 55.60 mW, with
+a static drop of 0.55% on VDD and 0.39% on VSS. Memory BIST passed on all ten
+macros of the 1.1 netlist. `check-spares` failed: the clock-width
+stage's DEF sessions had dropped `dont_touch` from 713 spare cells, and
+the check judged one spare flop's clock by its net's name. Both are
+mended in f6d962e. The same build's clock-width stage ran again with the
+fix (release-3d, 41 minutes): the layout and netlist came out identical,
+and `check-spares` and its two bad cases passed on the new final
+database. No sign-off has run on it yet.
 
 Record: [runs/release_1.1.rst](runs/release_1.1.rst).
 
@@ -188,11 +208,15 @@ Done:
 
 Open:
 
-- Release 1.1 is not yet made: its clean release run, its sign-off and
-  its release run are still to come (see above and
-  [runs/release_1.1.rst](runs/release_1.1.rst)). The make signoff of
-  release 1.0 took 394 minutes, more than the 300 that a rebuild within
-  one working session allows.
+- Release 1.1 is not yet made: its layout is built to the GDS
+  (release-3c, and release-3d with the spares' `dont_touch` kept), but a
+  complete sign-off, its release run, the electromigration, view and IR
+  and EM report checks on it and the stricter antenna look are still to
+  come
+  (see above and [runs/release_1.1.rst](runs/release_1.1.rst)). The flow
+  alone took 336 minutes on this machine, more than the 300 that a
+  rebuild within one working session allows; the ECO stage (193) is now
+  its largest part.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
@@ -210,6 +234,18 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 Weaknesses written down, not open rows:
 
+- The hand-off Liberty views are written from the functional SDC, which
+  gives every input `set_driving_cell sg13g2_buf_4`. OpenROAD's
+  `write_timing_model` counts a port's driving cell into the arcs that
+  start there (`signoff help closing` gives 25 ps on a block's clock
+  port), so the views' arcs from the inputs may carry that buffer's delay
+  where an integrator applies the board's own driver. Not measured here
+  and not changed yet: `check-views` compares the views with sign-off's
+  timing, which reads the same SDC.
+- The ECO stage leaves most of its work to the router: on the 1.1 build
+  its repair round took 115 minutes (30 router passes), and its hold
+  repair, judged by estimate, put slow `sg13g2_buf_1` chains on a
+  broadcast net that two more timing rounds had to mend.
 - The kit's antenna deck made stricter (no credit for a diode that only a
   higher metal joins, `signoff help closing`): six gate areas of three
   nets at cumulative ratios of 200.07 to 200.53 on the release 1.0 GDS

@@ -90,3 +90,9 @@ of each run are in this folder.
 | release-3 | make signoff from a clean clone of 1c63a05, empty build folder | stopped in the ECO stage after 97 minutes (DPL-0033, a resized `FIRM` gate over a row's end); detailed route 79 minutes, 0 violations | | | | 0 | | | [release_1.1.rst](release_1.1.rst) |
 | release-3b | release-3's build at e369bb0, `make views` from the ECO stage | ECO repair round done (30 router passes, 0 violations, 0 antenna nets); stopped in its timing round at the session's end | -0.307 after the repair round (own extraction) | -4.62 | -0.145 | 0 | | | [release_1.1.rst](release_1.1.rst) |
 | ci-10 | clean clone of 1c63a05, empty HOME | `.ci/run`, passed in 24.7 minutes | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| wt-1 | 9fcba7c in a scratch clone, release-3b's repair-round database as `eco.odb`, router on 4 threads | clock-width stage, passed in 92 minutes (3 rounds, router left 20 then 0 markers, 0 added) | | | | | 0 added | | [release_1.1.rst](release_1.1.rst) |
+| release-3c | release-3's build at 9fcba7c, `make signoff` from the ECO stage | ECO 193 minutes (repair round and two timing rounds, 0 violations), clock-width stage 36 minutes (0 added), GDS and views; sign-off started (see the record for how far it got) | -0.043 after the ECO (own extraction); +0.369 final stage | -0.17 | +0.031 after the ECO; +0.035 final stage | 0 | 0 router markers | 1.10 | [release_1.1.rst](release_1.1.rst) |
+| stats-1 | `final.odb` of release-2 and release-3c | instance counts by name and master (hold buffers `hold*`, spares `spare_*`, diodes, fill left out) | | | | | | 1.09 and 1.10 | [release_1.1.rst](release_1.1.rst) |
+| signoff-11a | release-3c's build (9fcba7c) | `signoff run -j 8` from `make signoff`, stopped before `drc`, `levels`, `goals`, `faults`, `record`: 24 groups passed, `electrical` and `routing` open on the standing rows; own checks: 17 passed, `check-spares` and its bad case failed | +0.125 | 0 | +0.072 | 0 | not reached | 1.10 | [release_1.1.rst](release_1.1.rst) |
+| savetest-1 | f6d962e's saving session on release-3c's `widen.def` | `check-spares` passed on the written database; the new clock bad case failed with its two faults | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| release-3d | release-3c's build at f6d962e, `make views` from the clock-width stage | clock-width stage again (41 minutes, 0 added, `dont_touch` set on 899 instances and nets); `final.def` and `final.v` identical to release-3c's; `check-spares` and its two bad cases passed on `final.odb`; no sign-off | | | | | | | [release_1.1.rst](release_1.1.rst) |
