@@ -9,16 +9,16 @@ abr_chip,bench_releases_per_slot,0.9998
 abr_chip,bench_visits_per_slot,2
 abr_chip,bench_window_end_ns,1.26256e+06
 abr_chip,bench_window_start_ns,527783
-abr_chip,cell_area_um2,1.09337e+06
+abr_chip,cell_area_um2,1.10338e+06
 abr_chip,core_area_um2,4.57506e+06
 abr_chip,die_area_um2,8.41e+06
-abr_chip,excepted_endpoints,1634
+abr_chip,excepted_endpoints,1626
 abr_chip,exceptions,14
-abr_chip,hold_slack_ns,0.076053
+abr_chip,hold_slack_ns,0.072318
 abr_chip,max_delays_ns,8.573
 abr_chip,period_ns,8.573
-abr_chip,power_mw,55.0214
-abr_chip,setup_slack_ns,0.304882
+abr_chip,power_mw,55.5969
+abr_chip,setup_slack_ns,0.124925
 abr_chip,synth_cells,31174
-abr_chip,timed_endpoints,69140
-abr_chip,wire_length_um,4.47076e+06
+abr_chip,timed_endpoints,69415
+abr_chip,wire_length_um,4.52052e+06
