@@ -181,9 +181,12 @@ found during the work.
      - moderate
      - ``[power]`` in ``signoff/abr_chip.toml`` counts activity from the
        bench's ``window_start_ns`` to its ``window_end_ns`` figure. On the
-       release 1.0 layout this gave 55.02 mW against 53.46 mW (run pw-1).
-     - sign-off's ``power`` note of the span counted; ``make check-em``
-       and ``make ir-em-report`` on the same run
+       release 1.0 layout this gave 55.02 mW against 53.46 mW (run pw-1);
+       release 1.1 gives 55.60 mW, 0.551% drop on VDD and a worst
+       electromigration ratio of 0.654 (signoff-11b), under the 0.85 and
+       1.3% at which the grid was to be strengthened.
+     - sign-off's ``power`` note of the span counted (pw-1, signoff-11b);
+       ``make check-em`` and ``make ir-em-report`` on the same runs
    * - F3
      - The README gave the electromigration bar as 0.6 and the margin as
        0.032. ``scripts/check_em.py`` already divides 1.25 times the current
@@ -212,11 +215,14 @@ found during the work.
        200.07 to 200.53 on every build since the first release (limit 200,
        220 may stand).
      - minor
-     - Open: to be looked at again on the release 1.1 GDS, which now
-       exists (release-3c and release-3d) but has not yet been through the
-       stricter deck. Where the same nets come back, a diode at the gate or
-       a layer hop on the long piece is the fix.
-     - the stricter deck on the release 1.1 GDS (not yet run)
+     - Looked at again on the release 1.1 GDS (antenna-strict-5): none of
+       the three nets comes back. Three others stand at 200.04 to 200.59,
+       the worst the input of ``hold30090`` on ``u_core.rate_wdata[79]``
+       (196.2 on Metal3); under 220 they were left as they are, and
+       sign-off's ``antenna`` check passes them.
+     - the stricter deck of ``signoff help closing`` on the release 1.0
+       GDS (antenna-strict-4) and the release 1.1 GDS (antenna-strict-5),
+       run by hand; not a make target
    * - F7
      - Release 1.0 had no spare cells, so any functional fix after tapeout
        would need new base masks.
@@ -230,4 +236,20 @@ found during the work.
        release-3c layout (signoff-11a, stopped before its rule decks).
        ``check-spares`` failed on release-3c's final database: the
        clock-width stage had dropped the spares' ``dont_touch``, mended in
-       f6d962e (release-3d)
+       f6d962e (release-3d). On the release 1.1 build (signoff-11b) every
+       group of the command passed but the two standing rows, and
+       ``check-spares``, its two bad cases, ``scan-shift`` and
+       ``bist-final`` passed
+   * - F8
+     - A clean ``make signoff`` must fit in one working session. Release
+       1.0's took 394 minutes, 105 of them in the clock-width stage,
+       whose router spent its last passes on 62 markers of its held view
+       that it could not clear.
+     - moderate
+     - The clock-width stage holds each clock shape at its true size in
+       the router's view (e369bb0): 36 to 41 minutes on the release 1.1
+       build. Open: the ECO stage took 193 minutes on that build (a repair
+       round of 115 with 30 router passes, and two timing rounds), so its
+       stages still add up to about 470 minutes.
+     - the stage minutes of release-3 to release-3e
+       (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view

@@ -80,10 +80,11 @@ with the kit's SRAM and cell models, and watches the BIST port of each macro
 in the netlist. A macro passes when its march wrote and read each of its 512
 words five times (2,560 writes and 2,560 reads), every read returned what was
 last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
-march did not reach fails. On the release 1.0 build (commit 38fb1be, run
-release-2 of ``runs/release_1.0.rst``) all ten macros passed, and
-``BIST_RESULT`` read 0x00010000; so they did on route-2, route-3, the
-first release run (78ce2a9) and the closure build widen-3 (a33e89d). The
+march did not reach fails. On the release 1.1 build (commit eaf0fb6, run
+release-3e of ``runs/release_1.1.rst``) all ten macros passed, and
+``BIST_RESULT`` read 0x00010000; so they did on the release 1.0 build
+(38fb1be, release-2), route-2, route-3, the first release run (78ce2a9)
+and the closure build widen-3 (a33e89d). The
 Verilator build of the netlist took 527 s on four cores, and the
 run 65 s on one core for 343 us of simulated time (release-2).
 ``make bist-final-bad`` holds bit 17 of ``u_param2``'s read data at 0, and
@@ -189,11 +190,12 @@ the chip's own derating when you time against them. ``make check-views``
 compares the clock-to-output delay of every UTOPIA output at 10 pF, with
 sign-off's late derate applied, against the arrival that sign-off's run
 reports, and fails on a difference above 0.1 ns. The table gives, for
-each corner, the check's three listed outputs on the release 1.0 build
-against signoff-10 (``build/checks/check-views.log`` of run release-2):
+each corner, the check's three listed outputs on the release 1.1 build
+against signoff-11b (``build/checks/check-views.log`` of run release-3e):
 the model's clock-to-output delay at 10 pF, the same derated by 1.05, and
 sign-off's arrival. All 24 outputs were judged at each corner; the largest
-difference of any output was +0.084 ns (``rx_clav``, typical corner), within the check's 0.1 ns.
+difference of any output was +0.083 ns (``rx_clav``, typical corner),
+within the check's 0.1 ns (release 1.0: +0.084 ns, the same output).
 
 .. list-table::
    :header-rows: 1
@@ -206,72 +208,73 @@ difference of any output was +0.084 ns (``rx_clav``, typical corner), within the
      - Difference (ns)
    * - slow
      - ``rx_clav``
-     - 7.369
-     - 7.737
-     - 7.804
-     - +0.067
+     - 7.591
+     - 7.970
+     - 8.036
+     - +0.066
    * - slow
      - ``tx_data[0]``
-     - 8.141
-     - 8.548
-     - 8.530
-     - -0.018
+     - 8.063
+     - 8.467
+     - 8.447
+     - -0.020
    * - slow
      - ``tx_soc``
-     - 7.070
-     - 7.423
-     - 7.407
-     - -0.016
+     - 7.168
+     - 7.527
+     - 7.510
+     - -0.017
    * - typical
      - ``rx_clav``
-     - 4.538
-     - 4.764
-     - 4.849
-     - +0.084
+     - 4.700
+     - 4.935
+     - 5.017
+     - +0.083
    * - typical
      - ``tx_data[0]``
-     - 5.013
-     - 5.264
-     - 5.249
-     - -0.015
+     - 5.006
+     - 5.256
+     - 5.240
+     - -0.017
    * - typical
      - ``tx_soc``
-     - 4.370
-     - 4.588
-     - 4.575
-     - -0.013
-   * - fast
-     - ``rx_clav``
-     - 3.101
-     - 3.256
-     - 3.309
-     - +0.054
-   * - fast
-     - ``tx_data[0]``
-     - 3.412
-     - 3.582
-     - 3.568
+     - 4.463
+     - 4.687
+     - 4.672
      - -0.014
    * - fast
+     - ``rx_clav``
+     - 3.218
+     - 3.379
+     - 3.432
+     - +0.052
+   * - fast
+     - ``tx_data[0]``
+     - 3.436
+     - 3.608
+     - 3.592
+     - -0.016
+   * - fast
      - ``tx_soc``
-     - 3.013
-     - 3.163
-     - 3.152
-     - -0.012
+     - 3.090
+     - 3.245
+     - 3.232
+     - -0.013
 
 Input setup is not judged against sign-off, because its run lists an input
 only where it starts the worst path of some endpoint, which need not be that
 input's own worst path. The check prints the inputs as "shown only": for
-``rx_data[0]`` at the typical corner the Liberty gives -0.111 ns of
-setup and sign-off's listed path -0.030 ns (release-2). ``make check-views-bad`` reads the slow model as the fast one
+``rx_data[0]`` at the typical corner the Liberty gives -0.183 ns of
+setup and sign-off's listed path -0.101 ns (release-3e; release-2 gave
+-0.111 and -0.030 ns). ``make check-views-bad`` reads the slow model as the fast one
 and is rejected on every output of the fast corner.
 
 Supply
 ------
 
-The core supply takes 49.1 mW on VDD and VSS at the peak workload, 45.5 mA
-at 1.08 V, and the pads take 4.36 mW more (sign-off run signoff-10 on the
-release 1.0 build of 38fb1be).
+The core supply takes 50.8 mW on VDD and VSS at the peak workload, 47.0 mA
+at 1.08 V, and the pads take 4.79 mW more (sign-off run signoff-11b on the
+release 1.1 build of eaf0fb6, activity over the bench's line-full window).
 :doc:`ir_em_report` gives the static drop, the electromigration ratios
 and the derating, and is written by ``make ir-em-report``. Budget the I/O
 supply from the pad library, because the grid analysis leaves it out.

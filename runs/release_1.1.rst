@@ -1,12 +1,17 @@
-Release 1.1 work (pw-1, place-16, release-3, release-3c)
-========================================================
+Release 1.1 (eaf0fb6): pw-1, place-16, release-3 to release-3e
+==============================================================
 
 Release 1.1 adds spare cells to the base layers and puts sign-off's power,
 static drop and supply currents on the testbench's line-full window. This
 record gives the runs that made and judged those changes, the first
-clean release run of them, which stopped in the ECO stage, and its
-continuation to the GDS (release-3c). Release 1.1 is not yet made: its
-sign-off has not run to its end.
+clean release run of them, which stopped in the ECO stage, its
+continuation to the GDS (release-3c, release-3d), and the sign-off of the
+finished build (release-3e): ``make signoff`` ended SIGNOFF OPEN on the
+two standing rows with every own check passing, and the command's
+release run on the same build is given with it. Release 1.1 is commit
+eaf0fb6, the commit at which that build was signed off; its layout was
+built in steps in one clone, so no single clean ``make signoff`` of one
+commit ran from end to end (see the last two sections).
 
 Power on the peak-workload window (pw-1)
 ----------------------------------------
@@ -363,9 +368,10 @@ ended by then:
 The power figure of signoff-11a is the sum of ``total_w`` over sign-off's
 ``power/instances.tsv`` (the same sum gives pw-1's 55.0214 mW); its power
 log again counts activity from 527,783 to 1,262,563 ns. The setup slack is
-0.18 ns less than release 1.0's, on the path from
-``u_state_access.brm_bank`` to ``param_wdata`` that the spares lengthened
-at global route; it is still met at every corner and mode.
+0.18 ns less than release 1.0's and still met at every corner and mode.
+(An earlier version of this record put the worst path on
+``u_state_access.brm_bank``, as in release 1.0; signoff-11b's report of
+the same layout, read after it, gives another, see below.)
 
 The own checks that ended beside it: ``check-floorplan``, ``scan-shift``
 (six chains of 1,519 to 1,525 flops, no mismatch) and ``scan-shift-bad``,
@@ -415,8 +421,240 @@ judged are unchanged; the databases differ in ``dont_touch`` only. The
 final stage gave setup +0.369 ns and hold +0.035 ns again. ``make
 check-spares`` passed on the new ``final.odb`` (31 clusters, 806 cells,
 186 tie cells) and ``make check-spares-bad`` rejected both of its cases.
-The GDS and the views were being written when this record was made; no
-sign-off has run on release-3d.
+The GDS and the views were being written when the session that ran it
+ended, which stopped them; release-3e wrote them again.
+
+Sign-off of the finished build (release-3e, signoff-11b)
+--------------------------------------------------------
+
+The release clone was checked out at 58bc8e3 (records only after
+f6d962e) and ``make signoff`` was run in it alone at 18:56 UTC on
+2026-12-27. Synthesis to the final database kept their content stamps, so
+``make`` wrote the seal ring and the GDS (610 s for the stream and fill,
+``final.gds`` written at 19:07) and the 19 view files (19:08), then ran
+the command (``signoff run signoff/abr_chip.toml -j 8``, signoff 1.6d,
+run signoff-11b) with the own checks of the layout beside it and the
+checks of the run after it. ``make signoff`` exited 0 at 21:18 UTC after
+141 minutes: 12 for the GDS and views, 129 for sign-off and the own
+checks. For its first 45 minutes it ran alone but for the stricter
+antenna deck on one thread (below); record-3e (four threads) ran beside
+it from 19:41 to 20:01 and the release run (six threads, below) from
+20:30, while the rule decks, the only long work left, kept the load at
+three to seven.
+
+record-3e: ``runs/signoff.csv`` still held release 1.0's figures, and
+release 1.1's setup slack differs from them by 0.18 ns, more than 2% of
+the period, so the ``record`` check would have failed on them. ``signoff
+run signoff/abr_chip.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record
+-j 4`` on the same build (19:41 to 20:01) wrote 23 figures; the file was
+committed as eaf0fb6 and the clone checked out there while signoff-11b
+was in its rule decks (the commit changes that file alone, and no stage
+reads it).
+
+signoff-11b ended **SIGNOFF OPEN**: 27 checks passed, ``routing`` and
+``electrical`` open on their pending rows only, none failed; ``lock``,
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` not applicable (no
+locked copy in the clone, nothing frozen, rebuilt or listed). ``drc``
+passed every deck, the kit's extra decks included, in 6,877 s; ``lvs`` 27
+of 27 items (2,654 s); ``slack`` 57 of 57; ``antenna`` passed;
+``record`` 25 of 25 figures within 2% of eaf0fb6's ``runs/signoff.csv``.
+``routing`` kept the ``top_layer`` ``tool:`` row, tried again with
+signoff 1.6d as the command's notes ask: 60 nets above Metal5, the first
+``bist_mode`` on TopMetal2 at (649.000, 105.000) um, the signal ports on
+their bond pads as before. ``electrical`` kept ``u_pad_rx_clav/pad`` at
+10.25 pF against 10 pF (10.24 pF at the typical and fast corners) in
+every mode and corner, and no other pin.
+
+Worst slack (ns) per mode and corner, setup and hold, from signoff-11b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow: setup, hold
+     - Typical: setup, hold
+     - Fast: setup, hold
+   * - ``func``
+     - +0.125, +0.265
+     - +3.435, +0.161
+     - +4.130, +0.072
+   * - ``shift``
+     - +4.169, +0.264
+     - +6.032, +0.161
+     - +7.082, +0.072
+   * - ``bist``
+     - +0.125, +0.265
+     - +3.435, +0.161
+     - +4.130, +0.072
+
+Every own check passed, each bad case failing as it should:
+``check-floorplan`` (six chains of 1,520 to 1,525 flops, six lockup
+latches), ``scan-shift`` (every chain shifted on ``final.v``, no
+mismatch) and ``scan-shift-bad``, ``xcheck`` and ``xcheck-final``,
+``bench-mutants``, ``unit-bad``, ``gatesim-bad``, ``check-tm2`` (0
+markers, closest run 5.000 um), ``check-clock-width`` (782 trunk nets, 0
+narrow of 9,425 segments) and its bad case, ``check-insertion`` (2.888 ns
+core, 2.504 ns port, 1.280 ns spi at the slow corner) and its bad case,
+``check-signal-layers`` (no signal wire above Metal5) and its bad case,
+``check-spares`` (31 clusters, 806 cells, 186 tie cells) and both bad
+cases, ``bist-final`` (all ten macros of the 1.1 ``final.v``, 2,560
+writes and reads over 512 of 512 addresses each, no error, BIST_RESULT
+0x00010000) and ``bist-final-bad``, and after the command ``check-em``,
+``check-views`` (largest difference +0.083 ns, ``rx_clav`` clock to
+output at the typical corner, within 0.1 ns) and its bad case, and
+``ir-em-report`` with its bad case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff-10, whole run; pw-1 on the window)
+     - Release 1.1 (signoff-11b, window)
+   * - Placed cells, standard-cell area
+     - 53,763, 1,093,395.5 um2
+     - 54,085, 1,103,376.6 um2
+   * - Wire length, vias
+     - 4,471,333 um, 436,811
+     - 4,520,525 um, 445,191
+   * - Worst setup, slow corner (``func``, ``bist``)
+     - +0.302 ns
+     - +0.125 ns
+   * - Worst hold, fast corner
+     - +0.075 ns
+     - +0.072 ns
+   * - Clock-pin slew, typical corner (at most 150 ps)
+     - 72.2 ps
+     - 67.5 ps (``spi_miso_core``), 0 of 9,151 pins over
+   * - Timed and excepted endpoints
+     - 69,140 and 1,634
+     - 69,415 and 1,626
+   * - Power, slow corner
+     - 53.46 mW (55.02 mW on the window, pw-1)
+     - 55.60 mW (pads 4.79 mW)
+   * - Static drop at the workload, VDD and VSS (limit 1.6%)
+     - 0.550%, 0.376% (0.560%, 0.385%, pw-1)
+     - 0.551%, 0.390%
+   * - Worst electromigration ratio (bar 1.0)
+     - 0.568 (0.584, pw-1)
+     - 0.654, VSS Metal1 at (1641.54, 1250.96) um
+
+The worst setup path of signoff-11b (``func`` and ``bist``, slow
+corner, +0.125 ns) runs from ``u_mem_bist.expect_pipe[2]`` to
+``bist_fail[3]``: the expected-data bit fans out through a buffer tree
+whose last two stages are ``sg13g2_buf_1`` cells driving 70 and 142 fF
+(0.60 and 0.86 ns) into the BIST compare gates. Release 1.0's worst path,
+from ``u_state_access.brm_bank[0]`` (to ``param_addr[1]``, +0.302 ns),
+comes next on 1.1 at +0.181 ns (to ``param_wmask[33]``). Why the BIST
+path lost slack against 1.0 was not looked into.
+
+On the same window (pw-1 on release 1.0's layout against signoff-11b),
+power rose by 0.58 mW (1.1%): 0.20 mW in the clock network and 0.39 mW
+in the sequential cells, with the combinational cells, the macros and
+the pads within 0.01 mW of before. The 93 spare flip-flops are clocked
+and on the scan chains, so they draw clock power though their data
+inputs are tied. The worst electromigration ratio rose from 0.584 to 0.654 and
+moved to another Metal1 rail under the central band, (1641.54, 1250.96)
+um: at 1.25 times the workload that rail carries 39% of its LEF limit,
+where 60% is allowed. It stays under the 0.85, and the drop under the
+1.3%, at which the grid was to be strengthened, so the grid is as
+before. ``doc/ir_em_report.rst`` was regenerated by ``make
+ir-em-report`` in this run; it names the layout's commit from the
+build's stamp, f6d962e, the last commit whose changes a stage of this
+build read (58bc8e3 and eaf0fb6 differ from it in records and
+``runs/signoff.csv`` only).
+
+The release run (release-check-4)
+---------------------------------
+
+``signoff run signoff/abr_chip.toml --release -j 6 --out
+build/signoff_release`` ran on the same build at eaf0fb6 from 20:30 to
+21:26 UTC (56 minutes), started while signoff-11b was in its rule decks
+with the load at about three; the two runs together kept the load under
+the 15 cores. It ended **SIGNOFF FAIL** on ``routing`` (the ``top_layer``
+``tool:`` row) and ``electrical`` (the ``rx_clav`` pad load) alone: an
+open row fails a release run, as the command's help says. Its other 27
+checks passed: ``record`` with 25 of 25 figures, ``drc`` without the
+kit's extra decks (the release bars leave them out above 10,000 cells) in
+3,338 s with 965 Pad.fR markers where the bond pads meet their I/O cells
+inside black boxes not counted, ``lvs`` 27 of 27, ``slack`` 57 of 57.
+These two rows hold the release run, as they held release 1.0's
+(release-check-3); while they stand it cannot pass.
+
+The stricter antenna deck (antenna-strict-5)
+--------------------------------------------
+
+The kit's antenna deck with no credit for a diode that only a higher
+metal joins (the copy that ``signoff help closing`` gives) ran on the
+release GDS with KLayout on one thread, at low priority, from 19:09 to
+20:51 UTC (103 minutes). It marked six gate areas of three nets, each
+counted again on every layer above the one where it is first marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (um)
+     - Cell, input net
+     - Cumulative ratio (limit 200, 220 may stand)
+   * - (888.54, 1108.30), (888.54, 1109.88)
+     - ``hold30090`` (``sg13g2_buf_1``), ``u_core.rate_wdata[79]``
+     - 200.47, of which 196.2 on Metal3
+   * - (1658.59, 832.08), (1657.97, 834.16)
+     - ``_38057_`` (``sg13g2_a22oi_1``)
+     - 200.59, 1.6 on Metal2 and 1.4 on Metal3, the rest above
+   * - (1422.43, 1179.84), (1421.81, 1181.92)
+     - ``_38137_`` (``sg13g2_a22oi_1``)
+     - 200.04, 0.6 on Metal2 and 1.1 on Metal3, the rest above
+
+The cells were found by the gate positions on ``final.odb``; which input
+of the two AND-OR-invert gates carries the ratio was not resolved. None
+of release 1.0's three nets comes back: its places, among them
+``place20698`` on ``u_core.param_rdata[142]`` with 183.6 on Metal2, are
+not marked on the 1.1 GDS. The new three lie 0.04 to 0.59 over 200 and
+under the 220 that the help lets stand, and sign-off's ``antenna`` check
+(the kit's deck) passes them, so they were not mended in this release.
+
+Stage minutes of the release 1.1 build
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, this machine
+     - Release 1.0 (release-2)
+     - Release 1.1 build
+   * - synthesis to detailed routing
+     - 86
+     - 94 (release-3, clean clone of 1c63a05)
+   * - ECO
+     - 68
+     - 193 (release-3c at 9fcba7c; one repair round and two timing rounds)
+   * - clock-width stage
+     - 105
+     - 41 (release-3d at f6d962e; 36 in release-3c)
+   * - final database
+     - with the GDS
+     - 1 (release-3d)
+   * - seal ring, GDS and fill, views
+     - 11 with the final database
+     - 12 (release-3e)
+   * - sign-off and the own checks
+     - 124
+     - 129 (release-3e)
+   * - ``make signoff`` in all
+     - 394
+     - 470, in four runs of the one build
+
+A clean ``make signoff`` of release 1.1 on this machine would thus take
+about 470 minutes, over the 300 that the release allows. The clock-width
+stage, 105 minutes on release 1.0's build, now takes 36 to 41; the ECO
+stage, 68 minutes on release 1.0's build, took 193 on this one and is now
+the cause. Its repair round alone took 115 minutes, the router needing
+30 passes (101 to 110 markers from the 7th to the 9th, 5 from the 22nd to
+the 29th; release 1.0's routed clean in its 12th), and the hold repair,
+judged by estimate, left two timing rounds (77 minutes) to mend slow
+``sg13g2_buf_1`` chains on the BIST background nets and SRAM data inputs.
+That was not mended in this release.
 
 A trial of the clock-width stage with the new held view (wt-1)
 --------------------------------------------------------------
@@ -439,31 +677,36 @@ cleared them.
 What was not done
 -----------------
 
-- Release 1.1 was not made. Its layout exists (release-3c, and release-3d
-  with the spares' ``dont_touch`` kept), but no sign-off run has ended on
-  it: signoff-11a was stopped before the kit's rule decks (``drc``) and
-  ``levels``, ``goals``, ``faults`` and ``record``, and the command's
-  release run has not been started. ``check-em``, ``check-views``,
-  ``ir-em-report`` and their bad cases have not run on a 1.1 build, so
-  ``doc/ir_em_report.rst`` is still release 1.0's, averaged over the
-  whole run, and there is no electromigration ratio of 1.1.
-- ``runs/signoff.csv`` still holds release 1.0's figures and pw-1's power;
-  a release run of 1.1 would fail its ``record`` check until it is renewed
-  from a 1.1 sign-off run.
-- No single clean ``make signoff`` of one commit has run from end to end.
-  The 1.1 build is release-3's clean clone of 1c63a05 up to detailed
-  routing, then the ECO stage and the stages after it at 9fcba7c, and the
-  clock-width stage and after at f6d962e. The flow took 336 minutes in
-  all; with sign-off's 124 or so on top, a clean rebuild on this machine
-  takes about 460 minutes, over the 300 allowed. The ECO stage is now the
-  largest part (193 minutes); its cause is named above (the repair round's
-  router passes and the timing repair that estimates left to two more
-  rounds) and is not yet mended.
-- The stricter antenna deck has not run on a 1.1 GDS.
-- The hand-off views were rebuilt on release-3c (19 files) but not checked
-  against a sign-off run (``check-views``).
+- No single clean ``make signoff`` of one commit ran from end to end. The
+  release 1.1 build is release-3's clean clone of 1c63a05 with an empty
+  build folder up to detailed routing, then the ECO stage and after at
+  9fcba7c (release-3c), the clock-width stage and after at f6d962e
+  (release-3d), and the GDS, views and sign-off at 58bc8e3 and eaf0fb6
+  (release-3e), each continuing the one build. At each checkout ``make``
+  judged every stage by the content stamps of its inputs and ran only
+  those whose inputs had changed, and the changes between those commits
+  touch no input of the stages that were kept (``flow/eco.tcl``,
+  ``flow/widen.tcl``, ``flow/widen_session.tcl``, a check script, the
+  Makefile's bad case and records). A clean rebuild of eaf0fb6 would
+  therefore run the same stages on the same inputs; that it would give the
+  same layout rests on the flow repeating exactly at its fixed thread
+  counts (release-3c repeated release-3b's ECO repair round marker for
+  marker, release-3d repeated release-3c's clock-width stage, its DEF and
+  netlist identical byte for byte), not on a run.
+- The rebuild is not within 300 minutes: the stages add up to about 470
+  minutes on this machine (table above), the ECO stage (193) the largest.
+  Its cause is named above and was not mended in this release.
+- The command's release run cannot pass while the two pending rows stand
+  (an open row fails a release run).
+- The stricter antenna deck's three nets (200.04 to 200.59) were not
+  mended; they are not release 1.0's and lie under the 220 that may
+  stand.
+- The hand-off Liberty views are still written from the functional SDC
+  with ``set_driving_cell sg13g2_buf_4`` on every input. ``check-views``
+  judges the outputs only; it shows the inputs' setup beside the path that
+  sign-off lists for each, which need not be that input's own worst, and
+  on this build they differ by up to 0.94 ns (``rx_enb_n``, slow corner).
+  How much of that is the driving cell was not measured.
 - CI passed on 1c63a05 in a clean clone with an empty HOME in 24.7
-  minutes (``.ci/run``, ``ci: all checks passed``). The commits after it
-  change flow stages after placement, ``scripts/check_spares.tcl``, the
-  Makefile's ``check-spares-bad`` and records; CI runs none of those
-  targets.
+  minutes (``.ci/run``, ``ci: all checks passed``), and after the stop
+  that landed 58bc8e3 in 1,232 s. CI runs no target after placement.

@@ -9,99 +9,93 @@ connection every 20 cycles of the 116.64 MHz core clock, 5.832 M cells/s.
 The host uses SPI. The chip is IHP SG13G2, one flat level with 80 pads and
 ten SRAM macros, and about 31,000 logic cells.
 
-![Routed chip](runs/route.png)
+![Routed chip](runs/route_1.1.png)
 
-Release 1.0 as routed (commit 38fb1be, release build; drawn by
+Release 1.1 as routed (commit eaf0fb6, release build; drawn by
 `flow/picture.py` from its `final.def`), 2,900 um square: rate and
 parameter macros in the west and east strips, the calendar macros at the
 top of the east strip, the monitor in the northeast corner, and the logic
 (red) around the central band.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.0 (commit 38fb1be) is the current release; its figures fill the
-tables below. Release 1.1 is not yet made. Its changes are on main:
+Release 1.1 is commit eaf0fb6, recorded in
+[runs/release_1.1.rst](runs/release_1.1.rst). Its `make signoff` ended
+SIGNOFF OPEN on the two standing rows below (signoff-11b, signoff 1.6d):
+27 checks passed, none failed, and every own check passed with its bad
+cases. The command's release run on the same build (release-check-4)
+ended SIGNOFF FAIL on those two rows alone, as a release run does on any
+open row; its other 27 checks passed, `record` with 25 of 25 figures.
+
+What changed from release 1.0 (38fb1be):
 
 - Spare cells: 31 clusters of 20 cells (flip-flops, inverters, buffers,
   NAND, NOR, AND, OR, XOR, XNOR, mux, AND-OR-invert gates and a clock
   buffer, in the proportions of the synthesized netlist), 620 logic cells
   or 2.0% of the logic, 806 with their tie cells, placed after global
   placement where the logic is densest and fixed there. The gates are
-  `dont_touch`; the spare flip-flops are on `core_clk` and on the scan
+  `dont_touch`; the 93 spare flip-flops are on `core_clk` and on the scan
   chains. `make check-spares` checks them on the final database
   ([doc/spec/floorplan.rst](doc/spec/floorplan.rst), Spare cells;
-  picture: [runs/spares.png](runs/spares.png)).
+  picture: [runs/spares.png](runs/spares.png)). A metal-only ECO is to
+  start from the released `final.odb`; the floorplan chapter gives its
+  steps, but no `make` target runs them yet and none has been tried.
 - Power, static drop and supply currents come from the bench's line-full
   window (527,783 to 1,262,563 ns of the `workload` run) instead of the
-  whole run (`[power]` in `signoff/abr_chip.toml`). On the release 1.0
-  layout the window gives 55.02 mW, 0.560% drop on VDD and an
-  electromigration ratio of 0.584 (run pw-1), against 53.46 mW, 0.550%
-  and 0.568 over the whole run.
+  whole run (`[power]` in `signoff/abr_chip.toml`; sign-off's power log
+  names the span).
 - The ECO stage legalizes resized cells that antenna repair had fixed in
-  place, which stopped the first release run of 1.1 (release-3), and runs
-  a second timing round while the first leaves a miss (9fcba7c).
+  place, and runs a second timing round while the first leaves a miss.
 - The clock-width stage holds the clock nets in the router's view at
-  their true size. Held as before, every shape stood half a wire width
-  longer at both ends, and the router spent its last passes on 62 markers
-  that it could not clear (runs hx-1 to hx-4). On the 1.1 build the stage
-  took 36 minutes, against 105 on release 1.0's (release-3c).
-- The release script runs the command's release run after `make signoff`
-  instead of beside it, and gives the minutes of each stage.
+  their true size (105 minutes on release 1.0's build, 36 to 41 on 1.1's),
+  and keeps the spares' `dont_touch` across its DEF sessions.
 - Corrections: the electromigration margin (the ratio's bar is 1.0, see
   below), the IR and EM report's stamp path, and the reason that the
   clock-width stage gives for its DEF sessions.
 
-The 1.1 layout exists but is not signed off. The first clean release run
-(release-3, a clean clone of 1c63a05 running `make signoff` alone) built
-synthesis to detailed routing in 94 minutes and stopped in the ECO stage
-on a placement check. The same build, checked out at 9fcba7c, went on
-from the ECO stage to the GDS and the views (release-3c): ECO 193 minutes
-(a repair round of 115 and two timing rounds), clock-width stage 36,
-final database, GDS and views 13; 336 minutes for the flow in all, so a
-clean `make signoff` of this build is over the 300 minutes allowed, by
-the ECO stage. The ECO stage's own extraction ended at setup -0.043 ns
-and hold +0.031 ns; the final stage's timing gave +0.369 ns and +0.035
-ns. The build holds 1,341 hold buffers (release 1.0: 1,890) and 806 spare
-cells, and 0.9% more standard-cell area.
+Against release 1.0, setup is 0.18 ns closer (+0.125 ns against
++0.302 ns; the worst path is now in the BIST compare logic, from
+`u_mem_bist.expect_pipe[2]` to `bist_fail[3]`), hold about the same (+0.072 ns), power on
+the window 1.1% higher (55.60 mW against 55.02 mW on 1.0's layout), the
+worst electromigration ratio 0.654 against 0.584 on the same window, and
+standard-cell area 0.9% larger; the build holds 1,341 hold buffers where
+1.0 held 1,890.
 
-Its sign-off (signoff 1.6d, run signoff-11a) was stopped before the kit's
-rule decks had ended, after 24 groups had passed, LVS and timing among
-them (setup +0.125 ns and hold +0.072 ns, the worst over every mode and corner; release
-1.0: +0.305 and +0.076), and `electrical` and `routing` were open on the
-two standing rows only. Power on the line-full window was 55.60 mW, with
-a static drop of 0.55% on VDD and 0.39% on VSS. Memory BIST passed on all ten
-macros of the 1.1 netlist. `check-spares` failed: the clock-width
-stage's DEF sessions had dropped `dont_touch` from 713 spare cells, and
-the check judged one spare flop's clock by its net's name. Both are
-mended in f6d962e. The same build's clock-width stage ran again with the
-fix (release-3d, 41 minutes): the layout and netlist came out identical,
-and `check-spares` and its two bad cases passed on the new final
-database. No sign-off has run on it yet.
-
-Record: [runs/release_1.1.rst](runs/release_1.1.rst).
+The build was made in one clone in steps, not by one clean `make
+signoff` of one commit: release-3's clean clone of 1c63a05 with an empty
+build folder to detailed routing (94 minutes), the ECO stage at 9fcba7c
+(193), the clock-width stage and the final database at f6d962e (41 and
+1), and the GDS and views (12) and sign-off with the own checks (129) at
+58bc8e3 and eaf0fb6. At each
+step `make` reran only the stages whose inputs' content had changed. The
+stages add up to about 470 minutes on this machine, over the 300 that a
+rebuild within one working session allows; the ECO stage is the cause
+(its router's 30 passes in the repair round, and two timing rounds for
+hold buffers that estimates had sized), and is not mended in this
+release.
 
 ## Targets and results
 
-Figures of release 1.0: signoff-10 and the own checks of the release
-build's `make signoff` (commit 38fb1be).
+Figures of release 1.1: signoff-11b and the own checks of the release
+build's `make signoff` (commit eaf0fb6).
 
-| Target | Specification | Release 1.0 (38fb1be), signoff-10 |
+| Target | Specification | Release 1.1 (eaf0fb6), signoff-11b |
 |---|---|---|
-| Logic cells | about 31,000 | 31,111 with `TOKEN_DEPTH` 68 (synthesis) |
+| Logic cells | about 31,000 | 31,112 with `TOKEN_DEPTH` 68 (synthesis), and 806 spare cells |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill |
-| Utilization | 52% at start | 54.2% placed |
-| Setup per mode and corner | met | met, worst +0.302 ns (`func`, `bist`, slow) |
-| Hold per mode and corner | met | met, worst +0.075 ns (fast) |
+| Utilization | 52% at start | 54.5% placed |
+| Setup per mode and corner | met | met, worst +0.125 ns (`func`, `bist`, slow) |
+| Hold per mode and corner | met | met, worst +0.072 ns (fast) |
 | Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss |
-| Clock-pin slew, typical corner | at most 150 ps | 72.2 ps worst (`spi_miso_core`), 0 of 9,058 pins over |
-| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,507 to 1,509 flops, 6 lockup latches; shift simulation passes on `final.v` |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.898 ns core, 2.475 ns port, 1.268 ns spi (`check-insertion`) |
-| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets, the pad pins included (0 narrow of 9,224 segments, `check-clock-width`) |
+| Clock-pin slew, typical corner | at most 150 ps | 67.5 ps worst (`spi_miso_core`), 0 of 9,151 pins over |
+| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,520 to 1,525 flops, 6 lockup latches; shift simulation passes on `final.v` |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.888 ns core, 2.504 ns port, 1.280 ns spi (`check-insertion`) |
+| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets, the pad pins included (0 narrow of 9,425 segments, `check-clock-width`) |
 | Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: no marker (open on the `top_layer` `tool:` row only); 0 antenna nets |
-| Static IR drop per rail at the workload | at most 1.6% | 0.550% VDD, 0.376% VSS |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.568 of the allowed current (VSS Metal1 at (1621.86, 1311.37) um), `make check-em` |
+| Static IR drop per rail at the workload | at most 1.6% | 0.551% VDD, 0.390% VSS (line-full window) |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.654 of the allowed current (VSS Metal1 at (1641.54, 1250.96) um), `make check-em` |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker (`check-tm2`) |
-| DRC | clean | every deck without a marker (965 Pad.fR markers where the bond pads meet their I/O cells lie inside black boxes and are not counted) |
+| DRC | clean | every deck without a marker, the kit's extra decks included |
 | LVS | clean | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) |
 | Testbench, gate-level simulation | all runs pass | bench 14 of 14 items; synthesized and final netlists 18 of 18 |
@@ -110,35 +104,42 @@ build's `make signoff` (commit 38fb1be).
 | Equivalence, RTL match, crossings, structure, SDC | pass | pass |
 | Memory BIST on the final netlist | every macro's march passes | all ten macros on the release `final.v`, 2,560 writes and reads each over 512 of 512 words, no error; `BIST_RESULT` 0x00010000 (`bist-final`) |
 | Four-state simulation after reset | no unknown control output | passes on the RTL and on `final.v` |
-| Power at the workload, slow corner | | 53.46 mW (pads 4.36 mW) |
+| Spare cells | about 2% of the logic cells, fixed, tied, unused | 620 logic cells (2.0%) in 31 clusters, 806 with tie cells (`check-spares`) |
+| Power at the workload, slow corner | | 55.60 mW on the line-full window (pads 4.79 mW) |
 
-Worst setup and hold slack (ns) per mode and corner, signoff-10:
+Worst setup and hold slack (ns) per mode and corner, signoff-11b:
 
 | Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
-| `func` | +0.302, +0.288 | +3.491, +0.153 | +4.125, +0.075 |
-| `shift` | +4.173, +0.289 | +6.040, +0.153 | +7.083, +0.075 |
-| `bist` | +0.302, +0.288 | +3.491, +0.153 | +4.125, +0.075 |
+| `func` | +0.125, +0.265 | +3.435, +0.161 | +4.130, +0.072 |
+| `shift` | +4.169, +0.264 | +6.032, +0.161 | +7.082, +0.072 |
+| `bist` | +0.125, +0.265 | +3.435, +0.161 | +4.130, +0.072 |
 
 From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
-generated by `make ir-em-report` from signoff-10 on the release build of
-38fb1be): the
-peak workload (the bench's `workload` run: all 2,048 connections active
-with the line full, Nrm of 8, the receive port saturated with backward RM
-cells) takes 53.46 mW at the slow corner (1.08 V, 125 C), 49.10 mW of it
-on the core grid, 45.5 mA on each of VDD and VSS. At 1.25 times that load
-the static drop is 0.688% on VDD and 0.470% on VSS against 2%, and the
-worst electromigration ratio against 60% of the technology LEF's DC limit
-is 0.568 (VSS, Metal1). The report names commit 38fb1be from the build's
-stamp.
+generated by `make ir-em-report` from signoff-11b on the release build):
+the peak workload (the bench's `workload` run: all 2,048 connections
+active with the line full, Nrm of 8, the receive port saturated with
+backward RM cells), counted over its line-full window from 527,783 to
+1,262,563 ns, takes 55.60 mW at the slow corner (1.08 V, 125 C), 50.80
+mW of it on the core grid, 47.0 mA on each of VDD and VSS. At 1.25 times
+that load the static drop is 0.689% on VDD and 0.488% on VSS against 2%,
+and the worst electromigration ratio is 0.654 (VSS, Metal1) against the
+check's bar of 1.0: `make check-em` divides 1.25 times each segment's
+current by 60% of its LEF limit, so the worst supply wire carries 39% of
+its LEF limit at 1.25 times the workload, where 60% is allowed. The
+report names commit f6d962e from the build's stamp, the last commit whose
+changes a stage of the build read; eaf0fb6 differs from it in records and
+`runs/signoff.csv` only.
 
 ## What is done and what is open
 
-Release 1.0 (commit 38fb1be) is made and recorded
-([runs/release_1.0.rst](runs/release_1.0.rst)). It is not signed off: the
-sign-off command's verdict on it is SIGNOFF OPEN, and its release run
-ended SIGNOFF FAIL on the open rows below. Every other check of the
-command and every own check passed on the release build.
+Release 1.1 (commit eaf0fb6) is made and recorded
+([runs/release_1.1.rst](runs/release_1.1.rst)), as release 1.0 (38fb1be)
+was before it ([runs/release_1.0.rst](runs/release_1.0.rst)). Neither is
+signed off: the sign-off command's verdict on each is SIGNOFF OPEN on the
+two open rows below, and a release run fails on those rows while they
+stand. Every other check of the command and every own check passed on
+each release build.
 
 Done:
 
@@ -166,17 +167,19 @@ Done:
   extraction reads over its limit, SRAM inputs over their limit buffered at
   the pin, the changed nets routed again among the standing wires, antenna
   rounds, and a timing round on a fresh extraction
-  ([runs/closure_third.rst](runs/closure_third.rst)). On the release build
-  it took setup from -0.750 to +0.091 ns and hold from -0.133 to +0.036 ns
-  in its own extraction, and left no pin over a limit but the pads.
+  ([runs/closure_third.rst](runs/closure_third.rst)). On the release 1.1
+  build it took setup from -0.546 to -0.043 ns and hold from -0.168 to
+  +0.031 ns in its own extraction over a repair round and two timing
+  rounds (sign-off then measured +0.125 and +0.072 ns), and left no pin
+  over a limit but the pads.
 - The clock-width stage (`make widen`, `flow/widen.tcl`): the router's
   tapered pin access of the 782 double-width clock nets drawn at the
   rule's width, the pieces on pad pins on the pin's Metal3 shape, the nets
   that the wider pieces meet rerouted with the clock nets held and given
   diodes where they break an antenna ratio, judged as sign-off's routing
   check draws the clock nets ([runs/clock_width.rst](runs/clock_width.rst)).
-  On the release build it left no piece narrow, no routing marker and no
-  antenna net.
+  On the release 1.1 build it left no piece narrow, no routing marker and
+  no antenna net.
 - Timing in all three modes and corners, with every margin kept (scan
   flops, clock gates, 5% OCV, the specification's uncertainties):
   sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
@@ -188,17 +191,17 @@ Done:
   memory BIST of all ten macros on the final netlist (`bist-final`), the
   hand-off views against sign-off's port timing (`check-views`) and the
   generated IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
-  made from signoff-10 on the release build). `make signoff` runs the
+  made from signoff-11b on the release 1.1 build). `make signoff` runs the
   command and all of them, the checks on the layout beside the command;
   `scripts/release_run.sh` runs `make signoff` in a clean clone of one
   commit with an empty build folder, then the command's release run on
   the same build.
-- The hand-off views of the release build (`make views`): GDS with seal
+- The hand-off views of the release 1.1 build (`make views`): GDS with seal
   ring and fill, LEF abstract, Liberty and SPEF at three corners, netlist
   with and without physical cells, SDC of each mode and the monitor's
   views ([doc/integration.rst](doc/integration.rst)).
 - Complete sign-off runs of the whole design in all three modes, from
-  signoff-2 to signoff-10, each with every miss listed in `runs/`.
+  signoff-2 to signoff-11b, each with every miss listed in `runs/`.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
   four-state simulation and its bad cases,
   the electromigration and TopMetal2 checks' bad cases, the clock-width
@@ -208,27 +211,24 @@ Done:
 
 Open:
 
-- Release 1.1 is not yet made: its layout is built to the GDS
-  (release-3c, and release-3d with the spares' `dont_touch` kept), but a
-  complete sign-off, its release run, the electromigration, view and IR
-  and EM report checks on it and the stricter antenna look are still to
-  come
-  (see above and [runs/release_1.1.rst](runs/release_1.1.rst)). The flow
-  alone took 336 minutes on this machine, more than the 300 that a
-  rebuild within one working session allows; the ECO stage (193) is now
-  its largest part.
+- A clean rebuild within one working session: the stages of the release
+  1.1 build add up to about 470 minutes on this machine, over the 300
+  allowed, and no single clean `make signoff` of one commit has run from
+  end to end for 1.1 (the build was made in steps in one clone, see
+  above). The ECO stage (193 minutes) is the cause and is not mended.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
-  corner (signoff-10): its own 0.25 pF pin capacitance adds to the 10 pF
+  corner (signoff-10 on 1.0, signoff-11b on 1.1): its own 0.25 pF pin capacitance adds to the 10 pF
   board load, and every tri-state pad of the kit has tables that end at
   10 pF. No honest fix was found in the kit: the load is the board's and
   the pin is the pad's.
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row. It was tried again with signoff 1.6d on 2026-12-26 (run
-  tl-2) and in signoff-10, and failed the same way. The project's own
+  tl-2), in signoff-10 and in signoff-11b on 2026-12-27, and failed the
+  same way. The project's own
   signal-layer check (`make check-signal-layers`) stands in for it and
   passes.
 
@@ -239,31 +239,36 @@ Weaknesses written down, not open rows:
   `write_timing_model` counts a port's driving cell into the arcs that
   start there (`signoff help closing` gives 25 ps on a block's clock
   port), so the views' arcs from the inputs may carry that buffer's delay
-  where an integrator applies the board's own driver. Not measured here
-  and not changed yet: `check-views` compares the views with sign-off's
-  timing, which reads the same SDC.
+  where an integrator applies the board's own driver. Not changed yet:
+  `check-views` judges the views' outputs against sign-off's timing, which
+  reads the same SDC, and shows the inputs' setup without judging it,
+  since sign-off lists an input only on the path where it is worst for
+  some endpoint. On the 1.1 build the two differ by up to 0.94 ns
+  (`rx_enb_n`, slow corner). How much of that is the driving cell was
+  not measured.
 - The ECO stage leaves most of its work to the router: on the 1.1 build
   its repair round took 115 minutes (30 router passes), and its hold
   repair, judged by estimate, put slow `sg13g2_buf_1` chains on a
   broadcast net that two more timing rounds had to mend.
 - The kit's antenna deck made stricter (no credit for a diode that only a
-  higher metal joins, `signoff help closing`): six gate areas of three
-  nets at cumulative ratios of 200.07 to 200.53 on the release 1.0 GDS
-  (antenna-strict-4, 97 minutes), the worst at (1709.82, 896.62) um with
-  183.6 of it on Metal2; the same six on every GDS since the first
-  release run (220 may stand, 200 is the limit).
+  higher metal joins, `signoff help closing`): on the release 1.1 GDS six
+  gate areas of three nets at cumulative ratios of 200.04 to 200.59
+  (antenna-strict-5, 103 minutes), the worst the input of `hold30090` on
+  `u_core.rate_wdata[79]` (196.2 of 200.47 on Metal3). Release 1.0's
+  three nets (200.07 to 200.53) do not come back; 220 may stand, 200 is
+  the limit, and sign-off's `antenna` check passes all of them.
 - Sign-off's mutant group counts one survivor, an inverted BIST write
   enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
   top-level bench may not look inside the design. The unit bench catches
   it at the macro's BIST pins (`make unit-bad`), see
   [doc/verification.rst](doc/verification.rst).
-- The worst electromigration ratio of release 1.0 is 0.568 (0.584 on the
-  line-full window, pw-1) against the check's bar of 1.0: `make check-em`
-  divides 1.25 times each segment's current by 60% of its LEF limit, so
-  the worst supply wire, a Metal1 rail under the central band, carries 34%
-  (35%) of its LEF limit at 1.25 times the peak workload, where 60% is
-  allowed. Earlier versions of this README gave the bar as
-  0.6, which was wrong.
+- The worst electromigration ratio of release 1.1 is 0.654 on the
+  line-full window (release 1.0: 0.568 over the whole run, 0.584 on the
+  window) against the check's bar of 1.0: `make check-em` divides 1.25
+  times each segment's current by 60% of its LEF limit, so the worst
+  supply wire, a Metal1 rail under the central band, carries 39% of its
+  LEF limit at 1.25 times the peak workload, where 60% is allowed.
+  Earlier versions of this README gave the bar as 0.6, which was wrong.
 
 ## Release 1.0
 
@@ -336,10 +341,10 @@ netlist with and without physical cells, SDC of each mode, the monitor's
 views; see [doc/integration.rst](doc/integration.rst)), runs `signoff run signoff/abr_chip.toml`, and every script
 of [doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read
 only the layout beside the command, those that read its results after it.
-It takes hours and is not part of CI: from a clean clone of 38fb1be
-(release 1.0) the flow took 270 minutes, 105 of them in the clock-width
-stage, and sign-off with the own checks 124 minutes more, beside the
-command's release run. `scripts/release_run.sh COMMIT
+It takes hours and is not part of CI: for release 1.1 the stages add up
+to about 470 minutes on this machine (94 to detailed routing, 193 in the
+ECO stage, 41 in the clock-width stage, 13 to the final database, GDS and views, 129 for
+sign-off and the own checks; release 1.0: 394 in one clean run). `scripts/release_run.sh COMMIT
 FOLDER` runs it in a clean clone with an empty build folder, then
 `signoff run signoff/abr_chip.toml --release` on the same build, and
 gives the minutes of each stage.

@@ -96,3 +96,8 @@ of each run are in this folder.
 | signoff-11a | release-3c's build (9fcba7c) | `signoff run -j 8` from `make signoff`, stopped before `drc`, `levels`, `goals`, `faults`, `record`: 24 groups passed, `electrical` and `routing` open on the standing rows; own checks: 17 passed, `check-spares` and its bad case failed | +0.125 | 0 | +0.072 | 0 | not reached | 1.10 | [release_1.1.rst](release_1.1.rst) |
 | savetest-1 | f6d962e's saving session on release-3c's `widen.def` | `check-spares` passed on the written database; the new clock bad case failed with its two faults | | | | | | | [release_1.1.rst](release_1.1.rst) |
 | release-3d | release-3c's build at f6d962e, `make views` from the clock-width stage | clock-width stage again (41 minutes, 0 added, `dont_touch` set on 899 instances and nets); `final.def` and `final.v` identical to release-3c's; `check-spares` and its two bad cases passed on `final.odb`; no sign-off | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| record-3e | release-3d's build at 58bc8e3 | `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4`: 23 figures written to `runs/signoff.csv`, committed as eaf0fb6 | +0.125 | | +0.072 | | | 1.10 | [release_1.1.rst](release_1.1.rst) |
+| release-3e | release-3d's build at 58bc8e3, then eaf0fb6 (`runs/signoff.csv` only) | `make signoff`: GDS and views 12 minutes, sign-off and own checks 129 minutes, exit 0 | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| signoff-11b | release 1.1 (eaf0fb6), release-3e's build | `signoff run -j 8` from `make signoff`: SIGNOFF OPEN, 27 passed, `electrical` and `routing` open on the two standing rows; every own check and bad case passed, `check-em` 0.654 | +0.125 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.1.rst](release_1.1.rst) |
+| release-check-4 | release 1.1 (eaf0fb6), release-3e's build | `signoff run --release -j 6`, 56 minutes: SIGNOFF FAIL on `routing` and `electrical` (the two standing rows) alone; 27 passed, `record` 25 of 25, DRC without the extra decks in 3,338 s | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| antenna-strict-5 | release 1.1 GDS | the kit's antenna deck without credit for a diode joined only above, one thread, 103 minutes: six gate areas of three nets at 200.04 to 200.59 (limit 200, 220 may stand), none of release 1.0's | | | | | | | [release_1.1.rst](release_1.1.rst) |
