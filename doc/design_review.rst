@@ -253,3 +253,14 @@ found during the work.
        stages still add up to about 470 minutes.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view
+   * - F9
+     - The hand-off Liberty views are written under the functional SDC,
+       whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock
+       ports among them, puts 0.30 to 0.36 ns of modelled board driver
+       into their clock-to-output arcs at the slow corner.
+     - moderate
+     - Open: not changed in release 1.1. Writing the views without the
+       driving cells needs ``check-views`` to compare against a timing
+       without them as well.
+     - vdrv-1 (``runs/release_1.1.rst``): the views written again without
+       the driving cell and compared with the released ones

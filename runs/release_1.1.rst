@@ -545,8 +545,11 @@ corner, +0.125 ns) runs from ``u_mem_bist.expect_pipe[2]`` to
 whose last two stages are ``sg13g2_buf_1`` cells driving 70 and 142 fF
 (0.60 and 0.86 ns) into the BIST compare gates. Release 1.0's worst path,
 from ``u_state_access.brm_bank[0]`` (to ``param_addr[1]``, +0.302 ns),
-comes next on 1.1 at +0.181 ns (to ``param_wmask[33]``). Why the BIST
-path lost slack against 1.0 was not looked into.
+comes next on 1.1 at +0.181 ns (to ``param_wmask[33]``). On release 1.0
+the same start and end point had +0.307 ns through the same buffer tree;
+on 1.1 the worst branch runs through another compare gate,
+``_30989_`` (``sg13g2_nand3_1``), which drives 61 fF in 1.10 ns. Why this
+branch is slower on 1.1 was not looked into.
 
 On the same window (pw-1 on release 1.0's layout against signoff-11b),
 power rose by 0.58 mW (1.1%): 0.20 mW in the clock network and 0.39 mW
@@ -656,6 +659,48 @@ judged by estimate, left two timing rounds (77 minutes) to mend slow
 ``sg13g2_buf_1`` chains on the BIST background nets and SRAM data inputs.
 That was not mended in this release.
 
+The hand-off views without the inputs' driving cell (vdrv-1)
+------------------------------------------------------------
+
+``sdc/abr_chip.sdc`` gives every input, the clock ports among them,
+``set_driving_cell -lib_cell sg13g2_buf_4``, and ``flow/views.tcl``
+writes the Liberty views under it. To measure what that puts into the
+views, ``flow/views.tcl`` ran again in a scratch clone of e2e2e3d whose
+``sdc/abr_chip.sdc`` had that one line deleted, on the release build's
+``final.odb`` and ``final.spef``, for the slow and typical corners, and
+the 91 timing groups of each view were compared with the released ones
+(for each group, the largest difference over its table values; run
+vdrv-1, not a make target, nothing committed from it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs, released view minus view without the driving cell
+     - Slow corner (ns)
+     - Typical corner (ns)
+   * - clock to output from ``port_clk`` (24 outputs)
+     - +0.302
+     - +0.183
+   * - clock to output from ``spi_sck`` (``spi_miso``)
+     - +0.361
+     - +0.235
+   * - clock tree paths, maximum and minimum (3 clocks)
+     - +0.245 to +0.360
+     - +0.149 to +0.235
+   * - setup and hold of the inputs
+     - -0.002 to +0.116
+     - -0.018 to +0.084
+
+The released views thus count the modelled board driver into the clock
+ports: their clock-to-output delays are 0.30 to 0.36 ns longer at the slow
+corner than the chip's own from its clock pins. An integrator who applies
+the board's own clock driver as well counts it twice: pessimistic for
+setup at the receiving device, and optimistic for its hold by the same
+amount. ``check-views`` does not see it, because sign-off's timing reads
+the same SDC. The views were not changed in this release; writing them
+without the driving cells needs ``check-views`` to compare against a
+timing without them too.
+
 A trial of the clock-width stage with the new held view (wt-1)
 --------------------------------------------------------------
 
@@ -702,11 +747,10 @@ What was not done
   mended; they are not release 1.0's and lie under the 220 that may
   stand.
 - The hand-off Liberty views are still written from the functional SDC
-  with ``set_driving_cell sg13g2_buf_4`` on every input. ``check-views``
-  judges the outputs only; it shows the inputs' setup beside the path that
-  sign-off lists for each, which need not be that input's own worst, and
-  on this build they differ by up to 0.94 ns (``rx_enb_n``, slow corner).
-  How much of that is the driving cell was not measured.
+  with ``set_driving_cell sg13g2_buf_4`` on every input, so their
+  clock-to-output arcs carry 0.30 to 0.36 ns of modelled board driver at
+  the slow corner (vdrv-1 above). ``check-views`` cannot see it, since
+  sign-off reads the same SDC.
 - CI passed on 1c63a05 in a clean clone with an empty HOME in 24.7
   minutes (``.ci/run``, ``ci: all checks passed``), and after the stop
   that landed 58bc8e3 in 1,232 s. CI runs no target after placement.

@@ -235,17 +235,16 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 Weaknesses written down, not open rows:
 
 - The hand-off Liberty views are written from the functional SDC, which
-  gives every input `set_driving_cell sg13g2_buf_4`. OpenROAD's
-  `write_timing_model` counts a port's driving cell into the arcs that
-  start there (`signoff help closing` gives 25 ps on a block's clock
-  port), so the views' arcs from the inputs may carry that buffer's delay
-  where an integrator applies the board's own driver. Not changed yet:
-  `check-views` judges the views' outputs against sign-off's timing, which
-  reads the same SDC, and shows the inputs' setup without judging it,
-  since sign-off lists an input only on the path where it is worst for
-  some endpoint. On the 1.1 build the two differ by up to 0.94 ns
-  (`rx_enb_n`, slow corner). How much of that is the driving cell was
-  not measured.
+  gives every input, the clock ports among them, `set_driving_cell
+  sg13g2_buf_4`, and OpenROAD's `write_timing_model` counts that driver
+  into the arcs. Measured on the 1.1 build (run vdrv-1): the views'
+  clock-to-output delays are 0.302 ns (`port_clk`) and 0.361 ns
+  (`spi_sck`) longer at the slow corner, 0.183 and 0.235 ns at the
+  typical, than without the driver, and input setup and hold shift by up
+  to 0.12 ns. An integrator who adds the board's own clock driver counts
+  it twice, which is optimistic for hold at the receiving device.
+  `check-views` cannot see it, since sign-off reads the same SDC. Not
+  changed in 1.1.
 - The ECO stage leaves most of its work to the router: on the 1.1 build
   its repair round took 115 minutes (30 router passes), and its hold
   repair, judged by estimate, put slow `sg13g2_buf_1` chains on a
