@@ -753,4 +753,6 @@ What was not done
   sign-off reads the same SDC.
 - CI passed on 1c63a05 in a clean clone with an empty HOME in 24.7
   minutes (``.ci/run``, ``ci: all checks passed``), and after the stop
-  that landed 58bc8e3 in 1,232 s. CI runs no target after placement.
+  that landed 58bc8e3 in 1,232 s; ``.ci/run`` in a clean clone of
+  e2e2e3d with an empty HOME passed in 1,503 s (ci-12). CI runs no target
+  after placement.

@@ -102,3 +102,4 @@ of each run are in this folder.
 | release-check-4 | release 1.1 (eaf0fb6), release-3e's build | `signoff run --release -j 6`, 56 minutes: SIGNOFF FAIL on `routing` and `electrical` (the two standing rows) alone; 27 passed, `record` 25 of 25, DRC without the extra decks in 3,338 s | | | | | | | [release_1.1.rst](release_1.1.rst) |
 | antenna-strict-5 | release 1.1 GDS | the kit's antenna deck without credit for a diode joined only above, one thread, 103 minutes: six gate areas of three nets at 200.04 to 200.59 (limit 200, 220 may stand), none of release 1.0's | | | | | | | [release_1.1.rst](release_1.1.rst) |
 | vdrv-1 | e2e2e3d in a scratch clone with `set_driving_cell` deleted from `sdc/abr_chip.sdc`, on the release 1.1 `final.odb` | `flow/views.tcl` at the slow and typical corners, Liberty compared with the released views: clock to output +0.302 ns (`port_clk`) and +0.361 ns (`spi_sck`) at the slow corner from the driving cell | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| ci-12 | clean clone of e2e2e3d, empty HOME | `.ci/run`, passed in 1,503 s | | | | | | | [release_1.1.rst](release_1.1.rst) |
