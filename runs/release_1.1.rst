@@ -659,6 +659,19 @@ judged by estimate, left two timing rounds (77 minutes) to mend slow
 ``sg13g2_buf_1`` chains on the BIST background nets and SRAM data inputs.
 That was not mended in this release.
 
+The ECO stage's log (release-3c) shows where its minutes went: eight
+runs of the detailed router took about 156 of the 193. The repair round's
+first run took 81 minutes over 30 passes: passes 0 to 7 brought 13,043
+markers down to 104 in 23 minutes, and passes 8 to 29 spent 58 more on
+101 markers down to none, 5 of them standing from pass 21 to pass 26.
+Release 1.0's same run took 26 minutes over 12 passes (12,975 markers, 4
+from pass 8). Its two antenna reroutes took 14 and 6 minutes, timing
+round 1 three runs of 19, 12 and 7 minutes, and timing round 2 two of 8.5
+and 7.9. Each timing round thus costs a first reroute and one or two
+antenna reroutes after it, so the hold buffers that the repair round
+sized by estimate, which made the two rounds necessary, cost about 54
+minutes of router time, and the stubborn tail of the first run about 58.
+
 The hand-off views without the inputs' driving cell (vdrv-1)
 ------------------------------------------------------------
 
