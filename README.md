@@ -216,6 +216,11 @@ Open:
   allowed, and no single clean `make signoff` of one commit has run from
   end to end for 1.1 (the build was made in steps in one clone, see
   above). The ECO stage (193 minutes) is the cause and is not mended.
+- A metal-only ECO on the spare cells: the floorplan chapter gives the
+  steps from the released `final.odb`, but no `make` target runs them yet
+  and none has been tried. The router may also move neighbouring wires
+  and the clock trunks, so such a target needs the clock-width stage's
+  held view as well.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
@@ -246,9 +251,11 @@ Weaknesses written down, not open rows:
   `check-views` cannot see it, since sign-off reads the same SDC. Not
   changed in 1.1.
 - The ECO stage leaves most of its work to the router: on the 1.1 build
-  its repair round took 115 minutes (30 router passes), and its hold
-  repair, judged by estimate, put slow `sg13g2_buf_1` chains on a
-  broadcast net that two more timing rounds had to mend.
+  eight detailed-router runs took 156 of its 193 minutes. The repair
+  round's first run needed 30 passes (81 minutes, 58 of them on the last
+  101 markers), and its hold repair, judged by estimate, put slow
+  `sg13g2_buf_1` chains on a broadcast net that two more timing rounds,
+  with their antenna reroutes, had to mend (54 minutes of router time).
 - The kit's antenna deck made stricter (no credit for a diode that only a
   higher metal joins, `signoff help closing`): on the release 1.1 GDS six
   gate areas of three nets at cumulative ratios of 200.04 to 200.59
