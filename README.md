@@ -218,9 +218,12 @@ Open:
   above). The ECO stage (193 minutes) is the cause and is not mended.
 - A metal-only ECO on the spare cells: the floorplan chapter gives the
   steps from the released `final.odb`, but no `make` target runs them yet
-  and none has been tried. The router may also move neighbouring wires
-  and the clock trunks, so such a target needs the clock-width stage's
-  held view as well.
+  and none has been tried. The released `final.odb` holds no global-route
+  guides (the clock-width stage's last session reads a DEF; 0 of 50,216
+  signal nets have guides on the 1.1 build), so an incremental global
+  route there starts from nothing, and the router may also move
+  neighbouring wires and the clock trunks: such a target needs the
+  clock-width stage's held view as well.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
