@@ -221,7 +221,8 @@ Open:
   and none has been tried. The released `final.odb` holds no global-route
   guides (the clock-width stage's last session reads a DEF; 0 of 50,216
   signal nets have guides on the 1.1 build), so an incremental global
-  route there starts from nothing, and the router may also move
+  route there has no stored guides to start from, and the router may
+  also move
   neighbouring wires and the clock trunks: such a target needs the
   clock-width stage's held view as well.
 
