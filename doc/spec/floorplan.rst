@@ -414,7 +414,13 @@ global routing is started incrementally, the spares' tie nets are replaced
 by the new connections, the wires of every touched net are destroyed, and
 global and detailed routing finish incrementally. The stages ``final``,
 ``gds`` and ``views`` then run on the result as they do after the
-clock-width stage.
+clock-width stage. No ``make`` target runs these steps yet, and none has
+been tried. The released ``final.odb`` holds no global-route guides,
+because the clock-width stage's last session reads a DEF (0 of 50,216
+signal nets have guides on the release 1.1 build), so the incremental
+global route has no stored guides to start from; and since the router may
+move neighbouring wires and the clock trunks, the ECO also needs the
+clock-width stage's held view.
 
 Wire estimates
 --------------
