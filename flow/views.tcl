@@ -15,13 +15,20 @@ foreach lib [corner_libs $corner] {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc sdc/$mode.sdc
 
-# Write the constraints of each mode once, as OpenSTA resolved them on the final netlist
-if {$corner eq "typ"} {
-    write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc
-    puts "views: wrote the $mode constraints"
+# Read the constraints without the board driver
+# The SDC's set_driving_cell calls are held back until write_sdc, because write_timing_model counts a driving
+# cell into every arc from its input, clock ports included. OpenSTA cannot remove a driving cell once set, and
+# set_drive or set_input_transition leave it in force.
+rename set_driving_cell sdc_set_driving_cell
+set board_drivers {}
+proc set_driving_cell {args} {
+    lappend ::board_drivers $args
 }
+read_sdc sdc/$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+puts "views: held back [llength $board_drivers] set_driving_cell commands of sdc/$mode.sdc"
 
 # Write the abstract once
 if {$corner eq "typ" && $mode eq "func"} {
@@ -46,6 +53,18 @@ if {$mode eq "func"} {
     puts "views: wrote the $corner parasitics at $scale times the extracted capacitance"
 
     # Write the timing model of this corner
+    # The model leaves out the board driver, the port budgets, the board load and the OCV derates, which the
+    # integrator applies at the chip level, so its arcs start and end at the pins. The board load of 10 pF
+    # lies inside its output tables.
     write_timing_model -library_name ${design_name}_$corner $view_dir/${design_name}_$corner.lib
     puts "views: wrote the $corner timing model"
+}
+
+# Write the constraints of each mode once, board driver included, as OpenSTA resolved them on the final netlist
+if {$corner eq "typ"} {
+    foreach command $board_drivers {
+        set_driving_cell {*}$command
+    }
+    write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc
+    puts "views: wrote the $mode constraints"
 }

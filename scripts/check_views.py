@@ -1,20 +1,35 @@
 #!/usr/bin/env python3
-# Hand-off timing models against sign-off
+# Hand-off timing models against port timing
 
 import argparse
 import os
 import re
 import sys
 import tomllib
-from collections import defaultdict
 
 CORNERS = ["slow", "typ", "fast"]
-PORT_PATTERN = re.compile(r"^(rx|tx)_")
+DATA_PORT = re.compile(r"^(rx|tx)_|^spi_(cs_n|mosi|miso)$")
+SHOWN_PORTS = ("rx_clav", "tx_data[0]", "spi_miso", "rx_data[0]", "spi_mosi")
 
-# The models carry no OCV, so their clock-to-output delay is compared with
-# sign-off's after sign-off's late derate is applied to it. What is left is
-# the pad's input slew and rounding, well under 0.1 ns.
-TOLERANCE_NS = 0.1
+# Liberty timing types by the report's figure and clock edge
+ARC_TYPES = {
+    "rising_edge": ("output", "rise"), "falling_edge": ("output", "fall"),
+    "setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
+    "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall"),
+}
+TABLES = {"output": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fall_constraint"),
+          "hold": ("rise_constraint", "fall_constraint")}
+
+# Tolerances
+# The report is timed by the same OpenSTA on the same netlist, libraries and scaled SPEF, without the board
+# driver and the derates, so the figures agree to the last of the five decimals that both files print
+# (10 fs at most on the release 1.1 build). The exception is an output whose latest path enters its pad at
+# the enable, as rx_clav does on its tri-state pad. write_timing_model stretches every output's table along
+# the load axis with the pad's first arc, which is the data arc, so that model was 0.063 to 0.094 ns off.
+# Either tolerance rejects a model that carries the board driver (0.3 ns) or another corner's delays.
+TOLERANCE_NS = 0.001
+PAD_ENABLE_PIN = "c2p_en"
+ENABLE_TOLERANCE_NS = 0.12
 
 
 class InputError(Exception):
@@ -73,119 +88,121 @@ def look_up(table, load):
     return values[below] + (values[below + 1] - values[below]) * (load - low) / (high - low)
 
 
-# Read sign-off's constraints and port slacks of one corner
-def read_signoff(path):
+# Read the port timing of one corner: loads and, by figure, port, clock and edge, the rise and fall values
+# and the pad pins that the output paths enter
+def read_timing(path, corner):
     if not os.path.isfile(path):
-        raise InputError(f"no sign-off timing facts {path}")
-    periods, uncertainty, input_delay, output_delay, loads, derate = {}, {}, {}, {}, {}, {}
-    setup, output = defaultdict(list), {}
+        raise InputError(f"no port timing {path}")
+    loads, arcs, pad_pins, header = {}, {}, {}, None
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             try:
-                if fields[0] == "sdc" and fields[1] == "create_clock":
-                    periods[fields[3]] = float(fields[5])
-                elif fields[0] == "sdc" and fields[1] == "set_clock_uncertainty" and fields[2] == "-setup":
-                    for clock in fields[4].split(":", 1)[-1].split():
-                        uncertainty[clock] = float(fields[3])
-                elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-max" in fields:
-                    target = input_delay if fields[1] == "set_input_delay" else output_delay
-                    clock = fields[fields.index("-clock") + 1].split(":", 1)[1]
-                    for port in fields[-1].split(":", 1)[1].split():
-                        target[port] = (clock, float(fields[2]))
-                elif fields[0] == "sdc" and fields[1] == "set_timing_derate":
-                    derate[fields[2]] = float(fields[3])
-                elif fields[0] == "sdc" and fields[1] == "set_load":
-                    for port in fields[-1].split(":", 1)[1].split():
-                        loads[port] = float(fields[3]) / 1000.0
-                elif fields[0] == "slack" and fields[2] == "setup":
-                    setup[fields[6]].append(float(fields[4]))
-                elif fields[0] == "slack" and fields[2] == "output setup":
-                    output[fields[5]] = float(fields[4])
-            except (IndexError, ValueError):
+                if fields[0] == "corner" and len(fields) == 3:
+                    header = fields[1]
+                elif fields[0] == "load" and len(fields) == 3:
+                    loads[fields[1]] = float(fields[2])
+                elif fields[0] in TABLES and len(fields) == (8 if fields[0] == "output" else 6) \
+                        and fields[3] in ("rise", "fall"):
+                    key = (fields[0], fields[1], fields[2], fields[3])
+                    arcs[key] = tuple(None if value == "-" else float(value) for value in fields[4:6])
+                    pad_pins[key] = tuple(fields[6:8]) if fields[0] == "output" else (None, None)
+                else:
+                    raise ValueError
+            except ValueError:
                 raise InputError(f"{path}:{number}: cannot read '{line.strip()}'") from None
-    if "-late" not in derate:
-        raise InputError(f"{path} has no late timing derate")
-    return periods, uncertainty, input_delay, output_delay, loads, derate["-late"], setup, output
+    if header != corner:
+        raise InputError(f"{path} is the port timing of corner {header}, not {corner}")
+    return loads, arcs, pad_pins
+
+
+# Put the model's arcs of the data ports in the report's terms, outputs at the report's load
+def model_arcs(model, loads, name):
+    arcs = {}
+    for port, pin_arcs in model.items():
+        if not DATA_PORT.match(port):
+            continue
+        for arc in pin_arcs:
+            if arc["type"] not in ARC_TYPES or arc["related"] is None:
+                raise InputError(f"{name} {port}: a {arc['type']} arc, which a data port should not have")
+            figure, edge = ARC_TYPES[arc["type"]]
+            if figure == "output" and port not in loads:
+                raise InputError(f"{name} {port}: the port timing gives no load")
+            values = []
+            for table in TABLES[figure]:
+                if table not in arc["tables"]:
+                    values.append(None)
+                elif figure == "output":
+                    values.append(look_up(arc["tables"][table], loads[port]))
+                else:
+                    values.append(arc["tables"][table][1][0])
+            arcs[(figure, port, arc["related"], edge)] = tuple(values)
+    return arcs
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Port timing of the hand-off Liberty against sign-off")
+    parser = argparse.ArgumentParser(description="Port timing of the hand-off Liberty against a timing without the board driver")
     parser.add_argument("--views", default="build/flow/views")
-    parser.add_argument("--timing", default="build/signoff/abr_chip/timing/func")
+    parser.add_argument("--timing", default="build/flow/views_timing")
     parser.add_argument("--design", default="abr_chip")
     parser.add_argument("--case", help="TOML file whose [libs] table replaces the model of a corner")
     args = parser.parse_args()
 
     failures = 0
-    worst = None
+    worst = {}
     try:
         libs = {corner: f"{args.design}_{corner}.lib" for corner in CORNERS}
         if args.case:
             with open(args.case, "rb") as stream:
                 libs.update(tomllib.load(stream).get("libs", {}))
             print(f"check_views: case {args.case}: {libs}")
-        if not os.path.isdir(args.timing):
-            raise InputError(f"no sign-off timing folder {args.timing}")
-        folders = os.listdir(args.timing)
-        print(f"check_views: {'corner':<5} {'port':<12} {'figure':<16} {'Liberty':>8} {'derated':>8} "
-              f"{'sign-off':>8} {'diff':>7}")
+        print(f"check_views: {'corner':<5} {'port':<12} {'figure':<7} {'clock':<12} {'edge':<9} "
+              f"{'Liberty':>8} {'timing':>8} {'diff':>7} {'limit':>5}")
         for corner in CORNERS:
-            matches = [folder for folder in folders if folder.startswith(corner + "_")]
-            if len(matches) != 1:
-                raise InputError(f"{args.timing} has {len(matches)} folders of the {corner} corner")
             model = read_model(os.path.join(args.views, libs[corner]))
-            periods, uncertainty, input_delay, output_delay, loads, late, setup, output = \
-                read_signoff(os.path.join(args.timing, matches[0], "sta.tsv"))
-            ports = sorted(port for port in model if PORT_PATTERN.match(port))
-            outputs = [port for port in ports if port in output_delay]
-            inputs = [port for port in ports if port in input_delay]
-            if not outputs or not inputs or len(outputs) + len(inputs) != len(ports):
-                raise InputError(f"{libs[corner]}: {len(outputs)} outputs and {len(inputs)} inputs of "
-                                 f"{len(ports)} UTOPIA ports have sign-off port delays")
+            loads, timing, pad_pins = read_timing(os.path.join(args.timing, f"{args.design}_{corner}.tsv"), corner)
+            timing = {key: value for key, value in timing.items() if DATA_PORT.match(key[1])}
+            liberty = model_arcs(model, loads, libs[corner])
+            if not liberty:
+                raise InputError(f"{libs[corner]} has no arcs on the data ports")
+            missing = sorted(set(timing) ^ set(liberty))
+            if missing:
+                raise InputError(f"{corner}: {len(missing)} arcs in only one of the model and the timing, "
+                                 f"first {missing[0]}")
 
-            # Judge the clock-to-output delay of every output
-            for port in outputs:
-                clock, budget = output_delay[port]
-                edges = [arc for arc in model[port] if arc["type"] == "rising_edge" and arc["related"] == clock]
-                if not edges or port not in output or port not in loads:
-                    raise InputError(f"{corner} {port}: no clock-to-output arc or no sign-off slack")
-                liberty = max(look_up(arc["tables"][name], loads[port]) for arc in edges
-                              for name in ("cell_rise", "cell_fall") if name in arc["tables"])
-                signoff = periods[clock] - uncertainty[clock] - budget - output[port]
-                difference = signoff - late * liberty
-                verdict = "" if abs(difference) <= TOLERANCE_NS else "  over"
-                failures += bool(verdict)
-                if worst is None or abs(difference) > abs(worst[0]):
-                    worst = (difference, corner, port)
-                if verdict or port in ("tx_data[0]", "tx_soc", "rx_clav"):
-                    print(f"check_views: {corner:<5} {port:<12} {'clock to output':<16} {liberty:>8.3f} "
-                          f"{late * liberty:>8.3f} {signoff:>8.3f} {difference:>+7.3f}{verdict}")
-
-            # Show the setup of the inputs that start a path sign-off lists. That path is the worst
-            # of its endpoint, not always the worst of the input, so the figure is not judged.
-            listed = [port for port in inputs if port in setup]
-            for port in listed:
-                clock, budget = input_delay[port]
-                checks = [arc for arc in model[port] if arc["type"] == "setup_rising" and arc["related"] == clock]
-                if not checks:
-                    raise InputError(f"{corner} {port}: no setup arc")
-                liberty = max(table[1][0] for arc in checks for table in arc["tables"].values())
-                signoff = periods[clock] - uncertainty[clock] - budget - min(setup[port])
-                if port in ("rx_data[0]", "rx_soc", "rx_enb_n"):
-                    print(f"check_views: {corner:<5} {port:<12} {'setup':<16} {liberty:>8.3f} {'':>8} "
-                          f"{signoff:>8.3f} {signoff - liberty:>+7.3f}  shown only")
-            print(f"check_views: {corner}: {len(outputs)} outputs judged, {len(listed)} of {len(inputs)} "
-                  f"inputs shown")
-    except (InputError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            # Judge every arc, rise and fall apart
+            for key in sorted(liberty):
+                figure, port, clock, edge = key
+                for transition, model_value, timing_value, pad_pin in \
+                        zip(("rise", "fall"), liberty[key], timing[key], pad_pins[key]):
+                    if (model_value is None) != (timing_value is None):
+                        raise InputError(f"{corner} {port} {figure} {clock} {edge}: the {transition} value is "
+                                         f"in only one of the model and the timing")
+                    if model_value is None:
+                        continue
+                    tolerance = ENABLE_TOLERANCE_NS if pad_pin == PAD_ENABLE_PIN else TOLERANCE_NS
+                    difference = model_value - timing_value
+                    verdict = "" if abs(difference) <= tolerance else "  over"
+                    failures += bool(verdict)
+                    if tolerance not in worst or abs(difference) > abs(worst[tolerance][0]):
+                        worst[tolerance] = (difference, f"{corner} {port} {figure} {edge}/{transition}")
+                    if verdict or port in SHOWN_PORTS:
+                        print(f"check_views: {corner:<5} {port:<12} {figure:<7} {clock:<12} "
+                              f"{edge + '/' + transition:<9} {model_value:>8.3f} {timing_value:>8.3f} "
+                              f"{difference:>+7.3f} {tolerance:>5.3f}{verdict}")
+            outputs = len({key[1] for key in liberty if key[0] == "output"})
+            inputs = len({key[1] for key in liberty if key[0] != "output"})
+            print(f"check_views: {corner}: {len(liberty)} arcs of {outputs} outputs and {inputs} inputs judged")
+    except (InputError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"check_views: FAIL {error}")
         return 1
 
     if failures:
-        print(f"check_views: FAIL {failures} ports differ from sign-off by more than {TOLERANCE_NS} ns")
+        print(f"check_views: FAIL {failures} values differ from the port timing by more than their tolerance")
         return 1
-    print(f"check_views: PASS largest difference {worst[0]:+.3f} ns at {worst[1]} {worst[2]}, "
-          f"within {TOLERANCE_NS} ns")
+    largest = ", ".join(f"{difference:+.5f} ns at {place} within {tolerance} ns"
+                        for tolerance, (difference, place) in sorted(worst.items()))
+    print(f"check_views: PASS largest differences {largest}")
     return 0
 
 
