@@ -48,7 +48,12 @@ for pin, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\n", lef_text, re.M 
             monitor_cell.shapes(monitor_layout.layer(number, 0)).insert(box)
             monitor_cell.shapes(monitor_layout.layer(number, 2)).insert(box)
             monitor_cell.shapes(monitor_layout.layer(number, 25)).insert(db.DText(pin, box.center().x, box.center().y))
-monitor_layout.write(monitor_gds)
+
+# Write zero dates in the library and cell headers, because KLayout stamps them with the time of writing
+# and two writes of the same layout would otherwise differ
+write_options = db.SaveLayoutOptions()
+write_options.gds2_write_timestamps = False
+monitor_layout.write(monitor_gds, write_options)
 report(f"pvt_monitor cell with {pin_count} pins written to {monitor_gds}")
 
 # Read the layouts of the kit's cells, the bond pad and the monitor
@@ -143,5 +148,5 @@ row_origin = min(int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+)", def_text,
 fill.add_fill(layout, top, seal_cell, halos, (row_origin, float(settings["row_height"])), report)
 
 # Write the GDS
-layout.write(gds_file)
+layout.write(gds_file, write_options)
 report(f"wrote {gds_file}, {os.path.getsize(gds_file) / 1e6:.0f} MB")
