@@ -966,12 +966,24 @@ judged by its name. Since f6d962e the clock-width stage lists the
 ``dont_touch`` instances and nets of the ECO database and its saving
 session sets them again, and the check follows the clock back as above.
 
+After a metal-only ECO the check reads the spares that the ECO used from
+the ECO's report (``reports/eco_patch.txt``, or ``SPARES_USED``). Each used
+spare must still be ``FIRM`` and ``dont_touch``, be the master that the
+report lists, and have every listed pin on the listed net; the other
+spares are judged as before, and the check fails when a listed spare is
+not in the database. The third bad case,
+``tests/cases/spare_used_miswired.tcl``, puts the first input of the first
+used spare back on a tie net of its cluster and must fail with that one
+fault. On the ECO's database of release 1.2 (build ``build/eco``) the check
+listed ``spare_07_inv_1_0`` and ``spare_07_mux2_1_0`` and passed, and all
+three bad cases failed as they must.
+
 
 Hand-off checks
 ---------------
 
-Three more scripts judge what is handed to chip integration. They are not
-yet part of ``make signoff`` and are run by their own targets after it.
+Three more scripts judge what is handed to chip integration. ``make
+signoff`` runs them with the others.
 
 ``scripts/bist_final.sh`` (``make bist-final``) builds the testbench with
 the final netlist in Verilator and runs its ``bist`` run. The kit's cell
@@ -996,9 +1008,42 @@ ir-em-report-bad`` gives it a copy of the run whose VDD current file has
 lost its current column (``tests/cases/ir_em_no_current.sed``), and passes
 only when the report stops on that file and writes nothing.
 
-``scripts/check_views.py`` (``make check-views``) compares the
-clock-to-output delay of every UTOPIA output in the three Liberty views with
-sign-off's arrival at the same port, as described in
-:doc:`integration`. ``make check-views-bad`` reads the slow model as the
-fast one (``tests/cases/views_swapped_corner.toml``) and passes only when
-the fast corner alone is rejected.
+``scripts/check_views.py`` (``make check-views``) compares every arc of
+the three Liberty views (the clock-to-output delay of each UTOPIA and SPI
+output for each clock edge, and the setup and hold of each data input) with
+a timing of the final layout made the same way, without the board driver:
+``scripts/views_timing.tcl`` loads the final database, the corner's
+Liberty, the extracted SPEF scaled as the views are, and the functional
+SDC with its driving cells held back, removes the derates as
+``write_timing_model`` does, and writes one table a corner. The set of arcs
+must match, and each value must agree within 1 ps, except the outputs
+whose latest path enters the tri-state pad at its enable (``rx_clav``),
+which get 0.12 ns: ``write_timing_model`` builds every output's load table
+from the pad's data arc, which puts ``rx_clav`` 0.06 to 0.09 ns short.
+``make check-views-bad`` reads the slow model as the fast one
+(``tests/cases/views_swapped_corner.toml``) and passes only when the fast
+corner alone is rejected. On release 1.1's layout the views written with
+the driver failed 446 of 462 values of this comparison.
+
+Layer comparison and repeated GDS
+---------------------------------
+
+``scripts/compare_gds.py`` (``make compare-gds``) compares the GDS of the
+ECO with the GDS of the release 1.1 base, streamed by the same script from
+the committed base DEF. It pairs the cells by name and compares, for every
+layer, each cell's own shapes as exact multisets of polygons and texts and
+each cell's placements by child and transformation; a changed placement
+marks every layer of the placed cell as changed. It writes one line a layer
+with the shapes and placements removed and added and the area of the
+changes, and fails when a layer that ``BASE_LAYERS`` names (the layers
+below Metal1, the pad openings and the seal ring) has changed, or when a
+file cannot be read. ``make compare-gds-bad`` compares the base with
+itself (no change), with a copy in which one top-cell Metal3 shape has
+moved (Metal3 alone), with a copy without one Via2 (Metal2, Via2 and
+Metal3) and with a copy cut short (a read failure), each of which must
+give its result.
+
+``make gds-repeat`` writes the GDS a second time from the same DEF into
+its own folder and fails unless both files have the same bytes. KLayout
+stamps the library and every cell header with the time of writing, so
+``flow/gds.py`` writes zero dates.

@@ -8,6 +8,20 @@ read_physical_views
 read_db $database
 set block [ord::get_db_block]
 
+# Spares that a metal-only ECO used, with the net on each pin, from the ECO's patch report (flow/eco_patch.py)
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : "$report_dir/eco_patch.txt"}]
+array set used {}
+if {[file exists $used_file]} {
+    set stream [open $used_file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^spare: (\S+) (\S+) (\S+) \S+ \S+ (\S+) (.*)$} $line -> name master cluster distance pins]} {
+            set used($name) [list $master $cluster $distance $pins]
+        }
+    }
+    close $stream
+    puts "check_spares: [array size used] spares used by the ECO, from $used_file"
+}
+
 # Apply a deliberate fault for the negative test
 if {[info exists ::env(CHECK_CASE)]} {
     puts "check_spares: applying $::env(CHECK_CASE)"
@@ -53,6 +67,7 @@ proc on_core_clk_tree {net} {
 
 # Judge every spare: fixed in place, gates dont_touch with every output open, every input on a tie net of its own cluster, flops on core_clk
 set faults {}
+set used_seen 0
 set cells 0
 set ties 0
 array set found {}
@@ -73,6 +88,29 @@ foreach inst [$block getInsts] {
     }
     incr found($cluster,$master)
     set flop [expr {$master eq $spare_flop_master}]
+
+    # A used spare must be fixed, dont_touch and wired exactly as the ECO lists it
+    if {[info exists used($name)]} {
+        lassign $used($name) listed_master listed_cluster distance pins
+        if {$listed_master ne $master} {
+            lappend faults "$name is $master, listed as $listed_master"
+        }
+        if {![$inst isDoNotTouch]} {
+            lappend faults "$name is not dont_touch"
+        }
+        foreach item $pins {
+            lassign [split $item =] pin net_name
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            set have [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+            if {$have ne $net_name} {
+                lappend faults "$name/$pin is on $have, listed on $net_name"
+            }
+        }
+        puts "check_spares: used $name $master in $cluster, $distance um from its logic: $pins"
+        incr used_seen
+        continue
+    }
     if {!$flop && ![$inst isDoNotTouch]} {
         lappend faults "$name is not dont_touch"
     }
@@ -115,7 +153,10 @@ foreach cluster $clusters {
         }
     }
 }
-puts "check_spares: [llength $clusters] clusters, $cells cells of which $ties tie cells"
+if {$used_seen != [array size used]} {
+    lappend faults "[expr {[array size used] - $used_seen}] listed spares are not in the database"
+}
+puts "check_spares: [llength $clusters] clusters, $cells cells of which $ties tie cells, $used_seen used by the ECO"
 if {[llength $clusters] == 0} {
     puts "check_spares: FAIL no spare cell found"
     exit 1
@@ -127,4 +168,8 @@ if {[llength $faults]} {
     puts "check_spares: FAIL [llength $faults] faults, first: [lindex $faults 0]"
     exit 1
 }
-puts "check_spares: PASS every spare is fixed, tied within its cluster and unused"
+if {$used_seen} {
+    puts "check_spares: PASS the $used_seen spares that the ECO used are wired as listed, and every other spare is fixed, tied within its cluster and unused"
+} else {
+    puts "check_spares: PASS every spare is fixed, tied within its cluster and unused"
+}

@@ -2,7 +2,8 @@
 # Release run: make signoff from a clean clone of one commit with an empty build folder, and the sign-off command's release run on the same build
 # Usage: scripts/release_run.sh COMMIT FOLDER
 # FOLDER gets the clone (repo/), its build folder (build/, linked from repo/build) and the logs. The release run starts after make signoff
-# has ended, so that each has the cores to itself and its time is its own.
+# has ended, so that each has the cores to itself and its time is its own. The release is the metal-only ECO in build/eco; give
+# RELEASE=base for the full flow in build/flow.
 set -euo pipefail
 
 commit=${1:?usage: release_run.sh COMMIT FOLDER}
@@ -21,20 +22,28 @@ git checkout -q "$commit"
 ln -s "$folder/build" build
 echo "release_run: commit $(git rev-parse HEAD), build folder $folder/build"
 
+if [ "${RELEASE:-eco}" = base ]; then
+    target=signoff-base layout=build/flow checks=build/checks config=signoff/abr_chip.toml
+    stages="synth.v floorplan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco.odb widen.odb final.odb final.gds views/abr_chip_fast.lib"
+else
+    target=signoff layout=build/eco checks=build/checks_eco config=signoff/abr_chip_eco.toml
+    stages="synth.v base.def widen.odb final.odb final.gds views/abr_chip_fast.lib"
+fi
+
 start=$(date +%s)
 make_status=0
-make signoff > "$folder/make_signoff.log" 2>&1 || make_status=$?
+make $target > "$folder/make_signoff.log" 2>&1 || make_status=$?
 minutes=$(( ($(date +%s) - start) / 60 ))
 echo "release_run: make signoff exit $make_status after $minutes minutes"
-echo "release_run: make signoff's sign-off run: $(tail -1 build/checks/signoff.log 2>/dev/null || echo 'no log')"
+echo "release_run: make signoff's sign-off run: $(tail -1 $checks/signoff.log 2>/dev/null || echo 'no log')"
 grep "^signoff: " "$folder/make_signoff.log" || true
 
 # Give each stage's minutes, from the clone's start to each stage's last output, and the sign-off from the views to the end of make signoff
 end=$(date +%s)
 previous=$start
-for stage in synth.v floorplan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco.odb widen.odb final.odb final.gds views/abr_chip_fast.lib; do
-    if [ -e "build/flow/$stage" ]; then
-        stamp=$(stat -c %Y "build/flow/$stage")
+for stage in $stages; do
+    if [ -e "$layout/$stage" ]; then
+        stamp=$(stat -c %Y "$layout/$stage")
         echo "release_run: stage $(basename "${stage%%.*}") $(( (stamp - previous + 30) / 60 )) minutes"
         previous=$stamp
     else
@@ -44,9 +53,9 @@ done
 echo "release_run: stage signoff $(( (end - previous + 30) / 60 )) minutes"
 
 release_status=not-run
-if [ -e build/flow/final.gds ]; then
+if [ -e $layout/final.gds ]; then
     release_start=$(date +%s)
-    if signoff run signoff/abr_chip.toml --release -j 12 --out build/signoff_release > "$folder/release.log" 2>&1; then
+    if signoff run $config --release -j 12 --out build/signoff_release > "$folder/release.log" 2>&1; then
         release_status=0
     else
         release_status=$?

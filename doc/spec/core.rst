@@ -560,6 +560,14 @@ flop holds it, and a mismatch sets the macro's flag in ``bist_fail``
 (RATE0 to RATE3 in bits 0 to 3, PARAM0 to PARAM3 in bits 4 to 7, CAL_HEAD in
 bit 8, CAL_TAIL in bit 9).
 
+A write drives the element's background onto every data input under a full
+mask. A read drives the complement of the value that it expects, from
+release 1.2 on. A macro that also writes on a read (its BIST write enable
+stuck or bridged active) then returns the complement, since the macro
+writes through, and the compare flags it. Release 1.1 drove the expected
+value on a read, so such a macro returned exactly what the compare
+expected and passed.
+
 Core reset
 ----------
 

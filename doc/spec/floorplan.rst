@@ -409,18 +409,49 @@ are still ``dont_touch``, and that every cluster holds the whole mix.
 ``make check-spares-bad`` connects one spare's output, and clocks one spare
 flop off the tree, and each must fail. The clock-width stage reads and
 writes DEF, which carries no ``dont_touch``; it lists the ``dont_touch``
-instances and nets before and sets them again when it writes its database. A metal-only ECO starts from the released ``final.odb``:
-global routing is started incrementally, the spares' tie nets are replaced
-by the new connections, the wires of every touched net are destroyed, and
-global and detailed routing finish incrementally. The stages ``final``,
-``gds`` and ``views`` then run on the result as they do after the
-clock-width stage. No ``make`` target runs these steps yet, and none has
-been tried. The released ``final.odb`` holds no global-route guides,
-because the clock-width stage's last session reads a DEF (0 of 50,216
-signal nets have guides on the release 1.1 build), so the incremental
-global route has no stored guides to start from; and since the router may
-move neighbouring wires and the clock trunks, the ECO also needs the
-clock-width stage's held view.
+instances and nets before and sets them again when it writes its database.
+After an ECO the check reads the spares that the ECO used from its report
+(``reports/eco_patch.txt``) and holds each of them to the connections
+listed there, and ``check-spares-bad`` also puts one input of a used spare
+back on a tie net, which must fail.
+
+Metal-only ECO
+--------------
+
+Release 1.2 is built from the layout of release 1.1 by a metal-only ECO
+(``make signoff``, in ``build/eco``). The base is committed as a compressed
+DEF in ``eco/base``, and the ECO's RTL and test changes are patches in
+``eco/`` that the build applies to a copy of the sources. The sources in
+``rtl/`` and ``tb/`` stay those of release 1.1, so that the full flow
+(``make signoff-base``, in ``build/flow``) still rebuilds the base.
+
+The stage ``flow/metal_eco.tcl`` works in these steps:
+
+#. The patched RTL is synthesized as in the full flow, and the base netlist
+   is written from the base DEF.
+#. ``flow/eco_patch.py`` evaluates both netlists on the same random values
+   of every register, macro and input port (with ``scan_en`` and
+   ``scan_mode`` held at 0), and compares every register, macro and pad
+   input. Each input that differs gets the new logic of the resynthesized
+   netlist, traced back to nets that the base already has. A net of the
+   new logic is taken from the base where a base net has the same function
+   over the same inputs, proved on every input value.
+#. Yosys and ABC map the new logic onto the masters of the spare cells,
+   and each gate gets a spare of the nearest cluster that has every master
+   needed.
+#. In a session read from the DEF, the spares' inputs leave their tie nets,
+   the new connections are made, and the wires of every touched net are
+   removed. Every other net becomes special wiring, which the router keeps
+   as it is, and the touched nets are routed alone. A held net that the
+   router cannot pass shows in its markers, is added to the touched nets,
+   and all of them are routed again from the base.
+#. The routed nets are spliced into the patched base, the router's checker
+   runs on the whole layout, and ``final``, ``gds`` and ``views`` run on the
+   result as in the full flow.
+
+No cell is added, removed, moved or resized, and the fill cells, ties and
+clock tree stay as they are. Sign-off's ``frozen`` check compares the
+result with the base (``signoff/abr_chip_eco.toml``).
 
 Wire estimates
 --------------
