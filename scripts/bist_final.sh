@@ -9,6 +9,23 @@ mkdir -p "$build"
 : "${PDK_ROOT:?PDK_ROOT must point at the installed PDK}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
+# A fault case replaces the stuck-bit case, and --fail names the one macro
+# that the case must make BIST flag
+case_file=tests/cases/bist_stuck_bit.sv
+expected_fail=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --case) case_file=${2:?case file}; shift 2 ;;
+    --fail) expected_fail=${2:?macro}; shift 2 ;;
+    *) break ;;
+  esac
+done
+if [ ! -f "$case_file" ]; then
+  echo "bist_final: no case file $case_file"
+  echo "BIST FINAL FAIL"
+  exit 1
+fi
+
 netlist=${1:-${FLOW_BUILD:-build/flow}/final.v}
 shift || true
 run_args=("$@")
@@ -23,6 +40,23 @@ words=512
 expected_writes=$((5 * words))
 expected_reads=$((5 * words))
 macros=(u_rate0 u_rate1 u_rate2 u_rate3 u_param0 u_param1 u_param2 u_param3 u_cal_head u_cal_tail)
+
+# Tell the bench which fail flag to expect
+fail_index=-1
+if [ -n "$expected_fail" ]; then
+  for index in "${!macros[@]}"; do
+    if [ "${macros[$index]}" = "$expected_fail" ]; then
+      fail_index=$index
+    fi
+  done
+  if [ "$fail_index" -lt 0 ]; then
+    echo "bist_final: unknown macro $expected_fail"
+    echo "BIST FINAL FAIL"
+    exit 1
+  fi
+  run_args+=("+bist_fail_mask=$(printf '%x' $((1 << fail_index)))")
+  echo "bist_final: case $case_file, expecting $expected_fail alone to fail"
+fi
 
 # Give every timing check's delayed signal its pin and drop the specify
 # blocks. Verilator ignores specify, which would leave those signals
@@ -65,7 +99,7 @@ sources=(
   model/abr_model.sv
   tb/abr_tb.sv
   tb/bist_final_tb.sv
-  tests/cases/bist_stuck_bit.sv
+  "$case_file"
 )
 
 # Build again only when a source has changed
@@ -94,6 +128,9 @@ fi
 
 # Run the bench's bist run
 log=$build/bist${run_args:+_case}.log
+if [ -n "$expected_fail" ]; then
+  log=$build/bist_$(basename "$case_file" .sv)_$expected_fail.log
+fi
 period=$(jq -r '.clocks[0].period_ns' design.json)
 echo "bist_final: running +test=bist ${run_args[*]:-}"
 start=$SECONDS
@@ -136,6 +173,25 @@ for index in "${!macros[@]}"; do
   else
     flag=$((result_value >> index & 1))
   fi
+  # The faulty macro has A_BIST_WEN high on every access, so its watcher counts each read as a write
+  if [ "$index" -eq "$fail_index" ]; then
+    verdict=MISSED
+    if [ "$writes" -ne $((expected_writes + expected_reads)) ] || [ "$reads" -ne 0 ]; then
+      reason="fault not in place (expected $((expected_writes + expected_reads)) accesses, all with A_BIST_WEN high)"
+    elif [ "$flag" != 1 ]; then
+      reason="BIST_RESULT flag $flag, BIST missed the write on read"
+    else
+      verdict="FAIL as expected"
+      reason="A_BIST_WEN high on every access and flagged"
+    fi
+    printf 'bist_final: %-11s %6d %6d %4d/%-4d %9d %6d %5s  %s, %s\n' "$macro" "$writes" "$reads" "$written" "$read" \
+      "$compared" "$mismatches" "$flag" "$verdict" "$reason"
+    if [ "$verdict" = MISSED ]; then
+      failed=$((failed + 1))
+    fi
+    continue
+  fi
+
   verdict=PASS
   reason=
   if [ "$writes" -ne "$expected_writes" ] || [ "$reads" -ne "$expected_reads" ] ||
@@ -154,7 +210,11 @@ for index in "${!macros[@]}"; do
   [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
 
-echo "bist_final: bench $bench, BIST_RESULT 0x${result:-none}, $failed of ${#macros[@]} macros failed"
+if [ -n "$expected_fail" ]; then
+  echo "bist_final: bench $bench, BIST_RESULT 0x${result:-none}, $failed of ${#macros[@]} macros not as expected"
+else
+  echo "bist_final: bench $bench, BIST_RESULT 0x${result:-none}, $failed of ${#macros[@]} macros failed"
+fi
 if [ "$bench" = PASS ] && [ "$failed" -eq 0 ]; then
   echo "BIST FINAL PASS"
   exit 0
