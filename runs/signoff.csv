@@ -14,11 +14,11 @@ abr_chip,core_area_um2,4.57506e+06
 abr_chip,die_area_um2,8.41e+06
 abr_chip,excepted_endpoints,1626
 abr_chip,exceptions,14
-abr_chip,hold_slack_ns,0.072318
+abr_chip,hold_slack_ns,0.072323
 abr_chip,max_delays_ns,8.573
 abr_chip,period_ns,8.573
-abr_chip,power_mw,55.5969
-abr_chip,setup_slack_ns,0.124925
-abr_chip,synth_cells,31174
+abr_chip,power_mw,55.5974
+abr_chip,setup_slack_ns,0.11158
+abr_chip,synth_cells,31136
 abr_chip,timed_endpoints,69415
-abr_chip,wire_length_um,4.52052e+06
+abr_chip,wire_length_um,4.52124e+06
