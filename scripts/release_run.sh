@@ -30,6 +30,21 @@ else
     stages="synth.v base.def widen.odb final.odb final.gds views/abr_chip_fast.lib"
 fi
 
+# With BESIDE=1 the release run starts beside make signoff's sign-off command, once that has started, so that both end within one session
+release_beside() {
+    while [ ! -e "$checks/signoff.log" ]; do
+        sleep 30
+    done
+    local begin=$(date +%s) status=0
+    signoff run $config --release -j 6 --out build/signoff_release > "$folder/release.log" 2>&1 || status=$?
+    echo "release_run: release run beside make signoff took $(( ($(date +%s) - begin) / 60 )) minutes, exit $status" > "$folder/release.status"
+}
+beside_pid=
+if [ "${BESIDE:-0}" = 1 ]; then
+    release_beside &
+    beside_pid=$!
+fi
+
 start=$(date +%s)
 make_status=0
 make $target > "$folder/make_signoff.log" 2>&1 || make_status=$?
@@ -53,7 +68,11 @@ done
 echo "release_run: stage signoff $(( (end - previous + 30) / 60 )) minutes"
 
 release_status=not-run
-if [ -e $layout/final.gds ]; then
+if [ -n "$beside_pid" ]; then
+    wait "$beside_pid" || true
+    cat "$folder/release.status" 2>/dev/null || echo "release_run: the release run beside make signoff did not start"
+    release_status=beside
+elif [ -e $layout/final.gds ]; then
     release_start=$(date +%s)
     if signoff run $config --release -j 12 --out build/signoff_release > "$folder/release.log" 2>&1; then
         release_status=0
