@@ -332,7 +332,7 @@ views: $(FLOW_BUILD)/final.gds
 IR_EM_REPORT := doc/ir_em_report.rst
 
 ir-em-report: check-em
-	openroad -no_splash -python -exit scripts/ir_em_report.py --run $(SIGNOFF_RUN) --em $(CHECKS)/em.txt \
+	openroad -no_splash -python -exit scripts/ir_em_report.py --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) --em $(CHECKS)/em.txt \
 	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_REPORT)
 
 # The report must fail on a copy of the sign-off run whose VDD current file has lost its current column
@@ -347,7 +347,7 @@ ir-em-report-bad:
 	    [ "$${item##*/}" = VDD.current.csv ] || ln -s $$item $(IR_EM_BAD)/run/ir/; \
 	done
 	@sed -f tests/cases/ir_em_no_current.sed $(SIGNOFF_RUN)/ir/VDD.current.csv > $(IR_EM_BAD)/run/ir/VDD.current.csv
-	@if openroad -no_splash -python -exit scripts/ir_em_report.py --run $(IR_EM_BAD)/run --em $(CHECKS)/em.txt \
+	@if openroad -no_splash -python -exit scripts/ir_em_report.py --config $(SIGNOFF_CONFIG) --run $(IR_EM_BAD)/run --em $(CHECKS)/em.txt \
 	    --layout $(FLOW_BUILD)/final.odb --output $(IR_EM_BAD)/ir_em_report.rst > $(IR_EM_BAD)/run.log 2>&1; then \
 	    echo "ir-em-report-bad: FAIL, the report was written without the current column"; exit 1; \
 	elif grep -q "^ir_em_report: FAIL .*VDD.current.csv:1: header is not" $(IR_EM_BAD)/run.log && \
@@ -455,7 +455,7 @@ PYTHON_EXE ?= python3
 # Supply wires and vias at 1.25 times the workload, against 60% of the LEF limit
 check-em:
 	@mkdir -p $(CHECKS)
-	openroad -no_splash -python -exit scripts/check_em.py --ir $(SIGNOFF_RUN)/ir --report $(CHECKS)/em.txt
+	openroad -no_splash -python -exit scripts/check_em.py --config $(SIGNOFF_CONFIG) --ir $(SIGNOFF_RUN)/ir --report $(CHECKS)/em.txt
 
 # TopMetal2 spacing beside wide lines (TM2.bR) on the final GDS
 check-tm2: $(FLOW_BUILD)/final.gds

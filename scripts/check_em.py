@@ -117,8 +117,8 @@ def power_setting(config_path):
         for corner in data.get("corner", []):
             if "role" in corner:
                 corners[corner["role"]] = corner["name"]
-        if "include" in data:
-            files.append(data["include"])
+        included = data.get("include", [])
+        files += [included] if isinstance(included, str) else included
     if layout:
         layout = re.sub(r"\$(\w+)", lambda match: str(variables.get(match[1], os.environ.get(match[1], match[0]))),
                         layout)
