@@ -248,19 +248,50 @@ found during the work.
      - moderate
      - The clock-width stage holds each clock shape at its true size in
        the router's view (e369bb0): 36 to 41 minutes on the release 1.1
-       build. Open: the ECO stage took 193 minutes on that build (a repair
-       round of 115 with 30 router passes, and two timing rounds), so its
-       stages still add up to about 470 minutes.
+       build. Release 1.2 is a metal-only ECO on the committed 1.1
+       layout and rebuilds none of the base's stages. Open for the next
+       rebuild of the base: the full flow's ECO stage took 193 minutes on
+       the 1.1 build (hold repaired only on the routed database: 590 hold
+       buffers sized by estimate, 1,514 nets rerouted, two timing rounds),
+       so its stages still add up to about 470 minutes.
      - the stage minutes of release-3 to release-3e
-       (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view
+       (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
+       stage minutes of release-4 (``runs/release_1.2.rst``)
    * - F9
      - The hand-off Liberty views are written under the functional SDC,
        whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock
        ports among them, puts 0.30 to 0.36 ns of modelled board driver
        into their clock-to-output arcs at the slow corner.
      - moderate
-     - Open: not changed in release 1.1. Writing the views without the
-       driving cells needs ``check-views`` to compare against a timing
-       without them as well.
-     - vdrv-1 (``runs/release_1.1.rst``): the views written again without
-       the driving cell and compared with the released ones
+     - From release 1.2 on ``flow/views.tcl`` holds the driving cells
+       back while it writes the timing models and gives them back to the
+       SDC views, and ``check-views`` compares every arc with a timing of
+       the layout made the same way (``scripts/views_timing.tcl``).
+     - vdrv-1 (``runs/release_1.1.rst``); views-1 on release 1.1's layout
+       (``runs/release_1.2.rst``): the old views fail 446 of 462 values
+       of the new comparison, the new ones pass within 1 ps but
+       ``rx_clav``; ``check-views`` and ``check-views-bad`` in release-4
+   * - F10
+     - Memory BIST drove, on every read, the value that the read expects
+       onto the macros' data inputs. A macro whose BIST write enable is
+       stuck or bridged active writes through on a read and returns that
+       value, so it passed BIST and overwrote every word that it read in
+       functional mode. BIST is the only production test of the macros.
+     - serious
+     - A read now drives the complement of the expected value (patch
+       ``eco/rtl_bist_read_complement.patch``), made as a metal-only ECO
+       on the release 1.1 layout from two spare cells (release 1.2).
+     - ``make bist-escape-base`` (the fault held at one 512x64 and one
+       512x32 macro's pins, on release 1.1's RTL bench and netlist: BIST
+       flags nothing) and ``make bist-escape`` (on the ECO's RTL and
+       netlist: that macro alone is flagged), runs bist-escape-1 and
+       release-4 (``runs/release_1.2.rst``)
+   * - F11
+     - Two writes of the GDS from the same ``final.def`` gave different
+       bytes (release-3c and release-3e of release 1.1), so a rebuild
+       could not show that it gave the released GDS.
+     - minor
+     - KLayout stamped the library and each of the 415 cell headers with
+       the time of writing; ``flow/gds.py`` writes zero dates.
+     - gds-bytes-1 (two writes of release 1.1's layout, one SHA-256) and
+       ``make gds-repeat`` in release-4 (``runs/release_1.2.rst``)

@@ -91,6 +91,17 @@ run 65 s on one core for 343 us of simulated time (release-2).
 the run then fails that macro alone (1,024 wrong reads, ``BIST_RESULT``
 0x00010040).
 
+From release 1.2 on, a read of the march drives the complement of the
+value that it expects onto the data inputs. A macro whose BIST write enable
+is stuck or bridged active writes through on every read and returns that
+complement, so BIST flags it. Release 1.1 drove the expected value, and
+such a macro passed BIST while it overwrote every word that it read in
+functional mode. ``make bist-escape`` holds one macro's ``A_BIST_WEN``
+active through the march (``u_rate1``, then ``u_cal_tail``) on the RTL
+bench and on the final netlist, and requires BIST to flag that macro and
+no other; ``make bist-escape-base`` runs the same cases on release 1.1's
+RTL and netlist and requires BIST to miss them.
+
 Scan
 ----
 
@@ -151,7 +162,8 @@ delays.
        pins and the VDD, VSS, IOVDD and IOVSS pins
    * - Timing model
      - ``abr_chip_slow.lib``, ``abr_chip_typ.lib``, ``abr_chip_fast.lib``
-     - ``write_timing_model`` with that corner's SPEF and the functional SDC
+     - ``write_timing_model`` with that corner's SPEF and the functional
+       SDC, without the board driver on the inputs
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``, ``func``
      - Chip-level timing of the board ports and clocks
    * - Netlist
@@ -186,88 +198,54 @@ delays.
 
 The timing models carry nominal delays without the 5% OCV that sign-off
 applies, and the board load of 10 pF lies inside their output tables. Apply
-the chip's own derating when you time against them. ``make check-views``
-compares the clock-to-output delay of every UTOPIA output at 10 pF, with
-sign-off's late derate applied, against the arrival that sign-off's run
-reports, and fails on a difference above 0.1 ns. The table gives, for
-each corner, the check's three listed outputs on the release 1.1 build
-against signoff-11b (``build/checks/check-views.log`` of run release-3e):
-the model's clock-to-output delay at 10 pF, the same derated by 1.05, and
-sign-off's arrival. All 24 outputs were judged at each corner; the largest
-difference of any output was +0.083 ns (``rx_clav``, typical corner),
-within the check's 0.1 ns (release 1.0: +0.084 ns, the same output).
+the chip's own derating when you time against them. From release 1.2 on the
+models hold no board driver: their arcs start at the pins, so add your own
+clock and data drivers. The SDC views still give the specification's
+``set_driving_cell sg13g2_buf_4`` on every input, as sign-off reads them.
+The models of release 1.1 carried that driver inside every arc, which put
+0.302 ns (``port_clk``) and 0.361 ns (``spi_sck``) into the clock-to-output
+delays at the slow corner, 0.183 and 0.235 ns at the typical one, and
+shifted input setup and hold by up to 0.11 ns; a chip-level timing that
+added the board's driver again counted it twice.
 
-.. list-table::
+.. list-table:: Release 1.1's layout with and without the board driver in the models (ns, rise and fall)
    :header-rows: 1
 
    * - Corner
-     - Output
-     - Liberty (ns)
-     - Derated (ns)
-     - Sign-off (ns)
-     - Difference (ns)
+     - Arc
+     - With the driver
+     - Without
    * - slow
-     - ``rx_clav``
-     - 7.591
-     - 7.970
-     - 8.036
-     - +0.066
+     - ``tx_data[0]`` from ``port_clk``
+     - 8.063, 7.657
+     - 7.761, 7.355
    * - slow
-     - ``tx_data[0]``
-     - 8.063
-     - 8.467
-     - 8.447
-     - -0.020
+     - ``spi_miso`` from ``spi_sck`` falling
+     - 7.120, 6.655
+     - 6.760, 6.294
    * - slow
-     - ``tx_soc``
-     - 7.168
-     - 7.527
-     - 7.510
-     - -0.017
+     - ``rx_data[0]`` setup
+     - -0.817, -0.163
+     - -0.871, -0.276
    * - typical
-     - ``rx_clav``
-     - 4.700
-     - 4.935
-     - 5.017
-     - +0.083
-   * - typical
-     - ``tx_data[0]``
-     - 5.006
-     - 5.256
-     - 5.240
-     - -0.017
-   * - typical
-     - ``tx_soc``
-     - 4.463
-     - 4.687
-     - 4.672
-     - -0.014
+     - ``tx_data[0]`` from ``port_clk``
+     - 5.006, 4.561
+     - 4.823, 4.378
    * - fast
-     - ``rx_clav``
-     - 3.218
-     - 3.379
-     - 3.432
-     - +0.052
-   * - fast
-     - ``tx_data[0]``
-     - 3.436
-     - 3.608
-     - 3.592
-     - -0.016
-   * - fast
-     - ``tx_soc``
-     - 3.090
-     - 3.245
-     - 3.232
-     - -0.013
+     - ``tx_data[0]`` from ``port_clk``
+     - 3.436, 3.058
+     - 3.319, 2.942
 
-Input setup is not judged against sign-off, because its run lists an input
-only where it starts the worst path of some endpoint, which need not be that
-input's own worst path. The check prints the inputs as "shown only": for
-``rx_data[0]`` at the typical corner the Liberty gives -0.183 ns of
-setup and sign-off's listed path -0.101 ns (release-3e; release-2 gave
--0.111 and -0.030 ns). ``make check-views-bad`` reads the slow model as the fast one
-and is rejected on every output of the fast corner.
+``make check-views`` holds every arc of the three models (clock to output
+of each UTOPIA and SPI output at 10 pF for each clock edge, setup and hold
+of each data input) to a timing of the final layout made the same way,
+without the driver and without derates (``scripts/views_timing.tcl``). The
+arcs must match one for one and agree within 1 ps. ``rx_clav`` is allowed
+0.12 ns, since ``write_timing_model`` builds each output's load table from
+the pad's data arc while the latest path of ``rx_clav`` enters its
+tri-state pad at the enable: its model is 0.06 to 0.09 ns short. ``make
+check-views-bad`` reads the slow model as the fast one and is rejected on
+every arc of the fast corner alone.
 
 Supply
 ------

@@ -453,13 +453,22 @@ core cycles and a frame takes 6.7 us. The monitor's codes are checked
 against the behavioural model only, and its conversion time only with the
 core clock slowed. The scan chains are left to their own simulation.
 
-Memory BIST by itself cannot show a macro whose BIST write enable is
-inverted (mutant 12), and nothing of it reaches the chip's pins. Every read
-of the march then has ``A_BIST_WEN`` set as well, and the kit's SRAM model
-writes through on such a read and returns the value on its data inputs,
-which the march drives to the background that it expects. Every write has
-both enables low and is dropped, but the last element leaves each word at
-0, as the good march does. ``BIST_RESULT`` therefore reads done with no
-fail. Only the march checker of the unit bench sees it. On the case of
-``unit-bad`` its ``bist`` test reports 20,480 errors at the BIST pins of
-``CAL_HEAD`` and ``CAL_TAIL``, while ``mem_bist`` flags no macro.
+Up to release 1.1, memory BIST could not show a macro whose BIST write
+enable is inverted (mutant 12) or stuck active, and nothing of it reached
+the chip's pins. Every read of the march then has ``A_BIST_WEN`` set as
+well, and the kit's SRAM model writes through on such a read and returns
+the value on its data inputs, which the march drove to the value that it
+expected. ``BIST_RESULT`` therefore read done with no fail. Release 1.2
+drives the complement of the expected value on a read, so such a macro
+returns the complement and is flagged. ``make bist-escape-base`` holds the
+BIST write enable of ``u_rate1`` (512x64), then of ``u_cal_tail`` (512x32),
+active at the macro's pins through the march, on release 1.1's RTL bench
+and final netlist, and requires BIST to flag nothing; ``make bist-escape``
+runs the same four cases on release 1.2's RTL and netlist and requires
+BIST to flag that macro and no other. The RTL case binds
+``tests/cases/bist_write_on_read.sv`` into the bench, which reaches inside
+the design, so it stays out of the bench runs that sign-off judges. The
+march checker of the unit bench also sees the fault at the BIST pins: on
+the case of ``unit-bad`` its ``bist`` test stops on its errors at the BIST
+pins of ``CAL_HEAD`` and ``CAL_TAIL``, with release 1.1's RTL and with
+release 1.2's.
