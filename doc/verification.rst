@@ -468,7 +468,10 @@ runs the same four cases on release 1.2's RTL and netlist and requires
 BIST to flag that macro and no other. The RTL case binds
 ``tests/cases/bist_write_on_read.sv`` into the bench, which reaches inside
 the design, so it stays out of the bench runs that sign-off judges. The
-march checker of the unit bench also sees the fault at the BIST pins: on
-the case of ``unit-bad`` its ``bist`` test stops on its errors at the BIST
-pins of ``CAL_HEAD`` and ``CAL_TAIL``, with release 1.1's RTL and with
-release 1.2's.
+march checker of the unit bench sees the fault at the BIST pins: on the
+case of ``unit-bad`` its ``bist`` test reports 20,480 errors at the BIST
+pins of ``CAL_HEAD`` and ``CAL_TAIL`` with either release's RTL, and with
+release 1.2's ``mem_bist`` also flags those two macros (``bist_fail``
+1100000000, against none with release 1.1's). Sign-off's top-level bench
+does not hold the fault, so a mutant that undid the complement would
+survive its mutant runs; only ``bist-escape`` catches it.
