@@ -17,6 +17,55 @@ parameter macros in the west and east strips, the calendar macros at the
 top of the east strip, the monitor in the northeast corner, and the logic
 (red) around the central band.
 
+## Release 1.2
+
+Release 1.2 is a metal-only ECO on the release 1.1 layout: memory BIST
+now drives the complement of the value that a read expects onto the
+macros' data inputs, so that a macro whose BIST write enable is stuck or
+bridged active is flagged. Release 1.1 drove the expected value, and such
+a macro passed BIST. The test that showed the escape fails on release
+1.1's RTL and netlist and passes on release 1.2's (`make
+bist-escape-base`, `make bist-escape`; run bist-escape-1 of
+[runs/release_1.2.rst](runs/release_1.2.rst)).
+
+The ECO is built by `make signoff` in `build/eco` from committed files: the
+release 1.1 layout as an xz DEF in `eco/base/` (with its SHA-256 and that
+of the database it came from), the RTL and test changes as patches in
+`eco/`, applied to a copy of the sources, and the stage
+`flow/metal_eco.tcl`. The stage resynthesizes the patched RTL, finds the
+one register input whose function changed (the D input of
+`u_mem_bist.background`), builds the new logic from two spare cells of
+cluster `spare_07` (an inverter and a mux, 136 to 141 um from the logic
+they join), and routes only the nine nets that change, on Metal1 to
+Metal4, while every other wire stands as it is. It takes 5 to 6 minutes.
+No cell is added, removed, moved or resized. Sign-off's own configuration
+for the ECO, `signoff/abr_chip_eco.toml`, holds the layout to the base in
+its `[frozen]` table: base layers, placement, clock tree, ports, pins and
+outline, and the wires of Via4 and every layer above. The layer comparison
+of the two GDS files finds Metal1 to Metal4 and Via1 to Via3 changed
+(seven masks) and every other layer unchanged.
+
+Also new in 1.2: the hand-off Liberty views carry no board driver (review
+row F9; `check-views` compares them with a timing made the same way), and
+two writes of the GDS give the same bytes (F11; KLayout's header dates
+are written as zero).
+
+State: the release run release-4 (`scripts/release_run.sh`, clean clone of
+494ec77, empty build folder, the command's release run beside it) is the
+first clean `make signoff` of the ECO. The figures below the table come
+from the ECO build in `build/eco` of the working tree at b9d513f (runs
+so-eco-5 and record-4), which release-4 rebuilds.
+
+| Figure | Release 1.1 (signoff-11b) | Release 1.2 ECO build (so-eco-5, record-4) |
+|---|---|---|
+| Worst setup slack, slow | +0.125 ns | +0.112 ns (`expect_pipe[2]` to `bist_fail[3]`, 13 ps slower) |
+| Worst hold slack, fast | +0.072 ns | +0.072 ns |
+| Power on the line-full window, slow | 55.597 mW | 55.597 mW |
+| Wire | 4.52052 m | 4.52124 m |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (`frozen`, 13 of 13 items) |
+| `equiv`, `rtl` against the patched RTL | | pass, pass |
+| GDS layers changed | | 10 of 59: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 |
+
 ## Release 1.1
 
 Release 1.1 is commit eaf0fb6, recorded in
@@ -211,20 +260,16 @@ Done:
 
 Open:
 
-- A clean rebuild within one working session: the stages of the release
-  1.1 build add up to about 470 minutes on this machine, over the 300
-  allowed, and no single clean `make signoff` of one commit has run from
-  end to end for 1.1 (the build was made in steps in one clone, see
-  above). The ECO stage (193 minutes) is the cause and is not mended.
-- A metal-only ECO on the spare cells: the floorplan chapter gives the
-  steps from the released `final.odb`, but no `make` target runs them yet
-  and none has been tried. The released `final.odb` holds no global-route
-  guides (the clock-width stage's last session reads a DEF; 0 of 50,216
-  signal nets have guides on the 1.1 build), so an incremental global
-  route there has no stored guides to start from, and the router may
-  also move
-  neighbouring wires and the clock trunks: such a target needs the
-  clock-width stage's held view as well.
+- A clean rebuild of the base within one working session: the stages of
+  the release 1.1 build add up to about 470 minutes on this machine, over
+  the 300 allowed (the build was made in steps in one clone, see below).
+  The full flow's ECO stage (193 minutes: hold repaired only on the routed
+  database, 590 hold buffers sized by estimate, 1,514 nets rerouted, two
+  timing rounds) is the cause; it belongs to the next rebuild of the base
+  and is not mended in 1.2, which rebuilds none of the base's stages.
+- The clean release run of release 1.2 (release-4, see above) and the
+  command's release run beside it: their verdicts go into
+  [runs/release_1.2.rst](runs/release_1.2.rst) when they end.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
@@ -243,18 +288,26 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 Weaknesses written down, not open rows:
 
-- The hand-off Liberty views are written from the functional SDC, which
-  gives every input, the clock ports among them, `set_driving_cell
-  sg13g2_buf_4`, and OpenROAD's `write_timing_model` counts that driver
-  into the arcs. Measured on the 1.1 build (run vdrv-1): the views'
-  clock-to-output delays are 0.302 ns (`port_clk`) and 0.361 ns
-  (`spi_sck`) longer at the slow corner, 0.183 and 0.235 ns at the
-  typical, than without the driver, and input setup and hold shift by up
-  to 0.12 ns. An integrator who adds the board's own clock driver counts
-  it twice, which is optimistic for hold at the receiving device.
-  `check-views` cannot see it, since sign-off reads the same SDC. Not
-  changed in 1.1.
-- The ECO stage leaves most of its work to the router: on the 1.1 build
+- Release 1.1's hand-off Liberty views counted the functional SDC's
+  `set_driving_cell sg13g2_buf_4` into their arcs (0.302 and 0.361 ns of
+  clock to output at the slow corner, run vdrv-1). Release 1.2's views
+  start at the pins (review row F9).
+- `rx_clav`'s timing model is 0.06 to 0.09 ns short of a timing of the
+  layout: `write_timing_model` builds each output's load table from the
+  pad's data arc, and `rx_clav`'s latest path enters its tri-state pad at
+  the enable. `check-views` allows that output 0.12 ns and the others 1 ps.
+- The metal-only ECO's patch takes a register's value from the copy with
+  the most setup slack on placement estimates and keeps every base net it
+  loads within the fanout limit of 8; its first choices cost the path from
+  `u_mem_bist.background` to the macros 0.36 ns and put a fanout of 9 on
+  `place18510`, which sign-off showed as open, not failed, under the
+  `rx_clav` row's key `abr_chip:electrical:*` (runs so-eco-3 and
+  so-eco-4). That key covers every item of `electrical`, so a new miss
+  there shows as open: read the check's items, not its verdict.
+- The ECO's session scripts repeat the held-view code of the clock-width
+  stage's (`flow/eco_session.tcl`, `flow/widen_session.tcl`), since the
+  full flow's scripts stay as released.
+- The full flow's ECO stage leaves most of its work to the router: on the 1.1 build
   eight detailed-router runs took 156 of its 193 minutes. The repair
   round's first run needed 30 passes (81 minutes, 58 of them on the last
   101 markers), and its hold repair, judged by estimate, put slow
@@ -316,7 +369,10 @@ coverage and mutants, the four-state simulation, the crossings, structure
 and equivalence checks on the placed database, and the scan shift
 simulation) called for no RTL change. Any later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test, named in
-its commit message.
+its commit message. Release 1.2's one change, the complement that memory
+BIST drives on a read, stands as `eco/rtl_bist_read_complement.patch`
+beside the frozen `rtl/`; its reason is the failing test of
+`bist-escape-base` (review row F10).
 
 ## Using the repository
 
@@ -336,27 +392,36 @@ It lints the RTL, runs the unit bench, the unit bench and the bench each
 on a bad copy of the RTL (`unit-bad`, `bench-bad`), the four-state
 simulation and its bad cases, the electromigration and TopMetal2 checks'
 bad cases, the clock-width stage's marker count on a report with a marker
-added (`widen-bad`), `signoff run
-signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the
-flow through placement (which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply
-pin), the floorplan and scan check with its two bad cases, and `signoff run
---early` on the placed database. CI took 25 minutes (1,503 s) in a clean
-clone of e2e2e3d with an empty HOME (run ci-12).
+added (`widen-bad`), `signoff run signoff/abr_chip_eco.toml --only
+lock,design,bench,coverage,mutants` on release 1.2's sources (the patched
+copy), the flow through placement of the base (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply pin), the floorplan and scan check with its
+two bad cases, and `signoff run --early` on the placed database. CI took
+25 minutes (1,503 s) in a clean clone of e2e2e3d with an empty HOME (run
+ci-12).
 
-`make signoff` builds everything from a clean checkout to the GDS and the
-hand-off views (`make views`: GDS, LEF, Liberty and SPEF at three corners,
-netlist with and without physical cells, SDC of each mode, the monitor's
-views; see [doc/integration.rst](doc/integration.rst)), runs `signoff run signoff/abr_chip.toml`, and every script
-of [doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read
-only the layout beside the command, those that read its results after it.
-It takes hours and is not part of CI: for release 1.1 the stages add up
-to about 470 minutes on this machine (94 to detailed routing, 193 in the
-ECO stage, 41 in the clock-width stage, 13 to the final database, GDS and views, 129 for
-sign-off and the own checks; release 1.0: 394 in one clean run). `scripts/release_run.sh COMMIT
-FOLDER` runs it in a clean clone with an empty build folder, then
-`signoff run signoff/abr_chip.toml --release` on the same build, and
-gives the minutes of each stage.
+`make signoff` builds release 1.2 from a clean checkout in `build/eco`:
+the patched copy of the sources, their synthesis, the base DEF, the
+metal-only ECO, the final database, the GDS and the hand-off views (`make
+views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and
+without physical cells, SDC of each mode, the monitor's views; see
+[doc/integration.rst](doc/integration.rst)). It then runs `signoff run
+signoff/abr_chip_eco.toml` and every script of
+[doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read only
+the layout beside the command, those that read its results after it. The
+ECO's own checks add `bist-escape`, `bist-escape-base`, `compare-gds` with
+its bad cases and `gds-repeat`; `check-floorplan` reads the full flow's
+placed database, which the ECO does not have, and the `frozen` check holds
+every cell to its place in release 1.1, where it passed. `make
+signoff-base` does the same for the full flow in `build/flow` with
+`signoff/abr_chip.toml` (release 1.1's stages add up to about 470 minutes
+on this machine). `scripts/release_run.sh COMMIT FOLDER` runs `make
+signoff` in a clean clone with an empty build folder, then `signoff run
+signoff/abr_chip_eco.toml --release` on the same build (beside it with
+`BESIDE=1`), and gives the minutes of each stage. `make eco-base
+BASE_ODB=PATH` writes the committed base again from release 1.1's
+`final.odb`.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `widen` (the clock-width stage), `final`, `gds` (see
@@ -368,4 +433,5 @@ picture from `final.def`), and the hand-off checks
 `bist-final` (memory BIST on the final netlist), `ir-em-report` (writes
 [doc/ir_em_report.rst](doc/ir_em_report.rst)) and `check-views`, each with
 a `-bad` case. Each flow stage saves its database
-in `build/flow/` and reruns only when the content of its inputs changes.
+in `build/flow/` (`build/eco/` for the ECO) and reruns only when the
+content of its inputs changes.
