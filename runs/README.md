@@ -103,3 +103,16 @@ of each run are in this folder.
 | antenna-strict-5 | release 1.1 GDS | the kit's antenna deck without credit for a diode joined only above, one thread, 103 minutes: six gate areas of three nets at 200.04 to 200.59 (limit 200, 220 may stand), none of release 1.0's | | | | | | | [release_1.1.rst](release_1.1.rst) |
 | vdrv-1 | e2e2e3d in a scratch clone with `set_driving_cell` deleted from `sdc/abr_chip.sdc`, on the release 1.1 `final.odb` | `flow/views.tcl` at the slow and typical corners, Liberty compared with the released views: clock to output +0.302 ns (`port_clk`) and +0.361 ns (`spi_sck`) at the slow corner from the driving cell | | | | | | | [release_1.1.rst](release_1.1.rst) |
 | ci-12 | clean clone of e2e2e3d, empty HOME | `.ci/run`, passed in 1,503 s | | | | | | | [release_1.1.rst](release_1.1.rst) |
+| bist-escape-1 | patched copies of b1e1ba0's sources; release 1.1's `final.v` and the ECO build's | `scripts/bist_write_on_read.sh`: one macro's `A_BIST_WEN` held active (`u_rate1`, `u_cal_tail`) on the RTL bench and the final netlist; base: BIST flags nothing in 4 of 4 cases (17.6 minutes); ECO: the macro alone flagged in 4 of 4 (13.8 minutes) | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| views-1 | working tree before a2aa5b1, on release 1.1's layout | views without the board driver against a timing made the same way: every arc within 0.00001 ns but `rx_clav` (0.094 ns); old views fail 446 of 462 values | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| gds-bytes-1 | release 1.1's `final.def` | two GDS writes differed in 416 header dates alone; with zero dates two writes give d7af5373 | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| eco-1 | working tree, ECO build | routing session alone: 8 nets routed among 50,150 held nets, 2 markers left after 57 passes (a held net over the spare mux's output pin) | | | | | 2 | | [release_1.2.rst](release_1.2.rst) |
+| eco-2, eco-3 | working tree | `flow/metal_eco.tcl`: eco-2 stopped (its session script edited during the run); eco-3 two rounds, 9 nets, 0 markers in the whole layout, 5 minutes | | | | | 0 | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| so-eco-1, so-eco-2 | eco-3 | `signoff run signoff/abr_chip_eco.toml --only frozen,equiv,rtl,goals`: `equiv` passed, `frozen` could not read the base DEF (platform technology LEF, no pad views); with the base as a database `frozen` 7 of 7 and `rtl` 6 of 6 | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| compare-gds-1 | eco-3 | 12 of 59 GDS layers changed, Via4 and Metal5 among them; touched nets then kept to Metal4 (eco-4) | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| so-eco-3 | eco-4 | layout and timing groups: `slack` passed, `background` to `A_BIST_DIN` +0.086 ns (+0.449 in 1.1), the mux on the register's own net | +0.086 | 0 | +0.072 | 0 | 0 | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| so-eco-4 | eco-6 | `electrical`: fanout 9 on `place18510/X`, shown as open under the `rx_clav` row's key | +0.112 | 0 | +0.072 | 0 | 0 | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| so-eco-5 | eco-7 | `slack` 57 of 57, `frozen` 13 of 13, `equiv`, `antenna`, `structure` passed; `electrical` and `routing` open on the two standing rows alone | +0.112 | 0 | +0.072 | 0 | 0 | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| record-4 | eco-7 | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions: 23 figures written to `runs/signoff.csv` (b9d513f) | +0.112 | | +0.072 | | | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| compare-gds-2 | eco-7 | 10 of 59 layers changed: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| ci-13a | clean clone of 494ec77, empty HOME | `.ci/run` failed in `check-em-bad`: `check_em.py` could not follow the configuration's include list (fixed in 57ccab4) | | | | | | | [release_1.2.rst](release_1.2.rst) |
