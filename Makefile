@@ -11,7 +11,8 @@ STAMPS := $(FLOW_BUILD)/stamps
 REPORTS := $(FLOW_BUILD)/reports
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(DESIGN_FILES)
 
 # Release 1.2 is a metal-only ECO on the release 1.1 layout, built in its own folder from a patched copy of the sources
 # The sources keep release 1.1's RTL and tests, so that the full flow rebuilds the base; eco/*.patch holds the ECO's changes.
@@ -20,7 +21,7 @@ ECO_SRC := $(ECO_BUILD)/src
 BASE_DEF_XZ := eco/base/abr_chip_1.1.def.xz
 ifeq ($(FLOW_BUILD),$(ECO_BUILD))
 SOURCE_ROOT := $(ECO_SRC)
-RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
 SIGNOFF_CONFIG ?= signoff/abr_chip_eco.toml
 else
 SOURCE_ROOT := .
