@@ -207,3 +207,20 @@ writes zero dates, and two writes now give
 d7af5373af401596eeeb0c2422d79ed74ea9ea5c73acf099098d10290471952c.
 ``compare_gds.py`` finds all 59 layers of the released GDS identical to
 that rewrite.
+
+The release runs
+----------------
+
+release-4 ran ``scripts/release_run.sh`` with ``BESIDE=1`` on a clean clone
+of 494ec77 with an empty build folder. Synthesis, the base, the ECO stage
+(6 minutes, the same two spares and nine nets as eco-7), the final
+database, the GDS and the views took 20 minutes. It was stopped ten
+minutes into sign-off: the own checks run in a recursive ``make``, which
+took the exported, already prefixed list of the patched RTL files and
+prefixed it again, so ``xcheck-final`` and every check that depends on the
+final database stopped on paths such as
+``build/eco/src/build/eco/src/rtl/mem_bist.sv``. The list is now taken
+from ``design.json`` in every ``make`` (0d8139c). Before that, CI's run of
+494ec77 (ci-13a) had failed in ``check-em-bad``: ``scripts/check_em.py``
+read the sign-off configuration's ``include`` as one file, and the
+configuration now includes a list (57ccab4).
