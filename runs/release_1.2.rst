@@ -217,9 +217,10 @@ of 494ec77 with an empty build folder. Synthesis, the base, the ECO stage
 database, the GDS and the views took 20 minutes. It was stopped ten
 minutes into sign-off: the own checks run in a recursive ``make``, which
 took the exported, already prefixed list of the patched RTL files and
-prefixed it again, so ``xcheck-final`` and every check that depends on the
-final database stopped on paths such as
-``build/eco/src/build/eco/src/rtl/mem_bist.sv``. The list is now taken
+prefixed it again, so ``xcheck-final`` stopped on paths such as
+``build/eco/src/build/eco/src/rtl/mem_bist.sv``, as every check that
+depends on the final database would have. ``scan-shift``, its bad case and
+``xcheck`` had passed. The list is now taken
 from ``design.json`` in every ``make`` (0d8139c). Before that, CI's run of
 494ec77 (ci-13a) had failed in ``check-em-bad``: ``scripts/check_em.py``
 read the sign-off configuration's ``include`` as one file, and the

@@ -116,4 +116,4 @@ of each run are in this folder.
 | record-4 | eco-7 | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions: 23 figures written to `runs/signoff.csv` (b9d513f) | +0.112 | | +0.072 | | | 1.10 | [release_1.2.rst](release_1.2.rst) |
 | compare-gds-2 | eco-7 | 10 of 59 layers changed: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | ci-13a | clean clone of 494ec77, empty HOME | `.ci/run` failed in `check-em-bad`: `check_em.py` could not follow the configuration's include list (fixed in 57ccab4) | | | | | | | [release_1.2.rst](release_1.2.rst) |
-| release-4 | clean clone of 494ec77, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: synthesis, base, ECO (6 minutes), final, GDS and views in 20 minutes; stopped 10 minutes into sign-off, since `xcheck-final` and every own check behind the final database failed on a doubled RTL path in the recursive make (fixed in 0d8139c) | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| release-4 | clean clone of 494ec77, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: synthesis, base, ECO (6 minutes), final, GDS and views in 20 minutes; stopped 10 minutes into sign-off, after `xcheck-final` failed on a doubled RTL path in the own checks' recursive make, which every check behind the final database shares (fixed in 0d8139c); `scan-shift`, its bad case and `xcheck` had passed | | | | | | | [release_1.2.rst](release_1.2.rst) |
