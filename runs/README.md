@@ -117,3 +117,4 @@ of each run are in this folder.
 | compare-gds-2 | eco-7 | 10 of 59 layers changed: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | ci-13a | clean clone of 494ec77, empty HOME | `.ci/run` failed in `check-em-bad`: `check_em.py` could not follow the configuration's include list (fixed in 57ccab4) | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | release-4 | clean clone of 494ec77, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: synthesis, base, ECO (6 minutes), final, GDS and views in 20 minutes; stopped 10 minutes into sign-off, after `xcheck-final` failed on a doubled RTL path in the own checks' recursive make, which every check behind the final database shares (fixed in 0d8139c); `scan-shift`, its bad case and `xcheck` had passed | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| ci-13b | clean clone of 6af6e7f, empty HOME | `.ci/run`, passed in 1,492 s | | | | | | | [release_1.2.rst](release_1.2.rst) |
