@@ -225,3 +225,66 @@ from ``design.json`` in every ``make`` (0d8139c). Before that, CI's run of
 494ec77 (ci-13a) had failed in ``check-em-bad``: ``scripts/check_em.py``
 read the sign-off configuration's ``include`` as one file, and the
 configuration now includes a list (57ccab4).
+
+release-5 ran the same on a clean clone of 0d8139c with an empty build
+folder, ``scripts/release_run.sh`` with ``BESIDE=1``: ``make signoff``
+alone, with the command's release run beside its sign-off command.
+
+.. list-table:: Minutes of each stage of release-5, from the stamps of its outputs
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Patched sources and synthesis
+     - 1
+   * - Base DEF, decompressed and checked
+     - 0
+   * - Metal-only ECO (``widen.odb``)
+     - 8
+   * - Final database, extraction and GDS
+     - 10
+   * - Views
+     - 1
+   * - Sign-off command and own checks
+     - 135
+   * - ``make signoff`` in all
+     - 154
+
+The ECO stage chose the same two spares and nine nets as eco-7, and
+routed them in two rounds with no marker. The GDS's SHA-256 is
+7769b3288333f5a391b20d021dc546148358920942cb6d47cf88d9d1fbd6fdd1, the same
+bytes as the ECO build of the working tree wrote, and ``gds-repeat`` wrote
+it a second time with the same hash.
+
+The command's release run beside it (release-check-5, ``-j 6``, 64
+minutes) ended SIGNOFF FAIL on ``routing`` and ``electrical`` alone, the
+two standing rows, as a release run does on any open row: 28 checks passed,
+``frozen`` 13 of 13, ``goals`` 6 of 6 (no cell added, removed, moved or
+resized; 9 nets rerouted), ``record`` 25 of 25, and ``drc`` without the
+extra decks in 3,844 s. ``electrical`` failed on ``u_pad_rx_clav/pad``
+alone (10.25 pF, nine modes and corners) and ``routing`` on ``top_layer``
+alone.
+
+Every own check that reads the layout passed beside the command:
+
+::
+
+    bist_write_on_read: bench u_rate1  fault in place yes, flagged none, bench FAIL  expected      (base)
+    bist_write_on_read: bench u_rate1  fault in place yes, flagged u_rate1, bench PASS  expected   (ECO)
+    compare_gds: 10 of 59 layers changed: Metal1 drawing 8/0, Metal2 drawing 10/0, Metal2 filler 10/22, Via1 drawing 19/0, Via2 drawing 29/0, Metal3 drawing 30/0, Metal3 filler 30/22, Via3 drawing 49/0, Metal4 drawing 50/0, Metal4 filler 50/22
+    gds-repeat: PASS, both writes give SHA-256 7769b3288333f5a391b20d021dc546148358920942cb6d47cf88d9d1fbd6fdd1
+    check_spares: PASS the 2 spares that the ECO used are wired as listed, and every other spare is fixed, tied within its cluster and unused
+    check_views: PASS largest differences -0.00001 ns at slow tx_soc output rise/rise within 0.001 ns, -0.09415 ns at typ rx_clav output rise/rise within 0.12 ns
+
+The sign-off run of ``make signoff`` (signoff-12, ``-j 8``) ended SIGNOFF
+OPEN on the two standing rows: 28 checks passed, none failed; DRC clean in
+every deck, the extra decks included (7,238 s), LVS 27 of 27, ``slack`` 57
+of 57 (setup +0.112 ns in ``func`` and ``bist`` at the slow corner, hold
++0.072 ns at the fast), ``mutants``, ``coverage``, ``bench`` and
+``gatesim`` passed on the patched RTL and the ECO's netlists. After it,
+``check-em`` passed with a worst ratio of 0.654 on the same VSS Metal1
+segment as release 1.1, ``ir-em-report`` wrote ``doc/ir_em_report.rst``
+(static drop 0.551% on VDD and 0.390% on VSS, as in release 1.1) and its
+bad case failed as it must. ``make signoff`` exited 0 after 154 minutes;
+the 134 minutes from the sign-off command's start include the release run
+beside it.

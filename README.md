@@ -12,7 +12,9 @@ ten SRAM macros, and about 31,000 logic cells.
 ![Routed chip](runs/route_1.1.png)
 
 Release 1.1 as routed (commit eaf0fb6, release build; drawn by
-`flow/picture.py` from its `final.def`), 2,900 um square: rate and
+`flow/picture.py` from its `final.def`), 2,900 um square; release 1.2
+changes only the wires of nine nets near (1,230, 1,245) um, too small to
+show at this scale: rate and
 parameter macros in the west and east strips, the calendar macros at the
 top of the east strip, the monitor in the northeast corner, and the logic
 (red) around the central band.
@@ -37,7 +39,7 @@ one register input whose function changed (the D input of
 `u_mem_bist.background`), builds the new logic from two spare cells of
 cluster `spare_07` (an inverter and a mux, 136 to 141 um from the logic
 they join), and routes only the nine nets that change, on Metal1 to
-Metal4, while every other wire stands as it is. It takes 5 to 6 minutes.
+Metal4, while every other wire stands as it is. It takes 5 to 7 minutes.
 No cell is added, removed, moved or resized. Sign-off's own configuration
 for the ECO, `signoff/abr_chip_eco.toml`, holds the layout to the base in
 its `[frozen]` table: base layers, placement, clock tree, ports, pins and
@@ -50,21 +52,35 @@ row F9; `check-views` compares them with a timing made the same way), and
 two writes of the GDS give the same bytes (F11; KLayout's header dates
 are written as zero).
 
-State: the release run release-4 (`scripts/release_run.sh`, clean clone of
-494ec77, empty build folder, the command's release run beside it) is the
-first clean `make signoff` of the ECO. The figures below the table come
-from the ECO build in `build/eco` of the working tree at b9d513f (runs
-so-eco-5 and record-4), which release-4 rebuilds.
+Release 1.2 is commit 0d8139c, recorded in
+[runs/release_1.2.rst](runs/release_1.2.rst) (run release-5): `make
+signoff` from a clean clone of that commit with an empty build folder took
+154 minutes (sources and synthesis 1, base 0, metal-only ECO 8, final
+database, GDS and views 11, sign-off and own checks 135), within the 300
+allowed. Its sign-off run signoff-12 ended SIGNOFF OPEN on the two
+standing rows below: 28 checks passed, none failed, `frozen` 13 of 13
+(base layers, placement, clock tree, ports, pins, outline, and the wires
+of Via4 and above as in release 1.1), `equiv` and `rtl` against the
+patched RTL, DRC clean in every deck (7,238 s), LVS 27 of 27. Every own
+check passed with its bad cases. The command's release run beside it
+(release-check-5, 64 minutes) ended SIGNOFF FAIL on those two rows alone,
+as a release run does on any open row; its other 28 checks passed,
+`record` 25 of 25. Commits after 0d8139c change records and documents
+only.
 
-| Figure | Release 1.1 (signoff-11b) | Release 1.2 ECO build (so-eco-5, record-4) |
+| Figure | Release 1.1 (signoff-11b) | Release 1.2 (0d8139c, signoff-12) |
 |---|---|---|
-| Worst setup slack, slow | +0.125 ns | +0.112 ns (`expect_pipe[2]` to `bist_fail[3]`, 13 ps slower) |
+| Worst setup slack, slow (`func`, `bist`) | +0.125 ns | +0.112 ns (`expect_pipe[2]` to `bist_fail[3]`, 13 ps slower) |
 | Worst hold slack, fast | +0.072 ns | +0.072 ns |
+| `background` to the macros' `A_BIST_DIN`, slow | +0.449 ns | +0.439 ns |
 | Power on the line-full window, slow | 55.597 mW | 55.597 mW |
+| Static drop, worst rail | 0.551% | 0.551% |
+| Worst electromigration ratio (bar 1.0) | 0.654 | 0.654 (VSS Metal1, the same segment) |
 | Wire | 4.52052 m | 4.52124 m |
-| Cells added, removed, moved, resized | | 0, 0, 0, 0 (`frozen`, 13 of 13 items) |
-| `equiv`, `rtl` against the patched RTL | | pass, pass |
-| GDS layers changed | | 10 of 59: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 |
+| Cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; 9 (`frozen`, `goals`) |
+| GDS layers changed against release 1.1 | | 10 of 59: Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 (seven masks; `compare-gds`) |
+| GDS SHA-256, two writes | | 7769b328..., the same both times (`gds-repeat`) |
+| Memory BIST with one macro writing on a read | missed (`bist-escape-base`) | the macro alone flagged (`bist-escape`) |
 
 ## Release 1.1
 
@@ -182,10 +198,11 @@ changes a stage of the build read; eaf0fb6 differs from it in records and
 
 ## What is done and what is open
 
-Release 1.1 (commit eaf0fb6) is made and recorded
-([runs/release_1.1.rst](runs/release_1.1.rst)), as release 1.0 (38fb1be)
-was before it ([runs/release_1.0.rst](runs/release_1.0.rst)). Neither is
-signed off: the sign-off command's verdict on each is SIGNOFF OPEN on the
+Release 1.2 (commit 0d8139c), a metal-only ECO on release 1.1, is made
+and recorded ([runs/release_1.2.rst](runs/release_1.2.rst)), as were
+release 1.1 (eaf0fb6, [runs/release_1.1.rst](runs/release_1.1.rst)) and
+release 1.0 (38fb1be, [runs/release_1.0.rst](runs/release_1.0.rst)). None
+is signed off: the sign-off command's verdict on each is SIGNOFF OPEN on the
 two open rows below, and a release run fails on those rows while they
 stand. Every other check of the command and every own check passed on
 each release build.
@@ -267,10 +284,6 @@ Open:
   database, 590 hold buffers sized by estimate, 1,514 nets rerouted, two
   timing rounds) is the cause; it belongs to the next rebuild of the base
   and is not mended in 1.2, which rebuilds none of the base's stages.
-- The clean release run of release 1.2 (release-4, see above) and the
-  command's release run beside it: their verdicts go into
-  [runs/release_1.2.rst](runs/release_1.2.rst) when they end.
-
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and

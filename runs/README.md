@@ -118,3 +118,6 @@ of each run are in this folder.
 | ci-13a | clean clone of 494ec77, empty HOME | `.ci/run` failed in `check-em-bad`: `check_em.py` could not follow the configuration's include list (fixed in 57ccab4) | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | release-4 | clean clone of 494ec77, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: synthesis, base, ECO (6 minutes), final, GDS and views in 20 minutes; stopped 10 minutes into sign-off, after `xcheck-final` failed on a doubled RTL path in the own checks' recursive make, which every check behind the final database shares (fixed in 0d8139c); `scan-shift`, its bad case and `xcheck` had passed | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | ci-13b | clean clone of 6af6e7f, empty HOME | `.ci/run`, passed in 1,492 s | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| release-5 | clean clone of 0d8139c, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: `make signoff` exit 0 in 154 minutes (synthesis 1, ECO 8, final and GDS 10, views 1, sign-off and own checks 135); every own check and bad case passed | +0.112 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| signoff-12 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml -j 8` from `make signoff`: SIGNOFF OPEN, 28 passed, `electrical` and `routing` open on the two standing rows; `frozen` 13 of 13, DRC 7,238 s, `check-em` 0.654 | +0.112 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.2.rst](release_1.2.rst) |
+| release-check-5 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml --release -j 6` beside signoff-12, 64 minutes: SIGNOFF FAIL on the two standing rows alone; 28 passed, `record` 25 of 25 | | | | | | | [release_1.2.rst](release_1.2.rst) |
