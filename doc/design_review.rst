@@ -256,7 +256,7 @@ found during the work.
        so its stages still add up to about 470 minutes.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
-       stage minutes of release-4 (``runs/release_1.2.rst``)
+       stage minutes of release-5 (``runs/release_1.2.rst``)
    * - F9
      - The hand-off Liberty views are written under the functional SDC,
        whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock
@@ -270,7 +270,7 @@ found during the work.
      - vdrv-1 (``runs/release_1.1.rst``); views-1 on release 1.1's layout
        (``runs/release_1.2.rst``): the old views fail 446 of 462 values
        of the new comparison, the new ones pass within 1 ps but
-       ``rx_clav``; ``check-views`` and ``check-views-bad`` in release-4
+       ``rx_clav``; ``check-views`` and ``check-views-bad`` in release-5
    * - F10
      - Memory BIST drove, on every read, the value that the read expects
        onto the macros' data inputs. A macro whose BIST write enable is
@@ -285,7 +285,7 @@ found during the work.
        512x32 macro's pins, on release 1.1's RTL bench and netlist: BIST
        flags nothing) and ``make bist-escape`` (on the ECO's RTL and
        netlist: that macro alone is flagged), runs bist-escape-1 and
-       release-4 (``runs/release_1.2.rst``)
+       release-5 (``runs/release_1.2.rst``)
    * - F11
      - Two writes of the GDS from the same ``final.def`` gave different
        bytes (release-3c and release-3e of release 1.1), so a rebuild
@@ -294,4 +294,4 @@ found during the work.
      - KLayout stamped the library and each of the 415 cell headers with
        the time of writing; ``flow/gds.py`` writes zero dates.
      - gds-bytes-1 (two writes of release 1.1's layout, one SHA-256) and
-       ``make gds-repeat`` in release-4 (``runs/release_1.2.rst``)
+       ``make gds-repeat`` in release-5 (``runs/release_1.2.rst``)
