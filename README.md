@@ -73,6 +73,8 @@ only.
 | Worst setup slack, slow (`func`, `bist`) | +0.125 ns | +0.112 ns (`expect_pipe[2]` to `bist_fail[3]`, 13 ps slower) |
 | Worst hold slack, fast | +0.072 ns | +0.072 ns |
 | `background` to the macros' `A_BIST_DIN`, slow | +0.449 ns | +0.439 ns |
+| Mutants caught (all, control) | 96.7%, 100% (survivor 12) | 100%, 100% |
+| Line and branch coverage | 99.5%, 98.65% | 99.5%, 98.65% |
 | Power on the line-full window, slow | 55.597 mW | 55.597 mW |
 | Static drop, worst rail | 0.551% | 0.551% |
 | Worst electromigration ratio (bar 1.0) | 0.654 | 0.654 (VSS Metal1, the same segment) |
@@ -333,10 +335,12 @@ Weaknesses written down, not open rows:
   `u_core.rate_wdata[79]` (196.2 of 200.47 on Metal3). Release 1.0's
   three nets (200.07 to 200.53) do not come back; 220 may stand, 200 is
   the limit, and sign-off's `antenna` check passes all of them.
-- Sign-off's mutant group counts one survivor, an inverted BIST write
-  enable of `CAL_HEAD`. Its effect never reaches the chip's pins, and the
-  top-level bench may not look inside the design. The unit bench catches
-  it at the macro's BIST pins (`make unit-bad`), see
+- Sign-off's mutant group counted one survivor on release 1.1, an
+  inverted BIST write enable of `CAL_HEAD`, whose effect never reached the
+  chip's pins. On release 1.2 the bench catches it, since BIST now flags
+  that macro: 30 of 30 and 20 of 20 caught (signoff-12). A mutant that
+  undid the complement itself would survive, since the top-level bench may
+  not hold a macro's pins; only `bist-escape` catches that, see
   [doc/verification.rst](doc/verification.rst).
 - The worst electromigration ratio of release 1.1 is 0.654 on the
   line-full window (release 1.0: 0.568 over the whole run, 0.584 on the
