@@ -39,7 +39,7 @@ one register input whose function changed (the D input of
 `u_mem_bist.background`), builds the new logic from two spare cells of
 cluster `spare_07` (an inverter and a mux, 136 to 141 um from the logic
 they join), and routes only the nine nets that change, on Metal1 to
-Metal4, while every other wire stands as it is. It takes 5 to 7 minutes.
+Metal4, while every other wire stands as it is. It takes 5 to 8 minutes.
 No cell is added, removed, moved or resized. Sign-off's own configuration
 for the ECO, `signoff/abr_chip_eco.toml`, holds the layout to the base in
 its `[frozen]` table: base layers, placement, clock tree, ports, pins and
