@@ -414,8 +414,8 @@ copy), the flow through placement of the base (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply pin), the floorplan and scan check with its
 two bad cases, and `signoff run --early` on the placed database. CI took
-25 minutes (1,492 s) in a clean clone of 6af6e7f with an empty HOME (run
-ci-13b).
+22 minutes (1,290 s) in a clean clone of 833de6a with an empty HOME (run
+ci-13c).
 
 `make signoff` builds release 1.2 from a clean checkout in `build/eco`:
 the patched copy of the sources, their synthesis, the base DEF, the

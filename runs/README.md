@@ -121,3 +121,4 @@ of each run are in this folder.
 | release-5 | clean clone of 0d8139c, empty build folder | `scripts/release_run.sh` with `BESIDE=1`: `make signoff` exit 0 in 154 minutes (synthesis 1, ECO 8, final and GDS 10, views 1, sign-off and own checks 135); every own check and bad case passed | +0.112 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.2.rst](release_1.2.rst) |
 | signoff-12 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml -j 8` from `make signoff`: SIGNOFF OPEN, 28 passed, `electrical` and `routing` open on the two standing rows; `frozen` 13 of 13, DRC 7,238 s, `check-em` 0.654 | +0.112 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.2.rst](release_1.2.rst) |
 | release-check-5 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml --release -j 6` beside signoff-12, 64 minutes: SIGNOFF FAIL on the two standing rows alone; 28 passed, `record` 25 of 25 | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| ci-13c | clean clone of 833de6a, empty HOME | `.ci/run`, passed in 1,290 s | | | | | | | [release_1.2.rst](release_1.2.rst) |
