@@ -18,6 +18,14 @@ sed '/^module sg13g2_IOPadIn /,/^endmodule/ s/^\tinout pad;/\tinput pad;/' \
 mapfile -t design_files < <(jq -r '.files[]' design.json)
 mapfile -t bench_files < <(jq -r '.bench.files[]' design.json)
 top=$(jq -r '.bench.top' design.json)
+
+# Add the fault case named in BENCH_CASE. The case binds itself into the
+# bench and stays idle unless its plusarg is given.
+if [ -n "${BENCH_CASE:-}" ]; then
+  [ -f "$BENCH_CASE" ] || { echo "bench: no case file $BENCH_CASE"; exit 1; }
+  bench_files+=("$BENCH_CASE")
+  echo "bench: case $BENCH_CASE"
+fi
 period=$(jq -r '.clocks[0].period_ns' design.json)
 cell_models=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 

@@ -1894,12 +1894,25 @@ module abr_tb;
   endtask
 
   // memory BIST
+  function automatic string bist_macro_name(input int index);
+    string names[10] = '{"u_rate0", "u_rate1", "u_rate2", "u_rate3", "u_param0", "u_param1", "u_param2", "u_param3",
+                         "u_cal_head", "u_cal_tail"};
+    return names[index];
+  endfunction
+
   task automatic run_bist();
     logic [31:0] data;
     logic [21:0] param;
+    logic [9:0] fail_mask;
+    string flagged;
     int earlier;
     real released;
     real deadline;
+
+    // A fault case names the macros that BIST must flag
+    fail_mask = '0;
+    if ($value$plusargs("bist_fail_mask=%h", fail_mask))
+      $display("INFO bist: expecting fail flags 0x%03h", fail_mask);
 
     param = fill_param(3'd2, 4'd1, 4'd1, 3'd0, 8'd8);
     set_control(1'b1, 1'b1, 1'b1);
@@ -1937,8 +1950,13 @@ module abr_tb;
     end while (!data[16] && $realtime < deadline);
     $display("INFO bist: BIST_RESULT 0x%08h read %0.0f core cycles after the reset", data,
              ($realtime - released) / core_period);
-    expect_equal("BIST_RESULT within 200,000 core cycles", data, 32'h0001_0000);
-    expect_reg(REG_STATUS, 32'h6, 32'hE);
+    flagged = "";
+    for (int index = 0; index < 10; index++) begin
+      if (data[index]) flagged = {flagged, " ", bist_macro_name(index)};
+    end
+    $display("INFO bist: flagged macros:%s", flagged == "" ? " none" : flagged);
+    expect_equal("BIST_RESULT within 200,000 core cycles", data, {15'h0, 1'b1, 6'h0, fail_mask});
+    expect_reg(REG_STATUS, fail_mask != '0 ? 32'hE : 32'h6, 32'hE);
 
     // leave BIST and run traffic again
     $display("INFO bist: leaving BIST through a core reset");
