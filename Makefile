@@ -11,22 +11,8 @@ STAMPS := $(FLOW_BUILD)/stamps
 REPORTS := $(FLOW_BUILD)/reports
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES ?= $(DESIGN_FILES)
-
-# Release 1.2 is a metal-only ECO on the release 1.1 layout, built in its own folder from a patched copy of the sources
-# The sources keep release 1.1's RTL and tests, so that the full flow rebuilds the base; eco/*.patch holds the ECO's changes.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-BASE_DEF_XZ := eco/base/abr_chip_1.1.def.xz
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-SOURCE_ROOT := $(ECO_SRC)
-RTL_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-SIGNOFF_CONFIG ?= signoff/abr_chip_eco.toml
-else
-SOURCE_ROOT := .
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG ?= signoff/abr_chip.toml
-endif
 export RTL_FILES
 
 SDC_FILES := sdc/abr_chip.sdc sdc/scan_chains.sdc sdc/func.sdc sdc/shift.sdc sdc/bist.sdc
@@ -96,10 +82,8 @@ $(STAMPS)/route.sha: $(FLOW_BUILD)/grt.odb FORCE
 $(STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(STAMPS)/widen.sha: $(FLOW_BUILD)/eco.odb FORCE
 	$(call stamp,$(WIDEN_INPUTS))
-endif
 
 $(STAMPS)/final.sha: $(FLOW_BUILD)/widen.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -149,37 +133,10 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco.log; exit 1)
 	@grep -h "^eco:" $(FLOW_BUILD)/eco.log
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(FLOW_BUILD)/widen.odb: $(STAMPS)/widen.sha
 	@echo "widen: openroad"
 	openroad -no_init -exit flow/widen.tcl > $(FLOW_BUILD)/widen.log 2>&1 || (tail -30 $(FLOW_BUILD)/widen.log; exit 1)
 	@grep -h "^widen:" $(FLOW_BUILD)/widen.log
-else
-# Metal-only ECO: the base layout, and the rewired and rerouted database
-METAL_ECO_INPUTS := flow/metal_eco.tcl flow/eco_session.tcl flow/eco_patch.py flow/eco_def.py flow/widen.py flow/widen_session.tcl \
-    flow/blockages.tcl $(SETTINGS) $(FLOW_BUILD)/base.def $(FLOW_BUILD)/synth.v
-
-$(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_SRC)/design.json
-	@test -f $@
-
-$(STAMPS)/synth.sha: $(ECO_SRC)/design.json
-
-# The base DEF must be the one whose SHA-256 eco/base/abr_chip_1.1.def.sha256 gives
-$(FLOW_BUILD)/base.def: $(BASE_DEF_XZ) eco/base/abr_chip_1.1.def.sha256
-	@mkdir -p $(FLOW_BUILD)
-	xz -dc $(BASE_DEF_XZ) > $@.new
-	@if [ "$$(sha256sum < $@.new | cut -d' ' -f1)" != "$$(cut -d' ' -f1 eco/base/abr_chip_1.1.def.sha256)" ]; then \
-	    echo "base: FAIL, $(BASE_DEF_XZ) does not give the DEF of eco/base/abr_chip_1.1.def.sha256"; rm -f $@.new; exit 1; fi
-	mv $@.new $@
-
-$(STAMPS)/metal_eco.sha: $(FLOW_BUILD)/base.def $(FLOW_BUILD)/synth.v FORCE
-	$(call stamp,$(METAL_ECO_INPUTS))
-
-$(FLOW_BUILD)/widen.odb: $(STAMPS)/metal_eco.sha
-	@echo "metal_eco: openroad"
-	openroad -no_init -exit flow/metal_eco.tcl > $(FLOW_BUILD)/metal_eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/metal_eco.log; exit 1)
-	@grep -h "^metal_eco:\|^eco_patch: spare:" $(FLOW_BUILD)/metal_eco.log
-endif
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sha
 	@echo "final: openroad"
@@ -189,19 +146,6 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sha
 	@rm -f $(FLOW_BUILD)/commit
 	@if git rev-parse --verify -q HEAD > /dev/null 2>&1; then \
 	    echo "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo -dirty)" > $(FLOW_BUILD)/commit; cat $(FLOW_BUILD)/commit; fi
-
-# Patched copy of the sources for the metal-only ECO, made again when a source or patch changes
-ECO_SOURCES := $(sort $(wildcard eco/*.patch) $(shell find rtl tb model scripts tests -type f -not -path '*/__pycache__/*') design.json)
-
-$(ECO_BUILD)/stamps/source.sha: FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$(ECO_SOURCES))
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/source.sha
-	bash scripts/eco_source.sh $(ECO_SRC) all
-
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/design.json
 
 # GDS: seal ring, stream with the kit's cell layouts, and fill
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -224,62 +168,8 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD))
 	@echo "gds: sha256 $$(sha256sum $(FLOW_BUILD)/final.gds | cut -d' ' -f1)"
 
-# The ECO's base layout, written once from the release 1.1 database: make eco-base BASE_ODB=PATH/final.odb
-# OpenROAD writes the partial placement blockages as SOFT + PARTIAL, which its own DEF reader refuses, so the SOFT flag is dropped; the final stage makes them soft again.
-.PHONY: eco-base
-eco-base:
-	@test -f "$(BASE_ODB)" || { echo "eco-base: FAIL, BASE_ODB must name the release 1.1 final.odb"; exit 1; }
-	@mkdir -p $(ECO_BUILD)
-	BASE_ODB=$(BASE_ODB) BASE_DEF=$(ECO_BUILD)/base_written.def openroad -no_init -exit flow/eco_base.tcl > $(ECO_BUILD)/eco_base.log 2>&1
-	sed 's/+ SOFT + PARTIAL/+ PARTIAL/' $(ECO_BUILD)/base_written.def > $(ECO_BUILD)/base_clean.def
-	xz -9e -T4 -c $(ECO_BUILD)/base_clean.def > $(BASE_DEF_XZ)
-	sha256sum < $(ECO_BUILD)/base_clean.def | sed 's/-$$/abr_chip_1.1.def/' > eco/base/abr_chip_1.1.def.sha256
-	@echo "eco-base: $(BASE_ODB) $$(sha256sum < $(BASE_ODB) | cut -c1-16), DEF $$(cut -c1-16 eco/base/abr_chip_1.1.def.sha256)"
-
-# The release 1.1 layout streamed by the same script, for the layer comparison with the ECO's
-BASE_GDS := $(ECO_BUILD)/base_gds/final.gds
-
-$(BASE_GDS): $(ECO_BUILD)/base.def flow/gds.py flow/fill.py $(SETTINGS) views/pvt_monitor.lef
-	$(call write_gds,$(ECO_BUILD)/base.def,$(dir $(BASE_GDS)))
-
-# Layer comparison of the ECO's layout with the released one
-# A metal-only ECO must leave the layers below Metal1, the pad openings and the seal ring as released.
-BASE_LAYERS := Activ,GatPoly,PolyRes,Cont,NWell,PWell,nBuLay,nSD,pSD,ThickGateOx,SalBlock,Passiv,dfpad,EdgeSeal
-GDS_CASES := $(CHECKS)/gds_cases
-
-.PHONY: compare-gds compare-gds-bad gds-repeat
-
-compare-gds: $(BASE_GDS) $(ECO_BUILD)/final.gds
-	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) scripts/compare_gds.py $(BASE_GDS) $(ECO_BUILD)/final.gds --report $(CHECKS)/compare_gds.txt \
-	    --expect-unchanged $(BASE_LAYERS)
-
-# The comparison must find no change in the released layout against itself, Metal3 alone after one wire is moved,
-# the via's own layers after one Via2 is deleted, and must stop on a file cut short
-compare-gds-bad: $(BASE_GDS)
-	@rm -rf $(GDS_CASES) && mkdir -p $(GDS_CASES)
-	$(PYTHON_EXE) tests/cases/gds_moved_metal3.py $(BASE_GDS) $(GDS_CASES)/moved_metal3.gds
-	$(PYTHON_EXE) tests/cases/gds_deleted_via.py $(BASE_GDS) $(GDS_CASES)/deleted_via.gds
-	head -c 1000000 $(BASE_GDS) > $(GDS_CASES)/cut_short.gds
-	@for entry in "same:0:all [0-9]* layers identical" \
-	    "moved_metal3:1:1 of [0-9]* layers changed: Metal3 drawing 30/0$$" \
-	    "deleted_via:1:3 of [0-9]* layers changed: Metal2 drawing 10/0, Via2 drawing 29/0, Metal3 drawing 30/0$$" \
-	    "cut_short:2:FAIL cannot read .*cut_short.gds"; do \
-	    name=$${entry%%:*}; rest=$${entry#*:}; status=$${rest%%:*}; expected=$${rest#*:}; \
-	    if [ $$name = same ]; then copy=$(BASE_GDS); else copy=$(GDS_CASES)/$$name.gds; fi; \
-	    echo "compare-gds-bad: $$name, expecting exit $$status"; \
-	    got=0; $(PYTHON_EXE) scripts/compare_gds.py $(BASE_GDS) $$copy --expect-unchanged Metal3.drawing \
-	        --report $(GDS_CASES)/$$name.txt > $(GDS_CASES)/$$name.log 2>&1 || got=$$?; \
-	    if [ $$got = $$status ] && grep -q "^compare_gds: $$expected" $(GDS_CASES)/$$name.log; then \
-	        grep "^compare_gds: $$expected" $(GDS_CASES)/$$name.log; \
-	        echo "compare-gds-bad: PASS, $$name"; \
-	    else \
-	        tail -3 $(GDS_CASES)/$$name.log; \
-	        echo "compare-gds-bad: FAIL, $$name gave exit $$got"; exit 1; \
-	    fi; \
-	done
-
 # A second write of the GDS from the same DEF must give the same bytes
+.PHONY: gds-repeat
 gds-repeat: $(FLOW_BUILD)/final.gds
 	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/gds_repeat)
 	@first=$$(sha256sum < $(FLOW_BUILD)/final.gds | cut -d' ' -f1); second=$$(sha256sum < $(FLOW_BUILD)/gds_repeat/final.gds | cut -d' ' -f1); \
@@ -364,12 +254,12 @@ ir-em-report-bad:
 BIST_BUILD := $(CURDIR)/build/bist_final
 
 bist-final: $(FLOW_BUILD)/final.v
-	BIST_BUILD=$(BIST_BUILD) bash $(SOURCE_ROOT)/scripts/bist_final.sh $(abspath $(FLOW_BUILD))/final.v
+	BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(abspath $(FLOW_BUILD))/final.v
 
 # With one read data bit of PARAM2 stuck, that macro alone must fail
 bist-final-bad: $(FLOW_BUILD)/final.v
 	@echo "bist-final-bad: expecting PARAM2 to fail"
-	@if BIST_BUILD=$(BIST_BUILD) bash $(SOURCE_ROOT)/scripts/bist_final.sh $(abspath $(FLOW_BUILD))/final.v +bist_case \
+	@if BIST_BUILD=$(BIST_BUILD) bash scripts/bist_final.sh $(abspath $(FLOW_BUILD))/final.v +bist_case \
 	    > $(BIST_BUILD)_bad.log 2>&1; then \
 	    echo "bist-final-bad: FAIL, the stuck bit passed"; exit 1; \
 	elif grep -q -E "^bist_final: u_param2 .* FAIL, read data differs" $(BIST_BUILD)_bad.log && \
@@ -382,18 +272,10 @@ bist-final-bad: $(FLOW_BUILD)/final.v
 	fi
 
 # Memory BIST with one macro's BIST write enable held active through the march (u_rate1, then u_cal_tail), on the RTL bench and the final netlist
-# On release 1.1's RTL and netlist BIST must miss the fault in every case (bist-escape-base); on the ECO's it must flag that macro and no other (bist-escape).
-BASE_SRC := $(ECO_BUILD)/base_src
-
-$(BASE_SRC)/design.json: $(ECO_BUILD)/stamps/source.sha
-	bash scripts/eco_source.sh $(BASE_SRC) tests
-
-.PHONY: bist-escape bist-escape-base
-bist-escape: $(ECO_SRC)/design.json $(ECO_BUILD)/final.odb
-	BIST_ESCAPE_BUILD=$(CURDIR)/build/bist_escape/eco bash scripts/bist_write_on_read.sh eco $(ECO_SRC) $(ECO_BUILD)/final.v
-
-bist-escape-base: $(BASE_SRC)/design.json $(ECO_BUILD)/widen.odb
-	BIST_ESCAPE_BUILD=$(CURDIR)/build/bist_escape/base bash scripts/bist_write_on_read.sh base $(BASE_SRC) $(ECO_BUILD)/eco/base.v
+# BIST must flag that macro and no other.
+.PHONY: bist-escape
+bist-escape: $(FLOW_BUILD)/final.odb
+	BIST_ESCAPE_BUILD=$(CURDIR)/build/bist_escape bash scripts/bist_write_on_read.sh eco . $(FLOW_BUILD)/final.v
 
 # Port timing of the final layout without the board driver, one session a corner, that check-views holds the models to
 VIEW_TIMING := $(FLOW_BUILD)/views_timing
@@ -568,6 +450,8 @@ check-spares-bad: $(FLOW_BUILD)/final.odb
 	        tail -5 $(FLOW_BUILD)/check_spares_used_bad.log; \
 	        echo "check-spares-bad: FAIL, the check failed for another reason"; exit 1; \
 	    fi; \
+	else \
+	    echo "check-spares-bad: the used-spare case needs a metal-only ECO's $(REPORTS)/eco_patch.txt, which this build has not, so it was not run"; \
 	fi
 
 # The check must fail on a TopMetal1 wire drawn on a clock net
@@ -588,7 +472,7 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The check must reject a turned macro and a cut scan chain
-FLOORPLAN_BAD_CASES := turned_macro:FAIL.turned.macros cut_chain:FAIL.chain.3
+FLOORPLAN_BAD_CASES := turned_macro:FAIL.turned.macros cut_chain:FAIL.chain.3 monitor_short:FAIL.monitor.is.426.0
 
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	@for entry in $(FLOORPLAN_BAD_CASES); do \
@@ -606,23 +490,47 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	    fi; \
 	done
 
+# SPI inputs timed from the falling edge of spi_sck, in the functional and BIST modes
+.PHONY: check-spi-budget check-spi-budget-bad
+check-spi-budget: $(FLOW_BUILD)/place.odb
+	for mode in func bist; do \
+	    CHECK_MODE=$$mode openroad -no_init -exit scripts/check_spi_budget.tcl 2>&1 | grep "^check_spi_budget:"; \
+	done
+
+# The check must fail on constraints that launch the SPI inputs on the rising edge
+SPI_BAD := build/spi_budget_bad
+check-spi-budget-bad: $(FLOW_BUILD)/place.odb
+	@echo "check-spi-budget-bad: expecting both inputs to fail"
+	@rm -rf $(SPI_BAD) && mkdir -p $(SPI_BAD)
+	@sed -f tests/cases/spi_rise_edge.sed sdc/abr_chip.sdc > $(SPI_BAD)/abr_chip.sdc
+	@cmp -s sdc/abr_chip.sdc $(SPI_BAD)/abr_chip.sdc && { echo "check-spi-budget-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@if SPI_SDC_DIR=$(SPI_BAD) openroad -no_init -exit scripts/check_spi_budget.tcl > $(SPI_BAD)/run.log 2>&1; then \
+	    echo "check-spi-budget-bad: FAIL, the rising-edge constraints passed"; exit 1; \
+	elif [ $$(grep -c "^check_spi_budget: FAIL spi_[a-z_]*: launched by the rise edge at 0.000 ns" $(SPI_BAD)/run.log) = 2 ]; then \
+	    grep "^check_spi_budget: FAIL" $(SPI_BAD)/run.log; \
+	    echo "check-spi-budget-bad: PASS, the rising-edge constraints were rejected"; \
+	else \
+	    tail -5 $(SPI_BAD)/run.log; \
+	    echo "check-spi-budget-bad: FAIL, the check failed for another reason"; exit 1; \
+	fi
+
 bench:
-	bash $(SOURCE_ROOT)/scripts/bench.sh
+	bash scripts/bench.sh
 
 # Four-state simulation after reset, and its broken copies of the RTL
 xcheck:
-	bash $(SOURCE_ROOT)/scripts/xcheck.sh
+	bash scripts/xcheck.sh
 
 xcheck-bad:
-	bash $(SOURCE_ROOT)/scripts/xcheck.sh --bad
+	bash scripts/xcheck.sh --bad
 
 # The bench must fail when the transmit port leaves its reset at wrong idle levels
 bench-bad:
 	@echo "bench-bad: expecting a failure"
 	@rm -rf build/bench_bad && mkdir -p build/bench_bad
-	@cp -r $(addprefix $(SOURCE_ROOT)/,rtl tb model scripts design.json) build/bench_bad/
+	@cp -r rtl tb model scripts design.json build/bench_bad/
 	@sed -i -f tests/cases/bench_tx_idle_reset.sed build/bench_bad/rtl/utopia_tx.sv
-	@cmp -s $(SOURCE_ROOT)/rtl/utopia_tx.sv build/bench_bad/rtl/utopia_tx.sv && { echo "bench-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@cmp -s rtl/utopia_tx.sv build/bench_bad/rtl/utopia_tx.sv && { echo "bench-bad: FAIL, the case changed nothing"; exit 1; } || true
 	@if bash build/bench_bad/scripts/bench.sh +test=resets > build/bench_bad/run.log 2>&1; then \
 	    echo "bench-bad: FAIL, the bench passed on wrong idle levels"; exit 1; \
 	elif grep -q -E '^ERROR.*(tx_data|tx_addr) is ' build/bench_bad/run.log; then \
@@ -641,9 +549,9 @@ bench-mutants:
 	    copy=build/bench_mutants/$$case_name; \
 	    echo "bench-mutants: $$case_name, expecting the $$run run to fail"; \
 	    rm -rf $$copy && mkdir -p $$copy; \
-	    cp -r $(addprefix $(SOURCE_ROOT)/,rtl tb model scripts design.json) $$copy/; \
+	    cp -r rtl tb model scripts design.json $$copy/; \
 	    for file in $$copy/rtl/*.sv; do sed -i -f tests/cases/$$case_name.sed $$file; done; \
-	    if diff -r -q $(SOURCE_ROOT)/rtl $$copy/rtl > /dev/null; then echo "bench-mutants: FAIL, $$case_name changed nothing"; exit 1; fi; \
+	    if diff -r -q rtl $$copy/rtl > /dev/null; then echo "bench-mutants: FAIL, $$case_name changed nothing"; exit 1; fi; \
 	    if bash $$copy/scripts/bench.sh +test=$$run > $$copy/run.log 2>&1; then \
 	        echo "bench-mutants: FAIL, the bench passed $$case_name"; exit 1; \
 	    elif grep -q -E "^ERROR.*$$expected" $$copy/run.log; then \
@@ -661,7 +569,7 @@ gatesim-bad: $(FLOW_BUILD)/synth.v
 	@sed -f tests/cases/gatesim_tx_enb_reset.sed $(FLOW_BUILD)/synth.v > build/gatesim_bad/synth.v
 	@cmp -s $(FLOW_BUILD)/synth.v build/gatesim_bad/synth.v && { echo "gatesim-bad: FAIL, the case changed nothing"; exit 1; } || true
 	@if BENCH_NETLIST=$(CURDIR)/build/gatesim_bad/synth.v BENCH_BUILD=$(CURDIR)/build/gatesim_bad/bench \
-	    bash $(SOURCE_ROOT)/scripts/bench.sh "+test=resets +stop_at_error" > build/gatesim_bad/run.log 2>&1; then \
+	    bash scripts/bench.sh "+test=resets +stop_at_error" > build/gatesim_bad/run.log 2>&1; then \
 	    echo "gatesim-bad: FAIL, the bench passed a netlist whose tx_enb_n ignores the port reset"; exit 1; \
 	elif grep -q -E '^ERROR.*tx_enb_n is not high' build/gatesim_bad/run.log; then \
 	    grep -m 2 '^ERROR' build/gatesim_bad/run.log; \
@@ -671,21 +579,21 @@ gatesim-bad: $(FLOW_BUILD)/synth.v
 	fi
 
 xcheck-final: $(FLOW_BUILD)/final.odb
-	bash $(SOURCE_ROOT)/scripts/xcheck.sh --netlist $(abspath $(FLOW_BUILD))/final.v
+	bash scripts/xcheck.sh --netlist $(abspath $(FLOW_BUILD))/final.v
 
 lint:
 	bash scripts/lint.sh
 
 unit:
-	bash $(SOURCE_ROOT)/scripts/unit.sh
+	bash scripts/unit.sh
 
 # The unit bench must fail when the BIST write enable of the 512x32 macros is inverted
 unit-bad:
 	@echo "unit-bad: expecting a failure"
 	@rm -rf build/unit_bad && mkdir -p build/unit_bad
-	@cp -r $(addprefix $(SOURCE_ROOT)/,rtl tb scripts) build/unit_bad/
+	@cp -r rtl tb scripts build/unit_bad/
 	@sed -i -f tests/cases/unit_bist_write_enable.sed build/unit_bad/rtl/sram_512x32.sv
-	@cmp -s $(SOURCE_ROOT)/rtl/sram_512x32.sv build/unit_bad/rtl/sram_512x32.sv && { echo "unit-bad: FAIL, the case changed nothing"; exit 1; } || true
+	@cmp -s rtl/sram_512x32.sv build/unit_bad/rtl/sram_512x32.sv && { echo "unit-bad: FAIL, the case changed nothing"; exit 1; } || true
 	@if bash build/unit_bad/scripts/unit.sh bist > build/unit_bad/run.log 2>&1; then \
 	    echo "unit-bad: FAIL, the unit bench passed an inverted BIST write enable"; exit 1; \
 	elif grep -q -E '^ERROR.*u_cal_(head|tail).*BIST access with A_BIST_WEN' build/unit_bad/run.log; then \
@@ -702,22 +610,16 @@ clean-flow:
 SIGNOFF_OUT := build/signoff_runs
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The function checks judge release 1.2's sources, the patched copy; release 1.1's are those of its own commit
-signoff-function: $(ECO_SRC)/design.json
-	signoff run signoff/abr_chip_eco.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(FLOW_BUILD)/place.odb
 	signoff run signoff/abr_chip.toml --early $(FLOW_BUILD)/place.odb -j 8 --out $(SIGNOFF_OUT)/early
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad
+OWN_CHECKS := check-floorplan check-spi-budget check-spi-budget-bad scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad bist-escape gds-repeat
 
-# The ECO's checks add the memory BIST cases of a macro that writes on a read, the layer comparison with release 1.1 and a second GDS write
-# check-floorplan reads the placed database of the full flow, which the ECO does not have; sign-off's frozen check holds every cell to its place in release 1.1, where check-floorplan passed.
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-OWN_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS)) bist-escape bist-escape-base compare-gds compare-gds-bad gds-repeat
-endif
 
 # Own checks that read only the layout and the netlists run beside the sign-off command; the rest read its results afterwards
 OWN_CHECKS_RUN := $(filter check-em ir-em-report ir-em-report-bad,$(OWN_CHECKS))
@@ -733,12 +635,8 @@ define run_own_checks
 	done
 endef
 
-# make signoff builds and signs off release 1.2, the metal-only ECO, in build/eco; make signoff-base does the same for the full flow in build/flow
-signoff:
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SIGNOFF_RUN=build/signoff/abr_chip_eco CHECKS=build/checks_eco signoff-layout
-
-signoff-base:
-	$(MAKE) --no-print-directory signoff-layout
+# make signoff builds the layout from the sources in build/flow and signs it off
+signoff: signoff-layout
 
 signoff-layout: $(FLOW_BUILD)/final.gds views
 	@mkdir -p $(CHECKS)
@@ -752,7 +650,7 @@ signoff-layout: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad check-spi-budget check-spi-budget-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: signoff-base signoff-layout eco-checks bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: signoff-layout bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad

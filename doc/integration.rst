@@ -24,7 +24,9 @@ usually have. The parity pins of UTOPIA are not used.
 Every output pad drives the 10 pF board load of the timing budget. The
 UTOPIA budgets are 9 ns of input delay with 2 ns of hold, and 8 ns of output
 delay, all at the pins against ``port_clk``. The SPI budgets are 40 ns each
-way against ``spi_sck``.
+way. The host drives ``spi_mosi`` and ``spi_cs_n`` at most 40 ns after a
+falling edge of ``spi_sck``, and needs ``spi_miso`` 40 ns before the rising
+edge at which it samples it.
 
 Start-up
 --------

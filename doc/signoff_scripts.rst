@@ -933,6 +933,24 @@ rejects it. On the final database of commit 1f97fe4 the check read 47,785
 signal nets with 847,096 wire shapes and vias and found none above Metal5.
 
 
+SPI input budget
+----------------
+
+The host changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge of
+``spi_sck``, so their 40 ns input delay must count from that edge and leave
+10 ns before the rising edge that samples them. Sign-off times whatever the
+SDC gives, so ``scripts/check_spi_budget.tcl`` reads the placed database
+with the slow corner and the SDC of one mode, reports the latest path from
+each of the two inputs, and fails unless it is launched by the falling edge
+at half the period with at most 40 ns of input delay, and, for
+``spi_mosi``, captured by the next rising edge. It also fails when it finds
+no path or cannot read the report.
+
+You run it with ``make check-spi-budget`` (``func`` and ``bist``). ``make
+check-spi-budget-bad`` takes ``-clock_fall`` out of a copy of the SDC
+(``tests/cases/spi_rise_edge.sed``) and passes only when both inputs fail
+with a launch on the rising edge at 0 ns.
+
 Spare cells
 -----------
 

@@ -59,8 +59,9 @@ if {[llength $monitor] != 1} {
     } else {
         pass "monitor in the northeast corner"
     }
+    # The keep-out may exceed a fifth by up to 0.02 of the core width, which the view's margin for cell area needs
     set ratio [expr {double([$box getDX]) / [$core dx]}]
-    if {abs($ratio - 0.2) > 0.02 || [$box getDX] != [$box getDY]} {
+    if {5 * [$box getDX] < [$core dx] || $ratio > 0.22 || [$box getDX] != [$box getDY]} {
         fail [format "monitor is %.1f x %.1f um, %.3f of the core width" [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}] $ratio]
     } else {
         pass [format "monitor square, %.3f of the core width" $ratio]

@@ -92,8 +92,9 @@ if {$sdc_mode eq "shift"} {
     set spi_input_range {0.0 40.0}
     set spi_output_range {0.0 40.0}
 }
-set_input_delay {*}$spi_outside -min [lindex $spi_input_range 0] $spi_inputs
-set_input_delay {*}$spi_outside -max [lindex $spi_input_range 1] $spi_inputs
+# The host changes spi_mosi and spi_cs_n on the falling edge of spi_sck (mode 0), so their delays count from it
+set_input_delay {*}$spi_outside -clock_fall -min [lindex $spi_input_range 0] $spi_inputs
+set_input_delay {*}$spi_outside -clock_fall -max [lindex $spi_input_range 1] $spi_inputs
 set_output_delay {*}$spi_outside -min [lindex $spi_output_range 0] $spi_outputs
 set_output_delay {*}$spi_outside -max [lindex $spi_output_range 1] $spi_outputs
 
