@@ -129,6 +129,10 @@ module state_access (
   localparam logic [3:0] RATE_ALL = 4'b1111;
   localparam logic [63:0] PARAM_CLEAR_WORD = 64'(REVS_UNLINKED) << PARAM_REVS_LSB;
 
+  // A fill keeps next and revolutions, so that a connection that is in a list
+  // keeps its place there and the list behind it stays whole.
+  localparam logic [5:0] PARAM_FILL = 6'b011110;
+
   // clear and fill
   logic        init_write;
   logic [8:0]  init_addr;
@@ -770,7 +774,7 @@ module state_access (
             param_write[b] <= 1'b1;
             param_addr[b] <= fill_conn[10:2];
             param_wdata[b] <= fill_param_word;
-            param_fields_q[b] <= PARAM_ALL;
+            param_fields_q[b] <= PARAM_FILL;
           end
         end
       end

@@ -95,7 +95,6 @@ module table_init (
     fill_param_word[PARAM_RDF_LSB +: PARAM_RDF_WIDTH] = param_template[FILL_RDF_LSB +: 4];
     fill_param_word[PARAM_CDF_LSB +: PARAM_CDF_WIDTH] = param_template[FILL_CDF_LSB +: 3];
     fill_param_word[PARAM_CRM_LSB +: PARAM_CRM_WIDTH] = param_template[FILL_CRM_LSB +: 8];
-    fill_param_word[PARAM_REVS_LSB +: PARAM_REVS_WIDTH] = REVS_UNLINKED;
   end
 
 endmodule
