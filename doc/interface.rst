@@ -549,20 +549,35 @@ command written while busy is ignored.
 Calendar head and tail words hold one 16-bit entry a slot, at the slot's
 index: bit 15 valid, bits 10..0 the connection.
 
+A connection whose revolutions are not 7 is in a list: the list of a
+calendar slot, the queue of due connections, or the chain of due
+connections that wait for a place in that queue. The slot lists and the
+chain are linked through the next fields.
+
 While ``SCHED_EN`` is 1, a host write of a parameter word leaves the next
 and revolutions fields unchanged, and a host write of a calendar entry is
-ignored. Each host access is atomic against the calendar and the rate
-engine: it reads or writes the word as it stands between two of their
-updates, and whether it comes before or after a concurrent update of the
-same word is free.
+ignored. While ``SCHED_EN`` is 0, a host write of a parameter word replaces
+every field, next and revolutions included. You can build a list by hand
+this way from connections with revolutions of 7 that get no queue-count
+message meanwhile. A write of another next or revolutions value to a
+connection that is in a list cuts the list behind it, so change the other
+fields of such a connection with ``SCHED_EN`` at 1. Each host access is
+atomic against the calendar and the rate engine: it reads or writes the
+word as it stands between two of their updates, and whether it comes before
+or after a concurrent update of the same word is free.
 
 A fill writes every connection from the first to the last: the rate word
-from ``FILL_RATE``, and a parameter word with the template's Nrm, RIF, RDF,
-CDF and CRM, a queue count and unanswered count of zero, revolutions of 7 and
-cells since the last forward RM cell set to the connection number modulo
-Nrm. A fill of a connection that is in a list is allowed only with
-``SCHED_EN`` at 0. ``STATUS.FILL_BUSY`` is set until the fill ends, at most
-4 core cycles a connection.
+from ``FILL_RATE``, and in the parameter word the template's Nrm, RIF, RDF,
+CDF and CRM, a queue count and unanswered count of zero, and cells since
+the last forward RM cell set to the connection number modulo Nrm. The fill
+leaves the next and revolutions fields as they are. A fill of a connection
+that is in a list is allowed only with ``SCHED_EN`` at 0. Such a connection
+keeps its place in its list, and every connection behind it is scheduled as
+before. Its next release unlinks it and sends nothing, because its queue
+count is zero, unless a queue-count message has given it cells in the
+meantime. A queue-count message never links it a second time, because its
+revolutions are not 7. ``STATUS.FILL_BUSY`` is set until the fill ends, at
+most 4 core cycles a connection.
 
 After a core reset the chip clears every table word: rate words to zero,
 parameter words to zero with revolutions of 7, and calendar entries to not

@@ -68,6 +68,9 @@ the fields it owns, and the masks are kept as field enables in flops.
    * - Revolutions
      - Walker, releaser, queue-count agent (only from 7 to 0)
 
+A fill writes every field except next and revolutions. A host write of a
+parameter word writes next and revolutions only while ``sched_en`` is 0.
+
 The revolutions field says where a connection is. A value of 7 means that it
 is in no list and not in the due queue. Any other value means that it is in
 exactly one calendar list, in the due queue or its overflow chain, or in the
@@ -87,9 +90,9 @@ calendar resumes with the next slot when ``sched_en`` returns. Work that was
 started in an active window always finishes. The last list write after
 ``sched_en`` clears is made at most 30 core cycles later, so wait at least
 40 core cycles before you rewrite next or revolutions fields or calendar
-entries. Queue-count links still enter the due queue and its overflow chain
-while scheduling is stopped, so rewrite the next field only of connections
-with revolutions 7.
+entries with host writes. Queue-count links still enter the due queue and
+its overflow chain while scheduling is stopped, so rewrite the next field
+only of connections with revolutions 7.
 
 During slot ``t`` the walker follows the list of slot ``t+1``, and the
 releaser releases the connection at the head of the due queue. The memory
@@ -218,7 +221,7 @@ arrives.
      - Appended to the new list of ``w`` with revolutions 6, so it is
        visited again exactly 7,168 slots later
    * - Revolutions 7
-     - Dropped from the list (left over from a table write)
+     - Dropped from the list (left over from a host table write)
 
 The new list of ``w`` is built in registers apart from the list being walked.
 Each append writes the next and revolutions fields of the previous tail,
@@ -451,6 +454,8 @@ release's own write at cycle 14 is done.
    * - Walker and host write
      - With ``sched_en`` at 1, host writes keep next and revolutions and
        calendar writes are ignored, so they cannot meet.
+   * - Walker and fill
+     - Different fields. The fill keeps next and revolutions.
    * - Backward RM and queue-count update
      - Different fields. Both can be in flight for one connection.
    * - Backward RM or queue-count update and host write or fill
@@ -510,6 +515,14 @@ no connection and waits while a connection has an update or release in
 flight. An empty range (first above last) does nothing. It takes one cycle a
 connection on an idle chip and about 1.4 cycles a connection with the
 calendar and updates running, within the 4 cycles allowed.
+
+The parameter write of a fill masks off the next and revolutions fields. A
+connection that is in a calendar list, the due queue, its overflow chain or
+the holding place of a queue-count link therefore stays there, and the
+list still leads through its next field. Its queue count is zero after the
+fill, so its next release unlinks it, unless a queue-count message has set
+the count again. That message finds revolutions other than 7 and does not
+link it.
 
 Memory BIST
 -----------
