@@ -695,6 +695,19 @@ unit-bad:
 	    tail -5 build/unit_bad/run.log; echo "unit-bad: FAIL, the run stopped for another reason"; exit 1; \
 	fi
 
+# Each reset dropped inside the setup and hold window of a reader in another domain, with the readers' captures split
+split-reset:
+	bash scripts/split_reset.sh
+
+# The split runs must fail on release 1.2's RTL, whose FIFO clear and SPI link reset act at once in both domains
+SPLIT_BAD_COMMIT := 03fcef6
+
+split-reset-bad:
+	@echo "split-reset-bad: expecting a failure in every place on the RTL of $(SPLIT_BAD_COMMIT)"
+	@rm -rf build/split_bad && mkdir -p build/split_bad/src
+	@git archive $(SPLIT_BAD_COMMIT) rtl design.json | tar -x -C build/split_bad/src
+	SPLIT_BUILD=$(CURDIR)/build/split_bad/build bash scripts/split_reset.sh --rtl build/split_bad/src --expect-failure
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -755,4 +768,4 @@ signoff-layout: $(FLOW_BUILD)/final.gds views
 ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 	@echo "ci: all checks passed"
 
-.PHONY: signoff-base signoff-layout eco-checks bench-bad bench-mutants unit-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
+.PHONY: signoff-base signoff-layout eco-checks bench-bad bench-mutants unit-bad split-reset split-reset-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
