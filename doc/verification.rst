@@ -302,6 +302,165 @@ The checker is kept out of the top-level bench, because sign-off requires
 that bench not to reach inside the design, and a bind into the macros
 does.
 
+Reset split captures
+--------------------
+
+A reset of one domain is asserted at no particular time relative to the
+clocks of the others. Where a running domain reads, in several flops, state
+that such a reset clears at once, the reset can arrive inside the setup and
+hold window of one of their edges, and each flop may then take the value
+from before the reset or the one after it. A zero-delay simulation never
+shows such a split. The bench ``split_tb`` in ``tb/`` forces it.
+
+``split_tb`` holds two instances of ``abr_chip`` on the same inputs,
+``dut`` and ``twin``. In each run one reset pin falls 0.1 ns before an edge
+of the reader's clock, and the twin sees that pin 0.2 ns later, 0.1 ns
+after the edge. No other input differs, so a flop that takes a different
+value at that edge in the two instances has an input that the reset
+changed between two edges of its own clock. The bench compares the readers
+below at every edge inside the window. A reader whose unit is held in reset
+in ``dut`` is left out, since it takes its reset value whatever its inputs.
+The plusarg ``+split=MASK`` gives the twin's value, the one taken from the
+inputs as they were before the reset, to the differing readers chosen by
+the bits of the mask, in the order of the table. Every other flop keeps the
+value that it took after the reset. Before the trial both
+instances must agree on every reader and every output pin, and after it
+the twin is stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Readers
+   * - ``rx_dispatch``
+     - core
+     - ``state``, ``fifo_word``
+   * - ``tx_builder``
+     - core
+     - ``writer``, ``token_queued``, ``token_fill``, ``frm_count``
+   * - ``spi_bridge``
+     - core
+     - ``access_valid``, ``access_write``, ``access_addr``,
+       ``access_wdata``
+   * - ``host_regs``
+     - core
+     - The register fields of ``CONTROL``, ``TABLE_INDEX``,
+       ``TABLE_DATA_LO``, ``TABLE_DATA_HI`` and the four fill registers
+   * - ``utopia_tx``
+     - port
+     - ``state``, ``read_word``
+
+Each run sets up connections 100 to 107 at 583,200 cells/s with Nrm 256,
+announces 40 cells on each and waits for the first token cell. After the
+trial the device sends a backlog for every connection (port reset), or sets
+the chip up again after ``INIT_DONE`` (core reset), or reads the registers
+back (SPI reset). It then announces 23 more cells on each connection. The
+run fails if any of these happens:
+
+* a cell waits for 2,000 polls answered 0 on ``rx_clav``, or for 100 us to
+  be sent,
+* no token cell comes within 50 us, or a connection still waits for a
+  token 200 us after the last cells were announced,
+* a token is for a connection that was never set up, or a connection gets
+  more tokens than its cells announced and in backlogs,
+* a transmit cell is cut short, starts without ``tx_soc`` or has a bad
+  CRC-10,
+* ``FILL_RANGE`` reads neither its old value nor the written one, or
+  ``CONTROL``, ``TABLE_INDEX``, ``TABLE_DATA`` or another fill register
+  has changed,
+* 100 slots after the last token, ``tx_builder`` still holds tokens in its
+  buffer (``token_fill``), counts tokens for a cell (``token_queued``) or
+  writes a cell.
+
+``scripts/split_reset.sh`` builds the bench and sweeps each reset over the
+edges of the reader's clock that follow an anchor, one edge a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 44 16
+
+   * - Place
+     - Reset
+     - Unit
+     - Anchor
+     - Edges
+   * - ``rx``
+     - ``port_rst_n``
+     - ``rx_dispatch``
+     - The port edge that takes word 26 of a queue-count cell sent alone
+     - 1 to 10 (core)
+   * - ``tx``
+     - ``core_rst_n``
+     - ``utopia_tx``
+     - The port edge that starts a poll of ``TX_PHY_ADDR``
+     - 1 to 5 (port)
+   * - ``builder``
+     - ``port_rst_n``
+     - ``tx_builder``
+     - The core edge at which 23 tokens wait for a cell
+     - 1 to 4 (core)
+   * - ``spi``
+     - ``spi_rst_n``
+     - ``spi_bridge``, ``host_regs``
+     - The 64th rising edge of ``spi_sck`` in a write of ``FILL_RANGE``
+     - 1 to 8 (core)
+
+Each edge is run once with nothing injected. Where readers differ, it is
+also run with the reset 0.1 ns after the edge and once for each nonzero
+mask. The script prints every run with the number of readers that differ
+and whether a split was injected, and each place's count of splits. It
+passes when every run passes and each place's units took a new value at an
+edge inside the window in one run at least, which shows that the sweep
+reached them. You run it with ``make split-reset``. ``make
+split-reset-bad`` runs it on the RTL of commit 03fcef6 (release 1.2), in
+which each cell FIFO's clear and the SPI link's reset are asserted at once
+in both domains, and passes only if every place fails on a split while
+every run without one passes.
+
+On that RTL ``make split-reset`` took 101 s (21 s to build, 80 s for 47
+runs) and failed. 14 splits were injected, and 7 runs failed, all with a
+split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Place
+     - Split
+     - Errors
+   * - ``rx``
+     - ``fifo_word`` 1, ``state`` IDLE
+     - ``2 receive cells still wait to be sent``, ``rx_clav answered 0 to
+       2000 polls in a row``, then no token for any connection
+   * - ``tx``
+     - ``read_word`` 2, ``state`` IDLE
+     - ``no token cell after the reset``
+   * - ``tx``
+     - ``read_word`` 2, ``state`` SEND, the rest of ``utopia_tx`` as after
+       the reset
+     - ``no token cell after the reset``
+   * - ``builder``
+     - ``writer`` TOKEN_CELL, ``token_queued`` 23
+     - ``token for connection 0, which was never set up``
+   * - ``builder``
+     - ``token_queued`` 0, ``writer`` IDLE
+     - ``tx_builder holds 23 tokens and counts 0 for a cell``
+   * - ``spi``
+     - ``range_first`` written, ``range_last`` not
+     - ``FILL_RANGE reads 0x006b0155, neither its old value 0x006b0064
+       nor the written 0x02aa0155``
+   * - ``spi``
+     - ``range_last`` written, ``range_first`` not
+     - ``FILL_RANGE reads 0x02aa0064``
+
+The other split of ``rx`` (``state`` HEADER_1 with ``fifo_word`` 0)
+passes, as does every split of ``utopia_tx.state`` alone while it polls.
+``make split-reset-bad`` passed in 101 s. The bench reaches inside the
+design, so it stays out of the runs that sign-off judges, and neither
+target is part of ``make ci``.
+
 Bad cases and mutants
 ---------------------
 
@@ -336,6 +495,11 @@ one run or test and passes only if it fails with the error given here.
      - ``bench_fill_lost``
      - The fill is granted beside a queue-count message in the same bank
      - ``queues``: ``parameter word ... after the fill``
+   * - ``split-reset-bad``
+     - Commit 03fcef6
+     - Release 1.2's RTL, taken from git
+     - Every place of ``split_reset.sh``: a run with a split fails, and
+       every run without one passes
    * - ``gatesim-bad``
      - ``gatesim_tx_enb_reset``
      - ``RESET_B`` of the ``tx_enb_n`` flop tied high in
@@ -452,6 +616,13 @@ written while busy cannot be seen over SPI, since an access ends within 64
 core cycles and a frame takes 6.7 us. The monitor's codes are checked
 against the behavioural model only, and its conversion time only with the
 core clock slowed. The scan chains are left to their own simulation.
+
+The split runs choose between whole registers, so a register whose own
+bits split, or a reset that reaches the flops of one unit at different
+times (an address cleared while its valid bit is not), is not forced. Only
+the readers in the table are split, and only at the anchors swept. A
+core reset during an SPI read, which ``spi_slave`` takes from
+``ack_rdata``, has no place.
 
 Up to release 1.1, memory BIST could not show a macro whose BIST write
 enable is inverted (mutant 12) or stuck active, and nothing of it reached

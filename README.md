@@ -442,6 +442,8 @@ BASE_ODB=PATH` writes the committed base again from release 1.1's
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `widen` (the clock-width stage), `final`, `gds` (see
 [doc/spec/floorplan.rst](doc/spec/floorplan.rst)), and `bench` (the testbench alone), `unit` and its bad case `unit-bad`,
+`split-reset` (each reset inside a reader's setup and hold window in
+another domain, with the readers' captures split) and `split-reset-bad`,
 `lint`, `xcheck`, `scan-shift`, `check-em`, `check-tm2`,
 `check-clock-width`, `check-insertion`, `check-spares`, `spares-picture`
 (the spare cells over the placed layout), `route-picture` (the layout
