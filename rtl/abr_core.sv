@@ -140,7 +140,6 @@ module abr_core #(
   logic [15:0] draw_acr;
   logic        draw_done;
   logic        draw_release;
-  logic        draw_out_of_rate;
 
   // releases
   logic        tx_ready;
@@ -593,7 +592,6 @@ module abr_core #(
     .draw_acr            (draw_acr),
     .draw_done           (draw_done),
     .draw_release        (draw_release),
-    .draw_out_of_rate    (draw_out_of_rate),
     .tx_ready            (tx_ready),
     .tx_valid            (tx_valid),
     .tx_kind             (tx_kind),
@@ -677,8 +675,7 @@ module abr_core #(
     .draw_valid       (draw_valid),
     .draw_acr         (draw_acr),
     .draw_done        (draw_done),
-    .draw_release     (draw_release),
-    .draw_out_of_rate (draw_out_of_rate)
+    .draw_release     (draw_release)
   );
 
   // transmit cells and FIFO

@@ -21,7 +21,6 @@ module calendar (
   output logic [15:0]          draw_acr,
   input  logic                 draw_done,
   input  logic                 draw_release,
-  input  logic                 draw_out_of_rate,
 
   input  logic                 tx_ready,
   output logic                 tx_valid,
@@ -113,6 +112,9 @@ module calendar (
   // An ACR code below this is under 813.6 cells/s (814 = 2^9 x 1.58984375).
   localparam logic [14:0] LOW_RATE_LIMIT = {1'b1, 5'd9, 9'd302};
 
+  // An ACR code below this is under the TCR of 10 cells/s.
+  localparam logic [14:0] TCR_LIMIT = {1'b1, 5'd3, 9'd128};
+
   // slot timer
   logic [19:0] phase;
   logic        run_next;
@@ -156,7 +158,6 @@ module calendar (
 
   // due queue
   logic [DUE_PLACES-1:0][10:0] due_conn;
-  logic [DUE_PLACES-1:0]       due_oor;
   logic [3:0]                  due_count;
   logic [3:0]                  due_old;
   logic                        due_room;
@@ -258,7 +259,6 @@ module calendar (
   // releaser state
   logic [12:0] rel_step;
   logic [10:0] rel_conn;
-  logic        rel_oor;
   logic        keep_qc;
   logic        keep_qc_backlog;
   logic [11:0] keep_qc_count;
@@ -598,6 +598,7 @@ module calendar (
   logic [7:0]  read_crm;
   logic [2:0]  read_cdf;
   logic        read_qzero;
+  logic        read_below_tcr;
   logic        read_frm;
   logic        read_token;
   logic [15:0] tail_entry;
@@ -618,8 +619,11 @@ module calendar (
       default: nrm_limit = 8'd7;
     endcase
     read_qzero = read_qcount == 12'd0;
-    read_frm = !rel_oor && !read_qzero && read_since >= nrm_limit;
-    read_token = !rel_oor && !read_qzero && !read_frm;
+    // Decide out of rate here, not at the draw, because links, the overflow
+    // chain and relinks put connections into the due queue without a draw.
+    read_below_tcr = rel_rate[RATE_ACR_LSB +: 15] < TCR_LIMIT;
+    read_frm = !read_below_tcr && !read_qzero && read_since >= nrm_limit;
+    read_token = !read_below_tcr && !read_qzero && !read_frm;
     tail_entry = target_q[0] ? tail_rdata[31:16] : tail_rdata[15:0];
   end
 
@@ -627,7 +631,6 @@ module calendar (
     if (!rst_n) begin
       rel_step <= '0;
       rel_conn <= '0;
-      rel_oor <= 1'b0;
       keep_qc <= 1'b0;
       keep_qc_backlog <= 1'b0;
       keep_qc_count <= '0;
@@ -655,7 +658,6 @@ module calendar (
       // take the head of the due queue, and any update of it in flight
       if (pop) begin
         rel_conn <= due_conn[0];
-        rel_oor <= due_oor[0];
         keep_qc <= absorb_qc;
         keep_qc_backlog <= absorb_qc_backlog;
         keep_qc_count <= absorb_qc_count;
@@ -673,7 +675,7 @@ module calendar (
         rel_qzero <= read_qzero;
         rel_frm_q <= read_frm;
         rel_cut_q <= read_frm && read_unack >= read_crm && read_cdf != 3'd0;
-        rel_kind <= rel_oor ? KIND_FRM_OUT_OF_RATE : (read_frm ? KIND_FRM : KIND_TOKEN);
+        rel_kind <= read_below_tcr ? KIND_FRM_OUT_OF_RATE : (read_frm ? KIND_FRM : KIND_TOKEN);
         rel_qcount <= read_token ? read_qcount - 12'd1 : read_qcount;
         rel_since <= read_frm ? 8'd0 : (read_token ? read_since + 8'd1 : read_since);
         rel_unack <= (read_frm && read_unack != 8'd255) ? read_unack + 8'd1 : read_unack;
@@ -736,11 +738,8 @@ module calendar (
   logic        hold_now;
   logic        append_due;
   logic [10:0] append_conn;
-  logic        append_oor;
   logic [DUE_PLACES-1:0][10:0] shifted_conn;
-  logic [DUE_PLACES-1:0]       shifted_oor;
   logic [DUE_PLACES-1:0][10:0] next_conn;
-  logic [DUE_PLACES-1:0]       next_oor;
   logic [3:0]                  next_old;
   logic [3:0]                  next_count;
 
@@ -751,41 +750,32 @@ module calendar (
   always_comb begin
     append_due = 1'b0;
     append_conn = e4_conn;
-    append_oor = e4_low && draw_out_of_rate;
     if (walker_push && push_to_queue) begin
       append_due = 1'b1;
     end else if (refill_now) begin
       append_due = 1'b1;
       append_conn = over_head;
-      append_oor = 1'b0;
     end else if (hold_now && push_to_queue) begin
       append_due = 1'b1;
       append_conn = hold_conn;
-      append_oor = 1'b0;
     end
 
     // nothing else changes the queue in the pop cycle, so the pop selects last
     shifted_conn = {due_conn[DUE_PLACES-2:0], 11'd0};
-    shifted_oor = {due_oor[DUE_PLACES-2:0], 1'b0};
     for (int i = 0; i < DUE_PLACES; i++) begin
       if (insert_due && i == int'(due_old)) begin
         next_conn[i] = rel_conn;
-        next_oor[i] = 1'b0;
       end else if (insert_due && i > int'(due_old)) begin
         next_conn[i] = shifted_conn[i];
-        next_oor[i] = shifted_oor[i];
       end else if (append_due && i == int'(due_count)) begin
         next_conn[i] = append_conn;
-        next_oor[i] = append_oor;
       end else begin
         next_conn[i] = due_conn[i];
-        next_oor[i] = due_oor[i];
       end
     end
     next_count = due_count + {3'b000, insert_due || append_due};
     if (pop) begin
       next_conn = {11'd0, due_conn[DUE_PLACES-1:1]};
-      next_oor = {1'b0, due_oor[DUE_PLACES-1:1]};
       next_count = due_count - 4'd1;
     end
     next_old = (pop && due_old != 4'd0) ? due_old - 4'd1 : due_old;
@@ -794,12 +784,10 @@ module calendar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due_conn <= '0;
-      due_oor <= '0;
       due_count <= '0;
       due_old <= '0;
     end else begin
       due_conn <= next_conn;
-      due_oor <= next_oor;
       due_count <= next_count;
       due_old <= phase[CYCLE_AGE] ? next_count : next_old;
     end

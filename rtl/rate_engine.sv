@@ -34,8 +34,7 @@ module rate_engine
   input  logic        draw_valid,
   input  logic [15:0] draw_acr,
   output logic        draw_done,
-  output logic        draw_release,
-  output logic        draw_out_of_rate
+  output logic        draw_release
 );
 
   localparam longint unsigned SLOT_RATE = 64'd5832000;
@@ -471,11 +470,9 @@ module rate_engine
     if (!rst_n) begin
       draw_done <= 1'b0;
       draw_release <= 1'b0;
-      draw_out_of_rate <= 1'b0;
     end else begin
       draw_done <= draw1_valid;
       draw_release <= draw1_valid && draw_hit;
-      draw_out_of_rate <= draw1_valid && draw_hit && draw1_below_tcr;
     end
   end
 
