@@ -587,20 +587,26 @@ release in every slot.
 At each release the chip applies, in this order:
 
 1. Queue count zero: the connection is unlinked and nothing is sent.
-2. Forward RM choice: if the cells since the last forward RM cell are at
-   least Nrm - 1, the release is an in-rate forward RM cell and that count
-   restarts at zero; otherwise it is a token, the count goes up by one and
-   the queue count goes down by one.
-3. For an in-rate forward RM cell: if the unanswered count is at least CRM
+2. TCR: if ACR, as it stands before the release, is below the TCR of
+   10 cells/s, the release is an out-of-rate forward RM cell and no count
+   changes.
+3. Forward RM choice: otherwise, if the cells since the last forward RM
+   cell are at least Nrm - 1, the release is an in-rate forward RM cell and
+   that count restarts at zero; otherwise it is a token, the count goes up
+   by one and the queue count goes down by one.
+4. For an in-rate forward RM cell: if the unanswered count is at least CRM
    and CDF is not zero, ACR is cut by ACR x CDF, but not below MCR. The
    unanswered count then goes up by one, saturating at 255.
-4. ACR is held between MCR and PCR.
+5. ACR is held between MCR and PCR.
 
 A connection whose ACR is below 813.6 cells/s (``I`` above 7,168 slots) is
 visited every 7,168 slots, and each visit releases with probability
-ACR / 813.6, so the mean rate is ACR. A connection whose ACR is below the
-TCR of 10 cells/s sends only out-of-rate forward RM cells, at 10 cells/s,
-which carry no data and change no count.
+ACR / 813.6, so the mean rate is ACR. Below the TCR each visit releases
+with the probability of 10 cells/s (0.012291). By rule 2 every release of
+such a connection is an out-of-rate forward RM cell, which carries no data
+and changes no count. Its visits therefore send these cells at 10 cells/s
+on average, and the first release after each link, within 4 slots on an
+idle line, is one too.
 
 When the token buffer or the transmit FIFO is full, the release waits and
 the slot is counted in ``LOST_SLOTS``. If more connections fall due in one

@@ -197,7 +197,7 @@ arrives.
    * - r+4
      - ``draw_valid`` for a due low-rate entry
    * - r+6
-     - Decision, with ``draw_release`` and ``draw_out_of_rate``
+     - Decision, with ``draw_release``
    * - r+7
      - Write: the new list's tail gets this entry as next, or the overflow
        chain's tail does
@@ -213,7 +213,7 @@ arrives.
    * - Revolutions 0, not low rate
      - Pushed into the due queue
    * - Revolutions 0, low rate, draw releases
-     - Pushed into the due queue, marked out-of-rate if the draw says so
+     - Pushed into the due queue
    * - Revolutions 0, low rate, draw does not release
      - Appended to the new list of ``w`` with revolutions 6, so it is
        visited again exactly 7,168 slots later
@@ -293,9 +293,8 @@ so its first visit is one revolution later.
      - ``t+7168``
 
 A low-rate connection has the interval 7,168 from the rate engine, and at
-each due visit the draw decides whether it is released. An out-of-rate
-forward RM cell (ACR below TCR) is released with ``tx_kind`` 2 and changes
-no count.
+each due visit the draw decides whether it is released. Whether the
+release is in rate is decided by the releaser, not by the draw.
 
 The due queue
 -------------
@@ -355,7 +354,8 @@ The releaser
    * - 6
      - Words registered
    * - 7
-     - Queue count zero, forward RM choice, CDF cut condition, new counts
+     - Queue count zero, TCR comparison, forward RM choice, CDF cut
+       condition, new counts
    * - 8
      - ``rel_valid``
    * - 12
@@ -381,6 +381,18 @@ Interface chapter. A queue count of zero unlinks the connection
 (revolutions 7) and sends nothing. Only a token decrements the queue count.
 The unanswered count saturates at 255, and ``ev_unack_overflow`` marks a
 forward RM cell sent with the count already at 255.
+
+The due queue holds connection numbers only. The releaser compares the ACR
+of the rate word read at cycle 4 with TCR itself, at cycle 7. An ACR code
+below 0x4680 (10 cells/s) makes the release an out-of-rate forward RM cell
+(``tx_kind`` 2), which changes no count. The rule therefore holds however
+the connection reached the releaser:
+
+* drawn by the walker, or pushed by it without a draw,
+* linked by a queue-count message,
+* refilled from the overflow chain,
+* put back into the due queue after an absorbed queue count or with an
+  interval of 1.
 
 The head write at cycle 17 comes after the walker has read the same slot's
 head at cycle 16 when the interval is 2 or ``1026 + 1024k``. The walker

@@ -200,9 +200,9 @@ calendar presents its ACR with ``draw_valid``, and ``draw_done`` follows
 exactly ``DRAW_LATENCY`` (2) cycles later. ``draw_release`` is set with
 probability ``ACR x 7,168 / 5,832,000`` (``ACR / 813.616``), so the mean
 rate of the connection is ACR. Below TCR the probability is that of 10
-cells/s, 0.012291, and ``draw_out_of_rate`` is set with the release. From
-814 cells/s up the release is certain. ``draw_release`` and
-``draw_out_of_rate`` are 0 outside ``draw_done``.
+cells/s, 0.012291. From 814 cells/s up the release is certain.
+``draw_release`` is 0 outside ``draw_done``. Whether a release is in rate
+or out of rate is decided by the calendar's releaser, not by the draw.
 
 The probability is ``T / 2^24``, and a release happens when a fresh 24-bit
 number from the draw LFSR is below ``T``.
