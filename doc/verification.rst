@@ -180,8 +180,18 @@ Runs
        first messages again sent during a fill of other connections. An
        increment lost to a CRC-10 error followed by a backlog. A port reset
        in mid-traffic, followed by a backlog for each connection, after which
-       every queued cell must have its token
-     - R2, R4, R5
+       every queued cell must have its token. After a core reset, all 2,048
+       connections are filled with ``SCHED_EN`` at 0 and 100 to 111 get one
+       cell each, so that 100 to 106 wait in the due queue and 107 to 111 on
+       its overflow chain (108 must read revolutions 0 and next 109). 108
+       alone is then filled again, and once ``SCHED_EN`` is set every one
+       but 108 must send exactly one token. After another core reset the
+       head of a hand-built list of two is filled again with ``SCHED_EN`` at
+       0 while seven links fill the due queue, and then gets a backlog of 2
+       followed by the link of another connection. All ten must send their
+       tokens, the refilled one exactly two and never less than 240 slots
+       apart
+     - R2, R4, R5, fills of listed connections
    * - ``calendar``
      - Hand-built lists of seven due connections in one slot and two in the
        next, written with ``SCHED_EN`` at 0 about 40 slots ahead of the

@@ -311,7 +311,7 @@ package abr_model;
     return word[2:0];
   endfunction
 
-  // connection's fill image
+  // fill image of a connection in no list
   function automatic logic [63:0] filled_param(input logic [10:0] connection,
                                                input logic [21:0] template_bits);
     int since;

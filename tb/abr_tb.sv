@@ -671,6 +671,17 @@ module abr_tb;
     if (!status[0]) fail("INIT_DONE never set");
   endtask
 
+  task automatic wait_fill();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (status[5] && tries < 20);
+    if (status[5]) fail("FILL_BUSY never cleared");
+  endtask
+
   task automatic check_init_time();
     real cycles;
     #(700.0 * core_period + 200.0);
@@ -1408,6 +1419,142 @@ module abr_tb;
     for (int c = 1100; c <= 1123; c++)
       if (dev_queue[c] != 0) fail($sformatf("connection %0d has %0d cells left without tokens", c, dev_queue[c]));
     $display("INFO queues: %0d tx cells cut by the port reset", tx_cut_cells);
+
+    fill_in_chain();
+    fill_in_list();
+  endtask
+
+  // connections of the fill in a calendar list
+  localparam int REFILLED = 300;
+  localparam int BEHIND = 301;
+  localparam int FOLLOWER = 207;
+
+  // fill of a connection in the overflow chain while scheduling is stopped
+  task automatic fill_in_chain();
+    logic [15:0] rate;
+    logic [21:0] param;
+    logic [63:0] word;
+    int tokens_before [12];
+    int got;
+
+    $display("INFO queues: fill of connection 108 in the overflow chain with SCHED_EN 0");
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b0, 1'b1, 1'b1);
+    rate = rate_code(1944.0);
+    param = fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8);
+    configure(0, 2047, rate, rate, 16'h0, rate, param, 2900.0);
+    for (int c = 100; c <= 111; c++) begin
+      tokens_before[c - 100] = token_count[c];
+      announce(c, 1);
+    end
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+
+    // 100 to 106 fill the due queue, 107 to 111 wait on the overflow chain
+    table_read(TABLE_PARAM, 108, word);
+    $display("INFO queues: connection 108 has revolutions %0d and next %0d before the fill", param_revolutions(word),
+             word[63:53]);
+    if (param_revolutions(word) != 3'd0 || word[63:53] != 11'd109)
+      fail("connection 108 is not in the overflow chain ahead of 109, so the fill case does not run");
+
+    // refill 108 alone from the same template
+    reg_write(REG_FILL_RANGE, {5'd0, 11'd108, 5'd0, 11'd108});
+    reg_write(REG_FILL_COMMAND, 32'd1);
+    wait_fill();
+
+    // The fill clears the queue count, so 108 must send nothing more.
+    dev_queue[108] = 0;
+    set_control(1'b1, 1'b1, 1'b1);
+    wait_slots(100.0);
+    flush_tokens();
+    for (int c = 100; c <= 111; c++) begin
+      got = token_count[c] - tokens_before[c - 100];
+      if (got != (c == 108 ? 0 : 1))
+        fail($sformatf("connection %0d got %0d tokens after the fill of 108 in the overflow chain with SCHED_EN 0, expected %0d",
+                       c, got, c == 108 ? 0 : 1));
+    end
+  endtask
+
+  // Fill the head of a calendar list while scheduling is stopped, then send
+  // it a backlog while the due queue is full and another link follows. The
+  // list is built by hand in slot SLOTS + 40. The walker reaches it about 40
+  // slots after SCHED_EN is set when SLOTS equals the slot number, and within
+  // a revolution otherwise.
+  task automatic fill_in_list();
+    logic [15:0] rate;
+    logic [15:0] fast;
+    logic [21:0] param;
+    logic [31:0] data;
+    int list_slot;
+    int tokens_before [2048];
+    int waited;
+    int wanted;
+    int got;
+
+    $display("INFO queues: fill of connection %0d in a calendar list with SCHED_EN 0, then its backlog", REFILLED);
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b0, 1'b1, 1'b1);
+    reg_read(REG_SLOTS, data);
+    list_slot = (int'(data) + 40) % 1024;
+    rate = rate_code(1944.0);
+    param = fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8);
+    configure(200, FOLLOWER, rate, rate, 16'h0, rate, param, 2900.0);
+    configure(REFILLED, BEHIND, rate, rate, 16'h0, rate, param, 2900.0);
+    for (int c = 0; c < 2048; c++) tokens_before[c] = token_count[c];
+
+    // list of the slot: the refilled connection, then the one behind it
+    table_write(TABLE_PARAM, REFILLED, param_word(11'(BEHIND), 12'd1, 8'd0, 8'(REFILLED % 256), param, 3'd0));
+    table_write(TABLE_PARAM, BEHIND, param_word(11'd0, 12'd1, 8'd0, 8'(BEHIND % 256), param, 3'd0));
+    table_write(TABLE_HEAD, list_slot, {48'd0, 1'b1, 4'd0, 11'(REFILLED)});
+    table_write(TABLE_TAIL, list_slot, {48'd0, 1'b1, 4'd0, 11'(BEHIND)});
+    dev_queue[REFILLED] = 1;
+    dev_queue[BEHIND] = 1;
+
+    // seven links fill the due queue
+    for (int c = 200; c < FOLLOWER; c++) announce(c, 1);
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+
+    // refill the list's head for an interval of 250 slots
+    fast = rate_code(23328.0);
+    reg_write(REG_FILL_RANGE, {5'd0, 11'(REFILLED), 5'd0, 11'(REFILLED)});
+    reg_write(REG_FILL_RATE_LO, {16'h0, fast});
+    reg_write(REG_FILL_RATE_HI, {fast, fast});
+    reg_write(REG_FILL_COMMAND, 32'd1);
+    wait_fill();
+    conf_pcr[REFILLED] = fast;
+    conf_min_gap[REFILLED] = 240.0;
+    dev_queue[REFILLED] = 2;
+
+    // a backlog of 2 for it, then a link that would chain behind it
+    send_backlog(REFILLED);
+    announce(FOLLOWER, 1);
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+    set_control(1'b1, 1'b1, 1'b1);
+
+    // wait for the list, then for the second token of the refilled connection
+    waited = 0;
+    while (waited < 1100 && token_count[BEHIND] == tokens_before[BEHIND]) begin
+      wait_slots(20.0);
+      waited += 20;
+    end
+    $display("INFO queues: connection %0d got its token within %0d slots", BEHIND, waited);
+    wait_slots(300.0);
+    flush_tokens();
+    for (int c = 200; c <= BEHIND; c++) begin
+      if (c > FOLLOWER && c < REFILLED) continue;
+      wanted = c == REFILLED ? 2 : 1;
+      got = token_count[c] - tokens_before[c];
+      if (got != wanted)
+        fail($sformatf("connection %0d got %0d tokens after the fill of %0d in a calendar list with SCHED_EN 0, expected %0d",
+                       c, got, REFILLED, wanted));
+    end
   endtask
 
   // calendar cases
