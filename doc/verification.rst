@@ -223,8 +223,14 @@ Runs
        connection with MCR 0 gets a backward RM cell with ER 0 and then sends
        no token, until a second cell raises its rate and at least 10 tokens
        follow within 4,468 slots. That check runs beside the window, because
-       the connection's next low-rate visit must come first
-     - R7, S1
+       the connection's next low-rate visit must come first. After a core
+       reset, eight connections with ACR and MCR of 0 or 5 cells/s, PCR
+       equal or 1,000 cells/s and cells since the last forward RM cell of 7
+       or 0 get an increment of 2 cells each. Each must send at least one
+       out-of-rate forward RM cell within 50 slots, and no token or in-rate
+       forward RM cell, and must keep its queue count, unanswered count and
+       cells since the last forward RM cell
+     - R7, S1, TCR
    * - ``resets``
      - Starts from random flip-flop and memory contents. The SPI reset in a
        frame, the port reset in a transmit cell (once in the first word,

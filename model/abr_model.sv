@@ -149,6 +149,10 @@ package abr_model;
     return rate_value(acr) < LOW_RATE_LIMIT;
   endfunction
 
+  function automatic bit below_tcr(input logic [15:0] acr);
+    return rate_value(acr) < TCR;
+  endfunction
+
   // release probability of a low-rate visit
   function automatic real visit_probability(input logic [15:0] acr);
     real rate;

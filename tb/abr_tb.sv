@@ -123,6 +123,7 @@ module abr_tb;
   logic [15:0] conf_mcr [2048];
   bit conf_known [2048];
   bit conf_out_of_rate [2048];
+  bit conf_below_tcr [2048];
   bit conf_gap_stats [2048];
   real conf_min_gap [2048];
   int release_count [2048];
@@ -164,6 +165,7 @@ module abr_tb;
       conf_mcr[c] = '0;
       conf_known[c] = 1'b0;
       conf_out_of_rate[c] = 1'b0;
+      conf_below_tcr[c] = 1'b0;
       conf_gap_stats[c] = 1'b0;
       conf_min_gap[c] = 0.0;
       release_count[c] = 0;
@@ -189,6 +191,10 @@ module abr_tb;
     if (!conf_known[connection] && !garbage_ok)
       fail($sformatf("release of connection %0d, which was never set up", connection));
     if (count_low_rate && low_rate_conn[connection]) low_rate_releases++;
+    if (conf_below_tcr[connection] && kind == 0 && !garbage_ok)
+      fail($sformatf("token of connection %0d, whose ACR is below the TCR of 10 cells/s", connection));
+    if (conf_below_tcr[connection] && kind == 1 && !garbage_ok)
+      fail($sformatf("in-rate forward RM cell of connection %0d, whose ACR is below the TCR of 10 cells/s", connection));
     if (kind == 0) begin
       tokens_seen++;
       token_count[connection]++;
@@ -1869,6 +1875,61 @@ module abr_tb;
     $display("INFO lowrate: %0d releases at second visits, %0d outside the window", second_visits, outside);
     if (second_visits == 0 || outside > 0)
       fail($sformatf("%0d of %0d releases at second visits fall outside the line-full window", outside, second_visits));
+
+    tcr_links();
+  endtask
+
+  // Link connections below TCR by an increment on an idle line. The pairs
+  // start at a multiple of 8 less one, so the fill seeds cells since the
+  // last forward RM cell with 7 and 0.
+  task automatic tcr_links();
+    logic [15:0] acr;
+    logic [15:0] pcr;
+    logic [63:0] word;
+    int first;
+    int tokens_before [2048];
+    int frms_before [2048];
+    int oors_before [2048];
+
+    $display("INFO lowrate: connections below TCR linked by an increment");
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b1, 1'b1, 1'b1);
+    for (int pair = 0; pair < 4; pair++) begin
+      first = 1607 + 8 * pair;
+      acr = pair < 2 ? 16'h0000 : rate_code(5.0);
+      pcr = pair % 2 == 0 ? acr : rate_code(1000.0);
+      configure(first, first + 1, acr, pcr, acr, 16'h0, fill_param(3'd2, 4'd1, 4'd1, 3'd0, 8'd8));
+      for (int c = first; c <= first + 1; c++) begin
+        conf_out_of_rate[c] = 1'b1;
+        conf_below_tcr[c] = below_tcr(acr);
+        tokens_before[c] = token_count[c];
+        frms_before[c] = frm_count[c];
+        oors_before[c] = oor_count[c];
+        announce(c, 2);
+      end
+    end
+    qc_send();
+    rx_wait_idle();
+    wait_slots(50.0);
+    flush_tokens();
+
+    // out-of-rate forward RM cells alone, and every count as it was
+    for (int pair = 0; pair < 4; pair++) begin
+      first = 1607 + 8 * pair;
+      for (int c = first; c <= first + 1; c++) begin
+        $display("INFO lowrate: connection %0d, ACR 0x%04h, %0d tokens, %0d in-rate and %0d out-of-rate forward RM cells",
+                 c, pair < 2 ? 16'h0000 : rate_code(5.0), token_count[c] - tokens_before[c], frm_count[c] - frms_before[c],
+                 oor_count[c] - oors_before[c]);
+        if (oor_count[c] == oors_before[c])
+          fail($sformatf("connection %0d below TCR sent no out-of-rate forward RM cell after its link", c));
+        table_read(TABLE_PARAM, c, word);
+        expect_equal($sformatf("queue count of connection %0d below TCR", c), param_queue(word), 2);
+        expect_equal($sformatf("unanswered count of connection %0d below TCR", c), param_unanswered(word), 0);
+        expect_equal($sformatf("cells since the last forward RM cell of connection %0d below TCR", c), word[32:25],
+                     c % 8);
+      end
+    end
   endtask
 
   // resets
