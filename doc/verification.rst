@@ -318,6 +318,18 @@ The checker is kept out of the top-level bench, because sign-off requires
 that bench not to reach inside the design, and a bind into the macros
 does.
 
+Connections below TCR must send out-of-rate forward RM cells alone, and
+their releases must change none of their counts. The ``low`` test links one
+by an increment. The ``tcr`` test forces every low-rate draw to release and
+draws 35 of them from one hand-built list while ``tx_ready`` is 0, so that
+seven wait in the due queue and 28 on its overflow chain. The first ten have
+cells queued. Every other one of the rest gets an increment near its
+dequeue, and the test fails unless a release absorbs at least one of these
+increments, which relinks the connection. Each connection with cells must
+send exactly one out-of-rate forward RM cell, and each without must send
+nothing. The stand-in sets ``rel_below_tcr`` from the new ACR, as the rate
+engine does.
+
 Bad cases and mutants
 ---------------------
 

@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module co
 if [ $# -gt 0 ]; then
   tests=("$@")
 else
-  tests=(init line intervals 7168 last6 last7 overload tokens interlock brm low host hostlat bist fill bn0 carry stopped saturation reset)
+  tests=(init line intervals 7168 last6 last7 overload tokens interlock brm low tcr host hostlat bist fill bn0 carry stopped saturation reset)
 fi
 passed=0
 failed=0

@@ -460,17 +460,76 @@ module core_tb;
     wait_slots(7168 * 2 + 30);
     $display("  releases %0d after two visits (draws 0 then 1 expected: 1 more)", releases[c]);
     if (releases[c] != 2) fail("low-rate draw");
-    // 5 cells/s: out-of-rate FRM only
+    // 5 cells/s: out-of-rate FRM only, from the link on
     host_write(0, c + 1, {16'h4500, 16'h7FFF, 16'h0, 16'd8000});
     interval[c + 1] = 7168;
     host_write(1, c + 1, param_word(0, 0, 0, 0, 7, 0, 0, 7));
     draw_pattern = 32'hFFFF_FFFF;
     qc_send(c + 1, 0, 10);
     wait_slots(7168 + 40);
-    $display("  below TCR: %0d tokens %0d out-of-rate FRM", tokens[c + 1], oors[c + 1]);
-    if (oors[c + 1] != 1) fail("no out-of-rate FRM");
+    $display("  below TCR: %0d tokens %0d in-rate FRM %0d out-of-rate FRM", tokens[c + 1], frms[c + 1], oors[c + 1]);
+    if (oors[c + 1] == 0) fail("no out-of-rate FRM");
+    if (tokens[c + 1] != 0 || frms[c + 1] != 0) fail("token or in-rate FRM of a connection below TCR");
     host_read(1, c + 1, d);
-    if (d[PARAM_QCOUNT_LSB +: 12] != 9) fail($sformatf("out-of-rate FRM changed the count: %0d", d[PARAM_QCOUNT_LSB +: 12]));
+    if (d[PARAM_QCOUNT_LSB +: 12] != 10) fail($sformatf("out-of-rate FRM changed the count: %0d", d[PARAM_QCOUNT_LSB +: 12]));
+  endtask
+
+  // Draw 35 connections below TCR in one list while the transmit side is
+  // stalled, so that seven wait in the due queue and the rest in the overflow
+  // chain. The first ten have cells queued. The others have none, and every
+  // other one gets an increment near its dequeue, so that some counts are
+  // absorbed by a release that relinks the connection. The ones between keep
+  // the queue-count agent free for the next increment.
+  task automatic test_below_tcr();
+    int s; int c; int since; int wanted; int absorbed_before; int waited;
+    logic [63:0] d;
+    $display("test below TCR: drawn entries through the due queue, the overflow chain and absorbed queue counts");
+    sched_en = 0;
+    exact_check = 0;
+    draw_pattern = 32'hFFFF_FFFF;
+    wait_slots(0); repeat (100) @(posedge clk);
+    s = (u_calendar.slot + 40) % 1024;
+    for (int i = 0; i < 35; i++) begin
+      c = 1800 + i;
+      host_write(0, c, {i % 2 ? 16'h4480 : 16'h0000, 16'h53E8, i % 2 ? 16'h4480 : 16'h0000, 16'd8000});
+      interval[c] = 7168;
+      host_write(1, c, param_word(i == 34 ? 0 : c + 1, i < 10 ? 3 : 0, 0, (i % 4 < 2) ? 7 : 0, 2, 0, 0, 0));
+    end
+    host_write(2, s, {48'd0, 1'b1, 4'd0, 11'd1800});
+    host_write(3, s, {48'd0, 1'b1, 4'd0, 11'd1834});
+    tx_ready = 0;
+    sched_en = 1;
+    wait_slots(60);
+    $display("  due queue %0d deep after the walk of the list", due_depth);
+    if (due_depth != 7) fail("the list did not fill the due queue, so the overflow chain is not reached");
+    absorbed_before = absorbed_qc;
+    tx_ready = 1;
+
+    // sweep an increment across the dequeue, timed from the cycle in which
+    // the connection reaches the head of the queue
+    for (int i = 10; i < 35; i += 2) begin
+      c = 1800 + i;
+      waited = 0;
+      while (rel_pop_conn != c && waited < 100) begin @(posedge clk); waited++; end
+      repeat (6 + i % 12) @(posedge clk);
+      qc_send(c, 0, 1);
+    end
+    wait_slots(40);
+    $display("  %0d increments absorbed by a release", absorbed_qc - absorbed_before);
+    if (absorbed_qc == absorbed_before) fail("no increment met the dequeue of its connection");
+
+    for (int i = 0; i < 35; i++) begin
+      c = 1800 + i;
+      since = (i % 4 < 2) ? 7 : 0;
+      wanted = i < 10 ? 3 : (i % 2 == 0 ? 1 : 0);
+      if (tokens[c] != 0 || frms[c] != 0 || oors[c] != (wanted == 0 ? 0 : 1))
+        fail($sformatf("conn %0d below TCR (%s): %0d tokens, %0d in-rate FRM, %0d out-of-rate FRM, expected %0d out-of-rate FRM",
+                       c, i < 7 ? "due queue" : "overflow chain", tokens[c], frms[c], oors[c], wanted == 0 ? 0 : 1));
+      host_read(1, c, d);
+      if (d[PARAM_QCOUNT_LSB +: 12] != wanted || d[PARAM_SINCE_FRM_LSB +: 8] != since || d[PARAM_UNACK_LSB +: 8] != 0)
+        fail($sformatf("conn %0d below TCR: queue count %0d, since FRM %0d, unanswered %0d, expected %0d, %0d, 0", c,
+                       d[PARAM_QCOUNT_LSB +: 12], d[PARAM_SINCE_FRM_LSB +: 8], d[PARAM_UNACK_LSB +: 8], wanted, since));
+    end
   endtask
 
   task automatic test_host_running();
@@ -719,6 +778,7 @@ module core_tb;
       "interlock": test_interlock();
       "brm": test_brm_before_dequeue();
       "low": test_low_rate();
+      "tcr": test_below_tcr();
       "host": test_host_running();
       "bist": begin test_bist(0); test_bist(1); end
       "fill": test_fill();

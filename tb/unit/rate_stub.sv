@@ -38,6 +38,6 @@ module rate_stub (
   end
   assign upd_done = uv[3]; assign upd_new_rate_word = uw[3];
   assign rel_done = rv[3]; assign rel_new_acr = ra[3]; assign rel_interval = ri[3];
-  assign rel_low_rate = rl[3]; assign rel_below_tcr = 1'b0;
+  assign rel_low_rate = rl[3]; assign rel_below_tcr = ra[3][14:0] < 15'h4680;
   assign draw_done = dv[1]; assign draw_release = dr[1]; assign draw_out_of_rate = dt[1];
 endmodule
