@@ -180,8 +180,18 @@ Runs
        first messages again sent during a fill of other connections. An
        increment lost to a CRC-10 error followed by a backlog. A port reset
        in mid-traffic, followed by a backlog for each connection, after which
-       every queued cell must have its token
-     - R2, R4, R5
+       every queued cell must have its token. After a core reset, all 2,048
+       connections are filled with ``SCHED_EN`` at 0 and 100 to 111 get one
+       cell each, so that 100 to 106 wait in the due queue and 107 to 111 on
+       its overflow chain (108 must read revolutions 0 and next 109). 108
+       alone is then filled again, and once ``SCHED_EN`` is set every one
+       but 108 must send exactly one token. After another core reset the
+       head of a hand-built list of two is filled again with ``SCHED_EN`` at
+       0 while seven links fill the due queue, and then gets a backlog of 2
+       followed by the link of another connection. All ten must send their
+       tokens, the refilled one exactly two and never less than 240 slots
+       apart
+     - R2, R4, R5, fills of listed connections
    * - ``calendar``
      - Hand-built lists of seven due connections in one slot and two in the
        next, written with ``SCHED_EN`` at 0 about 40 slots ahead of the
@@ -213,8 +223,14 @@ Runs
        connection with MCR 0 gets a backward RM cell with ER 0 and then sends
        no token, until a second cell raises its rate and at least 10 tokens
        follow within 4,468 slots. That check runs beside the window, because
-       the connection's next low-rate visit must come first
-     - R7, S1
+       the connection's next low-rate visit must come first. After a core
+       reset, eight connections with ACR and MCR of 0 or 5 cells/s, PCR
+       equal or 1,000 cells/s and cells since the last forward RM cell of 7
+       or 0 get an increment of 2 cells each. Each must send at least one
+       out-of-rate forward RM cell within 50 slots, and no token or in-rate
+       forward RM cell, and must keep its queue count, unanswered count and
+       cells since the last forward RM cell
+     - R7, S1, TCR
    * - ``resets``
      - Starts from random flip-flop and memory contents. The SPI reset in a
        frame, the port reset in a transmit cell (once in the first word,
@@ -301,6 +317,18 @@ The ``bist`` test runs BIST twice, on good macros and with a stuck cell in
 The checker is kept out of the top-level bench, because sign-off requires
 that bench not to reach inside the design, and a bind into the macros
 does.
+
+Connections below TCR must send out-of-rate forward RM cells alone, and
+their releases must change none of their counts. The ``low`` test links one
+by an increment. The ``tcr`` test forces every low-rate draw to release and
+draws 35 of them from one hand-built list while ``tx_ready`` is 0, so that
+seven wait in the due queue and 28 on its overflow chain. The first ten have
+cells queued. Every other one of the rest gets an increment near its
+dequeue, and the test fails unless a release absorbs at least one of these
+increments, which relinks the connection. Each connection with cells must
+send exactly one out-of-rate forward RM cell, and each without must send
+nothing. The stand-in sets ``rel_below_tcr`` from the new ACR, as the rate
+engine does.
 
 Reset split captures
 --------------------

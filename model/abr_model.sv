@@ -149,6 +149,10 @@ package abr_model;
     return rate_value(acr) < LOW_RATE_LIMIT;
   endfunction
 
+  function automatic bit below_tcr(input logic [15:0] acr);
+    return rate_value(acr) < TCR;
+  endfunction
+
   // release probability of a low-rate visit
   function automatic real visit_probability(input logic [15:0] acr);
     real rate;
@@ -311,7 +315,7 @@ package abr_model;
     return word[2:0];
   endfunction
 
-  // connection's fill image
+  // fill image of a connection in no list
   function automatic logic [63:0] filled_param(input logic [10:0] connection,
                                                input logic [21:0] template_bits);
     int since;

@@ -123,6 +123,7 @@ module abr_tb;
   logic [15:0] conf_mcr [2048];
   bit conf_known [2048];
   bit conf_out_of_rate [2048];
+  bit conf_below_tcr [2048];
   bit conf_gap_stats [2048];
   real conf_min_gap [2048];
   int release_count [2048];
@@ -164,6 +165,7 @@ module abr_tb;
       conf_mcr[c] = '0;
       conf_known[c] = 1'b0;
       conf_out_of_rate[c] = 1'b0;
+      conf_below_tcr[c] = 1'b0;
       conf_gap_stats[c] = 1'b0;
       conf_min_gap[c] = 0.0;
       release_count[c] = 0;
@@ -189,6 +191,10 @@ module abr_tb;
     if (!conf_known[connection] && !garbage_ok)
       fail($sformatf("release of connection %0d, which was never set up", connection));
     if (count_low_rate && low_rate_conn[connection]) low_rate_releases++;
+    if (conf_below_tcr[connection] && kind == 0 && !garbage_ok)
+      fail($sformatf("token of connection %0d, whose ACR is below the TCR of 10 cells/s", connection));
+    if (conf_below_tcr[connection] && kind == 1 && !garbage_ok)
+      fail($sformatf("in-rate forward RM cell of connection %0d, whose ACR is below the TCR of 10 cells/s", connection));
     if (kind == 0) begin
       tokens_seen++;
       token_count[connection]++;
@@ -669,6 +675,17 @@ module abr_tb;
       tries++;
     end while (!status[0] && tries < 20);
     if (!status[0]) fail("INIT_DONE never set");
+  endtask
+
+  task automatic wait_fill();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (status[5] && tries < 20);
+    if (status[5]) fail("FILL_BUSY never cleared");
   endtask
 
   task automatic check_init_time();
@@ -1408,6 +1425,142 @@ module abr_tb;
     for (int c = 1100; c <= 1123; c++)
       if (dev_queue[c] != 0) fail($sformatf("connection %0d has %0d cells left without tokens", c, dev_queue[c]));
     $display("INFO queues: %0d tx cells cut by the port reset", tx_cut_cells);
+
+    fill_in_chain();
+    fill_in_list();
+  endtask
+
+  // connections of the fill in a calendar list
+  localparam int REFILLED = 300;
+  localparam int BEHIND = 301;
+  localparam int FOLLOWER = 207;
+
+  // fill of a connection in the overflow chain while scheduling is stopped
+  task automatic fill_in_chain();
+    logic [15:0] rate;
+    logic [21:0] param;
+    logic [63:0] word;
+    int tokens_before [12];
+    int got;
+
+    $display("INFO queues: fill of connection 108 in the overflow chain with SCHED_EN 0");
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b0, 1'b1, 1'b1);
+    rate = rate_code(1944.0);
+    param = fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8);
+    configure(0, 2047, rate, rate, 16'h0, rate, param, 2900.0);
+    for (int c = 100; c <= 111; c++) begin
+      tokens_before[c - 100] = token_count[c];
+      announce(c, 1);
+    end
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+
+    // 100 to 106 fill the due queue, 107 to 111 wait on the overflow chain
+    table_read(TABLE_PARAM, 108, word);
+    $display("INFO queues: connection 108 has revolutions %0d and next %0d before the fill", param_revolutions(word),
+             word[63:53]);
+    if (param_revolutions(word) != 3'd0 || word[63:53] != 11'd109)
+      fail("connection 108 is not in the overflow chain ahead of 109, so the fill case does not run");
+
+    // refill 108 alone from the same template
+    reg_write(REG_FILL_RANGE, {5'd0, 11'd108, 5'd0, 11'd108});
+    reg_write(REG_FILL_COMMAND, 32'd1);
+    wait_fill();
+
+    // The fill clears the queue count, so 108 must send nothing more.
+    dev_queue[108] = 0;
+    set_control(1'b1, 1'b1, 1'b1);
+    wait_slots(100.0);
+    flush_tokens();
+    for (int c = 100; c <= 111; c++) begin
+      got = token_count[c] - tokens_before[c - 100];
+      if (got != (c == 108 ? 0 : 1))
+        fail($sformatf("connection %0d got %0d tokens after the fill of 108 in the overflow chain with SCHED_EN 0, expected %0d",
+                       c, got, c == 108 ? 0 : 1));
+    end
+  endtask
+
+  // Fill the head of a calendar list while scheduling is stopped, then send
+  // it a backlog while the due queue is full and another link follows. The
+  // list is built by hand in slot SLOTS + 40. The walker reaches it about 40
+  // slots after SCHED_EN is set when SLOTS equals the slot number, and within
+  // a revolution otherwise.
+  task automatic fill_in_list();
+    logic [15:0] rate;
+    logic [15:0] fast;
+    logic [21:0] param;
+    logic [31:0] data;
+    int list_slot;
+    int tokens_before [2048];
+    int waited;
+    int wanted;
+    int got;
+
+    $display("INFO queues: fill of connection %0d in a calendar list with SCHED_EN 0, then its backlog", REFILLED);
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b0, 1'b1, 1'b1);
+    reg_read(REG_SLOTS, data);
+    list_slot = (int'(data) + 40) % 1024;
+    rate = rate_code(1944.0);
+    param = fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8);
+    configure(200, FOLLOWER, rate, rate, 16'h0, rate, param, 2900.0);
+    configure(REFILLED, BEHIND, rate, rate, 16'h0, rate, param, 2900.0);
+    for (int c = 0; c < 2048; c++) tokens_before[c] = token_count[c];
+
+    // list of the slot: the refilled connection, then the one behind it
+    table_write(TABLE_PARAM, REFILLED, param_word(11'(BEHIND), 12'd1, 8'd0, 8'(REFILLED % 256), param, 3'd0));
+    table_write(TABLE_PARAM, BEHIND, param_word(11'd0, 12'd1, 8'd0, 8'(BEHIND % 256), param, 3'd0));
+    table_write(TABLE_HEAD, list_slot, {48'd0, 1'b1, 4'd0, 11'(REFILLED)});
+    table_write(TABLE_TAIL, list_slot, {48'd0, 1'b1, 4'd0, 11'(BEHIND)});
+    dev_queue[REFILLED] = 1;
+    dev_queue[BEHIND] = 1;
+
+    // seven links fill the due queue
+    for (int c = 200; c < FOLLOWER; c++) announce(c, 1);
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+
+    // refill the list's head for an interval of 250 slots
+    fast = rate_code(23328.0);
+    reg_write(REG_FILL_RANGE, {5'd0, 11'(REFILLED), 5'd0, 11'(REFILLED)});
+    reg_write(REG_FILL_RATE_LO, {16'h0, fast});
+    reg_write(REG_FILL_RATE_HI, {fast, fast});
+    reg_write(REG_FILL_COMMAND, 32'd1);
+    wait_fill();
+    conf_pcr[REFILLED] = fast;
+    conf_min_gap[REFILLED] = 240.0;
+    dev_queue[REFILLED] = 2;
+
+    // a backlog of 2 for it, then a link that would chain behind it
+    send_backlog(REFILLED);
+    announce(FOLLOWER, 1);
+    qc_send();
+    rx_wait_idle();
+    #3000.0;
+    set_control(1'b1, 1'b1, 1'b1);
+
+    // wait for the list, then for the second token of the refilled connection
+    waited = 0;
+    while (waited < 1100 && token_count[BEHIND] == tokens_before[BEHIND]) begin
+      wait_slots(20.0);
+      waited += 20;
+    end
+    $display("INFO queues: connection %0d got its token within %0d slots", BEHIND, waited);
+    wait_slots(300.0);
+    flush_tokens();
+    for (int c = 200; c <= BEHIND; c++) begin
+      if (c > FOLLOWER && c < REFILLED) continue;
+      wanted = c == REFILLED ? 2 : 1;
+      got = token_count[c] - tokens_before[c];
+      if (got != wanted)
+        fail($sformatf("connection %0d got %0d tokens after the fill of %0d in a calendar list with SCHED_EN 0, expected %0d",
+                       c, got, REFILLED, wanted));
+    end
   endtask
 
   // calendar cases
@@ -1722,6 +1875,61 @@ module abr_tb;
     $display("INFO lowrate: %0d releases at second visits, %0d outside the window", second_visits, outside);
     if (second_visits == 0 || outside > 0)
       fail($sformatf("%0d of %0d releases at second visits fall outside the line-full window", outside, second_visits));
+
+    tcr_links();
+  endtask
+
+  // Link connections below TCR by an increment on an idle line. The pairs
+  // start at a multiple of 8 less one, so the fill seeds cells since the
+  // last forward RM cell with 7 and 0.
+  task automatic tcr_links();
+    logic [15:0] acr;
+    logic [15:0] pcr;
+    logic [63:0] word;
+    int first;
+    int tokens_before [2048];
+    int frms_before [2048];
+    int oors_before [2048];
+
+    $display("INFO lowrate: connections below TCR linked by an increment");
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    check_init_time();
+    set_control(1'b1, 1'b1, 1'b1);
+    for (int pair = 0; pair < 4; pair++) begin
+      first = 1607 + 8 * pair;
+      acr = pair < 2 ? 16'h0000 : rate_code(5.0);
+      pcr = pair % 2 == 0 ? acr : rate_code(1000.0);
+      configure(first, first + 1, acr, pcr, acr, 16'h0, fill_param(3'd2, 4'd1, 4'd1, 3'd0, 8'd8));
+      for (int c = first; c <= first + 1; c++) begin
+        conf_out_of_rate[c] = 1'b1;
+        conf_below_tcr[c] = below_tcr(acr);
+        tokens_before[c] = token_count[c];
+        frms_before[c] = frm_count[c];
+        oors_before[c] = oor_count[c];
+        announce(c, 2);
+      end
+    end
+    qc_send();
+    rx_wait_idle();
+    wait_slots(50.0);
+    flush_tokens();
+
+    // out-of-rate forward RM cells alone, and every count as it was
+    for (int pair = 0; pair < 4; pair++) begin
+      first = 1607 + 8 * pair;
+      for (int c = first; c <= first + 1; c++) begin
+        $display("INFO lowrate: connection %0d, ACR 0x%04h, %0d tokens, %0d in-rate and %0d out-of-rate forward RM cells",
+                 c, pair < 2 ? 16'h0000 : rate_code(5.0), token_count[c] - tokens_before[c], frm_count[c] - frms_before[c],
+                 oor_count[c] - oors_before[c]);
+        if (oor_count[c] == oors_before[c])
+          fail($sformatf("connection %0d below TCR sent no out-of-rate forward RM cell after its link", c));
+        table_read(TABLE_PARAM, c, word);
+        expect_equal($sformatf("queue count of connection %0d below TCR", c), param_queue(word), 2);
+        expect_equal($sformatf("unanswered count of connection %0d below TCR", c), param_unanswered(word), 0);
+        expect_equal($sformatf("cells since the last forward RM cell of connection %0d below TCR", c), word[32:25],
+                     c % 8);
+      end
+    end
   endtask
 
   // resets
