@@ -35,8 +35,8 @@ Start-up
    any order.
 3. Poll ``STATUS`` until ``INIT_DONE`` is set, about 5 us after the core
    reset ends.
-4. Set ``CONTROL`` with ``SCHED_EN`` at 0 and the PHY addresses of both
-   ports.
+4. Set ``CONTROL`` with ``SCHED_EN``, ``RX_EN`` and ``TX_EN`` at 0 and the
+   PHY addresses of both ports.
 5. Load each group of connections that share a template with
    ``FILL_RANGE``, ``FILL_RATE_LO``, ``FILL_RATE_HI``, ``FILL_PARAM`` and
    ``FILL_COMMAND``, waiting for ``FILL_BUSY`` to clear between fills.

@@ -211,8 +211,9 @@ CRC-10. A message with bit 31 clear is skipped.
      - Count
 
 An increment adds the count to the connection's queue count. A backlog
-replaces the queue count with the count. The queue count saturates at 4,095,
-and each increment that would pass it adds one to ``QC_OVERFLOWS``. The
+replaces the queue count with the count. Each message is applied within
+10 us of its cell's last word on ``rx_data``. The queue count saturates at
+4,095, and each increment that would pass it adds one to ``QC_OVERFLOWS``. The
 segmentation device must therefore keep the cells that it has announced but
 not yet been given tokens for at or below 4,095 on each connection, and
 announce any excess in later increments as tokens arrive. The device sends a
@@ -270,7 +271,8 @@ The receive dispatcher takes each good cell as follows.
    * - Anything else
      - Dropped, ``RX_MALFORMED`` + 1
 
-Every cell that completes its 27 words adds one to ``RX_CELLS``.
+Every cell that is taken and completes its 27 words adds one to
+``RX_CELLS``.
 
 Transmit port
 -------------
@@ -289,7 +291,8 @@ address ``TX_PHY_ADDR``. It drives its outputs from the rising edge of
   cycle after the last word.
 
 Cells go out in the order that the core made them. The transmit port sends
-nothing while ``TX_EN`` is 0 or either reset is asserted.
+nothing while ``TX_EN`` is 0 or either reset is asserted. ``tx_data`` is zero
+outside cells.
 
 SPI
 ---
@@ -318,12 +321,15 @@ A frame that ends early is ignored. ``spi_cs_n`` must stay high for at least
 Registers
 ---------
 
-Registers are 32 bits wide. Change a PHY address only while its port's
-enable in ``CONTROL`` is 0; the new address takes effect when the enable is
-set again. Writes to read-only registers are ignored, and
-reads of unlisted addresses return zero. Counters saturate at 0xFFFF_FFFF and
-are cleared by a write of any value. All registers are in the core domain and
-return to their reset values at a core reset.
+Registers are 32 bits wide. Bits outside the listed fields, and reads of
+WO registers, return zero. Change a PHY address only in a write that clears
+its port's enable in ``CONTROL``, or while the enable is 0. The receive port
+answers polls of the new address with 0 until ``RX_EN`` is set again, and the
+transmit port uses its new address when ``TX_EN`` is set again. Writes to
+read-only registers are ignored, and reads of unlisted addresses return zero.
+Counters saturate at 0xFFFF_FFFF and are cleared by a write of any value. All
+registers are in the core domain and return to their reset values at a core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +408,7 @@ return to their reset values at a core reset.
      - ``RX_CELLS``
      - counter
      - 0
-     - Cells received whole
+     - Cells taken whole
    * - 0x0011
      - ``RX_CRC_ERRORS``
      - counter
@@ -520,6 +526,8 @@ command written while busy is ignored.
    * - 15..0
      - ER, the last one received
 
+Write bit 15 of ACR, PCR and MCR as 0.
+
 .. list-table:: Parameter word (connection ``c``)
    :header-rows: 1
 
@@ -547,7 +555,9 @@ command written while busy is ignored.
      - Revolutions, 7 when the connection is in no list
 
 Calendar head and tail words hold one 16-bit entry a slot, at the slot's
-index: bit 15 valid, bits 10..0 the connection.
+index: bit 15 valid, bits 10..0 the connection. A calendar read returns the
+entry in ``TABLE_DATA_LO`` bits 15..0 and zero elsewhere. The bits of a
+not-valid entry other than bit 15 are free.
 
 While ``SCHED_EN`` is 1, a host write of a parameter word leaves the next
 and revolutions fields unchanged, and a host write of a calendar entry is
@@ -562,7 +572,8 @@ CDF and CRM, a queue count and unanswered count of zero, revolutions of 7 and
 cells since the last forward RM cell set to the connection number modulo
 Nrm. A fill of a connection that is in a list is allowed only with
 ``SCHED_EN`` at 0. ``STATUS.FILL_BUSY`` is set until the fill ends, at most
-4 core cycles a connection.
+4 core cycles a connection. The fill takes ``FILL_RANGE``, ``FILL_RATE`` and
+``FILL_PARAM`` when ``FILL_COMMAND`` is written.
 
 After a core reset the chip clears every table word: rate words to zero,
 parameter words to zero with revolutions of 7, and calendar entries to not
@@ -666,8 +677,11 @@ at least 100 ns before the next falling edge of ``spi_cs_n``.
      - Clears the registers, the calendar and the rate engine, and both cell
        FIFOs. ``rx_clav`` answers 0 until ``INIT_DONE``. A receive cell in
        transfer is dropped. A transmit cell in transfer goes out whole, and
-       cells not yet started are dropped. SPI frames during the reset are
-       ignored. ``bist_mode`` is sampled.
+       cells not yet started are dropped. A read whose request (rising edge
+       24) or a write whose request (rising edge 64) comes during the reset
+       is lost, and so may be one that comes within five core cycles and two
+       ``spi_sck`` periods after it. Such a read returns zero. ``bist_mode``
+       is sampled.
    * - ``port_rst_n``
      - Clears both UTOPIA ports and both cell FIFOs. A cell in transfer on
        either port is dropped, and ``tx_enb_n`` goes high at once. Tokens in

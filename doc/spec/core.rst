@@ -316,7 +316,9 @@ there is a place, and its successor is read at cycle 8. The walker therefore
 never stops at a full queue, and every entry that is not due is examined in
 its own slot.
 
-A slot releases nothing only when the due queue is empty at cycle 3. The
+A slot releases nothing only when the due queue is empty at cycle 3, when
+the transmit side is full and the slot is counted in ``LOST_SLOTS``, or when
+the connection dequeued has a queue count of zero and is unlinked. The
 overflow chain and the walk of the slot both deliver into the queue before
 that cycle, so the slot stays idle only when no connection is due in it,
 apart from a due connection in a carried list, which is reached one slot

@@ -289,6 +289,18 @@ table write waits. A backward RM cell then takes at most 62 cycles, inside
 the 63 core cycles of a cell on a saturated receive port, and the cell after
 it is parsed meanwhile.
 
+A queue-count cell holds the cells behind it for longer. The agent takes 7
+cycles a message, and a message that links a connection also waits for the
+calendar's holding place, which takes one link a slot. Eleven linking
+messages therefore take 220 cycles. The last message of a cell waits behind
+at most three other cells, because the receive FIFO has four places, and a
+backward RM cell among them costs less than a queue-count cell. That is 44
+messages at 20 cycles, 880 cycles or 7.5 us. A host table write stops the
+agent for up to 56 cycles, which costs up to three slots of links, and at
+most two writes fit in that time because a frame takes 6.6 us. The total is
+1,000 cycles (8.6 us), and the 10 us given in :doc:`../interface` leaves the
+rest for the commit, the pointer crossing and the grant waits.
+
 The event outputs pulse once per cell, in the cycle after the decision:
 ``ev_rx_cell`` for every cell that reached 27 words (good or CRC error),
 ``ev_crc_error``, ``ev_malformed`` for a cell cut short or of an unknown
