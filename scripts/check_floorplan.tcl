@@ -59,7 +59,7 @@ if {[llength $monitor] != 1} {
     } else {
         pass "monitor in the northeast corner"
     }
-    # The keep-out may exceed a fifth by up to 0.02 of the core width, which the view's margin for cell area needs
+    # The keep-out may exceed a fifth by up to 0.02 of the core width, since the view is drawn before the core is sized
     set ratio [expr {double([$box getDX]) / [$core dx]}]
     if {5 * [$box getDX] < [$core dx] || $ratio > 0.22 || [$box getDX] != [$box getDY]} {
         fail [format "monitor is %.1f x %.1f um, %.3f of the core width" [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}] $ratio]

@@ -8,7 +8,7 @@ MACRO pvt_monitor
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN pvt_monitor 0 0 ;
-  SIZE 436.00 BY 436.00 ;
+  SIZE 428.00 BY 428.00 ;
   SYMMETRY X Y ;
   PIN clk
     DIRECTION INPUT ;
@@ -231,19 +231,19 @@ MACRO pvt_monitor
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT 40.00 10.00 50.00 426.00 ;
+        RECT 40.00 10.00 50.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 145.00 10.00 155.00 426.00 ;
+        RECT 145.00 10.00 155.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 250.00 10.00 260.00 426.00 ;
+        RECT 250.00 10.00 260.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 355.00 10.00 365.00 426.00 ;
+        RECT 355.00 10.00 365.00 418.00 ;
     END
   END VDD
   PIN VSS
@@ -251,42 +251,42 @@ MACRO pvt_monitor
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT 92.00 10.00 102.00 426.00 ;
+        RECT 92.00 10.00 102.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 197.00 10.00 207.00 426.00 ;
+        RECT 197.00 10.00 207.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 302.00 10.00 312.00 426.00 ;
+        RECT 302.00 10.00 312.00 418.00 ;
     END
     PORT
       LAYER TopMetal1 ;
-        RECT 386.00 10.00 396.00 426.00 ;
+        RECT 386.00 10.00 396.00 418.00 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Via1 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Metal2 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Via2 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Metal3 ;
-      RECT 1.40 0.00 436.00 436.00 ;
+      RECT 1.40 0.00 428.00 428.00 ;
       RECT 0.00 0.00 1.40 192.60 ;
-      RECT 0.00 232.44 1.40 436.00 ;
+      RECT 0.00 232.44 1.40 428.00 ;
     LAYER Via3 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Metal4 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Via4 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
     LAYER Metal5 ;
-      RECT 0.00 0.00 436.00 436.00 ;
+      RECT 0.00 0.00 428.00 428.00 ;
   END
 END pvt_monitor
 

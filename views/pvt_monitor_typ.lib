@@ -48,7 +48,7 @@ library (pvt_monitor_typ_1p20V_25C) {
     downto : true ;
   }
   cell (pvt_monitor) {
-    area : 190096 ;
+    area : 183184 ;
     dont_touch : true ;
     dont_use : true ;
     is_macro_cell : true ;

@@ -53,8 +53,8 @@ scan twin before it measures the cell area, so scan is included.
      - 1.201 mm2
    * - Two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um)
      - 0.159 mm2
-   * - ``pvt_monitor`` (436 x 436 um)
-     - 0.190 mm2
+   * - ``pvt_monitor`` (428 x 428 um)
+     - 0.183 mm2
    * - Core, at 52%
      - 2134.08 x 2135.70 um
    * - Die
@@ -78,13 +78,15 @@ distance from the die edge to the core is 380 um on every side:
    * - Core ring and clearance
      - 60
 
-The monitor is 436 um on a side, and its view closes Metal1 to Metal5 over
+The monitor is 428 um on a side, and its view closes Metal1 to Metal5 over
 all of it, so the keep-out is the monitor itself. A fifth of the core width is
-the least that the keep-out may be. The monitor's size enters the sum, so the
-two settle together: with 436 um the keep-out is at least a fifth while the
-core is at most 2,180 um wide, which holds for up to 0.92 mm2 of standard
-cells, and it stays within 0.02 of a fifth down to 0.49 mm2. The floorplan
-check fails a keep-out under a fifth of the core width or over 0.22 of it.
+the least that the keep-out may be, and 428 um is a fifth of 2,140 um, the
+widest core that the die's 2,900 um allows inside the 380 um ring. The
+monitor's size enters the sum, so the two settle together: the keep-out is at
+least a fifth, and the die within 2,900 um, while the core has at most 566
+rows (2,139.48 um), which holds for up to 0.837 mm2 of standard cells. The
+floorplan check fails a keep-out under a fifth of the core width or over 0.22
+of it (below 0.43 mm2 of cells).
 
 Pad ring
 --------

@@ -47,7 +47,7 @@ Monitor view
 
 ``pvt_monitor`` is a black box of the analog team. The stage draws its layout
 cell from the LEF at every run: each pin rectangle on its metal (drawing and
-pin purposes), a label with the pin name on every rectangle, and the 436 um
+pin purposes), a label with the pin name on every rectangle, and the 428 um
 boundary on 189/4. It holds no obstruction and no device. The matching netlist
 is ``views/pvt_monitor.cdl``, a subcircuit with the 26 pins and nothing
 inside. For sign-off the macro entry needs both files:
