@@ -34,6 +34,7 @@ module abr_core #(
   logic core_rst_n_sync;
   logic port_rst_n_sync;
   logic link_rst_n;
+  logic clav_rst_n;
 
   // SPI link
   logic        req_toggle;
@@ -283,6 +284,14 @@ module abr_core #(
     .rst_out_n(link_rst_n)
   );
 
+  // clear the receive Clav flop at once with either reset
+  reset_sync u_clav_reset (
+    .clk      (port_clk),
+    .rst_in_n (core_rst_n & port_rst_n),
+    .test_mode(scan_mode),
+    .rst_out_n(clav_rst_n)
+  );
+
   // host interface
   spi_slave u_spi_slave (
     .spi_sck   (spi_sck),
@@ -414,6 +423,7 @@ module abr_core #(
     .fifo_wr_abort    (rx_wr_abort),
     .fifo_wr_ready    (rx_wr_ready),
     .fifo_wr_cleared  (rx_wr_cleared),
+    .clav_rst_n       (clav_rst_n),
     .ev_dropped_toggle(ev_dropped_toggle)
   );
 

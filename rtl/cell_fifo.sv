@@ -43,28 +43,45 @@ module cell_fifo
     return value;
   endfunction
 
-  // combine both resets and release the clear in each domain
-  logic clear_in_n;
+  // Take the other side's reset in through a synchronizer. A reset of one side then clears the
+  // other side on that side's own clock, so no reader there sees its inputs change between edges.
   logic wr_clear_n;
   logic rd_clear_n;
 
-  assign clear_in_n = wr_rst_n & rd_rst_n;
-
-  reset_sync wr_clear_sync (
-    .clk      (wr_clk),
-    .rst_in_n (clear_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(wr_clear_n)
+  sync_bit wr_clear_sync (
+    .clk  (wr_clk),
+    .rst_n(wr_rst_n),
+    .d    (rd_rst_n),
+    .q    (wr_clear_n)
   );
 
-  reset_sync rd_clear_sync (
-    .clk      (rd_clk),
-    .rst_in_n (clear_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(rd_clear_n)
+  sync_bit rd_clear_sync (
+    .clk  (rd_clk),
+    .rst_n(rd_rst_n),
+    .d    (wr_rst_n),
+    .q    (rd_clear_n)
   );
 
   assign wr_cleared = ~wr_clear_n;
+
+  // Pass each side's clear back to the other side. These flops have no reset, because they must
+  // follow the other side while their own side is reset.
+  logic rd_clear_n_w;
+  logic wr_clear_n_r;
+
+  sync_bit rd_clear_back (
+    .clk  (wr_clk),
+    .rst_n(1'b1),
+    .d    (rd_clear_n),
+    .q    (rd_clear_n_w)
+  );
+
+  sync_bit wr_clear_back (
+    .clk  (rd_clk),
+    .rst_n(1'b1),
+    .d    (wr_clear_n),
+    .q    (wr_clear_n_r)
+  );
 
   // write side pointers
   pointer_t wr_pointer;
@@ -122,9 +139,14 @@ module cell_fifo
     end
   end
 
-  // advance the write pointer at commit
-  always_ff @(posedge wr_clk or negedge wr_clear_n) begin
-    if (!wr_clear_n) begin
+  // Zero the write pointer only while the reader is seen cleared as well. A running reader would
+  // take the jump for new cells.
+  logic wr_zero;
+
+  assign wr_zero = ~wr_clear_n & ~rd_clear_n_w;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_zero) begin
       wr_pointer <= '0;
       wr_gray <= '0;
     end else if (commit_taken) begin
@@ -194,14 +216,21 @@ module cell_fifo
   logic     hold;
   logic     pop_taken;
 
+  // Offer no cell during a clear, because the head is zeroed only a few cycles into it.
   assign head_place = head[PLACE_BITS-1:0];
-  assign rd_valid = (head_gray != wr_gray_r) & ~hold;
+  assign rd_valid = (head_gray != wr_gray_r) & ~hold & rd_clear_n;
   assign rd_tag = tag_store[head_place];
   assign pop_taken = rd_pop & rd_valid;
   assign word_place = (rd_word == 5'd0) ? head_place : read_place;
 
-  always_ff @(posedge rd_clk or negedge rd_clear_n) begin
-    if (!rd_clear_n) begin
+  // Zero the head only while the writer is seen cleared, so that a running writer never counts
+  // free places from the jump.
+  logic rd_zero;
+
+  assign rd_zero = ~rd_clear_n & ~wr_clear_n_r;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_zero) begin
       head <= '0;
       head_gray <= '0;
     end else if (pop_taken) begin
@@ -235,18 +264,19 @@ module cell_fifo
     end
   end
 
-  // synchronize the pointers
+  // Synchronize the pointers. Each synchronizer follows the other side's pointer through a clear
+  // and is reset only with its own side.
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_pointer_sync
     sync_bit wr_gray_sync (
       .clk  (rd_clk),
-      .rst_n(rd_clear_n),
+      .rst_n(rd_rst_n),
       .d    (wr_gray[i]),
       .q    (wr_gray_r[i])
     );
 
     sync_bit rd_gray_sync (
       .clk  (wr_clk),
-      .rst_n(wr_clear_n),
+      .rst_n(wr_rst_n),
       .d    (head_gray[i]),
       .q    (rd_gray_w[i])
     );

@@ -20,6 +20,7 @@ module utopia_rx
   output logic        fifo_wr_abort,
   input  logic        fifo_wr_ready,
   input  logic        fifo_wr_cleared,
+  input  logic        clav_rst_n,
   output logic        ev_dropped_toggle
 );
 
@@ -114,11 +115,8 @@ module utopia_rx
     end
   end
 
-  // Clear the answer flop with the FIFO clear too, so that a core reset turns an answer already given to 0 at once.
-  logic clav_rst_n;
-
-  assign clav_rst_n = rst_n & ~fifo_wr_cleared;
-
+  // Clear the answer flop at once with either reset, so that a core reset turns an answer already given to 0
+  // before the FIFO clear has crossed. No other flop reads that reset.
   always_ff @(posedge clk or negedge clav_rst_n) begin
     if (!clav_rst_n) begin
       rx_clav <= 1'b0;
