@@ -33,6 +33,8 @@ module abr_core #(
   // resets
   logic core_rst_n_sync;
   logic port_rst_n_sync;
+  logic spi_running;
+  logic ack_rst_n;
   logic link_rst_n;
   logic clav_rst_n;
 
@@ -275,14 +277,20 @@ module abr_core #(
     .rst_out_n(port_rst_n_sync)
   );
 
-  // The core half of the SPI link is cleared by either reset, so that a
-  // request and its acknowledge always restart together.
-  reset_sync u_link_reset (
-    .clk      (core_clk),
-    .rst_in_n (core_rst_n & spi_rst_n),
-    .test_mode(scan_mode),
-    .rst_out_n(link_rst_n)
+  // Take the SPI reset into the core domain through a synchronizer, so that
+  // the link's core half is cleared only on core_clk edges while host_regs
+  // runs on. A core reset leaves the acknowledge side alone, because the SPI
+  // side may load it at any time.
+  sync_bit u_link_reset (
+    .clk  (core_clk),
+    .rst_n(1'b1),
+    .d    (spi_rst_n),
+    .q    (spi_running)
   );
+
+  // Bypass the synchronizer in scan mode so that the pin controls both resets.
+  assign ack_rst_n = scan_mode ? spi_rst_n : spi_running;
+  assign link_rst_n = core_rst_n_sync & ack_rst_n;
 
   // clear the receive Clav flop at once with either reset
   reset_sync u_clav_reset (
@@ -311,6 +319,7 @@ module abr_core #(
   spi_bridge u_spi_bridge (
     .clk         (core_clk),
     .rst_n       (link_rst_n),
+    .ack_rst_n   (ack_rst_n),
     .req_toggle  (req_toggle),
     .req_write   (req_write),
     .req_addr    (req_addr),

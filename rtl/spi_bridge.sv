@@ -3,6 +3,7 @@
 module spi_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ack_rst_n,
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [15:0] req_addr,
@@ -19,30 +20,37 @@ module spi_bridge (
 
   logic       req_sync;
   logic       req_seen;
-  logic [1:0] settle_count;
+  logic [2:0] settle_count;
   logic       armed;
+  logic       unserved;
   logic       done_delayed;
 
-  // request from the SPI domain
-  sync_bit u_req_sync (
+  // Synchronize the request in three stages, one more than the SPI reset's
+  // synchronizer, so that an SPI reset clears the bridge no later than the
+  // toggle that the reset itself causes.
+  sync_bit #(.STAGES(3)) u_req_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .d    (req_toggle),
     .q    (req_sync)
   );
 
-  // The synchronizer holds its reset value for two cycles after a reset
+  // The synchronizer holds its reset value for three cycles after a reset
   // ends. Take its settled level as already served, so that a reset of
   // either side never replays the last request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
     end else if (!armed) begin
-      settle_count <= settle_count + 2'd1;
+      settle_count <= settle_count + 3'd1;
     end
   end
 
-  assign armed = settle_count == 2'd3;
+  assign armed = settle_count == 3'd4;
+
+  // A request that the core never served is still open once the
+  // synchronizer has settled. Answer it with zero data.
+  assign unserved = settle_count == 3'd3 && req_sync != ack_toggle;
 
   // capture the request while the SPI side holds it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,8 +60,10 @@ module spi_bridge (
       access_write <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
+      done_delayed <= 1'b0;
     end else begin
       access_valid <= 1'b0;
+      done_delayed <= access_done || unserved;
       if (!armed) begin
         req_seen <= req_sync;
       end else if (req_sync != req_seen) begin
@@ -67,20 +77,20 @@ module spi_bridge (
   end
 
   // Return read data one cycle ahead of the acknowledge, so that it is
-  // stable when the SPI side sees the toggle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // stable when the SPI side sees the toggle. These flops keep their values
+  // through a core reset, because the SPI side may load them at any time
+  // while the link is idle.
+  always_ff @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
       ack_rdata <= '0;
-      done_delayed <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      done_delayed <= access_done;
       if (access_done && !access_write) begin
         ack_rdata <= access_rdata;
+      end else if (unserved) begin
+        ack_rdata <= '0;
       end
-      if (!armed) begin
-        ack_toggle <= req_sync;
-      end else if (done_delayed) begin
+      if (done_delayed) begin
         ack_toggle <= req_seen;
       end
     end

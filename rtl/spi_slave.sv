@@ -75,22 +75,24 @@ module spi_slave (
   assign start_read = (bit_count == 7'd23) && (command == CMD_READ) && link_idle;
   assign start_write = (bit_count == 7'd63) && (command == CMD_WRITE) && link_idle;
 
-  // Keep the request on spi_rst_n alone. The core samples it after the
-  // frame has ended, while spi_cs_n is already high.
+  // Keep the request toggle on spi_rst_n alone. The core samples it after
+  // the frame has ended, while spi_cs_n is already high.
   always_ff @(posedge spi_sck or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-    end else if (start_read) begin
+    end else if (start_read || start_write) begin
       req_toggle <= ~req_toggle;
-      req_write <= 1'b0;
-      req_addr <= word_in[15:0];
-    end else if (start_write) begin
-      req_toggle <= ~req_toggle;
-      req_write <= 1'b1;
-      req_addr <= address;
+    end
+  end
+
+  // Leave the request fields without a reset. The core may be taking them
+  // when the SPI reset comes, so they change only with a new request.
+  always_ff @(posedge spi_sck) begin
+    if (start_read || start_write) begin
+      req_write <= start_write;
+      req_addr <= start_write ? address : word_in[15:0];
+    end
+    if (start_write) begin
       req_wdata <= word_in;
     end
   end
