@@ -288,8 +288,10 @@ address ``TX_PHY_ADDR``. It drives its outputs from the rising edge of
 * The chip never pauses inside a cell. It polls again at the earliest in the
   cycle after the last word.
 
-Cells go out in the order that the core made them. The transmit port sends
-nothing while ``TX_EN`` is 0 or either reset is asserted.
+Cells go out in the order that the core made them. The transmit port starts
+no cell while ``TX_EN`` is 0 or the port reset is asserted, nor from the
+fourth rising edge of ``port_clk`` after ``core_rst_n`` falls until the core
+reset ends.
 
 SPI
 ---
@@ -665,16 +667,19 @@ at least 100 ns before the next falling edge of ``spi_cs_n``.
    * - ``core_rst_n``
      - Clears the registers, the calendar and the rate engine, and both cell
        FIFOs. ``rx_clav`` answers 0 until ``INIT_DONE``. A receive cell in
-       transfer is dropped. A transmit cell in transfer goes out whole, and
-       cells not yet started are dropped. SPI frames during the reset are
-       ignored. ``bist_mode`` is sampled.
+       transfer is dropped. A transmit cell in transfer, or one that starts
+       on one of the first three rising edges of ``port_clk`` in the reset,
+       goes out whole, and the other cells are dropped. SPI frames during
+       the reset are ignored. ``bist_mode`` is sampled.
    * - ``port_rst_n``
      - Clears both UTOPIA ports and both cell FIFOs. A cell in transfer on
        either port is dropped, and ``tx_enb_n`` goes high at once. Tokens in
-       the transmit FIFO are lost, and the segmentation device must send its
-       backlogs.
+       the transmit FIFO, and in a token cell that the core starts on one of
+       the first three rising edges of ``core_clk`` in the reset, are lost,
+       and the segmentation device must send its backlogs.
    * - ``spi_rst_n``
-     - Clears the SPI shift logic. A frame in progress is ignored. Registers
+     - Clears the SPI shift logic. A frame in progress is ignored. A write
+       sent just before the reset is done whole or not at all. Registers
        keep their values.
 
 An access can start in the first clock cycle after its reset ends, and is

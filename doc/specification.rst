@@ -157,8 +157,11 @@ Clocks and resets
      - ``spi_rst_n``
 
 The three clocks are asynchronous to each other. The hold uncertainty is
-50 ps. Each reset is asserted asynchronously. The core and port resets are
-released through ``reset_sync``, and the SPI reset is released directly,
+50 ps. Each reset is asserted asynchronously in its own domain, and it
+reaches the other domains through synchronizers, so that it acts there only
+on their own clock edges. The ``rx_clav`` flop is the one exception, as
+:doc:`spec/crossings` explains. The core and port resets are released
+through ``reset_sync``, and the SPI reset is released directly,
 which is safe because it must rise while ``spi_cs_n`` is high and
 ``spi_sck`` is then idle. In ``shift`` mode ``reset_sync`` passes its input
 straight through, so that the tester controls every reset.

@@ -20,12 +20,14 @@ synchronizer fed from the same source domain, so its own bits need none.
      - write clock
      - read clock
      - Synchronizer on each bit
-     - Gray code, in which a commit changes one bit
+     - Gray code, in which a commit changes one bit. A clear zeroes it only
+       while the reader is seen cleared as well
    * - Head pointer of each cell FIFO (``head_gray``, 3 bits)
      - read clock
      - write clock
      - Synchronizer on each bit
-     - Gray code, in which a pop changes one bit
+     - Gray code, in which a pop changes one bit. A clear zeroes it only
+       while the writer is seen cleared as well
    * - ``hold`` of each cell FIFO
      - read clock
      - write clock
@@ -53,24 +55,28 @@ synchronizer fed from the same source domain, so its own bits need none.
    * - ``req_toggle``
      - SPI
      - core
-     - Synchronizer in ``spi_bridge``
+     - Synchronizer of three flops in ``spi_bridge``
      - One toggle for each request, sent only after the last one has been
-       acknowledged
+       acknowledged. The third flop makes it one stage longer than
+       ``u_link_reset``, so that an SPI reset clears the bridge no later
+       than the change of the toggle that the reset causes
    * - ``req_write``, ``req_addr``, ``req_wdata``
      - SPI
      - core
      - Held data, qualified by the synchronized request toggle
-     - Held from the request until its acknowledge
+     - Held from the request until the next request. They have no reset, so
+       an SPI reset never changes them while the bridge takes them
    * - ``ack_toggle``
      - core
      - SPI
      - Synchronizer in ``spi_slave``
-     - One toggle for each acknowledge
+     - One toggle for each acknowledge. A core reset leaves it unchanged
    * - ``ack_rdata``
      - core
      - SPI
      - Held data, qualified by the synchronized acknowledge
-     - Loaded one core cycle before the acknowledge toggles
+     - Loaded one core cycle before the acknowledge toggles. A core reset
+       leaves it unchanged
    * - ``ev_dropped_toggle``
      - port
      - core
@@ -83,21 +89,36 @@ synchronizer fed from the same source domain, so its own bits need none.
      - own clock
      - Reset synchronizer (``u_core_reset``, ``u_port_reset``)
      - Asserted at once, released on the domain's clock
-   * - ``core_rst_n`` with ``spi_rst_n``
-     - pins
+   * - ``spi_rst_n`` as a level
+     - pin
      - core
-     - Reset synchronizer ``u_link_reset``
-     - Clears the core half of the SPI link with either reset
+     - Synchronizer ``u_link_reset``
+     - Clears the core half of the SPI link on ``core_clk`` edges. The
+       request side is also cleared by the core reset, the acknowledge side
+       by the SPI reset alone
+   * - ``core_rst_n`` with ``port_rst_n``
+     - pins
+     - port
+     - Reset synchronizer ``u_clav_reset``
+     - Clears the ``rx_clav`` flop at once, the only flop that reads it
    * - ``port_rst_n`` as a level
      - pin
      - core
      - Synchronizer in ``host_regs``
      - Read only by the dropped-cell counter
-   * - Cell FIFO clear (both synchronized resets)
+   * - The other side's synchronized reset, into each cell FIFO
      - core and port
      - both
-     - Reset synchronizers ``wr_clear_sync`` and ``rd_clear_sync``
-     - Asserted at once, released on each side's clock
+     - Synchronizers ``wr_clear_sync`` and ``rd_clear_sync``, reset by
+       their own side's reset
+     - A reset of one side clears the other side two or three cycles later,
+       on that side's clock
+   * - Each side's FIFO clear
+     - core and port
+     - both
+     - Synchronizers ``rd_clear_back`` and ``wr_clear_back``, without reset
+     - A level that lasts the whole reset. It only allows the pointers to be
+       zeroed
    * - ``spi_rst_n``
      - pin
      - SPI
@@ -118,11 +139,21 @@ across a cell transfer. When you add a signal between clocks, give it one
 of these schemes and an entry in the configuration, or the check fails on
 it.
 
-The FIFO clear is also read as data by ``hold``, ``discard`` and
-``wr_ready``, and ``wr_cleared`` clears the ``rx_clav`` flop. These are
-reset-domain crossings and not timing paths. Either value taken in the
-cycle of the assertion gives the same outcome one cycle later, because the
-clear lasts for the whole reset.
+A reset of one domain reaches the logic of another domain only through a
+synchronizer, so a reset asserted alone changes nothing in a running domain
+between its clock edges. This matters for state machines and counters.
+Their flops can take different values from one input that changes in the
+setup and hold window of an edge, and ``rx_dispatch`` left in ``IDLE`` with
+``fifo_word`` at 1, for example, would hold the receive FIFO for good. The
+FIFO's own readers of the clear (``hold``, ``read_place``, ``discard``,
+``wr_ready`` and the pointers) therefore see it on their own clock too.
+
+The one exception is the ``rx_clav`` flop, which ``u_clav_reset`` clears at
+once, so that no poll is answered 1 during a core reset. It is a
+reset-domain crossing and not a timing path. Its only reader in the chip is
+``last_answer``, a single flop. Either value that it takes in the cycle of
+the assertion is harmless, because a cell that starts on it is aborted when
+the FIFO clear arrives two or three port cycles later.
 
 Test modes
 ----------
@@ -131,7 +162,9 @@ Test modes
 each mode, so the check sees them as constants. ``bist_mode`` still passes a
 synchronizer in ``mem_bist`` and is sampled only while the core reset is
 asserted. In ``shift`` the reset synchronizers pass their inputs straight
-through, and every flop shifts on its own clock. Where a chain passes from
+through, ``scan_mode`` selects ``spi_rst_n`` in place of ``u_link_reset``,
+and every flop shifts on its own clock. The FIFO clear synchronizers need no
+bypass, because they drive no asynchronous reset. Where a chain passes from
 a rising-edge flop of one clock to a rising-edge flop of another, placement
 puts the lockup latch ``scan_lockup_<chain>`` (``sg13g2_dllrq_1``), so that
 skew between the two trees cannot cause a hold race. The crossings check

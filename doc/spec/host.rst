@@ -85,9 +85,9 @@ Crossing to the core
 The request is a toggle, ``req_toggle``, with the write flag, the address
 and the write data held in flops beside it. These flops change only when a
 new request is sent, and a new request is sent only when the previous one
-has been acknowledged. ``spi_bridge`` synchronizes the toggle with two flops
-and takes the held fields in the cycle after the synchronized toggle
-changes, when they have been stable for at least two core cycles.
+has been acknowledged. ``spi_bridge`` synchronizes the toggle with three
+flops and takes the held fields in the cycle after the synchronized toggle
+changes, when they have been stable for at least three core cycles.
 ``host_regs`` answers one cycle later. The bridge loads the read data into
 ``ack_rdata`` and toggles ``ack_toggle`` one cycle after that, so that the
 data is stable before the SPI side can see the acknowledge.
@@ -103,11 +103,15 @@ data is stable before the SPI side can see the acknowledge.
    * - ``req_toggle``
      - ``spi_sck``
      - core
-     - ``sync_bit``, two stages, in ``spi_bridge``
+     - ``sync_bit``, three stages, in ``spi_bridge``
    * - ``req_write``, ``req_addr``, ``req_wdata``
      - ``spi_sck``
      - core
-     - Held data, taken after the synchronized toggle
+     - Held data, taken after the synchronized toggle. No reset
+   * - ``spi_rst_n`` (pin)
+     - async
+     - core
+     - ``sync_bit``, two stages, ``u_link_reset``
    * - ``ack_toggle``
      - core
      - ``spi_sck``
@@ -131,24 +135,39 @@ data is stable before the SPI side can see the acknowledge.
      - Driven from flops in ``host_regs``, synchronized in the UTOPIA units
 
 A read is tight only in the turnaround. From edge 24 the core needs at most
-seven core cycles (two for the synchronizer, one for metastability, one to
+eight core cycles (three for the synchronizer, one for metastability, one to
 take the fields, one for the register read and two to return the
-acknowledge), which is 60 ns. The SPI side then needs two rising edges to
+acknowledge), which is 69 ns. The SPI side then needs two rising edges to
 synchronize the acknowledge, so the data is ready after edge 27 at the
 latest and is loaded at edge 32. This holds with ``spi_sck`` at 10 MHz for
-any core clock above 15 MHz. A write is done about five core cycles after
+any core clock above 15 MHz. A write is done about six core cycles after
 edge 64.
 
 Resets
 ------
 
-``spi_rst_n`` resets the SPI flops directly, without a clock. It also
-resets the core half of the link, ``spi_bridge``, through the reset
-synchronizer ``u_link_reset``, whose input is ``core_rst_n`` and
-``spi_rst_n`` together. A request and its acknowledge therefore always
-restart together. After the link reset is released, ``spi_bridge`` spends
-three cycles taking the settled level of the synchronized toggle as already
-served, so that neither reset can replay the last request.
+``spi_rst_n`` resets the frame logic, ``req_toggle`` and the acknowledge
+synchronizer directly, without a clock. The request fields have no reset, so
+they never change while the bridge takes them. The core half of the link
+sees the SPI reset through the synchronizer ``u_link_reset``, so it is
+cleared only on ``core_clk`` edges, and ``host_regs`` never sees an access
+change between them. A write is therefore done whole or not at all.
+
+The request side of ``spi_bridge`` is cleared by ``u_link_reset`` or by the
+core reset. The acknowledge side (``ack_toggle`` and ``ack_rdata``) is
+cleared by ``u_link_reset`` alone, because the SPI side may load
+``ack_rdata`` whenever the link is idle, and a core reset must not change it
+under that load. The request synchronizer is one stage longer than
+``u_link_reset``, so an SPI reset clears the bridge no later than the change
+of ``req_toggle`` that the reset causes.
+
+After the request side is released, ``spi_bridge`` waits four cycles for
+the synchronizer to settle and takes its level as already served, so that
+neither reset can replay the last request. If that level differs from
+``ack_toggle``, the SPI side has sent a request that the core never served,
+during a core reset or cut off by one. The bridge then loads zero into
+``ack_rdata`` and toggles ``ack_toggle`` one cycle later, so that the SPI
+side reads zero and may send again.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +177,27 @@ served, so that neither reset can replay the last request.
      - Effect on the host interface
    * - ``spi_rst_n``
      - The frame in progress is ignored. A write whose 64th edge came less
-       than about five core cycles before the reset may be lost. The
-       registers keep their values
+       than about six core cycles before the reset may be lost, but is never
+       done in part. The registers keep their values
    * - ``core_rst_n``
      - Every register returns to its reset value. A read during the reset,
-       or whose request arrives within five core cycles after its end,
-       returns zero. A write in that time is lost
+       whose acknowledge the reset cuts off, or whose request arrives within
+       about seven core cycles after its end, returns zero. A write in that
+       time is lost
    * - ``port_rst_n``
      - No effect on the registers. The clear of the dropped-cell toggle is
        not counted in ``RX_DROPPED``
 
 The SPI reset needs no clock, so its minimum length is set by the
-``u_link_reset`` side. It must be longer than one core clock period for the
-core half to see it, and the interface's minimum of 200 ns covers that with
-a wide margin. The link is ready five core cycles (43 ns) after
-``spi_rst_n`` rises, well before the first request of the next frame at its
-24th edge. ``spi_rst_n`` must rise while ``spi_cs_n`` is high, which keeps
-the frame logic in reset until the frame starts. In simulation the reset
-must fall after time zero, because ``spi_sck`` is idle during the reset and
-a reset that is low from the start makes no edge for the flops to see.
+``u_link_reset`` side. It must last at least three core clock periods for
+the synchronizer to take it, and the interface's minimum of 200 ns covers
+that with a wide margin. The link is ready seven core cycles (60 ns) after
+``spi_rst_n`` rises, up to three for ``u_link_reset`` and four to settle,
+well before the first request of the next frame at its 24th edge.
+``spi_rst_n`` must rise while ``spi_cs_n`` is high, which keeps the frame
+logic in reset until the frame starts. In simulation the reset must fall
+after time zero, because ``spi_sck`` is idle during the reset and a reset
+that is low from the start makes no edge for the flops to see.
 
 Register behaviour
 ------------------

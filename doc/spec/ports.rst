@@ -145,14 +145,18 @@ word 26 and ``TAG_CRC_ERROR`` otherwise. Words 0 to 2 are stored but not
 checked.
 
 ``RX_PHY_ADDR`` is copied into the port domain while accept is 0, through a
-sample register and a second register. Polls are answered only while the
-two agree, so a copy taken while the host rewrites ``CONTROL`` can never
-drive ``rx_clav`` for another slave. The copy is held while the FIFO is
-cleared. During a core reset the chip therefore goes on answering polls of
-the old address with 0, and it takes the reset value of ``RX_PHY_ADDR`` when
-the clear ends, because accept stays 0 until ``INIT_DONE``. The copy has no
-reset and loads in every cycle of a port reset, so the first poll after the
-reset is answered. The null address 0x1F is never answered.
+sample register and a second register. Polls are answered only while the two
+agree, so a copy taken while the host rewrites ``CONTROL`` can never drive
+``rx_clav`` for another slave. The copy is held while the FIFO is cleared.
+During a core reset the chip therefore goes on answering polls of the old
+address with 0, and it takes the reset value of ``RX_PHY_ADDR`` when the
+clear ends, because accept stays 0 until ``INIT_DONE``. Accept and the clear
+pass separate synchronizers, so accept may fall one port cycle before the
+clear arrives. The two registers then load in that cycle and disagree, and
+polls of the old address are left undriven for the rest of the reset, which
+the master reads as 0 from the pull-down. The copy has no reset and loads in
+every cycle of a port reset, so the first poll after the reset is answered.
+The null address 0x1F is never answered.
 
 Transmit port
 -------------
@@ -279,7 +283,8 @@ write never moves a pointer.
      - A free place exists for a new cell (see below)
    * - ``wr_cleared``
      - out
-     - The FIFO is held clear by either reset, write domain
+     - The FIFO is held clear by either reset, in the write domain and
+       changing only on ``wr_clk`` edges
    * - ``rd_valid``, ``rd_tag``
      - out
      - A committed cell is at the head, and its tag
@@ -294,7 +299,7 @@ write never moves a pointer.
      - Free the head cell
    * - ``test_mode``
      - in
-     - ``scan_mode``: bypass the clear synchronizers and open the clock gates
+     - ``scan_mode``: open the clock gates
 
 Writing
 ~~~~~~~
@@ -335,11 +340,25 @@ the reader may still read it.
 Resets
 ------
 
-Either reset clears both FIFOs on both sides. The clear is the AND of the
-two domain resets, asserted at once in both domains and released by a
-``reset_sync`` in each, two edges of its own clock after the later of the two
-resets ends. Two flags, each kept on the reset of its own domain only, let
-the cells that are in flight between the domains end cleanly.
+Either reset clears both FIFOs on both sides. Each side's clear is a
+``sync_bit`` (``wr_clear_sync``, ``rd_clear_sync``) that the side's own reset
+clears at once and whose input is the other side's reset. A reset of the
+other side therefore clears it two or three edges of its own clock after the
+assertion, and the clear ends two edges after the later of the two resets.
+No logic of a side that is not reset sees its inputs change between its own
+clock edges, so no state machine or counter behind the FIFO can take a
+split value.
+
+Each side zeroes its Gray pointer only while it is cleared and sees, through
+a second ``sync_bit`` (``rd_clear_back``, ``wr_clear_back``), that the other
+side is cleared as well. A write pointer that jumped while the reader still
+ran would look like new cells, and a head that jumped while the writer still
+ran would look like free places. The pointer synchronizers are reset only
+with their own side, so they follow the zeroed pointer during the clear.
+``rd_valid`` is 0 while the read side is cleared.
+
+Two flags, each kept on the reset of its own domain only, let the cells that
+are in flight between the domains end cleanly.
 
 * ``hold``, on the read side, is set when the FIFO is cleared while
   ``rd_word`` is not 0. The reader then keeps its latched place, its words are
@@ -359,15 +378,19 @@ the cells that are in flight between the domains end cleanly.
    * - ``port_rst_n``
      - Every port flop is cleared at once: ``tx_enb_n`` high, ``tx_addr``
        0x1F, ``rx_clav_oe`` and the other outputs low. A cell on either port
-       is lost. Both FIFOs are emptied. A cell that ``rx_dispatch`` is reading
-       is finished, and ``utopia_rx`` answers 0 until the dispatcher leaves it.
-       A partial cell of ``tx_builder`` is discarded.
+       is lost. Both FIFOs are emptied, on the core side two or three core
+       edges after the assertion. A cell that ``rx_dispatch`` is reading, or
+       starts in those edges, is finished, and ``utopia_rx`` answers 0 until
+       the dispatcher leaves it. A cell that ``tx_builder`` is writing, or
+       starts in those edges, is discarded.
    * - ``core_rst_n``
-     - Both FIFOs are emptied. ``utopia_rx`` aborts the cell it is capturing,
-       clears an answer already in its ``rx_clav`` flop at once and answers 0
-       until accept returns after ``INIT_DONE``. ``utopia_tx`` finishes the cell
-       in transfer from its held place, and cells that have not started are
-       dropped.
+     - Both FIFOs are emptied, on the port side two or three port edges after
+       the assertion. ``utopia_rx`` clears an answer already in its
+       ``rx_clav`` flop at once, answers 0 until accept returns after
+       ``INIT_DONE``, and aborts the cell it is capturing when the clear
+       arrives. ``utopia_tx`` finishes the cell in transfer from its held
+       place, and a cell that it selects before the clear arrives goes out
+       whole too. Cells that have not started are dropped.
    * - Both
      - As ``port_rst_n``. The readers and writers are reset, so neither flag
        is set.
@@ -379,10 +402,9 @@ not counted.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The interface asks for 200 ns with the clock running. The ports and FIFOs
-need much less, so that figure leaves a margin of about five. The assertion
-itself clears every flop of the reset domain and both FIFO sides at once,
-and only these steps need clock edges while the reset is held:
+The interface asks for 200 ns with the clock running. The assertion itself
+clears every flop of the reset domain at once, and only these steps need
+clock edges while the reset is held:
 
 .. list-table::
    :header-rows: 1
@@ -395,18 +417,29 @@ and only these steps need clock edges while the reset is held:
      - 2 port
      - 40 ns
    * - ``hold`` is set on the read side of the receive FIFO (port reset)
-     - 1 core
-     - 8.6 ns
+     - 4 core
+     - 34 ns
    * - ``hold`` is set on the read side of the transmit FIFO (core reset)
-     - 1 port
-     - 20 ns
+     - 4 port
+     - 80 ns
    * - ``discard`` is set on the write side
-     - 1 write clock
-     - 20 ns at most
+     - 4 write clock
+     - 80 ns at most
+   * - Each FIFO zeroes its pointers (port reset)
+     - 3 core, 4 port
+     - 106 ns
+   * - Each FIFO zeroes its pointers (core reset)
+     - 3 port, 4 core
+     - 94 ns
 
 Neither flag has to cross before the release, because the write side's hold
 synchronizer is held at 1 by the writer's reset and for two edges after it.
-The longest step is therefore 40 ns, two port cycles.
+A zeroed pointer has crossed before the other side's clear ends, because
+that clear lasts at least two of its edges beyond the reset. The longest
+step is zeroing the pointers at a port reset: the clear crosses to the core
+side in up to three core edges, is seen back in up to three port edges, and
+the port side's pointer is zeroed on the next port edge. That is 106 ns, so
+the 200 ns leaves a margin of nearly two.
 
 Clock-domain crossings
 ----------------------
@@ -468,11 +501,22 @@ maximum delay and not with a false path.
      - Qualified by the synchronized write pointer
      - Written before the pointer moves, and not rewritten until the
        synchronized head pointer has freed the place
-   * - FIFO clear (both resets)
+   * - The other side's reset, into each FIFO clear
      - each
      - other
-     - ``reset_sync`` in each domain
-     - Asserted at once, released on the domain's own clock
+     - ``sync_bit`` (``wr_clear_sync``, ``rd_clear_sync``)
+     - A level that lasts the whole reset
+   * - Each side's FIFO clear, back to the other side
+     - each
+     - other
+     - ``sync_bit`` without reset (``rd_clear_back``, ``wr_clear_back``)
+     - A level that lasts the whole reset, used only to allow the pointers
+       to be zeroed
+   * - ``core_rst_n`` and ``port_rst_n``, into the ``rx_clav`` flop
+     - pins
+     - port
+     - ``reset_sync`` ``u_clav_reset``
+     - Asserted at once, released on ``port_clk``
    * - ``ev_dropped_toggle``
      - port
      - core
@@ -480,19 +524,19 @@ maximum delay and not with a false path.
      - Changes at most once a port cycle, and each level lasts longer than
        two core cycles
 
-Two reset-domain crossings are intended and are not timing paths. The FIFO
-clear is read as data by ``hold``, ``discard`` and ``wr_ready``, and
-``wr_cleared`` also clears the ``rx_clav`` flop. Their assertion is
-asynchronous, but either value taken in that cycle gives the same outcome
-one cycle later, because the clear lasts for the whole reset.
+One reset-domain crossing is intended and is not a timing path. The
+``rx_clav`` flop is cleared at once by a core reset, so that no poll is
+answered 1 during it, and its only reader in the chip is ``last_answer``, a
+single flop. A cell that starts on either value taken in that cycle is
+aborted when the FIFO clear arrives.
 
 Test mode
 ---------
 
-With ``scan_mode`` at 1 the two clear synchronizers of each FIFO pass the
-domain resets straight through, so scan controls the clear from the reset
-pins. The 108 clock gates of each FIFO are opened through their ``SCE`` pin,
-so the storage flops shift with the rest of the chain.
+With ``scan_mode`` at 1 the clear synchronizers of each FIFO shift with the
+chains like any other flop. They drive no asynchronous reset, so scan needs
+no bypass for them. The 108 clock gates of each FIFO are opened through
+their ``SCE`` pin, so the storage flops shift with the rest of the chain.
 
 Size and timing
 ---------------
@@ -512,14 +556,14 @@ sign-off figures.
      - Area (um2)
      - Note
    * - ``cell_fifo``
-     - 3,408
-     - 1,789
-     - 116,615
+     - 3,158
+     - 1,793
+     - 115,760
      - 108 clock gates; two instances in the chip
    * - ``utopia_rx``
-     - 200
+     - 202
      - 51
-     - 4,191
+     - 4,228
      - 
    * - ``utopia_tx``
      - 209
@@ -537,7 +581,7 @@ sign-off figures.
      - 98
      - Two stages
 
-The two FIFOs take about 6,800 cells and 0.23 mm2. The receive FIFO's read
+The two FIFOs take about 6,300 cells and 0.23 mm2. The receive FIFO's read
 path, from ``rd_word`` through the 108-word multiplexer into ``rd_data`` on
 ``core_clk``, is the critical one. OpenROAD placement of the FIFO alone, with
 ``repair_design`` and placement parasitics, gives between 0.1 and 0.9 ns of
