@@ -53,11 +53,12 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 # Cell FIFOs
-# The Gray pointer flops are named after the synchronizer inputs that they drive, because synthesis keeps the port name of the wrapper.
+# The Gray pointer and clear flops are named after the synchronizer inputs that they drive, because synthesis keeps the port name of the wrapper.
+# Synthesis merges the transmit FIFO's clear synchronizers with the receive FIFO's, which sample the same resets on the same clocks.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.g_pointer_sync[*].wr_gray_sync.d", "u_core.u_rx_fifo.g_pointer_sync[*].rd_gray_sync.d", "u_core.u_tx_fifo.g_pointer_sync[*].wr_gray_sync.d", "u_core.u_tx_fifo.g_pointer_sync[*].rd_gray_sync.d"]
-reason = "The write and head pointers of each cell FIFO cross in Gray code, through one two-flop synchronizer a bit. A commit or a pop changes only one bit."
+reason = "The write and head pointers of each cell FIFO cross in Gray code, through one two-flop synchronizer a bit. A commit or a pop changes only one bit, and a clear zeroes a pointer only while its side sees the other side cleared as well."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,6 +69,16 @@ reason = "The reader's hold flag is a level that stays until the reader leaves t
 scheme = "qualified"
 from = ["u_core.u_rx_fifo.g_place[*].g_word[*].word_q", "u_core.u_tx_fifo.g_place[*].g_word[*].word_q", "u_core.u_rx_fifo.tag_store"]
 reason = "The words and tag of a cell are written before the write pointer moves, and the reader takes them only while the synchronized write pointer shows the cell. The place is not written again until the synchronized head pointer has freed it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_core_reset.sync_n", "u_core.u_port_reset.sync_n"]
+reason = "Each cell FIFO takes the other side's synchronized reset in through a two-flop synchronizer (wr_clear_sync, rd_clear_sync), so that a reset of one side clears the other side only on that side's own clock and no state machine there takes a split value. The reset is a level that lasts at least 200 ns (Interface, Resets)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_*_fifo.rd_clear_back.d", "u_core.u_*_fifo.wr_clear_back.d"]
+reason = "Each side's FIFO clear is passed back to the other side through a two-flop synchronizer. It is a level that lasts the whole reset, and it only allows that side to zero its Gray pointer."
 
 # Port enables and PHY addresses
 [[crossing]]
@@ -83,13 +94,19 @@ reason = "A PHY address may change only while its port's enable in CONTROL is 0 
 # SPI link
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.req_toggle", "u_core.ack_toggle"]
-reason = "Each SPI request and its acknowledge is one toggle. A new request is sent only after the previous one has been acknowledged."
+from = ["u_core.req_toggle"]
+stages = 3
+reason = "Each SPI request is one toggle, sent only after the previous one has been acknowledged. Its synchronizer has three stages, one more than u_link_reset, so that an SPI reset clears spi_bridge no later than the change of the toggle that the reset itself causes."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.ack_toggle"]
+reason = "Each acknowledge is one toggle. A core reset leaves it unchanged, and spi_bridge answers a request that the core never served only after loading zero read data."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.req_write", "u_core.req_addr", "u_core.req_wdata", "u_core.ack_rdata"]
-reason = "The request fields are held from the request toggle until its acknowledge, and spi_bridge takes them in the cycle after its synchronized toggle changes. The read data is loaded one core cycle before the acknowledge toggles, and spi_slave loads it only when its synchronized acknowledge matches the request."
+reason = "The request fields are held from the request toggle until the next request and have no reset, so an SPI reset never changes them while spi_bridge takes them in the cycle after its synchronized toggle changes. The read data is loaded one core cycle before the acknowledge toggles and is not reset by the core reset, and spi_slave loads it only when its synchronized acknowledge matches the request."
 
 # Dropped-cell counter
 [[crossing]]
@@ -102,19 +119,14 @@ reason = "The dropped-cell toggle changes at most once a port cycle, so each lev
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "port_rst_n", "spi_rst_n"]
-to = ["u_core.u_core_reset.*", "u_core.u_port_reset.*", "u_core.u_link_reset.*", "u_core.u_host_regs.u_port_reset_sync.*"]
-reason = "Each reset pin is asserted asynchronously and released through a two-flop reset synchronizer on its own clock. u_link_reset combines core_rst_n and spi_rst_n for the core half of the SPI link, and host_regs samples the level of port_rst_n through a two-flop synchronizer for the dropped-cell counter."
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_core_reset.sync_n", "u_core.u_port_reset.sync_n"]
-reason = "Either domain's synchronized reset clears both cell FIFOs. The clear is asserted at once and released by a reset synchronizer on each side's own clock."
+to = ["u_core.u_core_reset.*", "u_core.u_port_reset.*", "u_core.u_clav_reset.*", "u_core.u_link_reset.*", "u_core.u_host_regs.u_port_reset_sync.*"]
+reason = "core_rst_n and port_rst_n are asserted asynchronously in their own domains and released through two-flop reset synchronizers on their own clocks. u_clav_reset clears the rx_clav flop at once with either reset, so that no poll is answered 1 during a core reset; that flop's one reader in the chip is last_answer, a single flop, and a cell that starts on either value is aborted when the FIFO clear arrives. u_link_reset and the synchronizer in host_regs take spi_rst_n and port_rst_n into the core domain as levels, so that they act there only on core_clk edges."
 
 [[crossing]]
 scheme = "other"
 from = ["spi_rst_n"]
-to = ["u_core.u_spi_slave.*", "u_core.req_*", "spi_miso_core"]
-reason = "spi_rst_n resets the SPI flops directly and must rise while spi_cs_n is high (Interface, Resets). At that moment spi_cs_n still holds the frame logic clear, and the request flops and the acknowledge synchronizer already have their reset values at their inputs, so a clock edge near the release changes no flop."
+to = ["u_core.u_spi_slave.*", "u_core.req_toggle", "spi_miso_core"]
+reason = "spi_rst_n resets the SPI flops directly and must rise while spi_cs_n is high (Interface, Resets). At that moment spi_cs_n still holds the frame logic clear, and the request toggle and the acknowledge synchronizer already have their reset values at their inputs, so a clock edge near the release changes no flop."
 
 # Scan
 [[allow]]
