@@ -631,7 +631,7 @@ signoff-early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off: the command on the final layout, then the project's own checks
 # Every check runs even after a failure, so that one pass lists every miss.
-OWN_CHECKS := check-floorplan check-spi-budget check-spi-budget-bad scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad bist-escape gds-repeat
+OWN_CHECKS := check-floorplan check-spi-budget check-spi-budget-bad scan-shift scan-shift-bad xcheck xcheck-final bench-mutants unit-bad gatesim-bad check-em check-tm2 check-clock-width check-clock-width-bad check-insertion check-insertion-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad bist-final bist-final-bad check-views check-views-bad ir-em-report ir-em-report-bad bist-escape gds-repeat split-reset split-reset-bad
 
 
 # Own checks that read only the layout and the netlists run beside the sign-off command; the rest read its results afterwards
@@ -663,7 +663,7 @@ signoff-layout: $(FLOW_BUILD)/final.gds views
 	exit $$status
 
 # The test command of the README
-ci: lint unit unit-bad bench-bad xcheck xcheck-bad check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad check-spi-budget check-spi-budget-bad signoff-early
+ci: lint unit unit-bad bench-bad xcheck xcheck-bad split-reset check-em-bad check-tm2-bad widen-bad signoff-function place check-floorplan check-floorplan-bad check-spi-budget check-spi-budget-bad signoff-early
 	@echo "ci: all checks passed"
 
 .PHONY: signoff-layout bench-bad bench-mutants unit-bad split-reset split-reset-bad check-signal-layers check-signal-layers-bad check-spares check-spares-bad scan-shift scan-shift-bad check-clock-width check-clock-width-bad check-insertion check-insertion-bad signoff unit signoff-function signoff-early ci xcheck xcheck-bad xcheck-final check-em check-tm2 check-em-bad check-tm2-bad
