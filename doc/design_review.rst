@@ -295,3 +295,61 @@ found during the work.
        the time of writing; ``flow/gds.py`` writes zero dates.
      - gds-bytes-1 (two writes of release 1.1's layout, one SHA-256) and
        ``make gds-repeat`` in release-5 (``runs/release_1.2.rst``)
+   * - F12
+     - A fill of a connection that is in a calendar list, the due queue or
+       its overflow chain, allowed with ``SCHED_EN`` at 0, wrote next 0 and
+       revolutions 7. The list behind it was lost (109 to 111 never sent
+       after a fill of 108 on the overflow chain), and a later queue-count
+       message linked the connection a second time.
+     - serious
+     - The fill's parameter write leaves the next and revolutions fields
+       as they are (``state_access``, ``table_init``), so the connection
+       keeps its place and no message links it again.
+     - ``queues`` (a fill on the overflow chain and in a calendar list);
+       the unit bench's ``fill``
+   * - F13
+     - A connection below the TCR of 10 cells/s sent tokens and in-rate
+       forward RM cells whenever it reached the releaser other than by the
+       walker's draw: linked by a queue-count message, from the overflow
+       chain, or relinked after an absorbed queue count.
+     - serious
+     - The releaser compares the ACR that it reads with TCR on every
+       release, and a release below it is an out-of-rate forward RM cell
+       that changes no count. The due queue no longer carries a flag.
+     - ``lowrate`` (eight connections below TCR linked by increments);
+       the unit bench's ``low`` and ``tcr`` (due queue, overflow chain
+       and absorbed increments)
+   * - F14
+     - A reset of one domain cleared, at once, state that the running
+       domain reads in several flops in one edge: the cell FIFOs' read
+       and write sides (``rx_dispatch``, ``utopia_tx``, ``tx_builder``,
+       ``utopia_rx``) and the SPI link's request and read data
+       (``spi_bridge``, ``host_regs``, ``spi_slave``). A split capture
+       locked a UTOPIA port until the next core reset, broke the token
+       accounting, or wrote a register partly.
+     - serious
+     - Each side's clear reaches the other side through a synchronizer
+       and acts on that side's clock; pointers are zeroed only while both
+       sides are cleared. The SPI reset reaches the core half through a
+       synchronizer, and a core reset leaves the SPI side's acknowledge
+       alone.
+     - ``make split-reset`` (two instances, the reset 0.1 ns before and
+       after a reader's edge, every split of the named readers forced);
+       ``make split-reset-bad`` (the same on release 1.2's RTL must fail
+       in every place)
+   * - F15
+     - The monitor's keep-out was 426 um, 1.68 um short of a fifth of the
+       2,138.4 um core, and the floorplan check accepted 0.18 to 0.22.
+     - moderate
+     - The monitor view is 428 um, a fifth of the widest core that the
+       2,900 um die allows, and the check fails under a fifth.
+     - ``check-floorplan``; ``check-floorplan-bad`` case
+       ``monitor_short`` (426 um must fail)
+   * - F16
+     - The SDC timed ``spi_mosi`` and ``spi_cs_n`` from the rising edge of
+       ``spi_sck``, where a mode 0 host changes them on the falling edge,
+       so the capture had about 58 ns where the host leaves 8.
+     - serious
+     - The input delays count from the falling edge (``-clock_fall``).
+     - ``check-spi-budget`` in ``func`` and ``bist``;
+       ``check-spi-budget-bad`` (the rising-edge constraints must fail)

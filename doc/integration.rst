@@ -101,8 +101,7 @@ such a macro passed BIST while it overwrote every word that it read in
 functional mode. ``make bist-escape`` holds one macro's ``A_BIST_WEN``
 active through the march (``u_rate1``, then ``u_cal_tail``) on the RTL
 bench and on the final netlist, and requires BIST to flag that macro and
-no other; ``make bist-escape-base`` runs the same cases on release 1.1's
-RTL and netlist and requires BIST to miss them.
+no other.
 
 Scan
 ----

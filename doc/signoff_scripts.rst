@@ -1046,9 +1046,11 @@ the driver failed 446 of 462 values of this comparison.
 Layer comparison and repeated GDS
 ---------------------------------
 
-``scripts/compare_gds.py`` (``make compare-gds``) compares the GDS of the
-ECO with the GDS of the release 1.1 base, streamed by the same script from
-the committed base DEF. It pairs the cells by name and compares, for every
+``scripts/compare_gds.py`` compared the GDS of the release 1.2 ECO with
+the GDS of the release 1.1 base, streamed by the same script from the
+committed base DEF (``make compare-gds`` and ``make compare-gds-bad`` at
+commit 0d8139c; the build no longer runs them, since no later release is a
+metal-only ECO). It pairs the cells by name and compares, for every
 layer, each cell's own shapes as exact multisets of polygons and texts and
 each cell's placements by child and transformation; a changed placement
 marks every layer of the placed cell as changed. It writes one line a layer

@@ -659,12 +659,12 @@ well, and the kit's SRAM model writes through on such a read and returns
 the value on its data inputs, which the march drove to the value that it
 expected. ``BIST_RESULT`` therefore read done with no fail. Release 1.2
 drives the complement of the expected value on a read, so such a macro
-returns the complement and is flagged. ``make bist-escape-base`` holds the
+returns the complement and is flagged. ``make bist-escape`` holds the
 BIST write enable of ``u_rate1`` (512x64), then of ``u_cal_tail`` (512x32),
-active at the macro's pins through the march, on release 1.1's RTL bench
-and final netlist, and requires BIST to flag nothing; ``make bist-escape``
-runs the same four cases on release 1.2's RTL and netlist and requires
-BIST to flag that macro and no other. The RTL case binds
+active at the macro's pins through the march, on the RTL bench and the
+final netlist, and requires BIST to flag that macro and no other. On
+release 1.1's RTL and netlist the same four cases flagged nothing
+(``make bist-escape-base`` at commit 0d8139c). The RTL case binds
 ``tests/cases/bist_write_on_read.sv`` into the bench, which reaches inside
 the design, so it stays out of the bench runs that sign-off judges. The
 march checker of the unit bench sees the fault at the BIST pins: on the

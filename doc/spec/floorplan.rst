@@ -421,12 +421,16 @@ back on a tie net, which must fail.
 Metal-only ECO
 --------------
 
-Release 1.2 is built from the layout of release 1.1 by a metal-only ECO
-(``make signoff``, in ``build/eco``). The base is committed as a compressed
-DEF in ``eco/base``, and the ECO's RTL and test changes are patches in
-``eco/`` that the build applies to a copy of the sources. The sources in
-``rtl/`` and ``tb/`` stay those of release 1.1, so that the full flow
-(``make signoff-base``, in ``build/flow``) still rebuilds the base.
+Release 1.2 was built from the layout of release 1.1 by a metal-only ECO.
+Its base is committed as a compressed DEF in ``eco/base``, and its RTL and
+test changes as patches in ``eco/``. Both changes are part of ``rtl/`` and
+``tb/`` since then, and the full flow lays the RTL out again, so the build
+and CI no longer run the ECO. Its files stay in the tree: ``eco/``,
+``flow/metal_eco.tcl``, ``flow/eco_session.tcl``, ``flow/eco_patch.py``,
+``flow/eco_def.py``, ``flow/eco_base.tcl``, ``scripts/eco_source.sh``,
+``scripts/compare_gds.py`` and ``signoff/abr_chip_eco.toml``. They run with
+``make signoff`` in a checkout of commit 0d8139c, which builds the ECO in
+``build/eco``.
 
 The stage ``flow/metal_eco.tcl`` works in these steps:
 
