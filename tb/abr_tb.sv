@@ -2071,6 +2071,29 @@ module abr_tb;
       fail($sformatf("ACR 0x%04h after %0d halvings, model 0x%04h", word[63:48], data - brm_before,
                      rate_code(power2(31 - int'(data - brm_before)))));
 
+    // Hold a core reset for its minimum of 200 ns, from 50 ns after rising
+    // edge 22 to 50 ns after edge 24, so that the request edge of a read of
+    // CONTROL falls inside it. CONTROL still holds 0x0006_0306 from the sweep
+    // above, and the bridge holds 0x0000_7FFF from the rate word read just
+    // before, so a stale or late answer would not read as zero.
+    $display("INFO resets: core reset across the request edge of a read");
+    fork
+      spi_frame(8'h03, REG_CONTROL, 32'h0, data);
+      begin
+        repeat (22) @(posedge spi_sck);
+        #50.0;
+        core_rst_n = 1'b0;
+        repeat (2) @(posedge spi_sck);
+        #50.0;
+        after_core_reset();
+        core_rst_n = 1'b1;
+      end
+    join
+    if (data !== 32'h0)
+      fail($sformatf("read of CONTROL requested in the core reset returns 0x%08h, expected 0x00000000", data));
+    wait_init();
+    expect_reg(REG_CONTROL, 32'h7);
+
     // core reset swept across a transmit transfer
     $display("INFO resets: core reset swept across a transmit cell");
     for (int offset = 0; offset < 27; offset += 4) begin
