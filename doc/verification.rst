@@ -241,8 +241,12 @@ Runs
        100 connections afterwards, none released twice within its interval.
        The port reset swept in 40 ns steps across a receive cell and its
        crossing, with the effect on ACR checked against the count of cells
-       taken. The core reset swept in four-cycle steps across a transmit
-       cell, which must go out whole.
+       taken. A core reset of 200 ns across rising edge 24 of a read of
+       ``CONTROL``, which holds 0x0006_0306 while the SPI link holds earlier
+       read data, must leave all 32 bits on ``spi_miso`` at zero, and
+       ``CONTROL`` must read 0x0000_0007 after ``INIT_DONE``. The core reset
+       swept in four-cycle steps across a transmit cell, which must go out
+       whole.
        ``RX_CELLS`` after the last core reset
      - R3, resets
    * - ``bist``
