@@ -547,9 +547,8 @@ minutes, so these two run in ``make signoff`` only.
 
 Sign-off draws its mutants from the RTL and counts a mutant as caught when
 a run of the top-level bench fails or hangs. ``signoff run
-signoff/abr_chip.toml --only lock,design,bench,mutants -j 4`` on the bench
-of commit 44298af (bench group 127 s with 31 s in the nine runs, mutant
-group 678 s, on a shared machine) gave:
+signoff/abr_chip.toml --only bench,mutants -j 4`` on the bench of commit
+5cd3f14 (mutant group 272 s, on a shared machine) gave:
 
 .. list-table::
    :header-rows: 1
@@ -560,21 +559,19 @@ group 678 s, on a shared machine) gave:
      - Bar
      - Replaced and redrawn
    * - All modules
-     - 29 of 30 (2 by a hang), 12 survives
+     - 30 of 30
      - 26
      - none
    * - Control logic
      - 20 of 20
      - 14
      - 96 set aside (a stuck request of ``CAL_TAIL`` that changes only idle
-       pins), 102 proved equivalent
+       pins), 101 proved equivalent
 
-Mutant 24, the conversion 16 cycles short, is caught by ``registers``, and
-99, the lost fill write, by ``queues``. Mutant 12 inverts the BIST write
-enable of ``CAL_HEAD``. Its effect never reaches the chip's pins (see
-`What is not checked`_), and sign-off may count only the top-level
-bench, which does not reach inside the design, so it stays a survivor. The
-unit bench catches it (``make unit-bad``).
+Mutant 12 of this draw inverts bit 7 of the zero answer that
+``spi_bridge`` gives a request cut off by a core reset. It survived the
+bench of the commit before (96.7%, 29 of 30) and is caught by the
+``resets`` run since its read across a core reset was added.
 
 Coverage
 --------
@@ -582,7 +579,8 @@ Coverage
 Sign-off measures the line and branch coverage of all runs together on the
 RTL, and each must reach 90%. You get the figures and the list of what was
 not reached with
-``signoff run signoff/abr_chip.toml --only coverage``.
+``signoff run signoff/abr_chip.toml --only coverage``. The figures below are
+those of commit 6830023.
 
 .. list-table::
    :header-rows: 1
@@ -592,11 +590,11 @@ not reached with
      - Covered
      - Share
    * - Lines
-     - 2,002 of 2,012
+     - 1,984 of 1,994
      - 99.5%
    * - Branches
-     - 803 of 814
-     - 98.6%
+     - 810 of 821
+     - 98.7%
 
 These behaviours are not reached.
 
@@ -621,9 +619,6 @@ These behaviours are not reached.
      - An increment still being written when the release of its connection
        finds the queue empty
      - The paired increments of the ``calendar`` run have not produced it
-   * - ``calendar``
-     - An out-of-rate forward RM cell
-     - About one every 100 ms for each connection below 10 cells/s
    * - ``host_regs``
      - A ``TABLE_COMMAND`` value other than 1 or 2, and a write to
        ``CARRIED_HIGH_WATER`` in the cycle of a carry
