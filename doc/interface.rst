@@ -702,8 +702,11 @@ at least 100 ns before the next falling edge of ``spi_cs_n``.
        on one of the first three rising edges of ``port_clk`` in the reset,
        goes out whole, and the other cells are dropped. A read whose request
        (rising edge 24) or a write whose request (rising edge 64) comes
-       during the reset, or within five core cycles after it, is lost. Such
-       a read returns zero. ``bist_mode`` is sampled.
+       during the reset, or within two core cycles after it, is lost, and
+       such a read returns zero. A request that comes four or more core
+       cycles after the reset is served, and one in between may be either.
+       A read whose request comes less than seven core cycles before the
+       reset also returns zero. ``bist_mode`` is sampled.
    * - ``port_rst_n``
      - Clears both UTOPIA ports and both cell FIFOs. A cell in transfer on
        either port is dropped, and ``tx_enb_n`` goes high at once. Tokens in

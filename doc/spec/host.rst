@@ -180,10 +180,14 @@ side reads zero and may send again.
        than about six core cycles before the reset may be lost, but is never
        done in part. The registers keep their values
    * - ``core_rst_n``
-     - Every register returns to its reset value. A read during the reset,
-       whose acknowledge the reset cuts off, or whose request arrives within
-       about seven core cycles after its end, returns zero. A write in that
-       time is lost
+     - Every register returns to its reset value. A request that comes
+       during the reset, or before the third rising edge of ``core_clk``
+       after it, is lost, because ``spi_bridge`` takes the request toggle
+       that it sees in its first cycle after the release as served. A read
+       whose request comes less than seven core cycles before the reset,
+       and whose acknowledge the reset cuts off, also returns zero. The
+       interface allows one more cycle for the synchronizers'
+       metastability
    * - ``port_rst_n``
      - No effect on the registers. The clear of the dropped-cell toggle is
        not counted in ``RX_DROPPED``
