@@ -157,14 +157,15 @@ foreach inst [$block getInsts] {
         [expr {min($x1, $core_right)}] [expr {min($y1, $core_top)}]
 }
 
-# Hold the pin channels to half density in global placement, so that the capture flops fit and the buses still route.
+# Hold the pin channels to 35% density in global placement, so that the capture flops fit and the buses still route.
+# At half density the placer filled them with repair buffers and logic of other paths, whose nets overflowed the global route by 11 where the u_rate3 channel opens into the central band; 100 congestion rounds cleared that only by detours that cost 11 ns.
 # Leave them soft, because the legalizer treats any other blockage as hard.
 foreach names [list $macro_west $macro_east] {
     foreach {lower upper} $names {
         set low [[find_macro $lower] getBBox]
         set high [[find_macro $upper] getBBox]
         add_blockage [expr {max([$low xMin], [$high xMin]) / 1e3}] [expr {[$low yMax] / 1e3 + $macro_halo}] \
-            [expr {min([$low xMax], [$high xMax]) / 1e3}] [expr {[$high yMin] / 1e3 - $macro_halo}] 50
+            [expr {min([$low xMax], [$high xMax]) / 1e3}] [expr {[$high yMin] / 1e3 - $macro_halo}] 35
     }
 }
 

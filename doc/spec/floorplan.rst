@@ -174,8 +174,11 @@ two macros adds about 370 tracks each after the 4 um supply straps on a
 22.5 um pitch, so a bank offers about 1,200 horizontal tracks for its 700
 nets. The 80 um of rows inside the halos hold the 128 capture flops of a pair
 in about 8,000 um2 of the 63,000 um2 available. A soft blockage holds each
-channel to 50% density in global placement, so that the placer leaves
-routing room there, and the legalizer can still use it.
+channel to 35% density in global placement, so that the placer leaves
+routing room there, and the legalizer can still use it. At 50% the placer
+also filled the channels with repair buffers and logic of other paths
+(323 buffers in the ``u_rate3`` channel), and the global route overflowed
+by 11 where that channel opens into the central band (grt-13).
 
 Monitor
 -------
