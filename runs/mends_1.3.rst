@@ -1,0 +1,144 @@
+Mends after release 1.2: mend-1 to mend-4, fn-13, fn-14, cov-14, grt-13 to grt-18
+====================================================================================
+
+Five faults of release 1.2 are mended for the next layout: a fill of a
+connection that is in a list lost the connections behind it, connections
+below TCR sent tokens and in-rate forward RM cells, a reset of one domain
+could lock the other domain's UTOPIA port or token accounting, the
+monitor's keep-out was short of a fifth of the core width, and the SPI
+inputs were timed from the wrong edge. Release 1.2's BIST complement is
+part of ``rtl/`` since 03fcef6, so the full flow lays out one RTL again.
+Each fault has a test that fails on release 1.2 and passes after the mend
+(review rows F12 to F16 of ``doc/design_review.rst``).
+
+Tests on release 1.2 and after the mends (mend-1 to mend-4)
+-----------------------------------------------------------
+
+mend-1 ran the new tests on the RTL of 03fcef6 (release 1.2's RTL); mend-2
+ran them on the merged RTL of 97fcb9c. mend-3 is the bad case of the
+floorplan check and mend-4 the SPI budget check and its bad case, both on
+the placed database of d89a692 (release 1.2's RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.2 (mend-1, mend-3, mend-4)
+     - After the mends (mend-2 to mend-4)
+   * - ``queues`` run, fill on the overflow chain and in a calendar list
+     - FAIL: "connection 109 got 0 tokens after the fill of 108 in the
+       overflow chain with SCHED_EN 0, expected 1" (110, 111 too), and
+       "connection 301 got 0 tokens after the fill of 300 in a calendar
+       list"
+     - PASS
+   * - ``lowrate`` run, eight connections below TCR linked by increments
+     - FAIL: "in-rate forward RM cell of connection 1607, whose ACR is
+       below the TCR of 10 cells/s", "token of connection 1608"
+     - PASS
+   * - Unit bench ``tcr`` and ``low``
+     - FAIL: "conn 1807 below TCR (overflow chain): 1 tokens"; ``low``
+       expected the old behaviour and was corrected
+     - PASS, 21 of 21 unit tests
+   * - ``make split-reset`` (``split-reset-bad`` builds 03fcef6)
+     - FAIL in every place: 14 splits injected, 7 runs failed, each on a
+       split (``rx_clav`` answered 0 to 2,000 polls; no token cell after
+       the reset; tokens of a connection never set up; ``FILL_RANGE``
+       neither its old nor its new value), 101 s
+     - PASS: 0 splits to inject, 0 runs failed, 40 s of runs
+   * - ``check-floorplan``, case ``monitor_short``
+     - the 426 um monitor: "monitor is 426.0 x 426.0 um, 0.199 of the core
+       width"
+     - PASS on grt-18's placement, 0.200 (428 um on a 2,138.40 um core)
+   * - ``check-spi-budget`` (``func`` and ``bist``)
+     - the old SDC: both inputs "launched by the rise edge at 0.000 ns"
+     - PASS: launched by the falling edge at 50 ns, captured at 100 ns
+
+On the merged RTL lint, the bench (9 of 9 runs, 36.9 s), the unit bench
+(21 of 21) and the four-state simulation passed.
+
+Causes and mends
+----------------
+
+The fill wrote its parameter word under the full field mask, with next 0
+and revolutions 7, so a listed connection left its list behind it and was
+linked a second time by its next queue-count message. The fill now leaves
+both fields as they are (3d833df). The releaser took the out-of-rate choice
+only from the walker's draw, carried as a flag in the due queue, and every
+other way into the queue brought the flag clear. It now compares the ACR
+that it reads with TCR on every release (ba075be). A reset of one domain
+cleared the cell FIFOs' other side, and the SPI link, at once, so that a
+running reader could take its inputs in two states in one edge. Each clear
+now reaches the other domain through a synchronizer and acts on that
+domain's clock (791ea20, a382ebc). The monitor view is 428 um (3c7812f),
+and the SPI inputs count their 40 ns from the falling edge (d89a692).
+
+Function checks (fn-13, fn-14, cov-14)
+--------------------------------------
+
+fn-13 (``make signoff-function`` on 97fcb9c): lock, design, bench,
+coverage and mutants passed; mutants 96.7% (29 of 30) with one survivor,
+mutant 12, bit 7 of the zero answer that ``spi_bridge`` gives a request cut
+off by a core reset::
+
+    note: survivor 12 (all): rtl/spi_bridge.sv:91: bit 7 of a constant inverted in 'ack_rdata <= '0;'
+
+The ``resets`` run now reads across a core reset (5cd3f14) and requires
+zero. fn-14 (``--only bench,mutants`` on 5cd3f14): 30 of 30 and 20 of 20
+caught. cov-14 (6830023): lines 99.498%, branches 98.66%.
+
+The SPI window at the end of a core reset was measured on the RTL at the
+top level (1,746 accesses, the request edge swept across the reset's end
+in steps down to 0.05 ns): a request before the third rising edge of
+``core_clk`` after the release is lost, a later one is served, and none is
+partial or replayed. The interface states it with one cycle more for
+metastability (5f4ade1).
+
+Global route of the merged RTL (grt-13 to grt-18)
+-------------------------------------------------
+
+The first global route of the merged RTL stopped on GRT-0116 with 11
+overflows, all in five gcells at (1728-1742, 1087-1109) um, where the
+``u_rate3`` pin channel opens into the central band::
+
+    Metal3   1090680   282823   25.93%   2 / 0 / 4
+    Metal5   1342334    81784    6.09%   3 / 0 / 5
+    Total    4215338   668919   15.87%   5 / 2 / 11
+
+The nets there were ``rate_rdata``, ``rate_wdata`` and ``macro_dout``
+nets of ``u_rate3`` and nets of logic that the placer had put inside the
+channel (``net15797``, a ``sg13g2_buf_1`` at (1421, 1053) um driving a gate
+at (1953, 1136) um). The channel held 249 capture flops, 127 muxes, 130 tie
+cells and 323 repair buffers at 31% of its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change, from grt-13's tree stage
+     - Overflow
+     - Setup, hold at global route (ns)
+   * - grt-13
+     - none (channels at 50%)
+     - 11
+     - stopped
+   * - grt-14
+     - Metal3 derated 0.2 instead of 0.25
+     - 9, the same gcells
+     - stopped
+   * - grt-15
+     - no Metal2 and Metal3 derate in each macro's halo (region adjustment)
+     - 12; the region adjustment raised Metal2's resource fifteenfold
+     - stopped
+   * - grt-16, grt-17
+     - 100 congestion rounds; grt-17 with 10% critical nets
+     - 0
+     - -11.001 (``rate_wdata[202]`` to ``u_rate3`` ``A_DIN[10]``, 5.19 ns
+       of detour), -0.400
+   * - grt-18
+     - channels at 35% (floorplan to global route again)
+     - 0
+     - -1.649 (an ``o21ai_1`` on a long net to ``param_wdata[158]``), -0.422
+
+grt-18's placement had WNS +0.031 ns and its tree stage +0.062 ns and
++0.035 ns hold; its global route has 5.84 m of wire. The 35% channels are
+in 10d3010. The flow from grt-18 on is recorded below as it runs.

@@ -122,3 +122,10 @@ of each run are in this folder.
 | signoff-12 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml -j 8` from `make signoff`: SIGNOFF OPEN, 28 passed, `electrical` and `routing` open on the two standing rows; `frozen` 13 of 13, DRC 7,238 s, `check-em` 0.654 | +0.112 | 0 | +0.072 | 0 | 0 in every deck | 1.10 | [release_1.2.rst](release_1.2.rst) |
 | release-check-5 | release 1.2 (0d8139c), release-5's build | `signoff run signoff/abr_chip_eco.toml --release -j 6` beside signoff-12, 64 minutes: SIGNOFF FAIL on the two standing rows alone; 28 passed, `record` 25 of 25 | | | | | | | [release_1.2.rst](release_1.2.rst) |
 | ci-13c | clean clone of 833de6a, empty HOME | `.ci/run`, passed in 1,290 s | | | | | | | [release_1.2.rst](release_1.2.rst) |
+| mend-1 | new tests on the RTL of 03fcef6 (release 1.2) | bench `queues` and `lowrate`, unit `tcr` and `low`, `split-reset-bad` (14 splits, 7 runs failed): each fails on its fault | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| mend-2 | 97fcb9c, merged mends | lint, bench 9 of 9, unit 21 of 21, four-state, `split-reset` (0 splits to inject): pass | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| mend-3, mend-4 | d89a692 placement | `check-floorplan-bad` case `monitor_short` (426 um: 0.199) and `check-spi-budget-bad` (launch on the rising edge) fail as they must; `check-spi-budget` passes in `func` and `bist` | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| fn-13 | 97fcb9c | `make signoff-function`: lock, design, bench, coverage, mutants passed; mutants 29 of 30, survivor 12 (`spi_bridge` zero answer) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| fn-14, cov-14 | 5cd3f14, 6830023 | mutants 30 of 30 and 20 of 20; lines 99.498%, branches 98.66% | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| grt-13 to grt-17 | 97fcb9c, channels at 50% | global route: 11 overflows at the `u_rate3` channel mouth; Metal3 0.2: 9; halo region adjustment: 12; 100 congestion rounds: 0 but -11.0 ns from detours | -11.001 (grt-16) | | -0.400 | 11, 9, 12, 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
+| grt-18 | 10d3010, channels at 35% | floorplan to global route | -1.649 (+0.062 tree stage) | | -0.422 | 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
