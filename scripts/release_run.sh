@@ -2,8 +2,7 @@
 # Release run: make signoff from a clean clone of one commit with an empty build folder, and the sign-off command's release run on the same build
 # Usage: scripts/release_run.sh COMMIT FOLDER
 # FOLDER gets the clone (repo/), its build folder (build/, linked from repo/build) and the logs. The release run starts after make signoff
-# has ended, so that each has the cores to itself and its time is its own. The release is the metal-only ECO in build/eco; give
-# RELEASE=base for the full flow in build/flow.
+# has ended, so that each has the cores to itself and its time is its own.
 set -euo pipefail
 
 commit=${1:?usage: release_run.sh COMMIT FOLDER}
@@ -22,13 +21,8 @@ git checkout -q "$commit"
 ln -s "$folder/build" build
 echo "release_run: commit $(git rev-parse HEAD), build folder $folder/build"
 
-if [ "${RELEASE:-eco}" = base ]; then
-    target=signoff-base layout=build/flow checks=build/checks config=signoff/abr_chip.toml
-    stages="synth.v floorplan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco.odb widen.odb final.odb final.gds views/abr_chip_fast.lib"
-else
-    target=signoff layout=build/eco checks=build/checks_eco config=signoff/abr_chip_eco.toml
-    stages="synth.v base.def widen.odb final.odb final.gds views/abr_chip_fast.lib"
-fi
+target=signoff layout=build/flow checks=build/checks config=signoff/abr_chip.toml
+stages="synth.v floorplan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco.odb widen.odb final.odb final.gds views/abr_chip_fast.lib"
 
 # With BESIDE=1 the release run starts beside make signoff's sign-off command, once that has started, so that both end within one session
 release_beside() {

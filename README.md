@@ -19,6 +19,51 @@ parameter macros in the west and east strips, the calendar macros at the
 top of the east strip, the monitor in the northeast corner, and the logic
 (red) around the central band.
 
+## After release 1.2: mends for the next layout
+
+The next release lays the whole RTL out again, from synthesis, because
+its changes are not metal-only. Since release 1.2 (commit 0d8139c):
+
+- A fill of a connection that is in a calendar list, the due queue or its
+  overflow chain (allowed with `SCHED_EN` at 0) leaves the next and
+  revolutions fields as they are, so no connection behind it is lost and
+  no message links it twice (review row F12).
+- The releaser compares the ACR it reads with TCR on every release, so a
+  connection below 10 cells/s sends only out-of-rate forward RM cells,
+  however it reached the due queue (F13).
+- A reset of one domain reaches the other domain's side of a cell FIFO,
+  and the SPI link, only through a synchronizer, so that no running reader
+  can take its inputs in two states in one edge (F14).
+- The monitor view is 428 um square, at least a fifth of the 2,138.40 um
+  core, and the floorplan check fails under a fifth (F15).
+- `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sck`
+  (F16).
+- Release 1.2's BIST complement is part of `rtl/`, and `make signoff`
+  builds the full flow in `build/flow` again. The metal-only ECO's files
+  stay in the tree and run with `make signoff` at commit 0d8139c.
+- The pin channels are held to 35% density in placement; at 50% the
+  global route of the new RTL overflowed at the mouth of the `u_rate3`
+  channel (grt-13 to grt-18).
+- The interface answers ten more questions of a verifier (start-up with
+  the port enables at 0, PHY address changes, SPI requests across a core
+  reset, `RX_CELLS`, unused bits, `tx_data` outside cells, a 10 us bound
+  on queue-count messages, bit 15 of the rates, lost slots).
+
+Each mend has a test that fails on release 1.2 and passes now
+([runs/mends_1.3.rst](runs/mends_1.3.rst), runs mend-1 to mend-4): the
+bench's `queues` and `lowrate` runs, the unit bench's `tcr` and `low`,
+`make split-reset` (two instances with each reset 0.1 ns before and after
+a reader's edge, every split of the readers forced; `split-reset-bad`
+builds release 1.2's RTL and must fail), the floorplan check's
+`monitor_short` case and `make check-spi-budget` with its bad case. On
+commit 6830023 the bench passes all nine runs, mutants are caught 30 of 30
+and 20 of 20, and coverage is 99.5% of lines and 98.7% of branches.
+
+The new layout is not built to the end yet: the development build of
+commit 10d3010 has reached detailed routing (grt-18: no overflow, -1.649
+ns setup and -0.422 ns hold before the ECO stage's repair). The targets
+table below therefore still gives release 1.2 (0d8139c).
+
 ## Release 1.2
 
 Release 1.2 is a metal-only ECO on the release 1.1 layout: memory BIST
@@ -30,7 +75,7 @@ a macro passed BIST. The test that showed the escape fails on release
 bist-escape-base`, `make bist-escape`; run bist-escape-1 of
 [runs/release_1.2.rst](runs/release_1.2.rst)).
 
-The ECO is built by `make signoff` in `build/eco` from committed files: the
+The ECO was built by `make signoff` at commit 0d8139c, in `build/eco`, from committed files: the
 release 1.1 layout as an xz DEF in `eco/base/` (with its SHA-256 and that
 of the database it came from), the RTL and test changes as patches in
 `eco/`, applied to a copy of the sources, and the stage
@@ -199,8 +244,10 @@ report names commit 0d8139c from the build's stamp.
 
 ## What is done and what is open
 
-Release 1.2 (commit 0d8139c), a metal-only ECO on release 1.1, is made
-and recorded ([runs/release_1.2.rst](runs/release_1.2.rst)), as were
+The mends after release 1.2 (see the section above) are in `rtl/`, `tb/`,
+`sdc/`, `views/` and the flow, with their tests; their layout is being
+built and is not signed off. Release 1.2 (commit 0d8139c), a metal-only
+ECO on release 1.1, is made and recorded ([runs/release_1.2.rst](runs/release_1.2.rst)), as were
 release 1.1 (eaf0fb6, [runs/release_1.1.rst](runs/release_1.1.rst)) and
 release 1.0 (38fb1be, [runs/release_1.0.rst](runs/release_1.0.rst)). None
 is signed off: the sign-off command's verdict on each is SIGNOFF OPEN on the
@@ -278,13 +325,16 @@ Done:
 
 Open:
 
-- A clean rebuild of the base within one working session: the stages of
-  the release 1.1 build add up to about 470 minutes on this machine, over
-  the 300 allowed (the build was made in steps in one clone, see below).
-  The full flow's ECO stage (193 minutes: hold repaired only on the routed
-  database, 590 hold buffers sized by estimate, 1,514 nets rerouted, two
-  timing rounds) is the cause; it belongs to the next rebuild of the base
-  and is not mended in 1.2, which rebuilds none of the base's stages.
+- The layout of the mends: detailed routing, the ECO stage, the
+  clock-width stage, the GDS, the views and `make signoff` of one commit,
+  with its figures in the targets table. Sign-off's `crossings` check has
+  not yet judged the new synchronizers and their reasons in
+  `signoff/abr_chip.common.toml` (it needs the final database).
+- A clean rebuild within one working session: the stages of the release
+  1.1 build added up to about 470 minutes on this machine, over the 300
+  allowed. The full flow's ECO stage (193 minutes on 1.1: hold repaired
+  only on the routed database, 590 hold buffers sized by estimate, 1,514
+  nets rerouted, two timing rounds) is the cause, review row F8.
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
@@ -302,6 +352,29 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 Weaknesses written down, not open rows:
 
+- The interface's 2 us bound on a backward RM update holds only while the
+  receive FIFO holds no queue-count cells ahead of it: up to three such
+  cells, each message linking a connection at one a slot, can delay it by
+  about 660 core cycles (5.7 us). Found by reading the RTL and the 10 us
+  derivation of queue-count messages; not simulated, and the sentence is
+  not changed yet.
+- `RX_CELLS` does not count a cell that was taken whole but cleared from
+  the receive FIFO by a reset before the dispatcher read it.
+- With `SCHED_EN` at 0 a host write of a parameter word replaces next and
+  revolutions, as the interface says. A read-modify-write of an
+  overflow-chain tail can undo a queue-count link made between its read
+  and its write, and a host write of revolutions 7 just after such a link
+  leaves the connection queued and linkable again. Not mended; the
+  interface tells the host to change a linked connection with `SCHED_EN`
+  at 1.
+- A connection below TCR sends its first out-of-rate forward RM cell
+  within 4 slots of each link by a queue-count message, on top of its 10
+  cells/s; links of such connections are rare, since their counts never
+  fall.
+- The synchronizers that pass each FIFO clear back to the other side have
+  no reset, and zeroing the pointers takes up to 106 ns of the 200 ns
+  minimum reset. The split bench forces splits between whole registers
+  only, not within one register's bits.
 - Release 1.1's hand-off Liberty views counted the functional SDC's
   `set_driving_cell sg13g2_buf_4` into their arcs (0.302 and 0.361 ns of
   clock to output at the slow corner, run vdrv-1). Release 1.2's views
@@ -385,10 +458,9 @@ coverage and mutants, the four-state simulation, the crossings, structure
 and equivalence checks on the placed database, and the scan shift
 simulation) called for no RTL change. Any later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test, named in
-its commit message. Release 1.2's one change, the complement that memory
-BIST drives on a read, stands as `eco/rtl_bist_read_complement.patch`
-beside the frozen `rtl/`; its reason is the failing test of
-`bist-escape-base` (review row F10).
+its commit message. The changes since then are release 1.2's BIST
+complement (review row F10, taken into `rtl/` at 03fcef6) and the mends of
+rows F12 to F14, each with the test that failed before it.
 
 ## Using the repository
 
@@ -408,36 +480,31 @@ It lints the RTL, runs the unit bench, the unit bench and the bench each
 on a bad copy of the RTL (`unit-bad`, `bench-bad`), the four-state
 simulation and its bad cases, the electromigration and TopMetal2 checks'
 bad cases, the clock-width stage's marker count on a report with a marker
-added (`widen-bad`), `signoff run signoff/abr_chip_eco.toml --only
-lock,design,bench,coverage,mutants` on release 1.2's sources (the patched
-copy), the flow through placement of the base (which stops on an
-unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply pin), the floorplan and scan check with its
-two bad cases, and `signoff run --early` on the placed database. CI took
-22 minutes (1,290 s) in a clean clone of 833de6a with an empty HOME (run
-ci-13c).
+added (`widen-bad`), the reset split captures (`split-reset`), `signoff run
+signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the flow
+through placement (which stops on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply pin), the
+floorplan and scan check with its three bad cases, the SPI input budget
+check with its bad case, and `signoff run --early` on the placed database.
+CI took 22 minutes (1,290 s) in a clean clone of 833de6a with an empty HOME
+(run ci-13c), before the split captures and the SPI check were added.
 
-`make signoff` builds release 1.2 from a clean checkout in `build/eco`:
-the patched copy of the sources, their synthesis, the base DEF, the
-metal-only ECO, the final database, the GDS and the hand-off views (`make
-views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and
-without physical cells, SDC of each mode, the monitor's views; see
+`make signoff` builds the chip from a clean checkout in `build/flow`:
+synthesis, floorplan, power grid, placement, clock trees, global and
+detailed routing, the ECO stage, the clock-width stage, the final
+database, the GDS and the hand-off views (`make views`: GDS, LEF, Liberty
+and SPEF at three corners, netlist with and without physical cells, SDC of
+each mode, the monitor's views; see
 [doc/integration.rst](doc/integration.rst)). It then runs `signoff run
-signoff/abr_chip_eco.toml` and every script of
+signoff/abr_chip.toml` and every script of
 [doc/signoff_scripts.rst](doc/signoff_scripts.rst): those that read only
-the layout beside the command, those that read its results after it. The
-ECO's own checks add `bist-escape`, `bist-escape-base`, `compare-gds` with
-its bad cases and `gds-repeat`; `check-floorplan` reads the full flow's
-placed database, which the ECO does not have, and the `frozen` check holds
-every cell to its place in release 1.1, where it passed. `make
-signoff-base` does the same for the full flow in `build/flow` with
-`signoff/abr_chip.toml` (release 1.1's stages add up to about 470 minutes
-on this machine). `scripts/release_run.sh COMMIT FOLDER` runs `make
-signoff` in a clean clone with an empty build folder, then `signoff run
-signoff/abr_chip_eco.toml --release` on the same build (beside it with
-`BESIDE=1`), and gives the minutes of each stage. `make eco-base
-BASE_ODB=PATH` writes the committed base again from release 1.1's
-`final.odb`.
+the layout beside the command, those that read its results after it.
+`scripts/release_run.sh COMMIT FOLDER` runs `make signoff` in a clean
+clone with an empty build folder, then `signoff run signoff/abr_chip.toml
+--release` on the same build (beside it with `BESIDE=1`), and gives the
+minutes of each stage. Release 1.2's metal-only ECO (`flow/metal_eco.tcl`,
+`eco/`, `signoff/abr_chip_eco.toml`, `make eco-base`, `compare-gds`) runs
+with `make signoff` at commit 0d8139c.
 
 Other targets: the flow stages `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `widen` (the clock-width stage), `final`, `gds` (see
@@ -451,5 +518,5 @@ picture from `final.def`), and the hand-off checks
 `bist-final` (memory BIST on the final netlist), `ir-em-report` (writes
 [doc/ir_em_report.rst](doc/ir_em_report.rst)) and `check-views`, each with
 a `-bad` case. Each flow stage saves its database
-in `build/flow/` (`build/eco/` for the ECO) and reruns only when the
+in `build/flow/` and reruns only when the
 content of its inputs changes.
