@@ -486,8 +486,8 @@ through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply pin), the
 floorplan and scan check with its three bad cases, the SPI input budget
 check with its bad case, and `signoff run --early` on the placed database.
-CI took 22 minutes (1,290 s) in a clean clone of 833de6a with an empty HOME
-(run ci-13c), before the split captures and the SPI check were added.
+CI took 14 minutes (824 s) in a clean clone of 10d3010 with an empty HOME
+(run ci-14).
 
 `make signoff` builds the chip from a clean checkout in `build/flow`:
 synthesis, floorplan, power grid, placement, clock trees, global and

@@ -129,3 +129,4 @@ of each run are in this folder.
 | fn-14, cov-14 | 5cd3f14, 6830023 | mutants 30 of 30 and 20 of 20; lines 99.498%, branches 98.66% | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | grt-13 to grt-17 | 97fcb9c, channels at 50% | global route: 11 overflows at the `u_rate3` channel mouth; Metal3 0.2: 9; halo region adjustment: 12; 100 congestion rounds: 0 but -11.0 ns from detours | -11.001 (grt-16) | | -0.400 | 11, 9, 12, 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
 | grt-18 | 10d3010, channels at 35% | floorplan to global route | -1.649 (+0.062 tree stage) | | -0.422 | 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
+| ci-14 | clean clone of 10d3010, empty HOME | `.ci/run`, passed in 824 s (split captures and the SPI budget check included) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
