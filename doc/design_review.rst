@@ -253,7 +253,10 @@ found during the work.
        rebuild of the base: the full flow's ECO stage took 193 minutes on
        the 1.1 build (hold repaired only on the routed database: 590 hold
        buffers sized by estimate, 1,514 nets rerouted, two timing rounds),
-       so its stages still add up to about 470 minutes.
+       so its stages still add up to about 470 minutes. On the layout of
+       the mends after release 1.2 (channels at 35%) the ECO stage took
+       41 minutes with one timing round and detailed routing 43 (eco-14,
+       route-14); a clean run of every stage has not been timed yet.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
        stage minutes of release-5 (``runs/release_1.2.rst``)

@@ -142,3 +142,43 @@ cells and 323 repair buffers at 31% of its area.
 grt-18's placement had WNS +0.031 ns and its tree stage +0.062 ns and
 +0.035 ns hold; its global route has 5.84 m of wire. The 35% channels are
 in 10d3010. The flow from grt-18 on is recorded below as it runs.
+
+Detailed routing, ECO stage and clock-width stage (route-14, eco-14, widen-6)
+------------------------------------------------------------------------------
+
+route-14 (grt-18's database, 12 threads) routed 4.61 m of wire in 43
+minutes with no marker left after 22 passes (38 at the 13th, 2 at the
+21st).
+
+eco-14 took 41 minutes, against 193 on release 1.1's build (review row
+F8), with one repair round and one timing round::
+
+    eco: before, setup -1.494 ns (total -1.895 ns), hold -0.174 ns, 430 slew and 52 capacitance pins, 59 antenna nets
+    eco: 1541 new or resized cells
+    eco: 2457 nets to route again
+    eco: after, setup 0.084 ns (total 0.0 ns), hold -0.053 ns, 52 slew and 25 capacitance pins, 0 antenna nets
+    eco: timing round 1, 217 new or resized cells
+    eco: after_timing1, setup 0.032 ns (total 0.0 ns), hold 0.017 ns, 25 slew and 25 capacitance pins, 0 antenna nets
+    eco: 0 violations left by the router after 41 minutes
+
+The 25 slew and capacitance pins left are those that the stage counts
+with the pads; its own count without them (``limit_pins``) was 27 SRAM
+pins before the timing round, each buffered at the pin. Whether any core
+pin is left over a limit was not read before the stage after it stopped.
+
+widen-6, the clock-width stage, drew 1,859 segments, 4,067 patches and
+7,980 vias at the rule's width; its first round left 15 markers that the
+unchanged layout does not have (shorts on Metal2 and Metal3 beside the
+widened pieces, for example ``net21852`` at (1095.3, 888.6) um), and the
+routing session of its second round stopped with a segmentation fault
+while the router read the held DEF::
+
+    Signal 11 received
+     2# drt::io::Parser::updateNetRouting(drt::frNet*, odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# drt::io::Parser::addNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    Error: widen.tcl, 112 widen: a session failed (log build/flow/widen/route.hold_2.log)
+
+The cause was not looked into in this session: whether the crash repeats
+on a second run, and which net of ``hold_2.def`` the parser stopped on,
+are the next steps. No final database, GDS, views or sign-off run exist
+yet for the mends.

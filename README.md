@@ -59,10 +59,14 @@ builds release 1.2's RTL and must fail), the floorplan check's
 commit 6830023 the bench passes all nine runs, mutants are caught 30 of 30
 and 20 of 20, and coverage is 99.5% of lines and 98.7% of branches.
 
-The new layout is not built to the end yet: the development build of
-commit 10d3010 has reached detailed routing (grt-18: no overflow, -1.649
-ns setup and -0.422 ns hold before the ECO stage's repair). The targets
-table below therefore still gives release 1.2 (0d8139c).
+The new layout is not built to the end yet. The development build of
+commit 10d3010 routed with no marker (route-14, 43 minutes), and its ECO
+stage ended at +0.032 ns setup and +0.017 ns hold in its own extraction
+after one timing round (eco-14, 41 minutes against 193 on release 1.1).
+The clock-width stage then stopped: its second round's routing session
+crashed in the router's DEF parser (widen-6), so there is no final
+database, GDS or sign-off run of the mends yet. The targets table below
+therefore still gives release 1.2 (0d8139c).
 
 ## Release 1.2
 
@@ -325,9 +329,9 @@ Done:
 
 Open:
 
-- The layout of the mends: detailed routing, the ECO stage, the
-  clock-width stage, the GDS, the views and `make signoff` of one commit,
-  with its figures in the targets table. Sign-off's `crossings` check has
+- The layout of the mends: the clock-width stage (its second round's
+  router session crashed, widen-6), the final database, the GDS, the views
+  and `make signoff` of one commit, with its figures in the targets table. Sign-off's `crossings` check has
   not yet judged the new synchronizers and their reasons in
   `signoff/abr_chip.common.toml` (it needs the final database).
 - A clean rebuild within one working session: the stages of the release

@@ -130,3 +130,6 @@ of each run are in this folder.
 | grt-13 to grt-17 | 97fcb9c, channels at 50% | global route: 11 overflows at the `u_rate3` channel mouth; Metal3 0.2: 9; halo region adjustment: 12; 100 congestion rounds: 0 but -11.0 ns from detours | -11.001 (grt-16) | | -0.400 | 11, 9, 12, 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
 | grt-18 | 10d3010, channels at 35% | floorplan to global route | -1.649 (+0.062 tree stage) | | -0.422 | 0 | | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
 | ci-14 | clean clone of 10d3010, empty HOME | `.ci/run`, passed in 824 s (split captures and the SPI budget check included) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| route-14 | 10d3010, grt-18 | detailed routing, 43 minutes, 22 passes | | | | 0 | 0 | 0.95 | [mends_1.3.rst](mends_1.3.rst) |
+| eco-14 | 10d3010, route-14 | ECO stage, 41 minutes: repair round (1,541 cells, 2,457 nets rerouted) and one timing round (217 cells, 409 nets) | +0.032 (-1.494 before) | 0 | +0.017 (-0.174 before) | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
+| widen-6 | 10d3010, eco-14 | clock-width stage: round 1 left 15 new markers; round 2's routing session stopped on a segmentation fault in the router's DEF parser | | | | | 15 | | [mends_1.3.rst](mends_1.3.rst) |
