@@ -489,9 +489,11 @@ split.
 
 The other split of ``rx`` (``state`` HEADER_1 with ``fifo_word`` 0)
 passes, as does every split of ``utopia_tx.state`` alone while it polls.
-``make split-reset-bad`` passed in 101 s. The bench reaches inside the
-design, so it stays out of the runs that sign-off judges, and neither
-target is part of ``make ci``.
+``make split-reset-bad`` passed in 101 s. On the present RTL ``make
+split-reset`` finds nothing to split and passes (40 s of runs). The bench
+reaches inside the design, so it stays out of the runs that sign-off
+judges. ``make ci`` runs ``split-reset``, and ``make signoff`` runs both
+targets.
 
 Bad cases and mutants
 ---------------------
