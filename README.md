@@ -321,11 +321,12 @@ Done:
 - Complete sign-off runs of the whole design in all three modes, from
   signoff-2 to signoff-11b, each with every miss listed in `runs/`.
 - CI: lint, the unit bench and its bad case, the bench's bad case, the
-  four-state simulation and its bad cases,
+  four-state simulation and its bad cases, the reset split captures,
   the electromigration and TopMetal2 checks' bad cases, the clock-width
   stage's marker count on a bad report, `signoff` lock, design, bench,
   coverage and mutants, the flow through placement, the floorplan and scan
-  check with two bad cases, and `signoff`'s early run.
+  check with three bad cases, the SPI input budget check with its bad
+  case, and `signoff`'s early run.
 
 Open:
 
