@@ -178,7 +178,10 @@ while the router read the held DEF::
      3# drt::io::Parser::addNet(odb::dbNet*) in /usr/local/bin/openroad.bin
     Error: widen.tcl, 112 widen: a session failed (log build/flow/widen/route.hold_2.log)
 
-The cause was not looked into in this session: whether the crash repeats
-on a second run, and which net of ``hold_2.def`` the parser stopped on,
-are the next steps. No final database, GDS, views or sign-off run exist
-yet for the mends.
+widen-7 ran the stage again on the same database (12 threads) and
+stopped the same way at the same point, so the crash repeats. Round 2
+routes the ten nets that round 1's markers name, and one of them is a pad
+net, ``tx_data_pad[3]``; the other nine are core nets (``net21852``,
+``net27721``, ``net27722``, ``net30028``, ``_17781_`` and others). Whether
+the parser stops on the pad net was not shown. No final database, GDS,
+views or sign-off run exist yet for the mends.

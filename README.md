@@ -64,7 +64,7 @@ commit 10d3010 routed with no marker (route-14, 43 minutes), and its ECO
 stage ended at +0.032 ns setup and +0.017 ns hold in its own extraction
 after one timing round (eco-14, 41 minutes against 193 on release 1.1).
 The clock-width stage then stopped: its second round's routing session
-crashed in the router's DEF parser (widen-6), so there is no final
+crashed in the router's DEF parser, twice (widen-6, widen-7), so there is no final
 database, GDS or sign-off run of the mends yet. The targets table below
 therefore still gives release 1.2 (0d8139c).
 
