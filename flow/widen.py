@@ -20,6 +20,8 @@ import re
 import sys
 
 NDR = 'clock_double'
+# Manufacturing grid of the kit's technology LEF, in DEF units (nm)
+GRID = 5
 
 
 def section(lines, name):
@@ -150,18 +152,30 @@ def victims(def_path, rpt, base, out):
 
 
 def fill(def_path, rpt, base, out):
-    """Fill each new marker that names one clock_double net alone, a gap between two of its own shapes, with a patch of that net."""
+    """Fill each new marker that names one clock_double net alone, a gap between two of its own shapes, with a patch of that net.
+
+    The patch is a square of the rule's width on the marker's layer (or the marker's box, where that is larger), centred on the gap, so that it overlaps the shapes on both sides instead of touching their corners.
+    A patch of the gap's own size left Min Width markers where the gap lay between two corners (80 by 70 nm on Metal2 in widen-6), and a marker of zero height became a patch of no area, on which the rerouting session's router crashed (widen-6, widen-7).
+    """
     lines = read(def_path)
     clocks = ndr_nets(nets(lines))
+    widths = ndr_widths(lines)
     patches = {}
     for kind, names, box in new_markers(rpt, base):
         if len(names) != 1 or names[0] not in clocks:
             continue
-        m = re.match(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)', box)
-        x1, y1, x2, y2 = (int(round(float(v) * 1000)) for v in m.groups()[:4])
-        # The patch hangs from the gap's lower left corner, which lies on the manufacturing grid as the shapes do
-        patches.setdefault(names[0], []).append('      NEW %s ( %d %d ) RECT ( 0 0 %d %d )'
-                                                % (m.group(5), x1, y1, x2 - x1, y2 - y1))
+        (x1, y1, x2, y2), layer = box_of(box)
+        if layer not in widths:
+            raise SystemExit('fill: the rule %s gives no width on %s' % (NDR, layer))
+        half = widths[layer] // 2
+        # Corners on the manufacturing grid (5 nm) that the shapes lie on
+        cx = (x1 + x2) // 2 // GRID * GRID
+        cy = (y1 + y2) // 2 // GRID * GRID
+        left, right = min(x1, cx - half), max(x2, cx + half)
+        bottom, top = min(y1, cy - half), max(y2, cy + half)
+        patch = '      NEW %s ( %d %d ) RECT ( 0 0 %d %d )' % (layer, left, bottom, right - left, top - bottom)
+        if patch not in patches.setdefault(names[0], []):
+            patches[names[0]].append(patch)
     start, end = section(lines, 'NETS')
     name = None
     filled = 0

@@ -13,9 +13,13 @@ set out $::env(WIDEN_OUT)
 
 # Hold one rectangle of a clock net as a special box that the router sees at its true size
 # The router draws a special box as a path whose ends extend by half its width, so the box is given its direction and shortened by that much at both ends; drawn as they were, the held shapes stood longer than the layout's and left markers that no pass could clear (hx-1 to hx-4 in runs/clock_width.rst).
+# A box of no width is an error: the router takes its width from an unset layer and crashes on it (widen-6, widen-7)
 proc held_box {swire layer x1 y1 x2 y2} {
     set dx [expr {$x2 - $x1}]
     set dy [expr {$y2 - $y1}]
+    if {$dx <= 0 || $dy <= 0} {
+        error "widen_session: a shape of [[$swire getNet] getName] on [$layer getName] has no area ($x1 $y1 $x2 $y2)"
+    }
     if {$dx >= $dy} {
         set half [expr {$dy / 2}]
         odb::dbSBox_create $swire $layer [expr {$x1 + $half}] $y1 [expr {$x2 - $half}] $y2 NONE 1
