@@ -185,3 +185,47 @@ net, ``tx_data_pad[3]``; the other nine are core nets (``net21852``,
 ``net27721``, ``net27722``, ``net30028``, ``_17781_`` and others). Whether
 the parser stops on the pad net was not shown. No final database, GDS,
 views or sign-off run exist yet for the mends.
+
+The cause of the crash (widen-8)
+--------------------------------
+
+Round 1's markers included three on one clock net alone,
+``clknet_8_115__leaf_core_clk_core_regs``, on Metal2 at (1399.40,
+1098.50) um: a gap of 80 by 70 nm between the corner of its widened
+segment and the corner of a pin-access patch. The fill step drew each such
+gap as a patch of the marker's own box. Those patches touch the two shapes
+only at their corners, so the check after round 1 found Min Width and
+Metal Spacing markers on them, one of the latter with a box of zero
+height. Round 2's fill turned that box into a patch of no area
+(``RECT ( 0 0 80 0 )`` in ``filled_2.def``). The rerouting session holds
+each clock shape as a special box; a box of no width gives the router a
+width of zero, and the router's DEF reader then takes a layer's default
+width from an unset layer name, which is where the crash is (read in the
+router's source, ``io::Parser::updateNetRouting``; not traced in a
+debugger). The pad net among round 2's victims had nothing to do with it.
+
+Commit ed7956b draws each gap patch as a square of the rule's width on
+its layer (400 nm on Metal2 to Metal5), centred on the gap, so that it
+overlaps the shapes on both sides, drops repeated patches, and makes the
+session stop with the net's name on any held shape of no area.
+
+widen-8 ran the stage of ed7956b on eco-14's database (development build,
+12 threads for routing, 6 for each check) in 16 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Check before and after widening
+     - 1 marker on the unchanged layout (a Metal2 spacing marker of the
+       core net ``_13256_`` alone at (1667.24, 2066.13) um), 362 on the
+       widened one
+   * - Round 1
+     - 20 gaps filled, 198 nets rerouted (10 markers left in the router's
+       own view), 3 nets over an antenna ratio mended in one round
+   * - Round 2
+     - 10 nets rerouted (0 markers left in the router's view); check: 0
+       markers not in the unchanged layout
+   * - Result
+     - ``widen.odb``, 205 nets rerouted, 0 nets over an antenna ratio

@@ -134,3 +134,4 @@ of each run are in this folder.
 | eco-14 | 10d3010, route-14 | ECO stage, 41 minutes: repair round (1,541 cells, 2,457 nets rerouted) and one timing round (217 cells, 409 nets) | +0.032 (-1.494 before) | 0 | +0.017 (-0.174 before) | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | widen-6 | 10d3010, eco-14 | clock-width stage: round 1 left 15 new markers; round 2's routing session stopped on a segmentation fault in the router's DEF parser | | | | | 15 | | [mends_1.3.rst](mends_1.3.rst) |
 | widen-7 | 10d3010, eco-14 | clock-width stage again: the same 15 markers after round 1 and the same crash in round 2, whose ten nets include the pad net `tx_data_pad[3]` | | | | | 15 | | [mends_1.3.rst](mends_1.3.rst) |
+| widen-8 | ed7956b, eco-14 | clock-width stage with gap patches at the rule's width: 2 rounds, 205 nets rerouted, 0 markers added, 0 antenna nets, 16 minutes | | | | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
