@@ -105,8 +105,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr head_count
     }
 }
-set heads [lrange $port_flops 0 [expr {$head_count - 1}]]
-set sequence [concat [dict get $by_clock core_clk] [lrange $port_flops $head_count end] [dict get $by_clock spi_sck]]
+# A head hands over to another clock through a lockup latch, so no head is a synchronizer's flop (see below)
+set heads {}
+set port_rest {}
+foreach inst $port_flops {
+    if {[llength $heads] < $head_count && ![regexp $synchronizer_pattern [$inst getName]]} {
+        lappend heads $inst
+    } else {
+        lappend port_rest $inst
+    }
+}
+set sequence [concat [dict get $by_clock core_clk] $port_rest [dict get $by_clock spi_sck]]
 if {[llength $sequence] + [llength $heads] != [llength $scan_flops]} {
     error "place: [expr {[llength $scan_flops] - [llength $sequence] - [llength $heads]}] scan flops are on no chain's clock"
 }
@@ -139,22 +148,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [concat $members [lrange $sequence $next [expr {$next + $taken - 1}]]]
     incr next $taken
 
-    # Keep the last flop off every synchronizer, so that no chain ends on a first stage
-    set last [lindex $members end]
-    if {[regexp $synchronizer_pattern [$last getName]]} {
-        for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-            set candidate [lindex $members $index]
-            if {$scan_clock($candidate) eq $scan_clock($last) && $scan_edge($candidate) eq $scan_edge($last)
-                && ![regexp $synchronizer_pattern [$candidate getName]]} {
-                set members [concat [lreplace $members $index $index] [list $candidate]]
+    # Keep every synchronizer's flop off the end of a chain and off the place before a change of clock
+    # A chain must not end on a first stage, and at a change of clock the flop's output drives a lockup latch's data input, which no case analysis turns off: sign-off's crossings check then finds the first stage feeding a second cell (u_core.u_clav_reset.meta_n ahead of scan_lockup_0 on the development build of ed7956b). A flop of the same clock and edge from earlier in the run takes its place.
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index]
+        if {![regexp $synchronizer_pattern [$inst getName]]} continue
+        set next_inst [lindex $members [expr {$index + 1}]]
+        if {$next_inst ne "" && $scan_clock($next_inst) eq $scan_clock($inst)} continue
+        set moved 0
+        for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+            set candidate [lindex $members $earlier]
+            if {$scan_clock($candidate) ne $scan_clock($inst) || $scan_edge($candidate) ne $scan_edge($inst)} break
+            if {![regexp $synchronizer_pattern [$candidate getName]]} {
+                set members [concat [lrange $members 0 [expr {$earlier - 1}]] [lrange $members [expr {$earlier + 1}] $index] \
+                    [list $candidate] [lrange $members [expr {$index + 1}] end]]
+                set moved 1
                 break
             }
+        }
+        if {!$moved} {
+            error "place: chain $chain has synchronizer flop [$inst getName] ahead of a change of clock, and no other flop of its clock and edge to put there"
         }
     }
     set first [lindex $members 0]
     set last [lindex $members end]
-    if {[regexp $synchronizer_pattern [$last getName]]} {
-        error "place: chain $chain ends on synchronizer flop [$last getName]"
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index]
+        set next_inst [lindex $members [expr {$index + 1}]]
+        if {[regexp $synchronizer_pattern [$inst getName]] && ($next_inst eq "" || $scan_clock($next_inst) ne $scan_clock($inst))} {
+            error "place: chain $chain has synchronizer flop [$inst getName] at its end or ahead of a change of clock"
+        }
     }
     if {$scan_clock($first) ne [lindex $scan_chain_first_clocks $chain] || $scan_clock($last) ne [lindex $scan_chain_last_clocks $chain]} {
         error "place: chain $chain runs from $scan_clock($first) to $scan_clock($last), but the SDC times it from [lindex $scan_chain_first_clocks $chain] to [lindex $scan_chain_last_clocks $chain]"

@@ -599,7 +599,9 @@ instead:
    0.1 um away from it, still covering the ground of the tapered piece; a
    piece beside a marker with an instance (a pad's own metal beside its
    pin) is drawn tapered again; a gap between a clock net's own shapes is
-   filled with a patch of that net; and every other regular net that a new
+   filled with a patch of that net, a square of the rule's width centred on
+   the gap, so that it overlaps the shapes on both sides; and every other
+   regular net that a new
    marker names loses its wiring and is routed again, globally and in
    detail (12 iterations), while the clock nets stand as special wiring
    that the router keeps as it is. A rerouted net that then breaks an
