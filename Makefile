@@ -471,8 +471,8 @@ check-signal-layers-bad: $(FLOW_BUILD)/final.odb
 check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The check must reject a turned macro and a cut scan chain
-FLOORPLAN_BAD_CASES := turned_macro:FAIL.turned.macros cut_chain:FAIL.chain.3 monitor_short:FAIL.monitor.is.426.0
+# The check must reject a turned macro, a cut scan chain, a short monitor keep-out and a synchronizer flop ahead of a lockup latch
+FLOORPLAN_BAD_CASES := turned_macro:FAIL.turned.macros cut_chain:FAIL.chain.3 monitor_short:FAIL.monitor.is.426.0 sync_before_lockup:FAIL.chain.*ahead.of.lockup
 
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	@for entry in $(FLOORPLAN_BAD_CASES); do \

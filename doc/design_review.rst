@@ -356,3 +356,18 @@ found during the work.
      - The input delays count from the falling edge (``-clock_fall``).
      - ``check-spi-budget`` in ``func`` and ``bist``;
        ``check-spi-budget-bad`` (the rising-edge constraints must fail)
+   * - F17
+     - The scan stitching kept synchronizer flops off a chain's end only.
+       With the reset synchronizer ``u_core.u_clav_reset`` of row F14, the
+       first stage came last among its chain's ``core_clk`` flops and drove
+       the lockup latch into the next clock as well as its second stage;
+       sign-off's ``crossings`` failed on the development build of ed7956b
+       (run signoff-13).
+     - serious
+     - The stitching puts a flop of the same clock and edge in the place
+       ahead of every change of clock, never heads a chain with a
+       synchronizer flop, and stops if one is left there; the floorplan
+       check fails on a synchronizer flop ahead of a lockup latch.
+     - ``check-floorplan`` (fails on ed7956b's placed database);
+       ``check-floorplan-bad`` case ``sync_before_lockup``; sign-off's
+       ``crossings``

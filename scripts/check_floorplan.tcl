@@ -267,6 +267,10 @@ for {set chain 0} {$chain < [llength $scan_chain_first_clocks]} {incr chain} {
         }
         if {$pin eq "D"} {
             incr lockups_found
+            # A lockup latch's data input is not turned off by any case analysis, so a synchronizer's first stage ahead of it feeds a second cell
+            if {$last ne "" && [regexp $synchronizer_pattern [$last getName]]} {
+                lappend chain_faults "chain $chain has synchronizer flop [$last getName] ahead of lockup [$inst getName]"
+            }
             set latch_clock [clock_source [[$inst findITerm GATE_N] getNet]]
             if {$latch_clock ne $last_clock} {
                 lappend chain_faults "chain $chain lockup [$inst getName] on $latch_clock after a $last_clock flop"
@@ -307,7 +311,7 @@ if {[llength $chain_faults]} {
 } elseif {$longest - $shortest > [llength $scan_chain_first_clocks]} {
     fail "chains are unbalanced, $shortest to $longest flops"
 } else {
-    pass "[llength $chain_lengths] chains of $shortest to $longest flops, $lockups_found lockup latches, none ending on a synchronizer"
+    pass "[llength $chain_lengths] chains of $shortest to $longest flops, $lockups_found lockup latches, none ending on a synchronizer or with one ahead of a lockup"
 }
 
 if {$failures} {

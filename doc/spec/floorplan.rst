@@ -736,7 +736,8 @@ fails unless all of the following hold:
 - utilization of cells, macros and monitor over the core lies between 49% and
   55%
 - the monitor touches the northeast core corner within one site and one row,
-  is square at 0.18 to 0.22 of the core width, its view obstructs Metal1 to
+  is square at no less than a fifth and at most 0.22 of the core width, its
+  view obstructs Metal1 to
   Metal5 over its whole area, and no cell overlaps it
 - every pad lies on its side, in the order of the table above
 - every macro is in R0 or MX
@@ -746,10 +747,17 @@ fails unless all of the following hold:
 - six chains lead from the ``rx_data[5:0]`` pads through every scan flop to
   the ``tx_data[5:0]`` scan muxes of the same index, with lengths within six
   flops of each other, a lockup latch on the launching clock wherever a chain
-  changes clock into a rising-edge flop, and no chain ending on a
-  synchronizer flop
+  changes clock into a rising-edge flop, no chain ending on a
+  synchronizer flop, and no synchronizer flop ahead of a lockup latch (the
+  latch's data input is on in every mode, so a first stage there would feed
+  a second cell)
 
-``make check-floorplan-bad`` applies two faults in turn and passes only if
+``make check-floorplan-bad`` applies four faults in turn and passes only if
 the check rejects each: one macro turned by 90 degrees
-(``tests/cases/turned_macro.tcl``) and chain 3 cut at its first flop
-(``tests/cases/cut_chain.tcl``).
+(``tests/cases/turned_macro.tcl``), chain 3 cut at its first flop
+(``tests/cases/cut_chain.tcl``), the monitor 426 um square
+(``tests/cases/monitor_short.tcl``) and the flop ahead of
+``scan_lockup_0`` named as a synchronizer stage
+(``tests/cases/sync_before_lockup.tcl``). The placed database of ed7956b,
+whose stitching still put the reset synchronizer ``u_core.u_clav_reset``
+ahead of two lockup latches, fails the check as it stands.
