@@ -9,15 +9,18 @@ import klayout.db as db
 # Active fill carries a poly bar across it with 0.2 um end caps, so that GatPoly reaches its own
 # density minimum from the same tiles.
 # Metal2 tiles are denser than the upper metals because the windows around the monitor, which
-# has no Metal2 of its own, otherwise stay under the 25% local minimum. They keep 1.0 um from the
-# wires, since a tile squeezed in among them takes more room from the gap pass than it fills.
+# has no Metal2 of its own, otherwise stay under the 25% local minimum: they stand 0.42 um apart,
+# the fill's least spacing. At 0.5 um apart the density deck's window from (2000, 2000) to
+# (2800, 2800) um, which holds the whole 428 um monitor, had 24.87%; at 0.42, 25.39% on the same
+# layout. They keep 1.0 um from the wires, since a tile squeezed in among them takes more room from
+# the gap pass than it fills (0.8 um gave that window 25.37%).
 # The second Metal1 pass puts one 2 um tile between the rails of each row, since the standard cells
 # leave Metal1 under its minimum density and the first pass finds no room inside the rows.
 PASSES = [
     ("active", (1, 0), {(1, 22): (0.0, 0.0, 3.8, 3.6), (5, 22): (-0.2, 0.5, 4.0, 3.1)}, (5.2, 4.6), 1.2, False),
     ("metal1", (8, 0), {(8, 22): (0.0, 0.0, 2.6, 2.6)}, (3.4, 3.4), 0.6, False),
     ("metal1_rows", (8, 0), {(8, 22): (0.0, 0.0, 2.0, 2.0)}, (2.6, 3.78), 0.6, True),
-    ("metal2", (10, 0), {(10, 22): (0.0, 0.0, 3.0, 3.0)}, (3.5, 3.5), 1.0, False),
+    ("metal2", (10, 0), {(10, 22): (0.0, 0.0, 3.0, 3.0)}, (3.42, 3.42), 1.0, False),
     ("metal3", (30, 0), {(30, 22): (0.0, 0.0, 2.6, 2.6)}, (3.4, 3.4), 1.0, False),
     ("metal4", (50, 0), {(50, 22): (0.0, 0.0, 2.6, 2.6)}, (3.4, 3.4), 1.0, False),
     ("metal5", (67, 0), {(67, 22): (0.0, 0.0, 2.6, 2.6)}, (3.4, 3.4), 1.0, False),

@@ -229,3 +229,57 @@ widen-8 ran the stage of ed7956b on eco-14's database (development build,
        markers not in the unchanged layout
    * - Result
      - ``widen.odb``, 205 nets rerouted, 0 nets over an antenna ratio
+
+Final database and sign-off of the development build (signoff-13)
+-------------------------------------------------------------------
+
+``make signoff`` at 244b19a in the development build (stages up to the
+ECO from 10d3010, whose inputs are the same, by their content stamps; the
+clock-width stage widen-8) wrote the final database (setup +0.183 ns,
+hold +0.002 ns in the flow's own extraction), the GDS and the views, and
+ran ``signoff run signoff/abr_chip.toml -j 8`` with the own checks beside
+it. signoff-13 ended SIGNOFF FAIL:
+
+- ``crossings`` failed: the first stage of the new reset synchronizer
+  ``u_core.u_clav_reset`` fed ``scan_lockup_0`` as well as its second
+  stage. The scan stitching kept synchronizer flops off a chain's end
+  only, and this one came last among its chain's ``core_clk`` flops
+  (review row F17; mended in 9cc01f4, and the floorplan check now fails on
+  it, 7268ab8).
+- ``drc`` failed on one rule of the density deck: Metal2 and its fill
+  cover 24.869% of the window (2000, 2000) to (2800, 2800) um, against a
+  minimum of 25%. The window holds the whole 428 um monitor, which carries
+  no Metal2, and most of it is pad ring. A count of the same GDS on 100 um
+  steps (a KLayout script over Metal2 and its fill, not the deck) gave
+  24.107% at (1900, 2000) as the lowest window.
+- ``record`` failed on five figures against release 1.2's: cell area
+  1,127,500 um2 (1,103,400), excepted endpoints 1,478 (1,626), power
+  60.00 mW (55.60), synthesized cells 31,864 (31,136) and wire 4.633 m
+  (4.521 m). Power by sign-off's instance table: 29.94 mW in 3,094 clock
+  tree cells, 21.86 mW in 9,146 flops, 4.79 mW in the pads, 2.32 mW in
+  the other logic, 0.99 mW in the macros. Release 1.2's table was not kept,
+  so where the 4.4 mW came from was not found.
+- Passed: LVS 27 of 27, ``slack`` 57 of 57, ``equiv``, ``rtl``,
+  ``gatesim`` 18 of 18, ``bench`` 14 of 14, ``mutants``, ``coverage``,
+  ``ir``, ``power``, ``antenna``, ``structure``, ``placement``, ``sdc``,
+  ``clocks``, ``constrained``, ``exceptions``. Open on the two standing
+  rows (``rx_clav``'s 10.25 pF and the ``top_layer`` tool row).
+
+Own checks beside it: ``check-floorplan``, ``check-spi-budget`` and its
+bad case, ``scan-shift`` and its bad case, ``xcheck``, ``xcheck-final``,
+``bench-mutants``, ``unit-bad``, ``gatesim-bad``, ``check-tm2``,
+``check-clock-width``, ``check-insertion``, ``check-signal-layers``,
+``check-spares`` and ``bist-final``, each with its bad case where it has
+one, passed. ``check-views`` failed: the hand-off Liberty model of
+``rx_clav`` is 0.040 to 0.042 ns earlier than the timing of the layout at
+the slow corner, on the pad's data pin, where 0.001 ns is allowed (0.026
+ns at the fast corner). On this layout ``rx_clav_core`` reaches the pad
+through ``place21846`` (``sg13g2_buf_2``) over 0.134 pF of wire, and the
+pad's input slew rises from 0.432 ns at the buffer to 0.584 ns at the
+pin; the model's figure matches the pad delay at about the buffer's slew.
+That ``write_timing_model`` leaves out the wire's slew degradation is a
+reading of the two figures, not traced in the tool. The rest of the own
+checks did not run: the commit of 9cc01f4 into the same clone made the
+next check's ``make`` rebuild the flow from placement in this build, and
+that rebuild and the checks after it were stopped; signoff-13 itself ran
+to its end on the files that it had read.

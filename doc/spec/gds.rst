@@ -115,7 +115,7 @@ its clearance from the fill of the passes before it.
      - 0.6
    * - Metal2
      - 3.0 x 3.0
-     - 3.5 x 3.5
+     - 3.42 x 3.42
      - 1.0
    * - Metal3 to Metal5
      - 2.6 x 2.6
@@ -139,8 +139,14 @@ asks 1.0 um to 1.1 um from each. The standard cells leave Metal1 below its
 second pass follows the row grid and puts one tile between the rails of
 every empty stretch of row. Metal2 tiles are denser than those of the upper
 metals because the 800 um windows that hold the monitor have no Metal2 under
-it. They keep 1.0 um from the wires, because a tile squeezed in among the
-wires takes more room from the gap pass than it fills.
+it, and they stand 0.42 um apart, the fill's least spacing. At 0.5 um apart
+the density deck's window from (2000, 2000) to (2800, 2800) um, which holds
+the whole 428 um monitor, had 24.87% against the 25% minimum (signoff-13);
+a GDS of the same layout with the tiles 0.42 um apart gave that window
+25.39% (a KLayout count of Metal2 and its fill, not the deck). They keep
+1.0 um from the wires, because a tile squeezed in among the wires takes
+more room from the gap pass than it fills: at 0.8 um the same window gave
+25.37%.
 
 The gap pass works on the area that is at least 0.45 um from every drawn
 shape, closed area and earlier fill of its layer. It cuts that area with
