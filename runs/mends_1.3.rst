@@ -283,3 +283,42 @@ checks did not run: the commit of 9cc01f4 into the same clone made the
 next check's ``make`` rebuild the flow from placement in this build, and
 that rebuild and the checks after it were stopped; signoff-13 itself ran
 to its end on the files that it had read.
+
+Metal2 fill near the monitor (fill-1, fill-2)
+---------------------------------------------
+
+The GDS stage was run again on signoff-13's ``final.def`` in a scratch
+folder, with ``flow/fill.py`` changed, and Metal2 with its fill was counted
+by a KLayout script in every 800 um window on 100 um steps (the density
+deck itself was not run on these files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2 tiles
+     - Window (2000, 2000) um
+     - Lowest window
+     - Whole die
+   * - signoff-13's GDS
+     - 3.0 um, 0.5 um apart, 1.0 um from wires
+     - 24.869%
+     - 24.107% at (1900, 2000)
+     - 40.52%
+   * - fill-1
+     - 0.42 um apart
+     - 25.393%
+     - 24.530% at (1900, 1900)
+     - 41.12%
+   * - fill-2
+     - 0.42 um apart, 0.8 um from wires
+     - 25.374%
+     - 24.508% at (1900, 2000)
+     - 41.05%
+
+The kit's density deck steps its windows by 400 um from the die's lower
+left corner and adds a row and a column that end on the die's upper and
+right edges (read in the deck's source), so it judges windows from 0, 400,
+..., 2000 and 2100 um and not those from 1900 um. dcc6aae takes fill-1's
+spacing. The windows from 1900 um stay under 25% by the script's count; the
+deck does not judge them.
