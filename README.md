@@ -59,14 +59,36 @@ builds release 1.2's RTL and must fail), the floorplan check's
 commit 6830023 the bench passes all nine runs, mutants are caught 30 of 30
 and 20 of 20, and coverage is 99.5% of lines and 98.7% of branches.
 
-The new layout is not built to the end yet. The development build of
-commit 10d3010 routed with no marker (route-14, 43 minutes), and its ECO
-stage ended at +0.032 ns setup and +0.017 ns hold in its own extraction
-after one timing round (eco-14, 41 minutes against 193 on release 1.1).
-The clock-width stage then stopped: its second round's routing session
-crashed in the router's DEF parser, twice (widen-6, widen-7), so there is no final
-database, GDS or sign-off run of the mends yet. The targets table below
-therefore still gives release 1.2 (0d8139c).
+Layout of the mends, where it stands: the development build's clock-width
+stage now passes (widen-8, 16 minutes: gap patches are drawn at the rule's
+width; a patch of no area had crashed the router in widen-6 and widen-7).
+`make signoff` on that build (signoff-13, commit 244b19a) ended SIGNOFF
+FAIL on three items, each mended since, and one own check failed:
+
+- `crossings`: the new reset synchronizer's first stage drove a scan
+  lockup latch. The stitching now keeps synchronizer flops away from every
+  change of clock in a chain, and the floorplan check fails on one ahead
+  of a lockup latch (review row F17, 9cc01f4 and 7268ab8).
+- `drc`: Metal2 and its fill covered 24.869% of the density window that
+  holds the 428 um monitor (minimum 25%). Metal2 fill tiles now stand
+  0.42 um apart, which gave that window 25.39% on the same layout (fill-1,
+  a KLayout count, not the deck; dcc6aae).
+- `record`: five figures moved from release 1.2's (power 60.00 mW against
+  55.60, cells 31,864 against 31,136, wire 4.63 m against 4.52 m, cell area
+  and excepted endpoints); the record is renewed from the next release
+  build.
+- `check-views` (own): the hand-off model of `rx_clav` is 0.040 to 0.042
+  ns earlier than the layout's timing at the slow corner, where 0.001 ns is
+  allowed; on that layout a `sg13g2_buf_2` drives the pad's data pin over
+  0.134 pF of wire. Not mended.
+
+LVS (27 of 27), `slack` (57 of 57), `equiv`, `rtl`, `gatesim`, `bench`,
+`mutants` and the other checks passed on signoff-13, and the two standing
+rows stayed open. A clean release run of 9cc01f4 (release-6, moved to
+dcc6aae before its GDS stage; the stages before it have the same inputs in
+both) was still in its ECO stage when this was written, so there is no
+signed-off build of the mends yet, and the targets table below still gives
+release 1.2 (0d8139c). Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
 
 ## Release 1.2
 
@@ -325,16 +347,23 @@ Done:
   the electromigration and TopMetal2 checks' bad cases, the clock-width
   stage's marker count on a bad report, `signoff` lock, design, bench,
   coverage and mutants, the flow through placement, the floorplan and scan
-  check with three bad cases, the SPI input budget check with its bad
+  check with four bad cases, the SPI input budget check with its bad
   case, and `signoff`'s early run.
 
 Open:
 
-- The layout of the mends: the clock-width stage (its second round's
-  router session crashed, widen-6), the final database, the GDS, the views
-  and `make signoff` of one commit, with its figures in the targets table. Sign-off's `crossings` check has
-  not yet judged the new synchronizers and their reasons in
-  `signoff/abr_chip.common.toml` (it needs the final database).
+- The layout of the mends signed off: release-6's `make signoff` (the
+  clean run of 9cc01f4 with dcc6aae's fill) to its end, with its figures in
+  the targets table and `runs/signoff.csv` renewed. signoff-13 failed
+  `crossings`, `drc` and `record` on the development build; the first two
+  are mended and not yet judged by sign-off on a new layout.
+- `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
+  slow corner on signoff-13's layout, where a weak buffer drives the pad
+  over a long wire. A stronger driver at the pad, or a slew limit on the
+  pads' inputs in the flow, needs a new layout.
+- Power rose from 55.60 to 60.00 mW on signoff-13's layout (29.94 mW in the
+  clock tree cells, 21.86 mW in the flops); where the 4.4 mW came from was
+  not found, since release 1.2's instance table was not kept.
 - A clean rebuild within one working session: the stages of the release
   1.1 build added up to about 470 minutes on this machine, over the 300
   allowed. The full flow's ECO stage (193 minutes on 1.1: hold repaired
@@ -357,6 +386,11 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 Weaknesses written down, not open rows:
 
+- The Metal2 density of 800 um windows starting at 1,900 um in x, which
+  hold the monitor and the pad ring, is 24.5% by the project's KLayout
+  count with the new fill (fill-1), under the 25% that the kit's rule asks
+  of any window. The kit's density deck steps its windows by 400 um and
+  does not judge those; the window that it judges there gave 25.39%.
 - The interface's 2 us bound on a backward RM update holds only while the
   receive FIFO holds no queue-count cells ahead of it: up to three such
   cells, each message linking a connection at one a slot, can delay it by
@@ -489,10 +523,10 @@ added (`widen-bad`), the reset split captures (`split-reset`), `signoff run
 signoff/abr_chip.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply pin), the
-floorplan and scan check with its three bad cases, the SPI input budget
+floorplan and scan check with its four bad cases, the SPI input budget
 check with its bad case, and `signoff run --early` on the placed database.
-CI took 14 minutes (824 s) in a clean clone of 10d3010 with an empty HOME
-(run ci-14).
+CI took 18 minutes (1,077 s) in a clean clone of dcc6aae with an empty HOME
+(run ci-15).
 
 `make signoff` builds the chip from a clean checkout in `build/flow`:
 synthesis, floorplan, power grid, placement, clock trees, global and

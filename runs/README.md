@@ -137,3 +137,4 @@ of each run are in this folder.
 | widen-8 | ed7956b, eco-14 | clock-width stage with gap patches at the rule's width: 2 rounds, 205 nets rerouted, 0 markers added, 0 antenna nets, 16 minutes | | | | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | signoff-13 | 244b19a, development build (widen-8) | `make signoff`: final setup +0.183 ns, hold +0.002 ns (flow's extraction); SIGNOFF FAIL on `crossings` (reset synchronizer stage ahead of a lockup latch), `drc` (Metal2 density 24.869% in the monitor's window) and `record` (5 figures moved); LVS 27 of 27, `slack` 57 of 57; `check-views` failed (`rx_clav` 0.04 ns) | +0.183 | 0 | +0.002 | | 1 rule | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
 | fill-1, fill-2 | signoff-13's final.def | GDS written again with Metal2 tiles 0.42 um apart (fill-1) and also 0.8 um from wires (fill-2); KLayout count of the monitor's density window: 25.39% and 25.37% (24.87% before) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| ci-15 | clean clone of dcc6aae, empty HOME | `.ci/run`, passed in 1,077 s (new `check-floorplan-bad` case `sync_before_lockup` included) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
