@@ -322,3 +322,43 @@ right edges (read in the deck's source), so it judges windows from 0, 400,
 ..., 2000 and 2100 um and not those from 1900 um. dcc6aae takes fill-1's
 spacing. The windows from 1900 um stay under 25% by the script's count; the
 deck does not judge them.
+
+Release run of the mends (release-6), as far as it went in this session
+-----------------------------------------------------------------------
+
+``BESIDE=1 scripts/release_run.sh 9cc01f4 /var/cache/release_15``: a clean
+clone of 9cc01f4 with an empty build folder. Before its GDS stage the
+clone was moved to dcc6aae (the Metal2 fill spacing and the floorplan
+check's new case); every stage before the GDS has the same inputs in both
+commits, as the content stamps show, so the stages up to the final
+database are those of dcc6aae too. The sign-off command's release run
+beside ``make signoff`` was stopped before it started, to leave the cores
+to the flow. The flow shared the machine with signoff-13's decks, with a
+second routing of the same design in the development build (see
+signoff-13) until 04:01 UTC, with the fill trials and with ci-15, so its
+minutes are longer than a run alone would take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Minutes (UTC end)
+   * - Synthesis to global route
+     - placement WNS +0.031 ns, 54.6% utilization; six chains of 1,521 to
+       1,525 flops, 6 lockup latches, no synchronizer flop ahead of one
+       (``check-floorplan`` of 7268ab8 on this ``place.odb`` passes, and
+       its ``sync_before_lockup`` case fails); global route WNS -1.668 ns,
+       hold -0.441 ns
+     - 8 (03:36)
+   * - Detailed routing
+     - 0 markers
+     - 98 (05:14)
+   * - ECO stage
+     - before: setup -1.358 ns, hold -0.134 ns, 442 slew and 61
+       capacitance pins, 55 antenna nets; repair round (1,508 new or
+       resized cells, 2,465 nets rerouted): setup -0.085 ns, hold -0.249
+       ns; timing round 1: setup -0.012 ns, hold -0.070 ns; timing round
+       2 (61 cells, 119 nets): setup -0.020 ns, hold +0.038 ns in the
+       stage's own extraction; 0 markers, 0 antenna nets
+     - 85 (06:39)
