@@ -362,3 +362,58 @@ minutes are longer than a run alone would take.
        2 (61 cells, 119 nets): setup -0.020 ns, hold +0.038 ns in the
        stage's own extraction; 0 markers, 0 antenna nets
      - 85 (06:39)
+   * - Clock-width stage
+     - 1,783 segments, 4,107 patches, 8,014 vias widened; round 1 left 3
+       markers, round 2 none; 182 nets rerouted, 0 antenna nets
+     - 14 (06:53)
+   * - Final database
+     - setup +0.170 ns, hold +0.032 ns in the flow's extraction; the
+       build's commit stamp reads dcc6aae
+     - 2 (06:55)
+   * - GDS and views
+     - written; a KLayout count of Metal2 and its fill gave 25.365% in the
+       density deck's window from (2000, 2000) um and 24.540% at (1900,
+       1900) um, which the deck does not judge; 41.11% over the die
+     - about 10
+
+The layout picture ``runs/route_release6.png`` is drawn by
+``flow/picture.py`` from this build's ``final.def``.
+
+Its sign-off run (``signoff run signoff/abr_chip.toml -j 8`` from ``make
+signoff``, signoff-14) had, by 07:20 UTC, passed ``crossings`` 17 of 17
+(the mend of row F17), ``slack`` 57 of 57, ``equiv``, ``rtl``, ``bench``
+14 of 14, ``gatesim`` 18 of 18, ``mutants``, ``coverage``, ``structure``,
+``placement``, ``antenna``, ``grid``, ``parasitics``, ``corners``,
+``clocks``, ``exceptions``, ``constrained``, ``sdc``, ``macros``,
+``power`` and ``ir``, with ``electrical`` and ``routing`` open on the two
+standing rows alone. ``lock`` was not applicable, since the clone stands
+where no specification lock lies beside it. Worst slack by sign-off's
+timing tables (``timing/MODE/CORNER/sta.tsv``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow: setup, hold
+     - Typical: setup, hold
+     - Fast: setup, hold
+   * - ``func``
+     - +0.117, +0.320
+     - +3.365, +0.159
+     - +4.127, +0.079
+   * - ``shift``
+     - +4.315, +0.320
+     - +6.111, +0.159
+     - +7.125, +0.079
+   * - ``bist``
+     - +0.117, +0.320
+     - +3.365, +0.159
+     - +4.127, +0.079
+
+Power on the line-full window is 60.06 mW by the sum of sign-off's
+instance table (55.60 mW on release 1.2). The own checks beside it had
+passed, by then, ``check-floorplan``, ``check-spi-budget`` and its bad
+case, ``scan-shift`` and its bad case, ``xcheck``, ``xcheck-final``,
+``bench-mutants``, ``unit-bad``, ``gatesim-bad``, ``check-tm2``,
+``check-clock-width``, ``check-insertion``, ``check-signal-layers`` and
+``check-spares``, each with its bad case where it has one.

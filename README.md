@@ -63,7 +63,7 @@ Layout of the mends, where it stands: the development build's clock-width
 stage now passes (widen-8, 16 minutes: gap patches are drawn at the rule's
 width; a patch of no area had crashed the router in widen-6 and widen-7).
 `make signoff` on that build (signoff-13, commit 244b19a) ended SIGNOFF
-FAIL on three items, each mended since, and one own check failed:
+FAIL on three items, two of them mended since, and one own check failed:
 
 - `crossings`: the new reset synchronizer's first stage drove a scan
   lockup latch. The stitching now keeps synchronizer flops away from every
@@ -84,11 +84,25 @@ FAIL on three items, each mended since, and one own check failed:
 
 LVS (27 of 27), `slack` (57 of 57), `equiv`, `rtl`, `gatesim`, `bench`,
 `mutants` and the other checks passed on signoff-13, and the two standing
-rows stayed open. A clean release run of 9cc01f4 (release-6, moved to
-dcc6aae before its GDS stage; the stages before it have the same inputs in
-both) was still in its ECO stage when this was written, so there is no
-signed-off build of the mends yet, and the targets table below still gives
-release 1.2 (0d8139c). Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
+rows stayed open.
+
+![Layout of the mends](runs/route_release6.png)
+
+The clean release run of the mends (release-6: a clone of 9cc01f4 with an
+empty build folder, moved to dcc6aae before its GDS stage, whose earlier
+stages have the same inputs in both commits) routed with no marker and
+passed the clock-width stage; its final database reads +0.170 ns setup and
++0.032 ns hold in the flow's extraction (picture above, drawn by
+`flow/picture.py` from its `final.def`). Its sign-off run (signoff-14) was
+still running when the session's results were committed: by then
+`crossings` passed 17 of 17, `slack` 57 of 57 (worst setup +0.117 ns at
+the slow corner, hold +0.079 ns at the fast), and `equiv`, `rtl`, `bench`,
+`gatesim`, `mutants`, `coverage`, `power`, `ir` and the rest passed, with
+`electrical` and `routing` open on the two standing rows alone; LVS, DRC,
+`record`, and the own checks after `check-spares` had not ended. Power on
+the line-full window is 60.06 mW. So there is no complete sign-off of the
+mends yet, and the targets table below still gives release 1.2 (0d8139c).
+Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
 
 ## Release 1.2
 
@@ -352,11 +366,11 @@ Done:
 
 Open:
 
-- The layout of the mends signed off: release-6's `make signoff` (the
-  clean run of 9cc01f4 with dcc6aae's fill) to its end, with its figures in
-  the targets table and `runs/signoff.csv` renewed. signoff-13 failed
-  `crossings`, `drc` and `record` on the development build; the first two
-  are mended and not yet judged by sign-off on a new layout.
+- The layout of the mends signed off: signoff-14 on release-6's build to
+  its end (LVS, DRC, `record`, the own checks after `check-spares`), its
+  figures in the targets table, and `runs/signoff.csv` renewed from it.
+  The build stays in the machine's cache, so `make signoff` in its clone
+  reruns only the sign-off and the checks if the machine is kept.
 - `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
   slow corner on signoff-13's layout, where a weak buffer drives the pad
   over a long wire. A stronger driver at the pad, or a slew limit on the
