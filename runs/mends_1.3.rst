@@ -417,3 +417,16 @@ case, ``scan-shift`` and its bad case, ``xcheck``, ``xcheck-final``,
 ``bench-mutants``, ``unit-bad``, ``gatesim-bad``, ``check-tm2``,
 ``check-clock-width``, ``check-insertion``, ``check-signal-layers`` and
 ``check-spares``, each with its bad case where it has one.
+
+By 07:38 UTC signoff-14 had also passed LVS, 27 of 27 (1,775 s); DRC and
+``record`` had not ended. The own checks ``bist-final`` and its bad case
+and ``bist-escape`` passed. ``check-views`` failed as on signoff-13:
+``rx_clav``'s model is 0.042 and 0.040 ns earlier than the layout's
+timing at the slow corner (rise and fall from the rising edge), 0.003 ns
+at the typical and 0.027 ns at the fast corner, where 0.001 ns is allowed.
+``check-views-bad`` failed too, for the same reason: its case, the slow
+model read as the fast one, was rejected at the fast corner as it must be,
+but the target also asks the slow and typical corners to pass, and
+``rx_clav`` does not. ``gds-repeat``, ``split-reset``, ``split-reset-bad``,
+``check-em`` and ``ir-em-report`` had not run. The run was stopped at the
+session's end.

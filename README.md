@@ -98,8 +98,12 @@ still running when the session's results were committed: by then
 `crossings` passed 17 of 17, `slack` 57 of 57 (worst setup +0.117 ns at
 the slow corner, hold +0.079 ns at the fast), and `equiv`, `rtl`, `bench`,
 `gatesim`, `mutants`, `coverage`, `power`, `ir` and the rest passed, with
-`electrical` and `routing` open on the two standing rows alone; LVS, DRC,
-`record`, and the own checks after `check-spares` had not ended. Power on
+`electrical` and `routing` open on the two standing rows alone, and LVS
+passed 27 of 27; DRC and `record` had not ended. Of the own checks, all
+passed up to `bist-escape` but `check-views`, which failed on `rx_clav` by
+0.042 ns at the slow corner as on signoff-13 (and with it
+`check-views-bad`, whose target asks the other corners to pass);
+`gds-repeat`, `split-reset`, `check-em` and `ir-em-report` had not run. Power on
 the line-full window is 60.06 mW. So there is no complete sign-off of the
 mends yet, and the targets table below still gives release 1.2 (0d8139c).
 Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
@@ -367,12 +371,12 @@ Done:
 Open:
 
 - The layout of the mends signed off: signoff-14 on release-6's build to
-  its end (LVS, DRC, `record`, the own checks after `check-spares`), its
+  its end (DRC, `record`, the own checks after `bist-escape`), its
   figures in the targets table, and `runs/signoff.csv` renewed from it.
   The build stays in the machine's cache, so `make signoff` in its clone
   reruns only the sign-off and the checks if the machine is kept.
 - `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
-  slow corner on signoff-13's layout, where a weak buffer drives the pad
+  slow corner on signoff-13's layout and on release-6's, where a weak buffer drives the pad
   over a long wire. A stronger driver at the pad, or a slew limit on the
   pads' inputs in the flow, needs a new layout.
 - Power rose from 55.60 to 60.00 mW on signoff-13's layout (29.94 mW in the

@@ -139,4 +139,4 @@ of each run are in this folder.
 | fill-1, fill-2 | signoff-13's final.def | GDS written again with Metal2 tiles 0.42 um apart (fill-1) and also 0.8 um from wires (fill-2); KLayout count of the monitor's density window: 25.39% and 25.37% (24.87% before) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | ci-15 | clean clone of dcc6aae, empty HOME | `.ci/run`, passed in 1,077 s (new `check-floorplan-bad` case `sync_before_lockup` included) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | release-6 | clean clone of 9cc01f4, moved to dcc6aae before its GDS stage | `scripts/release_run.sh` with `BESIDE=1` (release check stopped before it started): global route -1.668 ns, route 0 markers (98 minutes), ECO 85 minutes to -0.020 ns setup and +0.038 ns hold in its extraction, clock-width stage 14 minutes (0 added), final +0.170 ns and +0.032 ns; sign-off running at the session's end | +0.170 | 0 | +0.032 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
-| signoff-14 | dcc6aae, release-6's build | `make signoff`'s sign-off run, read at 07:20 UTC: `crossings` 17 of 17, `slack` 57 of 57 and 19 more passed, `electrical` and `routing` open on the two standing rows; LVS and DRC not yet ended; power 60.06 mW | +0.117 | 0 | +0.079 | | | | [mends_1.3.rst](mends_1.3.rst) |
+| signoff-14 | dcc6aae, release-6's build | `make signoff`'s sign-off run, read at 07:20 UTC: `crossings` 17 of 17, `slack` 57 of 57 and 19 more passed, `electrical` and `routing` open on the two standing rows; LVS 27 of 27 at 07:38; DRC and `record` not ended; own checks up to `bist-escape` passed but `check-views` (`rx_clav` -0.042 ns) and with it `check-views-bad`; power 60.06 mW | +0.117 | 0 | +0.079 | | | | [mends_1.3.rst](mends_1.3.rst) |
