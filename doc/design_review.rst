@@ -256,10 +256,15 @@ found during the work.
        so its stages still add up to about 470 minutes. On the layout of
        the mends after release 1.2 (channels at 35%) the ECO stage took
        41 minutes with one timing round and detailed routing 43 (eco-14,
-       route-14); a clean run of every stage has not been timed yet.
+       route-14). The clean run release-6 reached its sign-off in about
+       230 minutes, sharing the machine with other runs: routing 98, the
+       ECO stage 85 (two timing rounds), the clock-width stage 14; its
+       sign-off and own checks had not ended at the session's end, and a
+       clean run alone on the machine has not been timed yet.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
-       stage minutes of release-5 (``runs/release_1.2.rst``)
+       stage minutes of release-5 (``runs/release_1.2.rst``) and release-6
+       (``runs/mends_1.3.rst``)
    * - F9
      - The hand-off Liberty views are written under the functional SDC,
        whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock
