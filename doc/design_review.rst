@@ -256,8 +256,8 @@ found during the work.
        so its stages still add up to about 470 minutes. On the layout of
        the mends after release 1.2 (channels at 35%) the ECO stage took
        41 minutes with one timing round and detailed routing 43 (eco-14,
-       route-14). The clean run release-6 reached its sign-off in about
-       230 minutes, sharing the machine with other runs: routing 98, the
+       route-14). The clean run release-6 reached its sign-off in 213
+       minutes (03:28 to 07:01 UTC), sharing the machine with other runs: routing 98, the
        ECO stage 85 (two timing rounds), the clock-width stage 14; its
        sign-off and own checks had not ended at the session's end, and a
        clean run alone on the machine has not been timed yet.

@@ -374,7 +374,7 @@ minutes are longer than a run alone would take.
      - written; a KLayout count of Metal2 and its fill gave 25.365% in the
        density deck's window from (2000, 2000) um and 24.540% at (1900,
        1900) um, which the deck does not judge; 41.11% over the die
-     - about 10
+     - 6 (07:01)
 
 The layout picture ``runs/route_release6.png`` is drawn by
 ``flow/picture.py`` from this build's ``final.def``.
