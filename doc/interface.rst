@@ -271,8 +271,8 @@ The receive dispatcher takes each good cell as follows.
    * - Anything else
      - Dropped, ``RX_MALFORMED`` + 1
 
-Every cell that is taken and completes its 27 words adds one to
-``RX_CELLS``.
+Every cell that is taken, completes its 27 words and reaches the dispatcher
+adds one to ``RX_CELLS``.
 
 Transmit port
 -------------
@@ -654,7 +654,8 @@ A backward RM cell for connection ``c`` applies, in this order:
 Rates are computed exactly from the formats' values and turned back into the
 rate format by rounding the mantissa down. A result below 1 cell/s is zero.
 The new ACR applies from the connection's next release. The update is done
-within 2 us of the cell's last word on ``rx_data``.
+within 10 us of the cell's last word on ``rx_data``, and within 2 us when no
+queue-count cell is ahead of it.
 
 Requests that meet
 ------------------
@@ -712,7 +713,9 @@ at least 100 ns before the next falling edge of ``spi_cs_n``.
        either port is dropped, and ``tx_enb_n`` goes high at once. Tokens in
        the transmit FIFO, and in a token cell that the core starts on one of
        the first three rising edges of ``core_clk`` in the reset, are lost,
-       and the segmentation device must send its backlogs.
+       and the segmentation device must send its backlogs. Cells waiting in
+       the receive FIFO that the dispatcher has not begun are lost and not
+       counted in ``RX_CELLS``.
    * - ``spi_rst_n``
      - Clears the SPI shift logic. A frame in progress is ignored. A write
        sent just before the reset is done whole or not at all. Registers

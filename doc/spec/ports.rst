@@ -149,14 +149,16 @@ sample register and a second register. Polls are answered only while the two
 agree, so a copy taken while the host rewrites ``CONTROL`` can never drive
 ``rx_clav`` for another slave. The copy is held while the FIFO is cleared.
 During a core reset the chip therefore goes on answering polls of the old
-address with 0, and it takes the reset value of ``RX_PHY_ADDR`` when the
-clear ends, because accept stays 0 until ``INIT_DONE``. Accept and the clear
-pass separate synchronizers, so accept may fall one port cycle before the
-clear arrives. The two registers then load in that cycle and disagree, and
-polls of the old address are left undriven for the rest of the reset, which
-the master reads as 0 from the pull-down. The copy has no reset and loads in
-every cycle of a port reset, so the first poll after the reset is answered.
-The null address 0x1F is never answered.
+address with 0, and it takes the reset value of ``RX_PHY_ADDR`` when the clear
+ends, because accept stays 0 until ``INIT_DONE``. When accept is already 0,
+the copy takes the reset value in the edges before the clear arrives, and
+polls of address 0 are answered with 0 from then on. Accept and the clear pass
+separate synchronizers, so accept may fall one port cycle before the clear
+arrives. The two registers then load in that cycle and disagree, and polls of
+the old address are left undriven for the rest of the reset, which the master
+reads as 0 from the pull-down. The copy has no reset and loads in every cycle
+of a port reset, so the first poll after the reset is answered. The null
+address 0x1F is never answered.
 
 Transmit port
 -------------

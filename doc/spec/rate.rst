@@ -301,6 +301,18 @@ most two writes fit in that time because a frame takes 6.6 us. The total is
 1,000 cycles (8.6 us), and the 10 us given in :doc:`../interface` leaves the
 rest for the commit, the pointer crossing and the grant waits.
 
+A backward RM cell waits for the queue-count cells ahead of it in the FIFO.
+With three cells of eleven linking messages ahead, it waits 660 cycles for
+their 33 messages and up to 120 more for two host table writes, and then
+takes its own 62 cycles: 842 cycles, or 7.2 us, and the 10 us given in
+:doc:`../interface` leaves the rest for the pointer crossing and the grant
+waits. With no queue-count cell ahead, at most three backward RM cells are
+ahead of it. The parse of each overlaps the wait of the one before, so each
+update costs at most its wait for ``brm_ready``: 40 cycles, or 56 for the one
+that a host table write holds, and only one write falls in that time because
+a frame takes 6.6 us. That is 56 + 3 x 40 + 6 = 182 cycles, or 1.6 us, inside
+the 2 us given in :doc:`../interface`.
+
 The event outputs pulse once per cell, in the cycle after the decision:
 ``ev_rx_cell`` for every cell that reached 27 words (good or CRC error),
 ``ev_crc_error``, ``ev_malformed`` for a cell cut short or of an unknown

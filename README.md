@@ -44,10 +44,11 @@ its changes are not metal-only. Since release 1.2 (commit 0d8139c):
 - The pin channels are held to 35% density in placement; at 50% the
   global route of the new RTL overflowed at the mouth of the `u_rate3`
   channel (grt-13 to grt-18).
-- The interface answers ten more questions of a verifier (start-up with
-  the port enables at 0, PHY address changes, SPI requests across a core
-  reset, `RX_CELLS`, unused bits, `tx_data` outside cells, a 10 us bound
-  on queue-count messages, bit 15 of the rates, lost slots).
+- The interface states start-up with the port enables at 0, PHY address
+  changes, SPI requests across a core reset, what `RX_CELLS` counts, unused
+  bits, `tx_data` outside cells, bounds of 10 us on queue-count messages
+  and backward RM updates (2 us for an update with no queue-count cell
+  ahead), bit 15 of the rates and lost slots.
 
 Each mend has a test that fails on release 1.2 and passes now
 ([runs/mends_1.3.rst](runs/mends_1.3.rst), runs mend-1 to mend-4): the
@@ -409,14 +410,6 @@ Weaknesses written down, not open rows:
   count with the new fill (fill-1), under the 25% that the kit's rule asks
   of any window. The kit's density deck steps its windows by 400 um and
   does not judge those; the window that it judges there gave 25.39%.
-- The interface's 2 us bound on a backward RM update holds only while the
-  receive FIFO holds no queue-count cells ahead of it: up to three such
-  cells, each message linking a connection at one a slot, can delay it by
-  about 660 core cycles (5.7 us). Found by reading the RTL and the 10 us
-  derivation of queue-count messages; not simulated, and the sentence is
-  not changed yet.
-- `RX_CELLS` does not count a cell that was taken whole but cleared from
-  the receive FIFO by a reset before the dispatcher read it.
 - With `SCHED_EN` at 0 a host write of a parameter word replaces next and
   revolutions, as the interface says. A read-modify-write of an
   overflow-chain tail can undo a queue-count link made between its read
