@@ -259,12 +259,14 @@ found during the work.
        route-14). The clean run release-6 reached its sign-off in 213
        minutes (03:28 to 07:01 UTC), sharing the machine with other runs: routing 98, the
        ECO stage 85 (two timing rounds), the clock-width stage 14; its
-       sign-off and own checks had not ended at the session's end, and a
-       clean run alone on the machine has not been timed yet.
+       sign-off and own checks had not ended at the session's end. On a
+       new machine, release-7 of the same inputs, alone, took 13 minutes
+       to global route, 146 for routing and more than 168 for the ECO
+       stage, which had not ended when its session stopped.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
-       stage minutes of release-5 (``runs/release_1.2.rst``) and release-6
-       (``runs/mends_1.3.rst``)
+       stage minutes of release-5 (``runs/release_1.2.rst``), release-6
+       and release-7 (``runs/mends_1.3.rst``)
    * - F9
      - The hand-off Liberty views are written under the functional SDC,
        whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock

@@ -430,3 +430,54 @@ but the target also asks the slow and typical corners to pass, and
 ``rx_clav`` does not. ``gds-repeat``, ``split-reset``, ``split-reset-bad``,
 ``check-em`` and ``ir-em-report`` had not run. The run was stopped at the
 session's end.
+
+Release run on a new machine (release-7), as far as it went
+-----------------------------------------------------------
+
+The machine was replaced after signoff-14, and with it the cache that held
+release-6's build, so signoff-14 cannot be finished. ``BESIDE=1
+scripts/release_run.sh d6e9eee /var/cache/release_16`` started a clean
+clone of d6e9eee (the same flow inputs as release-6's dcc6aae; later
+commits change records and documents only) with an empty build folder at
+17:38 UTC. The release check beside ``make signoff`` was stopped at 20:19,
+before it began, to leave the cores to the flow. Nothing else ran beside
+it. Figures are read from ``make_signoff.log`` and ``build/flow/eco.log``
+of that clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Ended (UTC)
+   * - Synthesis to global route
+     - 31,801 logic cells; global route -1.668 ns setup, -0.441 ns hold
+       by estimate, as in release-6
+     - 17:51
+   * - Detailed routing
+     - 0 markers, 146 minutes at 12 threads (release-6: 98 minutes, with
+       other runs beside it)
+     - 20:17
+   * - ECO stage, repair round
+     - from -1.358 ns setup, -0.134 ns hold, 442 slew and 61 capacitance
+       pins and 55 antenna nets to -0.085 ns, -0.249 ns, 55, 27 and 0;
+       1,508 new or resized cells, 2,465 nets rerouted in three router
+       runs with antenna rounds
+     - about 21:55
+   * - ECO stage, timing round 1
+     - 523 cells, 970 nets rerouted: -0.012 ns setup, -0.070 ns hold in
+       the stage's own extraction
+     - 22:41
+   * - ECO stage, timing round 2
+     - 61 cells, 119 nets; routing when the session's results were
+       committed (23:05)
+     -
+
+The router gave the same design, from the same global route, 48 more
+minutes than on the old machine, and the ECO stage had run 168 minutes by
+23:05 against release-6's 85. The cause was not looked into. At that pace
+a clean build from synthesis to the GDS takes about six hours here, and
+its sign-off about two more, so a clean release run with its sign-off does
+not fit in one working session (review row F8). The clock-width stage,
+the final database, the GDS, the views and signoff-15 had not run when
+the session ended.

@@ -109,6 +109,16 @@ the line-full window is 60.06 mW. So there is no complete sign-off of the
 mends yet, and the targets table below still gives release 1.2 (0d8139c).
 Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
 
+The machine was then replaced, and release-6's build with it, so
+signoff-14 cannot be finished. A new clean release run (release-7, a
+clone of d6e9eee, whose flow inputs are release-6's) routed with no
+marker in 146 minutes and had brought the ECO stage to -0.012 ns setup
+and -0.070 ns hold in its own extraction after its first timing round
+when this text was committed; its second timing round, the clock-width
+stage, the GDS, the views and its sign-off had not run. On this machine a
+clean build to the GDS takes about six hours, so a release run and its
+sign-off do not fit in one working session.
+
 ## Release 1.2
 
 Release 1.2 is a metal-only ECO on the release 1.1 layout: memory BIST
@@ -371,11 +381,10 @@ Done:
 
 Open:
 
-- The layout of the mends signed off: signoff-14 on release-6's build to
-  its end (DRC, `record`, the own checks after `bist-escape`), its
+- The layout of the mends signed off: a complete `make signoff` on a
+  clean build of the mends (release-7's, if its cache is kept: `make
+  signoff` in its clone then goes on from the stage that was cut), its
   figures in the targets table, and `runs/signoff.csv` renewed from it.
-  The build stays in the machine's cache, so `make signoff` in its clone
-  reruns only the sign-off and the checks if the machine is kept.
 - `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
   slow corner on signoff-13's layout and on release-6's, where a weak buffer drives the pad
   over a long wire. A stronger driver at the pad, or a slew limit on the

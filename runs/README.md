@@ -140,3 +140,4 @@ of each run are in this folder.
 | ci-15 | clean clone of dcc6aae, empty HOME | `.ci/run`, passed in 1,077 s (new `check-floorplan-bad` case `sync_before_lockup` included) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | release-6 | clean clone of 9cc01f4, moved to dcc6aae before its GDS stage | `scripts/release_run.sh` with `BESIDE=1` (release check stopped before it started): global route -1.668 ns, route 0 markers (98 minutes), ECO 85 minutes to -0.020 ns setup and +0.038 ns hold in its extraction, clock-width stage 14 minutes (0 added), final +0.170 ns and +0.032 ns; sign-off running at the session's end | +0.170 | 0 | +0.032 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | signoff-14 | dcc6aae, release-6's build | `make signoff`'s sign-off run, read at 07:20 UTC: `crossings` 17 of 17, `slack` 57 of 57 and 19 more passed, `electrical` and `routing` open on the two standing rows; LVS 27 of 27 at 07:38; DRC and `record` not ended; own checks up to `bist-escape` passed but `check-views` (`rx_clav` -0.042 ns) and with it `check-views-bad`; power 60.06 mW | +0.117 | 0 | +0.079 | | | | [mends_1.3.rst](mends_1.3.rst) |
+| release-7 | clean clone of d6e9eee (release-6's flow inputs) on a new machine | `scripts/release_run.sh` with `BESIDE=1` (release check stopped before it started): global route -1.668 ns, route 0 markers (146 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction; timing round 2 routing at the session's end | -0.012 (ECO round 1) | | -0.070 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
