@@ -386,9 +386,13 @@ Open:
   signoff` in its clone then goes on from the stage that was cut), its
   figures in the targets table, and `runs/signoff.csv` renewed from it.
 - `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
-  slow corner on signoff-13's layout and on release-6's, where a weak buffer drives the pad
-  over a long wire. A stronger driver at the pad, or a slew limit on the
-  pads' inputs in the flow, needs a new layout.
+  slow corner on signoff-13's layout and on release-6's. The cause is not
+  known. A weak buffer drives the pad's data pin over a long wire there,
+  but on release-7's global route several `tx_data` pads, whose models
+  passed on release-6, have longer driver wires. `rx_clav` is the only
+  tri-state output, so the way the model joins the pad's data and enable
+  arcs is the next thing to probe, on the final views, before any layout
+  change.
 - Power rose from 55.60 to 60.00 mW on signoff-13's layout (29.94 mW in the
   clock tree cells, 21.86 mW in the flops); where the 4.4 mW came from was
   not found, since release 1.2's instance table was not kept.
