@@ -298,21 +298,11 @@ $(VIEW_TIMING_FILES) &: $(FLOW_BUILD)/final.odb scripts/views_timing.tcl $(SETTI
 check-views: $(VIEW_TIMING_FILES)
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(VIEW_TIMING)
 
-# The check must reject the slow timing model read as the fast one
+# The check must reject the slow timing model read as the fast one, and a slow model whose rx_clav pin has lost
+# its own capacitance (the tri-state pad's 0.25 pF, which an STA adds to the board load), each where it differs
 check-views-bad: $(VIEW_TIMING_FILES)
-	@echo "check-views-bad: expecting the fast corner to fail"
 	@mkdir -p $(CHECKS)
-	@if $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(VIEW_TIMING) \
-	    --case tests/cases/views_swapped_corner.toml > $(CHECKS)/check_views_bad.log 2>&1; then \
-	    echo "check-views-bad: FAIL, the swapped model passed"; exit 1; \
-	elif grep -q "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log && \
-	    ! grep -q "^check_views: \(slow\|typ\) .* over$$" $(CHECKS)/check_views_bad.log; then \
-	    grep -m 3 "^check_views: fast .* over$$" $(CHECKS)/check_views_bad.log; \
-	    echo "check-views-bad: PASS, the fast corner was rejected and the others passed"; \
-	else \
-	    tail -5 $(CHECKS)/check_views_bad.log; \
-	    echo "check-views-bad: FAIL, the check stopped for another reason"; exit 1; \
-	fi
+	bash scripts/check_views_bad.sh $(VIEW_DIR) $(VIEW_TIMING) $(FLOW_BUILD)/views_cases $(CHECKS)
 
 # Scan shift simulation through every chain, on the final netlist unless SCAN_INPUT names another netlist or database
 SCAN_INPUT ?= $(FLOW_BUILD)/final.v

@@ -1033,14 +1033,24 @@ a timing of the final layout made the same way, without the board driver:
 ``scripts/views_timing.tcl`` loads the final database, the corner's
 Liberty, the extracted SPEF scaled as the views are, and the functional
 SDC with its driving cells held back, removes the derates as
-``write_timing_model`` does, and writes one table a corner. The set of arcs
-must match, and each value must agree within 1 ps, except the outputs
-whose latest path enters the tri-state pad at its enable (``rx_clav``),
-which get 0.12 ns: ``write_timing_model`` builds every output's load table
-from the pad's data arc, which puts ``rx_clav`` 0.06 to 0.09 ns short.
-``make check-views-bad`` reads the slow model as the fast one
-(``tests/cases/views_swapped_corner.toml``) and passes only when the fast
-corner alone is rejected. On release 1.1's layout the views written with
+``write_timing_model`` does, and writes one table a corner. An output's tables are indexed by the total output net capacitance, so
+each output is looked up at the board load plus the model pin's own
+capacitance, as OpenSTA 3.1 does when it times the model at the chip
+level: 10.2505 pF for ``rx_clav`` at the slow corner of release-7, whose
+tri-state pad has 0.2505 pF on its pad pin (the other output pads have
+none). The set of arcs must match, and each value must agree within 1 ps,
+except the outputs whose latest path enters the tri-state pad at its enable
+(``rx_clav``), which get 0.12 ns: ``write_timing_model`` builds every
+output's load table from the pad's data arc, which put ``rx_clav`` 0.06 to
+0.09 ns short on release 1.1. ``make check-views-bad``
+(``scripts/check_views_bad.sh``) first judges the hand-off models, then two
+bad ones: the slow model read as the fast one
+(``tests/cases/views_swapped_corner.toml``), and a slow model whose
+``rx_clav`` pin has lost its capacitance (written by
+``tests/cases/views_no_pin_capacitance.sed``). It passes only when each bad
+model adds values over their tolerance, and adds them only where it
+differs (the fast corner; ``rx_clav`` at the slow corner), so that a miss
+of the hand-off models neither hides nor fakes a rejection. On release 1.1's layout the views written with
 the driver failed 446 of 462 values of this comparison.
 
 Layer comparison and repeated GDS

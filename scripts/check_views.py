@@ -27,6 +27,9 @@ TABLES = {"output": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fa
 # the enable, as rx_clav does on its tri-state pad. write_timing_model stretches every output's table along
 # the load axis with the pad's first arc, which is the data arc, so that model was 0.063 to 0.094 ns off.
 # Either tolerance rejects a model that carries the board driver (0.3 ns) or another corner's delays.
+# An output's tables are indexed by the total output net capacitance, which an STA tool takes as the board
+# load plus the model pin's own capacitance (OpenSTA 3.1 on the release-7 model: 10.2505 pF for rx_clav,
+# whose tri-state pad has 0.2505 pF on its pad pin), so each output is looked up at that sum.
 TOLERANCE_NS = 0.001
 PAD_ENABLE_PIN = "c2p_en"
 ENABLE_TOLERANCE_NS = 0.12
@@ -36,13 +39,14 @@ class InputError(Exception):
     pass
 
 
-# Read the pins of a timing model: setup and hold of inputs, clock-to-output tables of outputs
+# Read the pins of a timing model: setup and hold of inputs, clock-to-output tables of outputs, and each pin's
+# own capacitance
 def read_model(path):
     if not os.path.isfile(path):
         raise InputError(f"no timing model {path}")
     with open(path) as stream:
         text = stream.read()
-    pins = {}
+    pins, capacitances = {}, {}
     for found in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
         name = found.group(1)
         depth, position = 1, found.end()
@@ -55,6 +59,11 @@ def read_model(path):
             else:
                 depth, position = depth - 1, closing + 1
         body = text[found.end():position]
+        own = body.split("timing()")[0]
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;", own, re.M)
+        if capacitance is None:
+            raise InputError(f"{path}: pin {name} gives no capacitance")
+        capacitances[name] = float(capacitance.group(1))
         arcs = []
         for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", body, re.S):
             block = timing.group(1)
@@ -73,7 +82,7 @@ def read_model(path):
         pins[name] = arcs
     if not pins:
         raise InputError(f"{path} holds no pins")
-    return pins
+    return pins, capacitances
 
 
 # Look a load up in a one-dimensional table, straight-line beyond its ends
@@ -116,8 +125,9 @@ def read_timing(path, corner):
     return loads, arcs, pad_pins
 
 
-# Put the model's arcs of the data ports in the report's terms, outputs at the report's load
-def model_arcs(model, loads, name):
+# Put the model's arcs of the data ports in the report's terms, outputs at the report's load plus the pin's own
+# capacitance
+def model_arcs(model, capacitances, loads, name):
     arcs = {}
     for port, pin_arcs in model.items():
         if not DATA_PORT.match(port):
@@ -133,7 +143,7 @@ def model_arcs(model, loads, name):
                 if table not in arc["tables"]:
                     values.append(None)
                 elif figure == "output":
-                    values.append(look_up(arc["tables"][table], loads[port]))
+                    values.append(look_up(arc["tables"][table], loads[port] + capacitances[port]))
                 else:
                     values.append(arc["tables"][table][1][0])
             arcs[(figure, port, arc["related"], edge)] = tuple(values)
@@ -159,10 +169,10 @@ def main():
         print(f"check_views: {'corner':<5} {'port':<12} {'figure':<7} {'clock':<12} {'edge':<9} "
               f"{'Liberty':>8} {'timing':>8} {'diff':>7} {'limit':>5}")
         for corner in CORNERS:
-            model = read_model(os.path.join(args.views, libs[corner]))
+            model, capacitances = read_model(os.path.join(args.views, libs[corner]))
             loads, timing, pad_pins = read_timing(os.path.join(args.timing, f"{args.design}_{corner}.tsv"), corner)
             timing = {key: value for key, value in timing.items() if DATA_PORT.match(key[1])}
-            liberty = model_arcs(model, loads, libs[corner])
+            liberty = model_arcs(model, capacitances, loads, libs[corner])
             if not liberty:
                 raise InputError(f"{libs[corner]} has no arcs on the data ports")
             missing = sorted(set(timing) ^ set(liberty))
