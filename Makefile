@@ -128,12 +128,6 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sha
 	openroad -no_init -exit flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -30 $(FLOW_BUILD)/route.log; exit 1)
 	@grep -h "^route:" $(FLOW_BUILD)/route.log
 
-# Continue a stopped ECO stage from the last round that it wrote (eco_routed.odb and its extraction)
-.PHONY: eco-resume
-eco-resume:
-	python3 scripts/eco_resume.py $(FLOW_BUILD)/eco_resume.tcl
-	openroad -no_init -exit $(FLOW_BUILD)/eco_resume.tcl > $(FLOW_BUILD)/eco_resume.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco_resume.log; exit 1)
-
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: openroad"
 	openroad -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco.log; exit 1)

@@ -565,10 +565,7 @@ the layout beside the command, those that read its results after it.
 `scripts/release_run.sh COMMIT FOLDER` runs `make signoff` in a clean
 clone with an empty build folder, then `signoff run signoff/abr_chip.toml
 --release` on the same build (beside it with `BESIDE=1`), and gives the
-minutes of each stage. `make eco-resume` continues an ECO stage that a
-stop ended, from the last round that it wrote (`scripts/eco_resume.py`
-keeps the stage's own procedures and runs its remaining timing rounds), and
-`make signoff` then goes on from its database. Release 1.2's metal-only ECO (`flow/metal_eco.tcl`,
+minutes of each stage. Release 1.2's metal-only ECO (`flow/metal_eco.tcl`,
 `eco/`, `signoff/abr_chip_eco.toml`, `make eco-base`, `compare-gds`) runs
 with `make signoff` at commit 0d8139c.
 
