@@ -262,7 +262,11 @@ found during the work.
        sign-off and own checks had not ended at the session's end. On a
        new machine, release-7 of the same inputs, alone, took 13 minutes
        to global route, 146 for routing and more than 168 for the ECO
-       stage, which had not ended when its session stopped.
+       stage, which had not ended when its session stopped. A stopped
+       ECO stage cannot be continued from the round that it wrote: run
+       in a fresh session, its second timing round left 436 clock nets
+       open (eco-resume-1, signoff-15), so it is run again from
+       ``route.odb``.
      - the stage minutes of release-3 to release-3e
        (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
        stage minutes of release-5 (``runs/release_1.2.rst``), release-6

@@ -469,8 +469,8 @@ of that clone.
        the stage's own extraction
      - 22:41
    * - ECO stage, timing round 2
-     - 61 cells, 119 nets; routing when the session's results were
-       committed (23:05)
+     - 61 cells, 119 nets; routing when a session's end stopped the run
+       (23:05)
      -
 
 The router gave the same design, from the same global route, 48 more
@@ -481,3 +481,105 @@ its sign-off about two more, so a clean release run with its sign-off does
 not fit in one working session (review row F8). The clock-width stage,
 the final database, the GDS, the views and signoff-15 had not run when
 the session ended.
+
+release-7 continued: a resumed timing round, and why its layout is invalid (eco-resume-1, signoff-15)
+-------------------------------------------------------------------------------------------------------
+
+The next session found the clone and its build folder kept. Its ECO stage
+had written ``eco_routed.odb`` and that database's extraction after timing
+round 1, so a script (``scripts/eco_resume.py``, commit 3f01a55, taken out
+again in 36c8fb0) wrote a Tcl script of the stage's own procedures and
+settings that read that database and ran the stage's loop from round 2 on
+(eco-resume-1, 23:57 to 00:45 UTC, 12 threads, nothing beside it). Its
+first figures equalled the stage's round-1 figures to the last digit, and
+round 2 made the same 61 changes on the same 119 nets as in the stage's
+own session. From there it differed, as the two logs show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 2
+     - In the stage's session (stopped)
+     - Resumed in a fresh session
+   * - Repeated guides removed after the incremental global route
+     - 146,298
+     - 0
+   * - Router markers after its first pass
+     - 1,965
+     - 3,843
+   * - After the next two passes
+     - 329, 273
+     - 3,255, 3,251
+
+The resumed router ended with 0 markers, and the stage's figures after
+round 2 read setup -0.482 ns (total -6.815 ns) and hold +0.059 ns. The
+setup miss was on the BIST data path from ``u_mem_bist.background`` to
+``u_param0`` ``A_BIST_DIN[7]``, whose data delays were those of round 1
+to 10 ps; its clocks arrived 0.77 ns (launch) and 1.24 ns (capture)
+earlier than after round 1. The round-2 SPEF shows why: the RC network of
+``clknet_1_1_0_core_clk_core_regs`` has no resistor across its 335 um
+segment at x = 1,569.6 um (0.0076 pF against 0.0427 pF after round 1), so
+driver and loads are in separate pieces, and the net from the
+``core_clk`` pad reads 0.040 pF of load against 0.267 pF. Extracting both
+databases again gave the same SPEFs byte for byte, and sign-off's LVS
+found the opens in the GDS (below), so they were in the wires.
+
+``make signoff`` went on from that database. The clock-width stage drew
+1,434 segments at the rule's width and ended after two rounds with no
+marker that the unchanged layout did not have (809 against 812 before).
+The final database read setup -0.034 ns (total -0.255 ns) and hold
++0.064 ns in the flow's extraction. Its sign-off run (signoff-15) was
+stopped at 02:08 UTC, after LVS:
+
+- ``lvs`` 26 of 27 items: 436 opens, ``core_clk_core`` in 3 pieces,
+  ``spi_sck_core``, ``clknet_leaf_0_core_clk_core`` and 433 more, all
+  clock nets.
+- ``routing`` 3 of 10: the same 436 open nets, and 11 Metal2 and 417
+  Metal3 minimum-area markers on clock nets.
+- ``parasitics`` 0 of 3: 436 of 53,257 loaded nets with no or partial
+  parasitics at each corner.
+- ``slack`` 55 of 57: setup -0.271 ns on the same BIST data path in the
+  func and bist modes, 16 of 20,399 endpoints, -3.533 ns in all.
+- ``electrical`` open on the standing ``rx_clav`` row alone.
+- Passed: ``design``, ``size``, ``structure``, ``placement``, ``grid``,
+  ``equiv``, ``antenna``, ``bench``, ``corners``, ``crossings``,
+  ``coverage``, ``exceptions``, ``constrained``, ``clocks``, ``sdc``,
+  ``gatesim``, ``power``, ``macros``, ``ir``, ``mutants`` and ``rtl``.
+  DRC and ``record`` had not ended.
+- Own checks, beside it: all passed from ``check-floorplan`` to
+  ``bist-final-bad`` but ``check-views``, and with it
+  ``check-views-bad``.
+
+So a timing round of the ECO stage depends on the router state of its own
+session: started afresh from the written database, the incremental global
+route and the detailed router began from other guides and cut clock nets
+that the stage's session had kept. The resume script was taken out, and
+the stage's counts of router markers do not show opens. release-7's
+``eco.odb``, ``widen.odb`` and final files of this attempt were moved out
+of the build folder, and the ECO stage was started again from
+``route.odb`` at 02:09 UTC (``make signoff`` in the same clone, alone).
+
+``check-views`` on these views, and the check's fault
+----------------------------------------------------------
+
+On eco-resume-1's views, ``rx_clav``'s slow model read 6.291 ns (rise)
+against 6.334 ns in the layout's timing, as on signoff-13 and release-6.
+The rx_clav pad (``sg13g2_IOPadTriOut16mA``) is the only output pad with a
+capacitance on its pad pin (0.2470 to 0.2505 pF; the other output pads of
+the kit's slow Liberty give none), and the model's ``rx_clav`` pin carries
+0.2505 pF. OpenSTA 3.1, timing a one-instance top of the slow model with 10
+pF on ``rx_clav``, loaded the pin with 10.2505 pF and read 6.33354 ns from
+the table (``report_dcalc``), which is the layout's 6.33354 ns. So the model
+was right, and the check looked its table up at the board load alone. The
+check now adds the model pin's capacitance (69d9a8b); the slow corner then
+agrees within 1 ps, and ``check-views-bad``'s new case (the slow model with
+that capacitance set to 0) is rejected at ``rx_clav`` and nowhere else.
+
+With the check mended, two values are still over on these views: the fall
+delay of ``rx_clav`` is 0.028 ns (typical) and 0.044 ns (fast) later in the
+model than in the layout's timing (fast: 2.405 against 2.361 ns). There the
+latest fall enters the pad at its data pin (arrival 0.725 ns at ``c2p``,
+pad arc 1.636 ns); the latest fall through the enable is 2.344 ns and the
+latest rise enters at the enable. The cause was not found. These views
+come from an invalid layout, so this stays open for a valid one.
+

@@ -78,10 +78,13 @@ FAIL on three items, two of them mended since, and one own check failed:
   55.60, cells 31,864 against 31,136, wire 4.63 m against 4.52 m, cell area
   and excepted endpoints); the record is renewed from the next release
   build.
-- `check-views` (own): the hand-off model of `rx_clav` is 0.040 to 0.042
+- `check-views` (own): the hand-off model of `rx_clav` read 0.040 to 0.042
   ns earlier than the layout's timing at the slow corner, where 0.001 ns is
-  allowed; on that layout a `sg13g2_buf_2` drives the pad's data pin over
-  0.134 pF of wire. Not mended.
+  allowed. The check was at fault: it looked the model's table up at the
+  10 pF board load, while the table is indexed by the total output net
+  capacitance, and OpenSTA adds the model pin's own 0.25 pF (the tri-state
+  pad's pad pin) as it does in the layout's timing. The check now adds it
+  (69d9a8b); on release-7's views the slow corner then agrees to 1 ps.
 
 LVS (27 of 27), `slack` (57 of 57), `equiv`, `rtl`, `gatesim`, `bench`,
 `mutants` and the other checks passed on signoff-13, and the two standing
@@ -112,12 +115,21 @@ Records: [runs/mends_1.3.rst](runs/mends_1.3.rst).
 The machine was then replaced, and release-6's build with it, so
 signoff-14 cannot be finished. A new clean release run (release-7, a
 clone of d6e9eee, whose flow inputs are release-6's) routed with no
-marker in 146 minutes and had brought the ECO stage to -0.012 ns setup
-and -0.070 ns hold in its own extraction after its first timing round
-when this text was committed; its second timing round, the clock-width
-stage, the GDS, the views and its sign-off had not run. On this machine a
-clean build to the GDS takes about six hours, so a release run and its
-sign-off do not fit in one working session.
+marker in 146 minutes and brought the ECO stage to -0.012 ns setup and
+-0.070 ns hold in its own extraction after its first timing round, when a
+session's end stopped it. Its second timing round was then run from the
+round's written database in a fresh session, by a resume script written
+for it. That layout is not valid: the round's router began from other
+guides than in the stage's own session and left 436 clock nets open.
+Sign-off on it (signoff-15, stopped after LVS) failed `lvs`, `routing` and
+`parasitics` on those opens and `slack` by 0.271 ns on the BIST data path
+to `u_param0`, whose clock arrives early through them. The resume script
+was taken out (36c8fb0). release-7's ECO stage was started again from its
+routed database at 02:09 UTC on 2026-12-30, in the same clone; the
+clock-width stage, the GDS, the views and the sign-off follow it in `make
+signoff`, and none of them had ended when this text was committed. On
+this machine a clean build to the GDS takes about six hours, so a release
+run and its sign-off do not fit in one working session.
 
 ## Release 1.2
 
@@ -382,17 +394,21 @@ Done:
 Open:
 
 - The layout of the mends signed off: a complete `make signoff` on a
-  clean build of the mends (release-7's, if its cache is kept: `make
-  signoff` in its clone then goes on from the stage that was cut), its
-  figures in the targets table, and `runs/signoff.csv` renewed from it.
-- `check-views` on `rx_clav`: the hand-off model was 0.04 ns early at the
-  slow corner on signoff-13's layout and on release-6's. The cause is not
-  known. A weak buffer drives the pad's data pin over a long wire there,
-  but on release-7's global route several `tx_data` pads, whose models
-  passed on release-6, have longer driver wires. `rx_clav` is the only
-  tri-state output, so the way the model joins the pad's data and enable
-  arcs is the next thing to probe, on the final views, before any layout
-  change.
+  clean build of the mends (release-7's, if its cache is kept: its ECO
+  stage was started again from the routed database, and `make signoff` in
+  its clone goes on from the last stage that ended), its figures in the
+  targets table, and `runs/signoff.csv` renewed from it.
+- `check-views` on `rx_clav` at the typical and fast corners: on the
+  views of release-7's invalid layout (above) the model's fall delay was
+  0.028 ns (typical) and 0.044 ns (fast) later than the layout's timing,
+  whose latest fall enters the pad at its data pin. The cause is not
+  known; it is not the pin capacitance, which the check now adds. A late
+  model is safe for setup at the chip level and short by that much for
+  hold. To be judged again on a valid layout.
+- The ECO stage counts the router's markers but not opens: the 436 open
+  clock nets of the resumed round showed only at sign-off, and in the
+  stage's own extraction as clock nets with broken RC networks (setup
+  -0.482 ns in its figures).
 - Power rose from 55.60 to 60.00 mW on signoff-13's layout (29.94 mW in the
   clock tree cells, 21.86 mW in the flops); where the 4.4 mW came from was
   not found, since release 1.2's instance table was not kept.
