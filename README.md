@@ -427,8 +427,9 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row. It was tried again with signoff 1.6d on 2026-12-26 (run
-  tl-2), in signoff-10 and in signoff-11b on 2026-12-27, and failed the
-  same way. The project's own
+  tl-2), in signoff-10 and in signoff-11b on 2026-12-27, and in signoff-15
+  on 2026-12-30, and failed the same way (60 nets above Metal5, the first
+  `bist_mode` on TopMetal2 at its bond pad). The project's own
   signal-layer check (`make check-signal-layers`) stands in for it and
   passes.
 
