@@ -583,3 +583,19 @@ pad arc 1.636 ns); the latest fall through the enable is 2.344 ns and the
 latest rise enters at the enable. The cause was not found. These views
 come from an invalid layout, so this stays open for a valid one.
 
+release-7's ECO stage run again (release-7b)
+--------------------------------------------
+
+``make signoff`` in the same clone started the ECO stage again from
+``route.odb`` at 02:09 UTC, alone but for a local run of ``make ci``
+(02:12 to about 02:47). The stage repeated the stopped run's figures to
+the last digit wherever both reached: the repair round to -0.085 ns setup
+and -0.249 ns hold (1,508 cells, 2,465 nets), timing round 1 to -0.012 ns
+and -0.070 ns (523 cells, 970 nets), and round 2 again changed 61 cells
+and rerouted 119 nets, with 146,298 repeated guides removed as in the
+stopped run. It ended at 04:35 after 146 minutes with 0 router markers and
+-0.020 ns setup (total -0.020 ns) and +0.038 ns hold in its own
+extraction, 25 slew and 25 capacitance pins (pads) and no antenna net.
+The clock-width stage started at 04:36; the final database, the GDS, the
+views and the sign-off follow in the same ``make signoff``.
+

@@ -125,9 +125,12 @@ Sign-off on it (signoff-15, stopped after LVS) failed `lvs`, `routing` and
 `parasitics` on those opens and `slack` by 0.271 ns on the BIST data path
 to `u_param0`, whose clock arrives early through them. The resume script
 was taken out (36c8fb0). release-7's ECO stage was started again from its
-routed database at 02:09 UTC on 2026-12-30, in the same clone; the
-clock-width stage, the GDS, the views and the sign-off follow it in `make
-signoff`, and none of them had ended when this text was committed. On
+routed database at 02:09 UTC on 2026-12-30, in the same clone
+(release-7b). It repeated the stopped run's figures wherever both reached
+and ended after 146 minutes with no router marker, -0.020 ns setup and
++0.038 ns hold in its own extraction, as release-6's did. The clock-width
+stage, the GDS, the views and the sign-off follow it in `make signoff`;
+the clock-width stage was running when this text was committed. On
 this machine a clean build to the GDS takes about six hours, so a release
 run and its sign-off do not fit in one working session.
 
