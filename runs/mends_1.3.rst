@@ -596,6 +596,12 @@ and rerouted 119 nets, with 146,298 repeated guides removed as in the
 stopped run. It ended at 04:35 after 146 minutes with 0 router markers and
 -0.020 ns setup (total -0.020 ns) and +0.038 ns hold in its own
 extraction, 25 slew and 25 capacitance pins (pads) and no antenna net.
-The clock-width stage started at 04:36; the final database, the GDS, the
-views and the sign-off follow in the same ``make signoff``.
+The stage's extraction gives ``clknet_1_1_0_core_clk_core_regs`` its
+0.0427 pF of round 1 again, where eco-resume-1 had 0.0076 pF. The
+clock-width stage (04:36 to 05:04) found 1 router marker before widening
+(eco-resume-1's layout: 812), 329 after it and 1 after its second round,
+none new. The final database (05:08) reads +0.170 ns setup (total 0) and
++0.032 ns hold in the flow's extraction, the figures of release-6's final
+database. The GDS, the views and the sign-off follow in the same ``make
+signoff``, and had not ended when these records were committed.
 

@@ -129,8 +129,11 @@ routed database at 02:09 UTC on 2026-12-30, in the same clone
 (release-7b). It repeated the stopped run's figures wherever both reached
 and ended after 146 minutes with no router marker, -0.020 ns setup and
 +0.038 ns hold in its own extraction, as release-6's did. The clock-width
-stage, the GDS, the views and the sign-off follow it in `make signoff`;
-the clock-width stage was running when this text was committed. On
+stage then ended with no marker that the unchanged layout lacks (1
+before, 1 after), and the final database reads +0.170 ns setup and +0.032
+ns hold in the flow's extraction, as release-6's did. The GDS, the views
+and the sign-off follow in `make signoff` and had not ended when this text
+was committed. On
 this machine a clean build to the GDS takes about six hours, so a release
 run and its sign-off do not fit in one working session.
 

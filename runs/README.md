@@ -143,4 +143,4 @@ of each run are in this folder.
 | release-7 | clean clone of d6e9eee (release-6's flow inputs) on a new machine | `scripts/release_run.sh` with `BESIDE=1` (release check stopped before it started): global route -1.668 ns, route 0 markers (146 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction; timing round 2 routing at the session's end | -0.012 (ECO round 1) | | -0.070 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | eco-resume-1 | d6e9eee's release-7 clone, with 3f01a55's `scripts/eco_resume.py` | ECO timing round 2 run in a fresh session from timing round 1's `eco_routed.odb` (23:57 to 00:45 UTC): the same 61 changed cells and 119 nets as in the stage's own session, but 0 repeated guides removed (146,298 there) and 3,843 router markers at the first pass (1,965 there); 0 markers at the end; its extraction showed clock nets with broken RC networks (setup -0.482 ns); clock-width stage 2 rounds, 0 new markers; final -0.034 ns setup and +0.064 ns hold in the flow's extraction | -0.034 (final) | -0.255 | +0.064 | | | | [mends_1.3.rst](mends_1.3.rst) |
 | signoff-15 | eco-resume-1's layout | `make signoff`'s sign-off run, stopped at 02:08 UTC after LVS: `lvs` 26 of 27 (436 opens, all on clock nets), `routing` 3 of 10 (the same opens, 428 Metal2 and Metal3 minimum-area markers), `parasitics` 0 of 3 (436 nets partly annotated), `slack` 55 of 57 (setup -0.271 ns on `u_mem_bist.background` to `u_param0` `A_BIST_DIN[7]`, func and bist modes); 21 other checks passed, `electrical` open on the standing row; own checks up to `bist-final-bad` passed but `check-views`; the layout is invalid | -0.271 | -3.533 | | | | | [mends_1.3.rst](mends_1.3.rst) |
-| release-7b | release-7's clone (d6e9eee), ECO stage from `route.odb` again | `make signoff` from the ECO stage, 02:09 UTC: ECO 146 minutes, the same figures as release-7 through timing round 1, round 2 61 cells and 119 nets, 0 markers, -0.020 ns setup and +0.038 ns hold in its extraction; clock-width stage started 04:36 | -0.020 (ECO) | -0.020 | +0.038 | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
+| release-7b | release-7's clone (d6e9eee), ECO stage from `route.odb` again | `make signoff` from the ECO stage, 02:09 UTC: ECO 146 minutes, the same figures as release-7 through timing round 1, round 2 61 cells and 119 nets, 0 markers, -0.020 ns setup and +0.038 ns hold in its extraction; clock-width stage 28 minutes, no new marker; final +0.170 ns and +0.032 ns (05:08), as release-6; GDS, views and sign-off running at the session's end | +0.170 | 0 | +0.032 | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
