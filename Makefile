@@ -317,7 +317,7 @@ scan-shift-bad: $(SCAN_INPUT)
 	    echo "scan-shift-bad: PASS, the simulation rejected chains 1 and 4 and passed the others"; \
 	else \
 	    tail -5 build/scan_shift_bad/run.log; \
-	    echo "ir-em-report-bad: FAIL, the run stopped for another reason"; exit 1; \
+	    echo "scan-shift-bad: FAIL, the run stopped for another reason"; exit 1; \
 	fi
 
 # Project checks on sign-off's results and the final layout
