@@ -292,8 +292,8 @@ $(VIEW_TIMING_FILES) &: $(FLOW_BUILD)/final.odb scripts/views_timing.tcl $(SETTI
 check-views: $(VIEW_TIMING_FILES)
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --timing $(VIEW_TIMING)
 
-# The check must reject the slow timing model read as the fast one, and a slow model whose rx_clav pin has lost
-# its own capacitance (the tri-state pad's 0.25 pF, which an STA adds to the board load), each where it differs
+# The check must reject the slow timing model read as the fast one, and a slow model that gives rx_clav's pin ten
+# times the tri-state pad's own capacitance (which an STA adds to the board load), each where it differs
 check-views-bad: $(VIEW_TIMING_FILES)
 	@mkdir -p $(CHECKS)
 	bash scripts/check_views_bad.sh $(VIEW_DIR) $(VIEW_TIMING) $(FLOW_BUILD)/views_cases $(CHECKS)

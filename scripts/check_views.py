@@ -24,8 +24,10 @@ TABLES = {"output": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fa
 # The report is timed by the same OpenSTA on the same netlist, libraries and scaled SPEF, without the board
 # driver and the derates, so the figures agree to the last of the five decimals that both files print
 # (10 fs at most on the release 1.1 build). The exception is an output whose latest path enters its pad at
-# the enable, as rx_clav does on its tri-state pad. write_timing_model stretches every output's table along
-# the load axis with the pad's first arc, which is the data arc, so that model was 0.063 to 0.094 ns off.
+# the enable, at the board load or at the pad's own capacitance alone, as rx_clav's can on its tri-state pad.
+# write_timing_model takes the latest arrival without the board load and stretches it along the load axis with
+# the pad's first arc, which is the data arc, so that model is off by the two arcs' difference in load
+# dependence (0.063 to 0.094 ns on the release 1.1 build).
 # Either tolerance rejects a model that carries the board driver (0.3 ns) or another corner's delays.
 # An output's tables are indexed by the total output net capacitance, which an STA tool takes as the board
 # load plus the model pin's own capacitance (OpenSTA 3.1 on the release-7 model: 10.2505 pF for rx_clav,
@@ -98,7 +100,7 @@ def look_up(table, load):
 
 
 # Read the port timing of one corner: loads and, by figure, port, clock and edge, the rise and fall values
-# and the pad pins that the output paths enter
+# and the pad pins that the output paths enter with and without the board load
 def read_timing(path, corner):
     if not os.path.isfile(path):
         raise InputError(f"no port timing {path}")
@@ -111,11 +113,13 @@ def read_timing(path, corner):
                     header = fields[1]
                 elif fields[0] == "load" and len(fields) == 3:
                     loads[fields[1]] = float(fields[2])
-                elif fields[0] in TABLES and len(fields) == (8 if fields[0] == "output" else 6) \
+                elif fields[0] in TABLES and len(fields) == (10 if fields[0] == "output" else 6) \
                         and fields[3] in ("rise", "fall"):
                     key = (fields[0], fields[1], fields[2], fields[3])
                     arcs[key] = tuple(None if value == "-" else float(value) for value in fields[4:6])
-                    pad_pins[key] = tuple(fields[6:8]) if fields[0] == "output" else (None, None)
+                    # Pad pins of the latest rise and fall paths, at the board load and without it
+                    pad_pins[key] = tuple(zip(fields[6:8], fields[8:10])) if fields[0] == "output" \
+                        else ((None, None), (None, None))
                 else:
                     raise ValueError
             except ValueError:
@@ -190,7 +194,7 @@ def main():
                                          f"in only one of the model and the timing")
                     if model_value is None:
                         continue
-                    tolerance = ENABLE_TOLERANCE_NS if pad_pin == PAD_ENABLE_PIN else TOLERANCE_NS
+                    tolerance = ENABLE_TOLERANCE_NS if PAD_ENABLE_PIN in pad_pin else TOLERANCE_NS
                     difference = model_value - timing_value
                     verdict = "" if abs(difference) <= tolerance else "  over"
                     failures += bool(verdict)

@@ -19,14 +19,14 @@ for corner in slow typ fast; do
 done
 over "$logs/check_views_good.log" > "$logs/check_views_good.over"
 
-# The slow model without rx_clav's own pin capacitance, written from the hand-off model
-sed -f tests/cases/views_no_pin_capacitance.sed "$views/abr_chip_slow.lib" > "$cases/abr_chip_slow_no_pin_capacitance.lib"
-if cmp -s "$views/abr_chip_slow.lib" "$cases/abr_chip_slow_no_pin_capacitance.lib"; then
-    echo "check-views-bad: FAIL, tests/cases/views_no_pin_capacitance.sed changed nothing"; exit 1
+# The slow model with a wrong own pin capacitance of rx_clav, written from the hand-off model
+sed -f tests/cases/views_wrong_pin_capacitance.sed "$views/abr_chip_slow.lib" > "$cases/abr_chip_slow_wrong_pin_capacitance.lib"
+if cmp -s "$views/abr_chip_slow.lib" "$cases/abr_chip_slow_wrong_pin_capacitance.lib"; then
+    echo "check-views-bad: FAIL, tests/cases/views_wrong_pin_capacitance.sed changed nothing"; exit 1
 fi
 
 status=0
-for case in "views_swapped_corner:^check_views: fast " "views_no_pin_capacitance:^check_views: slow  rx_clav "; do
+for case in "views_swapped_corner:^check_views: fast " "views_wrong_pin_capacitance:^check_views: slow  rx_clav "; do
     name=${case%%:*} expected=${case#*:}
     log="$logs/check_views_bad_$name.log"
     if "$python" scripts/check_views.py --views "$views" --timing "$timing" --case "tests/cases/$name.toml" > "$log" 2>&1; then

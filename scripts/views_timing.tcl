@@ -56,34 +56,50 @@ proc ns {seconds} {
 }
 
 # List the clock-to-output delay of every output from each clock edge, at the board load
-# Each delay is listed with the pad pin that its path enters, since the models follow only the pad's data arc.
-set output_arcs 0
+# Each delay is listed with the pad pin that its path enters, at the board load and at the pad's own capacitance
+# alone. write_timing_model takes the latest arrival without the board load and stretches it along the load axis
+# with the pad's first arc, the data arc, so a path that enters at the enable at either load leaves the model off.
+proc latest_paths {clock edge edge_time port} {
+    set delays {}
+    set pad_pins {}
+    foreach transition {rise fall} {
+        set ends [sta::find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay max \
+                      -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            set path [[lindex $ends 0] path]
+            lappend delays [ns [expr {[$path arrival] - $edge_time}]]
+            lappend pad_pins [lindex [split [sta::get_full_name [lindex [$path pins] 2]] /] end]
+        } else {
+            lappend delays -
+            lappend pad_pins -
+        }
+    }
+    return [list $delays $pad_pins]
+}
+
+set output_lines {}
 foreach port [all_outputs] {
-    set name [sta::get_full_name $port]
-    puts $report "load\t$name\t[format %.5f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]"
+    puts $report "load\t[sta::get_full_name $port]\t[format %.5f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]"
     foreach clock [all_clocks] {
         foreach edge {rise fall} edge_time [$clock waveform] {
-            set delays {}
-            set pad_pins {}
-            foreach transition {rise fall} {
-                set ends [sta::find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay max \
-                              -group_path_count 1 -endpoint_path_count 1]
-                if {[llength $ends]} {
-                    set path [[lindex $ends 0] path]
-                    lappend delays [ns [expr {[$path arrival] - $edge_time}]]
-                    lappend pad_pins [lindex [split [sta::get_full_name [lindex [$path pins] 2]] /] end]
-                } else {
-                    lappend delays -
-                    lappend pad_pins -
-                }
-            }
-            if {$delays ne {- -}} {
-                puts $report "output\t$name\t[sta::get_full_name $clock]\t$edge\t[join $delays \t]\t[join $pad_pins \t]"
-                incr output_arcs
+            set paths [latest_paths $clock $edge $edge_time $port]
+            if {[lindex $paths 0] ne {- -}} {
+                lappend output_lines [list $port $clock $edge $edge_time {*}$paths]
             }
         }
     }
 }
+
+# Find the pad pins again without the board load
+foreach port [all_outputs] {
+    set_load 0 $port
+}
+foreach line $output_lines {
+    lassign $line port clock edge edge_time delays pad_pins
+    set bare_pad_pins [lindex [latest_paths $clock $edge $edge_time $port] 1]
+    puts $report "output\t[sta::get_full_name $port]\t[sta::get_full_name $clock]\t$edge\t[join $delays \t]\t[join $pad_pins \t]\t[join $bare_pad_pins \t]"
+}
+set output_arcs [llength $output_lines]
 puts "views_timing: $output_arcs clock-to-output arcs of [llength [all_outputs]] outputs"
 
 # List the setup and hold of every data input against each clock edge of its own clock
