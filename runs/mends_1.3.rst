@@ -605,3 +605,61 @@ none new. The final database (05:08) reads +0.170 ns setup (total 0) and
 database. The GDS, the views and the sign-off follow in the same ``make
 signoff``, and had not ended when these records were committed.
 
+
+Why rx_clav's model leaves the layout's timing (views-cause-1)
+--------------------------------------------------------------
+
+The machine was replaced again, and release-7b's build with it, before its
+sign-off ended. To find the cause of the ``rx_clav`` differences at the
+typical and fast corners, release 1.2's layout was built again in a
+scratch clone of 0d8139c (``make build/eco/final.odb``, which read +0.369
+ns setup and +0.035 ns hold in the flow's extraction), its three views were written
+by ``flow/views.tcl``, and OpenSTA was asked for ``rx_clav``'s latest
+paths in the session in which the fast model is written.
+
+``write_timing_model`` drops the board load (``set_load``) and the
+derates, takes the latest arrival at the output with the pad's own
+capacitance alone, and stretches it along the load axis with the pad's
+first arc, the data arc from ``c2p``. With ``set_load 0`` and no derate,
+the latest fast paths are those of ``rx_clav_oe`` through ``c2p_en``,
+2.2348 ns rising and 2.0803 ns falling, and the fast model's tables,
+taken back to the pad's 0.2369 pF, give 2.2348 and 2.0804 ns. At the
+10 pF board load, without derates, OpenSTA gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast corner, release 1.2
+     - Through ``c2p`` (data)
+     - Through ``c2p_en`` (enable)
+     - Model at 10.2369 pF
+   * - ``rx_clav`` rising
+     - 2.9654 ns
+     - 3.1654 ns
+     - 3.120 ns (-0.045)
+   * - ``rx_clav`` falling
+     - 2.6374 ns
+     - 2.8174 ns
+     - 2.852 ns (+0.035)
+
+So the model is exact only where one path through the data pin is latest
+both at the pad's own capacitance and at the board load. Where either of
+the two enters at the enable, the model is off by the two arcs'
+difference in load dependence. That is the case at every corner of
+release 1.2 (the enable's flop is the later one), and at the typical and
+fast corners of release-7's views, whose latest fall at the board load
+entered at ``c2p`` while the model, anchored without the load, followed
+the enable's path: 0.028 and 0.044 ns late.
+
+``check-views`` allowed ``rx_clav`` its 0.12 ns only where the latest
+path at the board load entered at the enable. ``scripts/views_timing.tcl``
+now also lists the pad pin of the latest path without the board load,
+and ``check-views`` allows the 0.12 ns where either enters at the enable
+(facfbf1). On release 1.2's rebuilt views and a port timing by that
+script the check passes, the largest ``rx_clav`` difference being -0.067
+ns (typical, rising), and ``check-views-bad`` passes. Its
+pin-capacitance case had set ``rx_clav``'s pin capacitance to 0, which
+shifts the slow model by 0.042 ns and is rejected only at the 1 ps
+tolerance; on release 1.2's views it passed. The case now gives the pin
+2.505 pF, ten times the pad's, and is rejected at +0.343 and +0.420 ns
+under either tolerance, and nowhere else.
