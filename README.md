@@ -199,12 +199,15 @@ report names commit 0d8139c from the build's stamp.
   machine (release-7: 146 minutes of detailed routing, 146 of the ECO
   stage in release-7b) and its sign-off about two more, so the two do not
   fit in one working session (review row F8).
-- `check-views` on `rx_clav` at the typical and fast corners: on the views
-  of an invalid layout (signoff-15) the model's fall delay was 0.028 ns
-  (typical) and 0.044 ns (fast) later than the layout's timing, whose
-  latest fall enters the pad at its data pin. The cause is not known. A
-  late model is safe for setup at the chip level and short by that much
-  for hold. It is to be judged again on a valid layout.
+- `check-views` on this tree's views. `rx_clav`'s model is exact only
+  where its latest path enters the tri-state pad at the data pin both with
+  and without the board load, because `write_timing_model` anchors each
+  output at the latest arrival without the board load and stretches it
+  with the pad's data arc (views-cause-1). Where the enable's path is
+  latest at either load, the model is off by up to about 0.09 ns, and the
+  check allows that output 0.12 ns. On release-7's views the model's fall
+  was 0.028 ns (typical) and 0.044 ns (fast) late for that reason. The
+  check has not yet run on a valid layout of this tree.
 - The ECO stage counts the router's markers but not opens. Opens show at
   sign-off's `lvs`, `routing` and `parasitics`, and in the stage's own
   extraction as nets with broken RC networks (signoff-15).
@@ -258,11 +261,10 @@ These are written down, not open rows:
   31,000, and `TOKEN_DEPTH` was not tuned again. The die has one row of
   margin: the 2,900 um outline and the keep-out hold up to 566 rows
   (0.837 mm2 of cells).
-- `rx_clav`'s timing model can be up to 0.094 ns short of a timing of the
-  layout where its latest path enters the tri-state pad at the enable:
-  `write_timing_model` builds each output's load table from the pad's
-  data arc. `check-views` allows such an output 0.12 ns and every other
-  1 ps.
+- `rx_clav`'s timing model is off by up to about 0.09 ns, early or late,
+  wherever its latest path enters the tri-state pad at the enable
+  (views-cause-1). A late model is safe for setup at the chip level and
+  short by that much for hold.
 - The metal-only ECO's patch (release 1.2) takes a register's value from
   the copy with the most setup slack on placement estimates and keeps
   every base net it loads within the fanout limit of 8. Sign-off's key
