@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working
-concrete cases through it. The table keeps each fault that a case showed,
-with the change made and the testbench run or flow run that covers it. Run
-names are those of ``tb/abr_tb.sv`` (``+test=NAME``). Rows R1 to R11 come
-from the first review, S1 to S6 from the second, and later rows from faults
-found during the work.
+The plan was reviewed against the requirements alone, from three sides:
+ordinary traffic worked through it, its limits, errors and mode changes,
+and its budgets recomputed against the kit. Rows R1 to R11 are the faults
+that review showed. Rows S1 to S6 are further faults of the plan, each shown
+by a worked case, whose fixes the first RTL already carries. The F rows are
+faults found later in the work. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
+(``+test=NAME``), and numbered runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +73,8 @@ found during the work.
      - serious
      - The count is seeded from the connection number; the releaser holds
        its slot when the transmit side is full, and lost slots are counted.
-     - ``workload`` (from a template fill, lost slots in the window)
+     - ``workload`` (from a template fill; lost slots in the window are
+       printed, not judged)
    * - R7
      - An ACR below the slowest schedulable rate, including 0 after ER of 0,
        is sent at that floor.
@@ -100,7 +104,9 @@ found during the work.
      - moderate
      - Each output pad's ``pad`` pin is listed as a macro pin held to its
        tables, with the board load as the reason.
-     - Sign-off electrical check
+     - Sign-off electrical check. It is open on ``rx_clav``, whose
+       tri-state pad adds 0.25 pF to the board load (``signoff/pending``,
+       signoff-14)
    * - R11
      - In shift mode the SPI port at 40 ns cannot meet its budgets from a
        falling-edge launch of ``spi_miso``.
@@ -167,62 +173,58 @@ found during the work.
      - serious
      - Due connections that find the queue full wait, in order, on an
        overflow chain linked through their next fields, and one moves into
-       the queue every slot. The walker no longer stops for a full queue;
+       the queue every slot. The walker never stops for a full queue, and
        only a list longer than six entries is carried, in front of the next
        slot.
      - ``workload`` (release in every slot, slight overload); ``calendar``
        (1,008 connections at 5,832 cells/s)
    * - F2
-     - Sign-off's power, static drop and supply currents came from the
-       average of the whole ``workload`` run (0 to 1,308,483 ns). The
-       line-full window that the run measures its release rate over
-       (527,783 to 1,262,563 ns) is 56% of it, and reset, table fill and
-       warm-up diluted the peak activity by 2.9% of power.
+     - Averaged over the whole ``workload`` run, sign-off's power, static
+       drop and supply currents are diluted by reset, table fill and
+       warm-up. On release 1.0's layout the line-full window gives 2.9%
+       more power than the whole run (pw-1 against signoff-10).
      - moderate
-     - ``[power]`` in ``signoff/abr_chip.toml`` counts activity from the
-       bench's ``window_start_ns`` to its ``window_end_ns`` figure. On the
-       release 1.0 layout this gave 55.02 mW against 53.46 mW (run pw-1);
-       release 1.1 gives 55.60 mW, 0.551% drop on VDD and a worst
-       electromigration ratio of 0.654 (signoff-11b), under the 0.85 and
-       1.3% at which the grid was to be strengthened.
-     - sign-off's ``power`` note of the span counted (pw-1, signoff-11b);
-       ``make check-em`` and ``make ir-em-report`` on the same runs
+     - ``[power]`` in the sign-off configuration
+       (``signoff/abr_chip.common.toml``) counts activity from the bench's
+       ``window_start_ns`` to its ``window_end_ns`` figure.
+     - sign-off's ``power`` note of the span counted (pw-1, signoff-11b,
+       signoff-14); ``make check-em`` on pw-1 and signoff-11b;
+       ``make ir-em-report`` in signoff-11b
    * - F3
-     - The README gave the electromigration bar as 0.6 and the margin as
-       0.032. ``scripts/check_em.py`` already divides 1.25 times the current
-       by 60% of the LEF limit, so the ratio's bar is 1.0.
+     - The README gave the electromigration ratio's bar as 0.6, but
+       ``scripts/check_em.py`` already divides 1.25 times the current by
+       60% of the LEF limit, so the bar is 1.0.
      - minor
-     - The README and the first release record state the ratio against
-       1.0 and the worst current as a share of the LEF limit.
-     - ``make check-em`` and ``make check-em-bad``
+     - The README and the first release record give the ratio against 1.0.
+     - ``make check-em``, which fails above a ratio of 1.0, and ``make
+       check-em-bad``
    * - F4
-     - The IR and EM report named the absolute path of the build's commit
-       stamp on the machine that made it.
+     - The IR and EM report named the build's commit stamp by its absolute
+       path on the machine that made it.
      - minor
      - ``scripts/ir_em_report.py`` names the stamp relative to the
        repository.
-     - ``make ir-em-report`` on the release build
+     - ``make ir-em-report`` in signoff-12 (the report names
+       ``build/eco/commit``)
    * - F5
      - The header of ``flow/widen.tcl`` and the floorplan chapter gave
        different reasons for reading a DEF in every session.
      - minor
-     - Both give the same two reasons: an extracted database has lost the
+     - Both give the same two reasons. An extracted database has lost the
        router's patches, and making nets special in a session read from an
        .odb crashes.
-     - none, text only
+     - No test, text only (the header of ``flow/widen.tcl`` and the
+       floorplan chapter, Clock trees)
    * - F6
-     - The stricter antenna deck found six gate areas of three nets at
-       200.07 to 200.53 on every build since the first release (limit 200,
-       220 may stand).
+     - The kit's antenna deck made stricter (``signoff help closing``)
+       finds six gate areas of three nets over its limit of 200, where 220
+       may stand: 200.07 to 200.53 on release 1.0 (antenna-strict-4) and
+       200.04 to 200.59 on other nets of release 1.1 (antenna-strict-5).
      - minor
-     - Looked at again on the release 1.1 GDS (antenna-strict-5): none of
-       the three nets comes back. Three others stand at 200.04 to 200.59,
-       the worst the input of ``hold30090`` on ``u_core.rate_wdata[79]``
-       (196.2 on Metal3); under 220 they were left as they are, and
-       sign-off's ``antenna`` check passes them.
-     - the stricter deck of ``signoff help closing`` on the release 1.0
-       GDS (antenna-strict-4) and the release 1.1 GDS (antenna-strict-5),
-       run by hand; not a make target
+     - None. The six gate areas stand under the 220 that may stand, and
+       sign-off's ``antenna`` check passes them (signoff-14).
+     - antenna-strict-5 on the release 1.1 GDS, run by hand (not a make
+       target). The stricter deck has not been run on this tree's layout
    * - F7
      - Release 1.0 had no spare cells, so any functional fix after tapeout
        would need new base masks.
@@ -230,61 +232,39 @@ found during the work.
      - 31 clusters of 20 spare cells, 2.0% of the logic cells, placed after
        global placement where the logic is densest, tied through their own
        tie cells and fixed (floorplan chapter, Spare cells).
-     - ``make check-spares`` and ``make check-spares-bad`` (two cases
-       since f6d962e); sign-off's ``structure``, ``equiv``, ``rtl`` and
-       ``crossings`` on the placed database (run spares-logic-1) and on the
-       release-3c layout (signoff-11a, stopped before its rule decks).
-       ``check-spares`` failed on release-3c's final database: the
-       clock-width stage had dropped the spares' ``dont_touch``, mended in
-       f6d962e (release-3d). On the release 1.1 build (signoff-11b) every
-       group of the command passed but the two standing rows, and
-       ``check-spares``, its two bad cases, ``scan-shift`` and
-       ``bist-final`` passed
+     - ``make check-spares`` and ``make check-spares-bad`` (two cases on
+       unused spares; its case of a used spare runs only after a metal-only
+       ECO); sign-off's ``structure``, ``equiv``, ``rtl`` and
+       ``crossings`` (spares-logic-1, signoff-11b, signoff-14)
    * - F8
-     - A clean ``make signoff`` must fit in one working session. Release
-       1.0's took 394 minutes, 105 of them in the clock-width stage,
-       whose router spent its last passes on 62 markers of its held view
-       that it could not clear.
+     - A clean ``make signoff`` must fit in one working session. On the
+       current machine a clean build to the GDS takes about six hours
+       (release-7: detailed routing 146 minutes; release-7b: ECO stage 146
+       minutes) and its sign-off about two more, so ``make signoff`` does
+       not fit one working session.
      - moderate
-     - The clock-width stage holds each clock shape at its true size in
-       the router's view (e369bb0): 36 to 41 minutes on the release 1.1
-       build. Release 1.2 is a metal-only ECO on the committed 1.1
-       layout and rebuilds none of the base's stages. Open for the next
-       rebuild of the base: the full flow's ECO stage took 193 minutes on
-       the 1.1 build (hold repaired only on the routed database: 590 hold
-       buffers sized by estimate, 1,514 nets rerouted, two timing rounds),
-       so its stages still add up to about 470 minutes. On the layout of
-       the mends after release 1.2 (channels at 35%) the ECO stage took
-       41 minutes with one timing round and detailed routing 43 (eco-14,
-       route-14). The clean run release-6 reached its sign-off in 213
-       minutes (03:28 to 07:01 UTC), sharing the machine with other runs: routing 98, the
-       ECO stage 85 (two timing rounds), the clock-width stage 14; its
-       sign-off and own checks had not ended at the session's end. On a
-       new machine, release-7 of the same inputs, alone, took 13 minutes
-       to global route, 146 for routing and more than 168 for the ECO
-       stage, which had not ended when its session stopped. A stopped
-       ECO stage cannot be continued from the round that it wrote: run
-       in a fresh session, its second timing round left 436 clock nets
-       open (eco-resume-1, signoff-15), so it is run again from
-       ``route.odb``.
-     - the stage minutes of release-3 to release-3e
-       (``runs/release_1.1.rst``); hx-1 to hx-4 for the held view; the
-       stage minutes of release-5 (``runs/release_1.2.rst``), release-6
-       and release-7 (``runs/mends_1.3.rst``)
+     - Open. The clock-width stage holds each clock shape at its true size
+       in the router's view. A stopped ECO stage is run again from
+       ``route.odb``, because a timing round depends on its own session's
+       router state (eco-resume-1, signoff-15).
+     - hx-1 to hx-4 for the held view; stage minutes of release-6,
+       release-7 and release-7b (``runs/mends_1.3.rst``); eco-resume-1 and
+       signoff-15 for the resumed round
    * - F9
      - The hand-off Liberty views are written under the functional SDC,
        whose ``set_driving_cell sg13g2_buf_4`` on every input, the clock
        ports among them, puts 0.30 to 0.36 ns of modelled board driver
        into their clock-to-output arcs at the slow corner.
      - moderate
-     - From release 1.2 on ``flow/views.tcl`` holds the driving cells
-       back while it writes the timing models and gives them back to the
-       SDC views, and ``check-views`` compares every arc with a timing of
-       the layout made the same way (``scripts/views_timing.tcl``).
-     - vdrv-1 (``runs/release_1.1.rst``); views-1 on release 1.1's layout
-       (``runs/release_1.2.rst``): the old views fail 446 of 462 values
-       of the new comparison, the new ones pass within 1 ps but
-       ``rx_clav``; ``check-views`` and ``check-views-bad`` in release-5
+     - ``flow/views.tcl`` holds the driving cells back while it writes the
+       timing models and gives them back to the SDC views, and
+       ``check-views`` compares every arc with a timing of the layout made
+       the same way (``scripts/views_timing.tcl``).
+     - vdrv-1 and views-1 on release 1.1's layout; ``make check-views``
+       and ``make check-views-bad``, passed in release-5. On release-6's
+       layout they failed on ``rx_clav`` (signoff-14), before the check
+       added the model pin's own capacitance to the board load. The
+       mended check has not yet passed on a valid layout of this tree
    * - F10
      - Memory BIST drove, on every read, the value that the read expects
        onto the macros' data inputs. A macro whose BIST write enable is
@@ -292,14 +272,11 @@ found during the work.
        value, so it passed BIST and overwrote every word that it read in
        functional mode. BIST is the only production test of the macros.
      - serious
-     - A read now drives the complement of the expected value (patch
-       ``eco/rtl_bist_read_complement.patch``), made as a metal-only ECO
-       on the release 1.1 layout from two spare cells (release 1.2).
-     - ``make bist-escape-base`` (the fault held at one 512x64 and one
-       512x32 macro's pins, on release 1.1's RTL bench and netlist: BIST
-       flags nothing) and ``make bist-escape`` (on the ECO's RTL and
-       netlist: that macro alone is flagged), runs bist-escape-1 and
-       release-5 (``runs/release_1.2.rst``)
+     - A read drives the complement of the expected value (``mem_bist``).
+     - ``make bist-escape`` (the BIST write enable of ``u_rate1``, then of
+       ``u_cal_tail``, held active on the RTL bench and the final
+       netlist: that macro alone is flagged), passed in signoff-14;
+       bist-escape-1 showed the old read missing the fault
    * - F11
      - Two writes of the GDS from the same ``final.def`` gave different
        bytes (release-3c and release-3e of release 1.1), so a rebuild
@@ -329,7 +306,7 @@ found during the work.
      - serious
      - The releaser compares the ACR that it reads with TCR on every
        release, and a release below it is an out-of-rate forward RM cell
-       that changes no count. The due queue no longer carries a flag.
+       that changes no count.
      - ``lowrate`` (eight connections below TCR linked by increments);
        the unit bench's ``low`` and ``tcr`` (due queue, overflow chain
        and absorbed increments)

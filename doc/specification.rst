@@ -166,13 +166,10 @@ which is safe because it must rise while ``spi_cs_n`` is high and
 ``spi_sck`` is then idle. In ``shift`` mode ``reset_sync`` passes its input
 straight through, so that the tester controls every reset.
 
-The ten SRAM macros and the monitor are clocked ahead of the flip-flops of
-``core_clk`` by a designed lead of about 0.5 ns at the fast corner and
-1.15 ns at the slow corner. It covers most of the SRAMs' 0.47 ns hold time,
-which took 3,497 hold buffers with balanced trees and takes 1,539 with the
-lead, and it starts every read earlier, while the macros' inputs have the
-setup slack to give. The floorplan chapter (Clock trees) gives the cells and
-the figures.
+The ten SRAM macros and the monitor are clocked ahead of the ``core_clk``
+flip-flops. The lead covers most of the SRAMs' 0.47 ns hold time and starts
+every read earlier, while the macros' inputs have the setup slack to give.
+The floorplan chapter (Clock trees) gives the cells and the figures.
 
 .. toctree::
    :maxdepth: 1

@@ -241,3 +241,76 @@ about one piece in fourteen; the router tapers for that reason. A stage
 that widens only the pieces that stay clean would leave about 100 to 150
 narrow pieces, and the check would still fail on them. The row stays
 open with this reason.
+
+Gap fill tried on signoff-2's layout (2026-12-25)
+-------------------------------------------------
+
+The gap passes of ``flow/fill.py`` (commit c4aff67), which every release
+GDS carries, were first tried on the layout of the first full sign-off. The
+routed database of signoff-2 (1f97fe4) was streamed again with the gap
+passes, and the kit's density deck ran on the new GDS with three threads in
+33 minutes. signoff-2's own GDS, written without the gap passes, was
+measured the same way. The GDS stage took about 9 minutes on one thread,
+the GDS grew from 126 MB to 139 MB, and the stage dropped about 2,400 of
+78,000 gap shapes on Metal2 for a width, space or grid marker of their own.
+The lowest and highest windows were summed from 100 um tiles over the
+deck's own window grid. Summed over the die, the same tiles gave the deck's
+global figures to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global, signoff-2 GDS
+     - Global, gap fill
+     - Windows, gap fill
+     - Markers, signoff-2 GDS
+     - Markers, gap fill
+   * - Metal1
+     - 42.20%
+     - 42.20%
+     - 32.08% to 54.42%
+     - none
+     - none
+   * - Metal2
+     - 34.44%
+     - 40.82%
+     - 25.95% to 60.89%
+     - M2.j, M2Fil.h 8
+     - none
+   * - Metal3
+     - 46.00%
+     - 52.94%
+     - 35.09% to 66.67%
+     - M3Fil.h 5
+     - none
+   * - Metal4
+     - 48.94%
+     - 56.63%
+     - 42.21% to 66.11%
+     - M4Fil.h 1
+     - none
+   * - Metal5
+     - 49.33%
+     - 49.33%
+     - 30.30% to 62.75%
+     - none
+     - none
+
+Activ (38.45%), GatPoly (19.34%), TopMetal1 (45.63%) and TopMetal2
+(40.64%) were the same in both GDS files, with no marker. The lowest Metal2
+window of signoff-2's GDS was 20.8% (1,600 um to 2,400 um on both axes),
+and the lowest Metal3 window 18.5% in the same place. With the gap fill the
+lowest Metal2 window held the monitor and the northeast I/O cells (2,000 um
+to 2,800 um on both axes) with less than 1% to spare, and Metal4 stood 3.4%
+under its 60% global maximum.
+
+On the same GDS the ``metalnfiller`` table of the kit's main deck (MFil.c
+and MFil.a2 of Metal1 to Metal5) ran in 9 minutes on one thread and found
+nothing. The width, space and grid rules of the extra rules (MFil.a1 and
+MFil.b) and an overlap of fill and metal were checked on Metal1 to Metal5
+with the same KLayout functions and found nothing either. That check flags
+each of those rules on a small layout drawn to break them. The whole main
+deck, the extra rules and LVS were not run on this GDS, and the effect of
+the gap fill on the extracted capacitance was not measured. signoff-6, on
+release-1's GDS with the gap fill, found no marker in any deck.

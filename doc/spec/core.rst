@@ -316,7 +316,10 @@ connection is chained behind the overflow chain's tail through its next
 field. At cycle 7 of every slot the chain's head moves into the queue if
 there is a place, and its successor is read at cycle 8. The walker therefore
 never stops at a full queue, and every entry that is not due is examined in
-its own slot.
+its own slot. A walker that stopped there would carry the rest of its list,
+and entries not yet due would be examined late and then fall due together.
+With the overflow chain no connection waits more than 2,048 slots, its fair
+share.
 
 A slot releases nothing only when the due queue is empty at cycle 3, when
 the transmit side is full and the slot is counted in ``LOST_SLOTS``, or when
@@ -328,15 +331,6 @@ later. Because a connection is relinked from its actual release, a dithered
 interval that is one slot longer (49 slots instead of 48.01, for example)
 can leave such an idle slot when no other connection is waiting, even with
 the line almost full.
-
-.. note::
-
-   A walker that stopped at a full due queue would carry the unexamined rest
-   of its list, so connections that are not yet due would be examined late
-   and fall due together one revolution later. At 2,048 connections with an
-   interval of 2,011 slots that leaves about 1,000 consecutive slots without
-   a release. With the overflow chain no connection waits more than 2,048
-   slots, its fair share.
 
 A connection linked by a queue-count message waits in a holding place until
 cycle 10 and then joins the queue or the overflow chain at cycle 11. Its
@@ -588,12 +582,9 @@ flop holds it, and a mismatch sets the macro's flag in ``bist_fail``
 bit 8, CAL_TAIL in bit 9).
 
 A write drives the element's background onto every data input under a full
-mask. A read drives the complement of the value that it expects, from
-release 1.2 on. A macro that also writes on a read (its BIST write enable
-stuck or bridged active) then returns the complement, since the macro
-writes through, and the compare flags it. Release 1.1 drove the expected
-value on a read, so such a macro returned exactly what the compare
-expected and passed.
+mask. A read drives the complement of the value that it expects, so a macro
+that also writes on a read (its BIST write enable stuck or bridged active)
+writes the complement through, returns it and is flagged by the compare.
 
 Core reset
 ----------
@@ -655,9 +646,3 @@ calendar's head and tail requests. The write, address, data and mask flops
 of a port are loaded before the fill and queue-count grants are known, so
 they can change in a cycle in which the port is not requested. Only the
 request flop waits for every grant.
-
-Placed in the whole chip at the slow corner with 5% OCV and ideal clocks,
-the paths into the port registers are no longer the worst paths of the
-core clock (runs/place_repair.rst records the placement before this
-arbitration, which missed by 0.717 ns on them). These figures have no
-clock tree, routing or extracted parasitics yet.

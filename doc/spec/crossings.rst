@@ -133,11 +133,14 @@ that it finds against the entries of the sign-off configuration. It checks
 the structure of each synchronizer, reset and qualifier. The direct SPI
 reset is taken on its written reason alone. Gray coding, the length of each
 level and the stability of held data are not judged by the check. They
-follow from the RTL as described above, and the testbench exercises them in
-every run with traffic and in the ``resets`` run, which sweeps each reset
-across a cell transfer. When you add a signal between clocks, give it one
-of these schemes and an entry in the configuration, or the check fails on
-it.
+follow from the RTL as described above. The testbench exercises them in
+every run with traffic and in the ``resets`` run, which sweeps the port
+reset across a receive cell and the core reset across a transmit cell.
+``make split-reset`` sweeps the port, core and SPI resets over the edges of
+the reading clock in four places and forces each split of the readers that
+differ (see the verification chapter). When you add a signal between
+clocks, give it one of these schemes and an entry in the configuration, or
+the check fails on it.
 
 A reset of one domain reaches the logic of another domain only through a
 synchronizer, so a reset asserted alone changes nothing in a running domain

@@ -4,61 +4,57 @@ Floorplan
 The chip is one flat level inside its pad ring. Ten SRAM macros stand in two
 strips along the west and east core edges, the process and temperature
 monitor fills the northeast corner, and the standard cells take the central
-band between the strips and the region north of them. The flow derives every
-size below from the synthesized netlist each time it runs, so the figures
-here are those of the first full synthesis and move a little with the RTL.
+band between the strips and the region north of them. The flow derives the
+core and die from the synthesized netlist each time it runs, so their sizes
+move a little with the RTL. Each measured figure below names the run that
+gave it.
 
 Token buffer depth
 ------------------
 
-The first full synthesis, with the token buffer at its planned 64 entries,
-gave 30,860 logic cells. An entry costs about 30 cells, so the depth was
-raised to come nearest to the planned 31,000 cells, and each candidate was
-synthesized again.
+Trial synthesis sets the depth of the transmit token buffer
+(``TOKEN_DEPTH``, 32 to 96 entries) to bring the chip close to the planned
+31,000 logic cells. The depth is 68.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TOKEN_DEPTH``
      - Logic cells
+     - Run
    * - 64
      - 30,860
+     - place-6 (f6023e3)
    * - 68
      - 30,968
-   * - 69
-     - 30,933
+     - place-7 (9d2896d)
 
-The depth is 68. ABC maps the rest of the logic a little differently for
-each depth, which is why 69 entries came out smaller than 68.
-
-The flatter port arbitration of ``state_access`` added about 140 logic
-cells after the depth was chosen, and the chip now has 31,111 logic cells
-at 68 entries.
+The RTL of the two commits differs in the depth alone, so an entry costs
+about 27 cells. At 68 entries the RTL of this tree gives 31,801 logic cells
+(release-7's synthesis).
 
 Core and die
 ------------
 
 The core is a square sized for 52% utilization, counting standard cells,
 macros and the monitor. The floorplan stage swaps every flip-flop for its
-scan twin before it measures the cell area, so scan is included.
+scan twin before it sums the cell area, so scan is included.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells after scan swap
-     - 0.826 mm2 (30,906 logic cells, 9,002 flip-flops)
    * - Eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
      - 1.201 mm2
    * - Two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um)
      - 0.159 mm2
    * - ``pvt_monitor`` (428 x 428 um)
      - 0.183 mm2
-   * - Core, at 52%
-     - 2134.08 x 2135.70 um
-   * - Die
-     - 2896 um square
+   * - Core, at 52% (grt-18, whose floorplan inputs are release-6's)
+     - 2,138.40 um wide, 566 rows (2,139.48 um) tall
+   * - Die (release-6)
+     - 2,900 um square
 
 The core side is the square root of the summed area divided by 0.52, rounded
 up to the site width (0.48 um) across and to the row height (3.78 um) up. The
@@ -82,21 +78,22 @@ The monitor is 428 um on a side, and its view closes Metal1 to Metal5 over
 all of it, so the keep-out is the monitor itself. A fifth of the core width is
 the least that the keep-out may be, and 428 um is a fifth of 2,140 um, the
 widest core that the die's 2,900 um allows inside the 380 um ring. The
-monitor's size enters the sum, so the two settle together: the keep-out is at
-least a fifth, and the die within 2,900 um, while the core has at most 566
+monitor's size enters the sum, so the two settle together. The keep-out is at
+least a fifth and the die within 2,900 um while the core has at most 566
 rows (2,139.48 um), which holds for up to 0.837 mm2 of standard cells. The
-floorplan check fails a keep-out under a fifth of the core width or over 0.22
-of it (below 0.43 mm2 of cells).
+core of grt-18 already has 566 rows, so cells beyond that bound need a
+larger die. The floorplan check fails a keep-out under a fifth of the core
+width or over 0.22 of it (below 0.43 mm2 of cells).
 
 Pad ring
 --------
 
 The 80 pads are placed in the order below, south to north on the west and
 east sides and west to east on the north and south sides. Pads are spread
-evenly over the 2,256 um between the corner cells, which gives a pitch of
-about 107 um on a side of 21 pads. I/O fillers close every gap, so no two
-supply pads abut, because some of the kit's supply pads break its rules where
-they touch another pad. Bond pads sit outside each I/O cell.
+evenly over the 2,260 um between the corner cells of the 2,900 um die, which
+gives a pitch of about 106 um on a side of 21 pads. I/O fillers close every
+gap, so no two supply pads abut, because some of the kit's supply pads break
+its rules where they touch another pad. Bond pads sit outside each I/O cell.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +145,7 @@ the upper one is not (R0).
      - Flush with the east and south core edges
 
 The west strip is 1,005 um tall and 784 um wide, and the east strip ends
-1,528 um above the core's south edge. That leaves 565 um of free core width
+1,528 um above the core's south edge. That leaves 569 um of free core width
 between the strips for the rate engine, the calendar and the state access
 logic at the channel mouths, and about 180 um between the top of the east
 strip and the monitor. The flow finds each macro by its wrapper's instance
@@ -156,8 +153,9 @@ name (``u_rate0`` to ``u_rate3``, ``u_param0`` to ``u_param3``,
 ``u_cal_head``, ``u_cal_tail``).
 
 Every macro and the monitor carries a 10 um hard placement blockage around
-it. The 40 um gap between two banks has no pins on either side, so its cells
-would be isolated there.
+it, and the rows are cut under every macro and its halo. The 40 um gap
+between two banks faces no pins on either side. The rows left in it
+between the halos, about 20 um, are open to placement like any other row.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -176,16 +174,15 @@ nets. The 80 um of rows inside the halos hold the 128 capture flops of a pair
 in about 8,000 um2 of the 63,000 um2 available. A soft blockage holds each
 channel to 35% density in global placement, so that the placer leaves
 routing room there, and the legalizer can still use it. At 50% the placer
-also filled the channels with repair buffers and logic of other paths
-(323 buffers in the ``u_rate3`` channel), and the global route overflowed
-by 11 where that channel opens into the central band (grt-13).
+fills the channels with repair buffers and other logic, and the global
+route overflows at the mouth of the ``u_rate3`` channel (grt-13).
 
 Monitor
 -------
 
 ``pvt_monitor`` is placed at the northeast corner of the core, unturned. Its
 view obstructs Metal1 to Metal5 over the whole square, so no signal crosses
-it, and a hard placement blockage keeps cells 10 um away. Its 23 signal pins
+it, and a hard placement blockage keeps cells 10 um away. Its 24 signal pins
 are on Metal3 at the middle of its west edge, facing the transmit logic in
 the north band. Its supply pins ``VDD`` and ``VSS`` are four TopMetal1
 stripes each, joined to the TopMetal2 stripes that cross it.
@@ -193,57 +190,19 @@ stripes each, joined to the TopMetal2 stripes that cross it.
 Power grid
 ----------
 
-The core grid is fed by the six VDD/VSS pad pairs through a ring on
-TopMetal1 and TopMetal2. TopMetal1 stripes run north to south and TopMetal2
-stripes east to west over the whole core, the monitor included. Metal1 rails
-of the rows are tied up to TopMetal1. Metal5 straps cross each macro's
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4 and are tied up to
-TopMetal1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Layer
-     - Width (um)
-     - Pitch or spacing (um)
-   * - Ring, VDD and VSS
-     - TopMetal1, TopMetal2
-     - 20
-     - 5 apart, 5 from the core
-   * - Stripes
-     - TopMetal1
-     - 10
-     - 120 pitch, VDD and VSS 50 apart
-   * - Stripes
-     - TopMetal2
-     - 10
-     - 120 pitch, VDD and VSS 50 apart
-   * - Macro straps
-     - Metal5
-     - 4
-     - 22.5 pitch
-   * - Rails
-     - Metal1
-     - 0.44
-     - every row
-
-These widths are a starting estimate. The kit allows 15 mA per um of
-TopMetal1 and 2 mA per um of Metal5, of which 60% may be used. A 20 um ring
-line then carries 180 mA, more than the whole core is expected to draw, and a
-10 um stripe 90 mA. Every TopMetal2 line wider than 5 um keeps at least 5 um
-from its neighbour (the kit's TM2.bR), which holds for the ring (5 um) and
-the stripes (50 um). All widths are set in one place, the power grid
-settings of ``flow/settings.tcl``.
+The six core supply pairs feed a ring on TopMetal1 and TopMetal2, stripes
+of both layers cross the whole core, the monitor included, and Metal5 straps
+cross each macro's supply stripes. The grid's widths and their derivation
+are in :doc:`power`.
 
 Clock entry points
 ------------------
 
 All three clocks enter on the south side: ``port_clk`` and ``core_clk`` near
-the middle (about 1,100 um and 1,340 um from the west die edge) and
-``spi_sck`` east of them. The core clock pad therefore sits below the
-central band, where its tree is rooted, and reaches both strips at equal
-distance. The resets and test pins share the south side with them.
+the middle (the seventh and ninth of its 18 pads, counted from the west) and
+``spi_sck`` east of them. The core clock's tree therefore starts below the
+central band, between the two macro strips. The resets and test pins share
+the south side with them.
 
 Placement and scan
 ------------------
@@ -278,27 +237,25 @@ not match them.
    :header-rows: 1
 
    * - Chain
-     - Flip-flops
      - Clocks along the chain
      - Lockup latches
    * - 0 to 3
-     - 1,525 each
      - ``port_clk`` head, then ``core_clk``
      - 1 each
    * - 4
-     - 1,525
      - ``port_clk`` head, ``core_clk``, then ``port_clk``
      - 2
    * - 5
-     - 1,520
      - ``port_clk``, then ``spi_sck`` (its one falling-edge flop first)
      - none
+
+In release-6 the chains held 1,521 to 1,525 flip-flops each.
 
 Global placement is timing-driven at a target density of 0.62. After it,
 every tied pin gets its own tie cell beside it, because synthesis leaves a
 single tie-high cell on the reset pins of all flip-flops without a reset
-(5,558 pins). ``repair_design`` then buffers every net to the library's
-fanout limit of 8. The test pins ``scan_en``, ``scan_mode`` and
+(5,558 pins in place-12). ``repair_design`` then buffers every net to the
+library's fanout limit of 8. The test pins ``scan_en``, ``scan_mode`` and
 ``bist_mode`` are held by case analysis in every mode, which hides their
 nets from the repair, so their case analysis is lifted while it runs.
 Setup is then repaired on every failing path.
@@ -306,7 +263,7 @@ Setup is then repaired on every failing path.
 Spare cells
 -----------
 
-The base layers hold 31 clusters of spare cells, so that a later functional
+The base layers hold clusters of spare cells, so that a later functional
 fix can be made in the metal layers alone. One cluster has 20 cells in the
 proportions of the synthesized netlist, in which flip-flops, muxes and
 AND-OR-invert gates are the most common cells:
@@ -343,9 +300,9 @@ One cluster can build, for example, three bits of a counter (a flip-flop,
 an XOR and an AND per bit, with the spare NAND and NOR gates for the third
 bit's carry), a 4-bit equality comparator (XNOR gates with the AND-OR-invert
 gates as the reduction), or a register bit with a load enable (a flip-flop
-and a mux). The 620 spare logic cells are 2.0% of the 31,111 logic cells
-that placement counts, buffers left out because the timing-driven placer
-adds and removes them.
+and a mux). The spare cells number 2% of the logic cells that placement
+counts, buffers left out because the timing-driven placer adds and removes
+them. Release-3 has 31 clusters, 620 spare cells without their ties.
 
 The placement stage (``flow/spares.tcl``, called from ``flow/place.tcl``)
 counts the logic cells of the global placement in bins of 350 um and gives
@@ -363,8 +320,7 @@ The spare flip-flops are on ``core_clk``, with ``D`` tied low and
 the chains are stitched and join them like any other scan flop. The
 clock tree therefore balances them and the chains shift through them, so
 a flip-flop taken into use by an ECO is already clocked and keeps its
-place in a chain. The 93 spare flip-flops lengthen the chains to
-1,520 to 1,525 flops.
+place in a chain.
 
 The region of a cluster is named after the module with the most named cells
 within 100 um of it. The table gives the placement of release-3 (a clean
@@ -413,27 +369,26 @@ nearest cluster stands 134 um from their centroid.
 ``FIRM``, tied within its own cluster and unused, that the gates and ties
 are still ``dont_touch``, and that every cluster holds the whole mix.
 ``make check-spares-bad`` connects one spare's output, and clocks one spare
-flop off the tree, and each must fail. The clock-width stage reads and
-writes DEF, which carries no ``dont_touch``; it lists the ``dont_touch``
-instances and nets before and sets them again when it writes its database.
-After an ECO the check reads the spares that the ECO used from its report
-(``reports/eco_patch.txt``) and holds each of them to the connections
-listed there, and ``check-spares-bad`` also puts one input of a used spare
-back on a tie net, which must fail.
+flop off the tree, and each must fail. The clock-width stage reads and writes
+DEF, which carries no ``dont_touch``. It lists the ``dont_touch`` instances
+and nets before and sets them again when it writes its database. After a
+metal-only ECO the check reads the spares that the ECO used from its report
+(``reports/eco_patch.txt``) and holds each of them to the connections listed
+there, and ``check-spares-bad`` also puts one input of a used spare back on
+a tie net, which must fail.
 
 Metal-only ECO
 --------------
 
-Release 1.2 was built from the layout of release 1.1 by a metal-only ECO.
-Its base is committed as a compressed DEF in ``eco/base``, and its RTL and
-test changes as patches in ``eco/``. Both changes are part of ``rtl/`` and
-``tb/`` since then, and the full flow lays the RTL out again, so the build
-and CI no longer run the ECO. Its files stay in the tree: ``eco/``,
-``flow/metal_eco.tcl``, ``flow/eco_session.tcl``, ``flow/eco_patch.py``,
-``flow/eco_def.py``, ``flow/eco_base.tcl``, ``scripts/eco_source.sh``,
-``scripts/compare_gds.py`` and ``signoff/abr_chip_eco.toml``. They run with
-``make signoff`` in a checkout of commit 0d8139c, which builds the ECO in
-``build/eco``.
+The scripts of release 1.2's metal-only ECO stay in the tree for a later
+metal-only fix: ``flow/metal_eco.tcl`` and the files beside it
+(``flow/eco_session.tcl``, ``flow/eco_patch.py``, ``flow/eco_def.py``,
+``flow/eco_base.tcl``), ``scripts/eco_source.sh``,
+``scripts/compare_gds.py``, ``signoff/abr_chip_eco.toml`` and ``eco/``,
+which holds the base layout as a compressed DEF and the RTL and test
+changes as patches. The build does not run them. They ran last in
+release-5, a ``make signoff`` of commit 0d8139c, which builds the ECO in
+``build/eco``. The record of that ECO is ``runs/release_1.2.rst``.
 
 The stage ``flow/metal_eco.tcl`` works in these steps:
 
@@ -445,16 +400,19 @@ The stage ``flow/metal_eco.tcl`` works in these steps:
    input. Each input that differs gets the new logic of the resynthesized
    netlist, traced back to nets that the base already has. A net of the
    new logic is taken from the base where a base net has the same function
-   over the same inputs, proved on every input value.
+   over the same inputs, proved on every input value. A base net that
+   already drives eight inputs is not used, because of the Liberty fanout
+   limit.
 #. Yosys and ABC map the new logic onto the masters of the spare cells,
    and each gate gets a spare of the nearest cluster that has every master
    needed.
 #. In a session read from the DEF, the spares' inputs leave their tie nets,
    the new connections are made, and the wires of every touched net are
    removed. Every other net becomes special wiring, which the router keeps
-   as it is, and the touched nets are routed alone. A held net that the
-   router cannot pass shows in its markers, is added to the touched nets,
-   and all of them are routed again from the base.
+   as it is, and the touched nets are routed alone, up to Metal4, so that
+   Via4 and the layers above keep their masks. A held net that the router
+   cannot pass shows in its markers, is added to the touched nets, and all
+   of them are routed again from the base.
 #. The routed nets are spliced into the patched base, the router's checker
    runs on the whole layout, and ``final``, ``gds`` and ``views`` run on the
    result as in the full flow.
@@ -467,10 +425,9 @@ Wire estimates
 --------------
 
 Every stage before extraction estimates wires from per-length values that
-were fitted to sign-off's slow-corner extraction of the first routed chip
-(route-1). The technology LEF's own values, which the first runs used, gave
-2.4 times less wire capacitance than that extraction on a sample of 597
-nets, so placement reported +0.2 ns where the routed chip missed by 3.9 ns.
+are fitted to sign-off's slow-corner extraction of the first routed chip
+(route-1). The technology LEF's own values give 2.4 times less wire
+capacitance than that extraction on a sample of 597 nets (exp-1 to exp-7).
 
 .. list-table:: Wire values of the estimates, slow corner
    :header-rows: 1
@@ -501,83 +458,61 @@ Each clock's tree starts at the core-side output of its south pad. The
 tree builder makes an H-tree of ``sg13g2_buf_16`` roots and ``sg13g2_buf_4``
 to ``sg13g2_buf_16`` buffers every 300 um, with leaf clusters of at most 8
 sinks within 60 um, because the library's fanout limit of 8 also binds
-clock nets. The builder puts the macros and the monitor on a tree of their
-own and balances it against the flip-flops. A sink that the builder leaves
-on a trunk net (flip-flops hung on an 800 um trunk net reached 154 ps of
-clock slew in route-2) is moved to a leaf buffer of its own
-(``sg13g2_buf_8``, at most 8 sinks each).
+clock nets. Buffers stand 300 um apart, because a tree with buffers every
+150 um has twice the levels and exceeds 3.5 ns at the slow corner (cts-4,
+cts-5). A ``sg13g2_buf_16`` drives 300 um of trunk in well under its own
+delay. The builder puts the macros and the monitor on a tree of their own
+and balances it against the flip-flops. A sink that the builder leaves on a
+trunk net would see the trunk's slow edge, so it is moved to a leaf buffer
+of its own (``sg13g2_buf_8``, at most 8 sinks each).
 
 The register tree of ``core_clk`` is then delayed behind the macros by an
 ``sg13g2_dlygate4sd2_1`` and an ``sg13g2_buf_8`` between the pad and its
 root, so that the clock pins of the ten SRAMs and the monitor lead the
 flip-flops by 0.42 to 0.53 ns at the fast corner and about 1.15 ns at the
-slow corner (global-route parasitics of cts-10), more than the cells'
-tables suggest, because the pad's output edge is slow. The SRAMs need 0.47 ns of hold at the fast corner. With balanced
-trees every address, data, mask and enable pin needed about five hold
-buffers (3,497 in route-2). The lead also starts each read earlier, which is
-the longest path class into the central band (-0.10 ns in route-2 on the
-flow's extraction), while it costs the inputs of the macros setup slack
-that they can spare (BIST write data 1.2 ns, masks 3.5 ns, address and
-controls over 4.6 ns in route-2). The lead adds to the insertion delay of
-every flip-flop, which the 3.5 ns limit must still allow. After the tree the
-SDC is read again with ``clock_tree_built`` set, so that the clocks are
-propagated, and slew and capacitance (with 20% margins), setup (against
-0.1 ns) and then hold are repaired at the slow and fast corners together.
-The margins answer the gap between the placement estimates and the global
-routes, which showed 1,298 slew and capacitance misses that the estimates
-had passed.
+slow corner (global-route parasitics of cts-10), more than the cells' tables
+suggest, because the pad's output edge is slow. The SRAMs need 0.47 ns of
+hold at the fast corner. With balanced trees every address, data, mask and
+enable pin needs about five hold buffers (3,497 in cts-6, the tree stage of
+route-2), and with the lead the tree stage adds 1,539 (cts-10). The lead
+also starts each read earlier, which is the longest path class into the
+central band (-0.10 ns in route-2 on the flow's extraction), while it costs
+the inputs of the macros setup slack that they can spare (BIST write data
+1.2 ns, masks 3.5 ns, address and controls over 4.6 ns in route-2). The lead
+adds to the insertion delay of every flip-flop, which the 3.5 ns limit must
+still allow.
 
-With buffers every 150 um the ``core_clk`` tree reached 3.84 ns at the slow
-corner on the fitted estimates, above the 3.5 ns limit. At 300 um the tree
-has half the levels and reached 3.18 ns. A ``sg13g2_buf_16`` drives 300 um
-of trunk in well under its own delay.
+After the tree the SDC is read again with ``clock_tree_built`` set, so that
+the clocks are propagated, and slew and capacitance (with 20% margins),
+setup (against 0.1 ns) and then hold are repaired at the slow and fast
+corners together. The margins answer the gap between the placement
+estimates and the global routes, which showed 1,298 slew and capacitance
+misses that the estimates had passed (grt-7).
 
 The SPI output flop (``spi_miso_core``) and its clock inverter are clocked
 straight from the ``spi_sck`` pad, not through the tree, and are placed
 with the gates of their path to ``spi_miso`` between the ``spi_sck`` and
 ``spi_miso`` pads. The output must be valid 8 ns after the falling edge at
 the pin, because the host samples it 50 ns later with 40 ns of its own
-budget. The output pad takes about 4.5 ns into 10 pF, which left too little
-for about 2.4 ns of tree latency and a path from the middle of the die
-(-1.08 ns after the tree). This flop's clock arrives about 1.4 ns before the
-mean of the ``spi_sck`` registers, inside the 2% of the 100 ns period that
-sign-off allows on port paths.
+budget. The output pad takes about 4.5 ns into 10 pF, which leaves too
+little for the tree's latency and a path from the middle of the die. This
+flop's clock therefore arrives ahead of the other ``spi_sck`` registers,
+within the 2% of the 100 ns period that sign-off allows on port paths.
 
-.. list-table:: Latency from the clock pads at the slow corner, placement parasitics
-   :header-rows: 1
-
-   * - Clock
-     - Least, rising (ns)
-     - Most, rising (ns)
-     - Most, falling (ns)
-   * - ``core_clk``
-     - 0.71
-     - 2.78
-     - 3.57
-   * - ``port_clk``
-     - 0.71
-     - 1.99
-     - 2.70
-   * - ``spi_sck``
-     - 0.52
-     - 1.38
-     - 2.17
-
-The falling-edge figures lie above the rising ones mostly because the input
-pad is about 0.7 ns slower on a falling edge. They matter only where a sink
-acts on the falling edge (the lockup latches and the SPI output flop).
+The clock input pads pass a falling edge later than a rising one, so the
+sinks that act on the falling edge (the lockup latches and the SPI output
+flop) have the longest insertion delay of their trees.
 
 Each macro whose clock pins share a net with other loads after the tree is
-built gets an ``sg13g2_buf_8`` of its own beside its pins. The tree builder
-clusters the macros' clock pins like any sinks, and on route-3 one leaf net
-joined ``u_rate0`` in the west strip to ``u_param2`` in the east, 1,350 um
-apart.
+built gets an ``sg13g2_buf_8`` of its own beside its pins, because the tree
+builder clusters the macros' clock pins like any sinks and can join macros
+in the two strips on one leaf net.
 
 Every clock net that drives a buffer, inverter or clock gate, the pad's own
 net included, is routed at twice the minimum width and spacing through the
-non-default rule ``clock_double`` (782 nets). The detailed router tapers
-these wires to the minimum width within three pitches of every instance pin
-(1,634 pieces on the first release build, 78ce2a9), and the installed OpenROAD
+non-default rule ``clock_double`` (782 nets in release-2). The detailed
+router tapers these wires to the minimum width within three pitches of every
+instance pin (1,634 pieces in release-1), and the installed OpenROAD
 has no command to stop it. The clock-width stage after the ECO
 (``make widen``, ``flow/widen.tcl``) draws those pieces at the rule's width
 instead:
@@ -588,8 +523,7 @@ instead:
    pad's pin, where the pad's own Metal2 leaves 0.29 um beside the pin, is
    drawn on the pin's Metal3 shape instead, from that shape's centre to
    the piece's other end, where a via joins the path at the rule's width
-   (``flow/widen.py lift``; the router itself reached the ``core_clk`` pad
-   this way, from Metal4).
+   (``flow/widen.py lift``).
 2. The router's checker (``drt::check_drc``) judges the layout before and
    after, on a copy of the DEF in which every clock segment also stands as
    a patch of its full size (``flow/widen.py flatten``), as sign-off's
@@ -619,28 +553,29 @@ instead:
 Each session reads a DEF rather than the database: a routed database that
 has passed through an extraction no longer holds the router's patches (see
 the ECO stage below), and ``signoff help closing`` reports that making nets
-special in a session read from an .odb crashes. A DEF cannot carry a placement blockage that is both
-soft and partial, so the rerouting session (before it places diodes) and
-the final stage make the partial blockages soft again
-(``flow/blockages.tcl``). The nets that drive only register, latch and macro
-clock pins keep the minimum width. The tree builder's dummy loads, buffers
-whose output drives nothing, do not make a net a trunk net. The record of
-the stage is ``runs/clock_width.rst``.
+special in a session read from an .odb crashes. A DEF cannot carry a
+placement blockage that is both soft and partial, so the rerouting session
+(before it places diodes) and the final stage make the partial blockages
+soft again (``flow/blockages.tcl``). The nets that drive only register,
+latch and macro clock pins keep the minimum width. The tree builder's dummy
+loads, buffers whose output drives nothing, do not make a net a trunk net.
+The record of the stage is ``runs/clock_width.rst``.
 
 Routing
 -------
 
 Before global routing, an ``sg13g2_antennanp`` diode is placed beside every
 signal input of the macros and the monitor and beside every gate input that
-they drive (3,184 diodes), because their abstracts carry no antenna areas
-and ``check_antennas`` cannot see the long nets across their edges. Global
+they drive (3,184 diodes in release-1), because their abstracts carry no
+antenna areas and ``check_antennas`` cannot see the long nets across their
+edges. Global
 routing uses Metal2 to Metal5 for signals and Metal3 to Metal5 for clocks,
 with the capacity of Metal2 derated by 0.4, Metal3 by 0.25 and Metal4 and
 Metal5 by 0.1. Antenna ratios are repaired with diodes on
-the global routes. Timing is not repaired at this stage. A repair on the
-global-route parasitics inside an incremental global route ran
-single-threaded for over half an hour and its setup repair diverged, so the
-last paths are repaired on the extracted routed database by the ECO stage.
+the global routes. Timing is not repaired at this stage, because a repair
+on the global-route parasitics inside an incremental global route runs
+single-threaded and its setup repair diverges. The last paths are repaired
+on the extracted routed database by the ECO stage.
 The rows are then filled with plain fill cells (no decap cells, which break
 the kit's M1.b rule) and the detailed router draws every net, using Metal1
 only to reach pins.
@@ -656,25 +591,27 @@ The extraction runs in a session of its own (``flow/extract.tcl``), because
 OpenRCX rewrites the wires that it extracts and drops the router's patches,
 and the detailed router must read back exactly the wires that it drew.
 
-The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
+The stage runs on ``route_thread_count`` threads (12), the count at which
+the router's result repeats, in these steps:
 
 #. Extract ``route.odb`` and report setup, hold, slew, capacitance and
    antenna figures.
 #. Remove the fillers, lock every placed cell and set the derating that the
-   global route stage stored in the database to zero. Left in force beside
-   the standing wires, it made a global route of the changed nets overflow.
+   global route stage stored in the database to zero, because beside the
+   standing wires it would make a global route of the changed nets
+   overflow.
 #. Put diodes on the nets over the antenna ratio.
 #. Remove every wire that has an extended point, keeping its guides. The
-   router reads such wires back with other ends than it drew, which gave
+   router reads such wires back with other ends than it drew and then finds
    false spacing markers on the double-width clock nets.
 #. Open the incremental global route, then repair slew and capacitance
    (with the tree stage's 20% margins). Give every buffer that this repair
    created on a net whose pins span over 300 um an ``sg13g2_buf_8``
    (``long_net_um``): the resizer times the nets that it creates here
    without wire, and routed nets across the central band run 3 to 3.7
-   times their pin box. Then strengthen every net that the extraction
-   still reads over its slew or capacitance limit, pads apart: a buffer
-   driver becomes an ``sg13g2_buf_8``, another driver gets an
+   times their pin box (route-2). Then strengthen every net that the
+   extraction still reads over its slew or capacitance limit, pads apart:
+   a buffer driver becomes an ``sg13g2_buf_8``, another driver gets an
    ``sg13g2_buf_8`` beside it, and an SRAM input gets one at the pin,
    driving that pin alone. Then repair setup, and hold at a margin of
    0.05 ns (``eco_hold_margin``).
@@ -693,39 +630,24 @@ The stage runs these steps on the router's 8 threads (eco-6 ran on 6):
 #. Fill the rows again, connect the supplies, and report the same figures
    from an extraction of the written database.
 #. While setup or hold is missed on that extraction, or a pin other than
-   a pad's is over its limit, run one timing round
+   a pad's is over its limit, run a timing round, at most two
    (``eco_timing_rounds``): strengthen the nets over their limits, repair
    setup and hold on the fresh extraction, legalize, route the changed
-   nets as above, and extract again. In the repair round a net that the
-   repair changes keeps the extracted parasitics of its old wire, so the
-   hold repair there misjudged a path that a strong buffer had made 0.32 ns
-   faster (route-3).
+   nets as above, and extract again. The timing round is needed because in
+   the repair round a net that the repair changes keeps the extracted
+   parasitics of its old wire, so the hold repair there can misjudge a path
+   that a strong buffer has made faster.
 
-The stage fails, and keeps its result as ``eco_rejected.odb``, when the
-router leaves any violation. Its figures are in
-``build/flow/reports/eco_figures.txt``.
+The stage fails, and keeps its result as ``eco_rejected.odb``, only when the
+router leaves a violation. A timing miss left after the second round stays
+in ``eco.odb``, is reported again from the final database's extraction and
+is judged by sign-off. The stage's figures are in
+``build/flow/reports/eco_figures.txt``, and the record of its development
+is ``runs/eco_stage.rst``.
 
 On the extraction the resizer can only size gates and swap pins on setup
 paths (every rebuffering attempt fails, RSZ-0075), so the setup margin must
 come from placement.
-
-On route-2 (run eco-6, 109 minutes, before the slew and capacitance
-margins were added) the stage took setup at the slow corner from -1.514 to
--0.136 ns, hold at the fast corner from -0.074 to -0.019 ns and the antenna
-nets from 48 to 0, and the router ended with no violation. Sign-off then
-found setup and hold met in every mode and corner (signoff-4). The record
-is ``runs/eco_stage.rst``. On route-3 the repair round with strong drivers
-(58 minutes) left 5 SRAM input pins over their slew limit and hold missed
-by 0.147 ns at sign-off (signoff-5); the timing round was added after that
-run, and trials of it on route-3's database are in
-``runs/closure_third.rst``. On the first release build (78ce2a9) both rounds
-took 71 minutes on 12 threads: the repair round took setup from -0.750 to
-+0.091 ns and hold from -0.133 to -0.085 ns, and buffered 47 SRAM pins;
-the timing round buffered 3 more and brought hold to +0.036 ns, leaving
-only the pads over a limit. Sign-off then found setup +0.305 ns and hold
-+0.076 ns in every mode and corner (signoff-6, ``runs/release_first.rst``).
-The release 1.0 build (38fb1be) made the same ECO database bit for bit in
-68 minutes (``runs/release_1.0.rst``).
 
 Floorplan check
 ---------------
@@ -758,6 +680,4 @@ the check rejects each: one macro turned by 90 degrees
 (``tests/cases/cut_chain.tcl``), the monitor 426 um square
 (``tests/cases/monitor_short.tcl``) and the flop ahead of
 ``scan_lockup_0`` named as a synchronizer stage
-(``tests/cases/sync_before_lockup.tcl``). The placed database of ed7956b,
-whose stitching still put the reset synchronizer ``u_core.u_clav_reset``
-ahead of two lockup latches, fails the check as it stands.
+(``tests/cases/sync_before_lockup.tcl``).

@@ -138,15 +138,12 @@ asks 1.0 um to 1.1 um from each. The standard cells leave Metal1 below its
 35% minimum, and the first Metal1 pass finds no room inside the rows, so the
 second pass follows the row grid and puts one tile between the rails of
 every empty stretch of row. Metal2 tiles are denser than those of the upper
-metals because the 800 um windows that hold the monitor have no Metal2 under
-it, and they stand 0.42 um apart, the fill's least spacing. At 0.5 um apart
-the density deck's window from (2000, 2000) to (2800, 2800) um, which holds
-the whole 428 um monitor, had 24.87% against the 25% minimum (signoff-13);
-a GDS of the same layout with the tiles 0.42 um apart gave that window
-25.39% (a KLayout count of Metal2 and its fill, not the deck). They keep
-1.0 um from the wires, because a tile squeezed in among the wires takes
-more room from the gap pass than it fills: at 0.8 um the same window gave
-25.37%.
+metals and stand 0.42 um apart, the least fill spacing, because the 800 um
+window that holds the monitor, which has no Metal2 of its own, otherwise
+falls under the 25% minimum. They keep 1.0 um from the wires, because a
+tile squeezed in among the wires takes more room from the gap pass than it
+fills. The density deck has not yet been run on the 0.42 um fill, because
+signoff-14, the sign-off of release-6, stopped before its DRC decks.
 
 The gap pass works on the area that is at least 0.45 um from every drawn
 shape, closed area and earlier fill of its layer. It cuts that area with
@@ -156,9 +153,8 @@ cut lies on the 5 nm grid. The lanes first run across the routing direction
 pieces that are still wider than 5.0 um, because a lane inside a routing
 channel would leave two halves under the 1.0 um minimum width. An opening
 with a 1.0 um square then removes every part narrower than that. The stage
-drops any shape that still has a width, space or grid marker of its own,
-about 2,400 of 78,000 on Metal2. These are the kit's fill rules that the
-passes are built to:
+drops any shape that still has a width, space or grid marker of its own.
+These are the kit's fill rules that the passes are built to:
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +190,6 @@ layout will replace the pin-only view, so fill there could not be checked
 against it. The 0.18 mm2 left open is 2% of the die and moves neither
 TopMetal density by more than about 1%.
 
-The stage takes about 9 minutes on one thread for the routed design, and the
-GDS grows from 126 MB to 139 MB with the gap fill.
-
 Checks
 ------
 
@@ -211,91 +204,10 @@ with three or four threads:
        -rd drc_json=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
        -rd drc_json_default=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-The fill trial streamed the routed database of the first full sign-off again
-with the gap passes, into a GDS written on 2026-12-25, and ran the deck on it
-with three threads in 33 minutes. The GDS of that sign-off, written on
-2026-12-25 without the gap passes, was measured the same way for the first
-column. The deck gives the global figures and a marker for each window out of
-range. The lowest and highest windows below were summed from 100 um tiles
-over the deck's own window grid. Summed over the die, the same tiles give the
-deck's global figures to the last digit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Global, sign-off GDS
-     - Global, fill trial
-     - Windows, fill trial
-     - Markers, sign-off GDS
-     - Markers, fill trial
-   * - Activ
-     - 38.45%
-     - 38.45%
-     -
-     - none
-     - none
-   * - GatPoly
-     - 19.34%
-     - 19.34%
-     -
-     - none
-     - none
-   * - Metal1
-     - 42.20%
-     - 42.20%
-     - 32.08% to 54.42%
-     - none
-     - none
-   * - Metal2
-     - 34.44%
-     - 40.82%
-     - 25.95% to 60.89%
-     - M2.j, M2Fil.h 8
-     - none
-   * - Metal3
-     - 46.00%
-     - 52.94%
-     - 35.09% to 66.67%
-     - M3Fil.h 5
-     - none
-   * - Metal4
-     - 48.94%
-     - 56.63%
-     - 42.21% to 66.11%
-     - M4Fil.h 1
-     - none
-   * - Metal5
-     - 49.33%
-     - 49.33%
-     - 30.30% to 62.75%
-     - none
-     - none
-   * - TopMetal1
-     - 45.63%
-     - 45.63%
-     -
-     - none
-     - none
-   * - TopMetal2
-     - 40.64%
-     - 40.64%
-     -
-     - none
-     - none
-
-The lowest Metal2 window of the sign-off GDS was 20.8% (1,600 um to
-2,400 um on both axes), and the lowest Metal3 window 18.5% in the same place.
-The lowest Metal2 window of the fill trial holds the monitor and the northeast
-I/O cells (2,000 um to 2,800 um on both axes) and has less than 1% to spare,
-so watch it when the routing or the monitor margin changes. Metal4 is 3.4%
-under its 60% global maximum.
-
-On the same GDS the ``metalnfiller`` table of the kit's main deck (MFil.c and
-MFil.a2 of Metal1 to Metal5) ran in 9 minutes on one thread and found nothing.
-The width, space and grid rules of the extra rules (MFil.a1 and MFil.b) and
-an overlap of fill and metal were checked on Metal1 to Metal5 with the same
-KLayout functions, and found nothing either. That check flags each of those
-rules on a small layout drawn to break them. The whole main deck, the extra
-rules and LVS were not run on the fill trial, and the effect of the gap fill
-on the extracted capacitance was not measured.
+The deck judges 800 um windows stepped by 400 um from the die's lower left
+corner, with a last row and column that end on the die's upper and right
+edges. On release-6's GDS a KLayout count of Metal2 and its fill (not the
+deck) gives 25.365% in the deck's window from (2000, 2000) to (2800, 2800)
+um, which holds the monitor, and 41.11% over the die. The records of the
+fill on earlier layouts are ``runs/release_first.rst`` (gap fill) and
+``runs/mends_1.3.rst`` (Metal2 spacing).

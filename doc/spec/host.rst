@@ -286,46 +286,12 @@ number on that side (``u_pad_vdd_w0``, ``u_pad_iovss_e0``). The supply pads
 carry the ``keep`` attribute, and their supply pins, like those of every
 pad, are left open in the RTL and connected by the flow.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 8 62
-
-   * - Side
-     - Order
-     - Pads
-     - Pads in order
-   * - West
-     - south to north
-     - 21
-     - ``vss_w0``, ``vdd_w0``, ``rx_data[0]`` to ``rx_data[4]``,
-       ``iovss_w0``, ``iovdd_w0``, ``rx_data[5]`` to ``rx_data[9]``,
-       ``vdd_w1``, ``vss_w1``, ``rx_data[10]`` to ``rx_data[14]``
-   * - North
-     - west to east
-     - 21
-     - ``rx_data[15]``, ``rx_soc``, ``rx_enb_n``, ``rx_addr[0]`` to
-       ``rx_addr[4]``, ``rx_clav``, ``iovdd_n0``, ``iovss_n0``, ``vdd_n0``,
-       ``vss_n0``, ``tx_addr[0]`` to ``tx_addr[4]``, ``tx_enb_n``,
-       ``tx_soc``, ``tx_clav``
-   * - East
-     - north to south
-     - 20
-     - ``tx_data[15]`` to ``tx_data[11]``, ``vdd_e0``, ``vss_e0``,
-       ``tx_data[10]`` to ``tx_data[6]``, ``iovdd_e0``, ``iovss_e0``,
-       ``tx_data[5]`` to ``tx_data[0]``
-   * - South
-     - west to east
-     - 18
-     - ``vss_s0``, ``vdd_s0``, ``scan_mode``, ``scan_en``, ``bist_mode``,
-       ``core_rst_n``, ``port_rst_n``, ``iovdd_s0``, ``core_clk``,
-       ``iovss_s0``, ``port_clk``, ``spi_rst_n``, ``spi_sck``,
-       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``vdd_s1``, ``vss_s1``
-
+The pad order on each side is given in the floorplan chapter (Pad ring).
 The receive bus runs from the southwest corner up the west side and on
 along the north side, and the transmit bus from the middle of the north side
-round the northeast corner and down the east side. ``core_clk`` sits in the
-middle of the south side between two I/O supply pads, so that its tree can
-start near the centre of the core.
+round the northeast corner and down the east side. ``core_clk`` sits near
+the middle of the south side, so its tree can start near the centre of the
+core.
 
 Scan multiplexers
 -----------------
@@ -352,5 +318,5 @@ to zero and leaves ``scan_in`` unread.
      - receive data and ``scan_in[5:0]``
 
 In ``scan_mode`` the reset synchronizers pass their inputs straight through,
-and the frame reset of the SPI slave no longer follows ``spi_cs_n``, so that
+and the frame reset of the SPI slave does not follow ``spi_cs_n``, so that
 every asynchronous reset is held by a pin during shift.

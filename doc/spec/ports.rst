@@ -540,54 +540,10 @@ chains like any other flop. They drive no asynchronous reset, so scan needs
 no bypass for them. The 108 clock gates of each FIFO are opened through
 their ``SCE`` pin, so the storage flops shift with the rest of the chain.
 
-Size and timing
----------------
+Timing
+------
 
-The figures below come from Yosys (``read_slang``, ``synth``, ``abc``) on the
-slow 1.08 V, 125 C Liberty, without scan. Each module was synthesized on its
-own, and no latch is inferred. They are estimates for the floorplan, not
-sign-off figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 14 16 34
-
-   * - Module
-     - Cells
-     - Flops
-     - Area (um2)
-     - Note
-   * - ``cell_fifo``
-     - 3,158
-     - 1,793
-     - 115,760
-     - 108 clock gates; two instances in the chip
-   * - ``utopia_rx``
-     - 202
-     - 51
-     - 4,228
-     - 
-   * - ``utopia_tx``
-     - 209
-     - 46
-     - 3,883
-     - 
-   * - ``reset_sync``
-     - 3
-     - 2
-     - 116
-     - 
-   * - ``sync_bit``
-     - 2
-     - 2
-     - 98
-     - Two stages
-
-The two FIFOs take about 6,300 cells and 0.23 mm2. The receive FIFO's read
-path, from ``rd_word`` through the 108-word multiplexer into ``rd_data`` on
-``core_clk``, is the critical one. OpenROAD placement of the FIFO alone, with
-``repair_design`` and placement parasitics, gives between 0.1 and 0.9 ns of
-slack at 8.573 ns over the netlists tried, with ``rd_word`` arriving 1 ns
-after the clock edge. ``rx_dispatch``
-therefore drives ``fifo_word`` straight from a flop, and the FIFO should be
-placed close to it. The port-side paths have about 10 ns of slack.
+The receive FIFO's read path runs from ``rd_word`` through the 108-word
+multiplexer into ``rd_data`` in one ``core_clk`` cycle. ``rx_dispatch``
+therefore drives ``fifo_word`` (the FIFO's ``rd_word``) straight from a
+flop, and the FIFO should be placed close to it.

@@ -17,15 +17,16 @@ The grid is sized for the peak workload (all 2,048 connections active with
 the line full, Nrm of 8, the receive port saturated with backward RM cells)
 at 1.25 times its current, at the slow corner.
 
-Until sign-off measures the workload's power on the routed chip, the current
-is an estimate: OpenROAD's ``report_power`` on the placed database at the
-slow corner, with an activity of 0.15 on every net and 0.25 on the inputs,
-gave 145 mW in the core (80 mW of flip-flops, 57 mW of macros, 8 mW of
-other logic and clock) and 25 mW in the pads, which the I/O supply carries.
-This run has no clock tree, so the figure will rise. At 1.08 V the core
-draws 134 mA, so the grid is sized for 1.25 x 134 = 168 mA, and the sizes
-below keep a margin of at least two for the clock tree and a higher
-activity.
+The sizing current comes from an estimate of the core's power by OpenROAD's
+``report_power`` on a placed database without clock trees (commit
+f6023e3), at the slow corner, with an activity of 0.15 on every net and
+0.25 on the inputs. It gives 145 mW in the core (80 mW of flip-flops, 57 mW
+of macros, 8 mW of other logic and clock) and 25 mW in the pads, which the
+I/O supply carries. At 1.08 V the core then draws 134 mA, so the grid is
+sized for 1.25 x 134 = 168 mA, and the sizes below keep a margin of at
+least two for the clock trees and a higher activity. The power that
+sign-off measures on the routed chip at the workload is well below this
+estimate. :doc:`../ir_em_report` gives it with the run that measured it.
 
 Limits
 ------
@@ -100,6 +101,34 @@ taken at a third of the current, 56 mA.
 Widths
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width (um)
+     - Pitch or spacing (um)
+   * - Ring, VDD and VSS
+     - TopMetal1, TopMetal2
+     - 20
+     - 5 apart, 5 from the core
+   * - Stripes
+     - TopMetal1
+     - 10
+     - 120 pitch, VDD and VSS 50 apart
+   * - Stripes
+     - TopMetal2
+     - 10
+     - 120 pitch, VDD and VSS 50 apart
+   * - Macro straps
+     - Metal5
+     - 4
+     - 22.5 pitch
+   * - Rails
+     - Metal1
+     - 0.44
+     - every row
+
 The ring beside a pad carries at most that pad's whole current if every
 load lies to one side of it. For the east pair that is 56 mA, which needs
 56 / 9 = 6.2 um of TopMetal1. The ring is 20 um wide on both layers, so that
@@ -113,30 +142,31 @@ With stripes every 120 um, about 18 stripes of each net cross the core on
 each layer. A stripe carries the current of a band 120 um wide, at most
 168 / 18 = 9.3 mA at 1.25 times, and needs 1.0 um of TopMetal1. The
 stripes are 10 um wide, so a stripe fed from both ends drops
-I x R / 8 = 7.4 mA x (0.021 x 2,134 / 10) / 8 = 4.1 mV at the workload, a
-quarter of the 17 mV allowed. The ring spacing is 5 um, as the kit's TM2.bR
-rule requires between TopMetal2 lines wider than 5 um that run side by side
-for over 50 um.
+I x R / 8 = 7.4 mA x (0.021 x 2,139 / 10) / 8 = 4.2 mV at the workload, a
+quarter of the 17 mV allowed. The kit's TM2.bR rule asks 5 um between
+TopMetal2 lines wider than 5 um that run side by side for over 50 um. The
+ring lines stand 5 um apart and the VDD and VSS stripes 50 um apart, so
+both meet it.
 
-A macro draws about 5.7 mW, 6.6 mA at 1.25 times. Its Metal5 straps every
-22.5 um give each net about eight straps across its 191 um height, each
-carrying under 1 mA against the 4.8 mA that a 4 um strap may carry.
+The estimate gives a macro about 5.7 mW, 6.6 mA at 1.25 times. Its Metal5
+straps every 22.5 um give each net about eight straps across its 191 um
+height, each carrying under 1 mA against the 4.8 mA that a 4 um strap may
+carry.
 
 A Metal1 rail between two stripes of its net, 120 um apart, carries the
 current of one row over that length, about 13 uA, and drops well under
-0.1 mV. The rails end at the row ends and are not joined to the ring. Joined,
-the piece between the last TopMetal1 stripe and the ring runs in parallel with
-the ring and the TopMetal2 stripes, and a solver run on the clock tree
-database with an estimated 169 mW put 0.34 mA through such rail ends, 1.59
-times the allowed current.
+0.1 mV. The rails end at the row ends and are not joined to the ring. A
+joined rail end, between the last TopMetal1 stripe and the ring, runs in
+parallel with the ring and the TopMetal2 stripes and carries ring current
+past the electromigration limit.
 
-What is open
-------------
+Measurement
+-----------
 
-Sign-off's ``power`` and ``ir`` checks on the routed chip with the peak
-workload's activity replace the estimate above. The activity is counted
-over the testbench's line-full window only, from its ``window_start_ns``
-to its ``window_end_ns`` figure (527,783 to 1,262,563 ns of the
-``workload`` run), so that reset, table fill and warm-up do not dilute it. The project's own
-electromigration script then reads sign-off's segment currents and holds
-every supply wire and via to the limits in the table.
+Sign-off's ``power`` and ``ir`` checks run on the routed chip with the peak
+workload's activity. The activity is counted over the testbench's line-full
+window only, from its ``window_start_ns`` to its ``window_end_ns`` figure of
+the ``workload`` run, so that reset, table fill and warm-up do not dilute
+it. The project's own electromigration script (``make check-em``) then reads
+sign-off's segment currents and holds every supply wire and via to the
+limits of the Limits section. :doc:`../ir_em_report` gives the results.

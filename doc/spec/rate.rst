@@ -355,8 +355,8 @@ room, is ignored.
 Token buffer and flush rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The token buffer holds ``TOKEN_DEPTH`` connection numbers (32 to 96, 64 by
-default) in flip-flops, as a circular buffer in release order. The tokens
+The token buffer holds ``TOKEN_DEPTH`` connection numbers (32 to 96, 68 in
+the chip) in flip-flops, as a circular buffer in release order. The tokens
 not yet given to a cell form whole groups of 23 and one open group. The
 open group starts with the first token that finds no open group, and its
 age counts ``slot_tick`` pulses from then on. A token cell is due when 23
@@ -414,37 +414,3 @@ release order. ``ev_token_cell`` pulses when a token cell starts.
 A token word is 0x8000 with the connection in bits 10 to 0, and an unused
 token word is 0x0000. The CRC-10 of words 3 to 25 runs one cycle behind
 the output register, so the token read does not share a cycle with it.
-
-Timing and size
----------------
-
-Each unit was synthesized alone with Yosys and ABC on the slow corner
-library (1.08 V, 125 C), placed with OpenROAD at 50% utilization, buffered
-with ``repair_design`` and timed at 8.573 ns with 0.25 ns of uncertainty
-and 0.5 ns of input and output delay. These are estimates for the unit
-alone, without clock tree or routing.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 16 48
-
-   * - Unit
-     - Cells
-     - Flip-flops
-     - Deepest stage (arrival at the flip-flop)
-   * - ``rate_engine``
-     - 4,161
-     - 658
-     - 6.0 ns, release cycle 3; the others 4.3 to 5.8 ns
-   * - ``rx_dispatch``
-     - 458
-     - 140
-     - 2.8 ns
-   * - ``tx_builder`` (64)
-     - 3,580
-     - 971
-     - 4.7 ns, the output word
-
-Of the rate engine's cells about 1,300 are the reciprocal table. The token
-buffer costs about 35 cells a token: ``tx_builder`` has 2,222 cells with a
-depth of 32 and 4,598 with 96.

@@ -258,9 +258,10 @@ These are written down, not open rows:
   minimum reset. The split bench forces splits between whole registers
   only, not within one register's bits.
 - Synthesis gives 31,801 logic cells (release-7), 2.6% over about
-  31,000, and `TOKEN_DEPTH` was not tuned again. The die has one row of
-  margin: the 2,900 um outline and the keep-out hold up to 566 rows
-  (0.837 mm2 of cells).
+  31,000, and `TOKEN_DEPTH` was not tuned again. The core already has
+  the 566 rows that the 2,900 um outline and the keep-out allow, which
+  hold up to 0.837 mm2 of standard cells, so more logic needs a larger
+  die.
 - `rx_clav`'s timing model is off by up to about 0.09 ns, early or late,
   wherever its latest path enters the tri-state pad at the enable
   (views-cause-1). A late model is safe for setup at the chip level and
