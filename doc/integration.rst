@@ -82,26 +82,11 @@ with the kit's SRAM and cell models, and watches the BIST port of each macro
 in the netlist. A macro passes when its march wrote and read each of its 512
 words five times (2,560 writes and 2,560 reads), every read returned what was
 last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
-march did not reach fails. On the release 1.1 build (commit eaf0fb6, run
-release-3e of ``runs/release_1.1.rst``) all ten macros passed, and
-``BIST_RESULT`` read 0x00010000; so they did on the release 1.0 build
-(38fb1be, release-2), route-2, route-3, the first release run (78ce2a9)
-and the closure build widen-3 (a33e89d). The
-Verilator build of the netlist took 527 s on four cores, and the
-run 65 s on one core for 343 us of simulated time (release-2).
-``make bist-final-bad`` holds bit 17 of ``u_param2``'s read data at 0, and
-the run then fails that macro alone (1,024 wrong reads, ``BIST_RESULT``
-0x00010040).
-
-From release 1.2 on, a read of the march drives the complement of the
-value that it expects onto the data inputs. A macro whose BIST write enable
-is stuck or bridged active writes through on every read and returns that
-complement, so BIST flags it. Release 1.1 drove the expected value, and
-such a macro passed BIST while it overwrote every word that it read in
-functional mode. ``make bist-escape`` holds one macro's ``A_BIST_WEN``
-active through the march (``u_rate1``, then ``u_cal_tail``) on the RTL
-bench and on the final netlist, and requires BIST to flag that macro and
-no other.
+march did not reach fails. ``bist-final`` passed on the final netlist of
+release-6 in signoff-14. On release 1.1's final netlist (signoff-11b) every
+macro saw its 2,560 writes and reads with no error, and ``BIST_RESULT``
+read 0x00010000. ``make bist-final-bad`` holds bit 17 of ``u_param2``'s
+read data at 0, and the run must then fail that macro alone.
 
 Scan
 ----
@@ -111,14 +96,15 @@ In ``shift`` mode six scan chains enter on ``rx_data[5:0]`` and leave on
 ``spi_miso`` is held low. ``scan_mode`` opens every clock gate and hands the
 resets to their pins.
 
-The chains hold 1,520 to 1,525 flip-flops each, the 93 spare flip-flops
-among them.
+On release-6's layout the chains hold 1,521 to 1,525 flip-flops each, the
+spare flip-flops among them.
 
 Spare cells
 -----------
 
-The netlist and the layout hold 806 spare cells named ``spare_<cluster>_<cell>``
-in 31 clusters over the core, for fixes in the metal layers alone. Their
+The netlist and the layout hold spare cells named ``spare_<cluster>_<cell>``
+in clusters over the core, for fixes in the metal layers alone. Release 1.1
+held 806 of them in 31 clusters (``check-spares`` in signoff-11b). Their
 gates have every input tied low through the cluster's own tie cells and
 every output open, so a netlist reader can report them as unloaded cells.
 The spare flip-flops are clocked by ``core_clk`` and lie on the scan chains,
@@ -159,8 +145,8 @@ delays.
      - ``abr_chip.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
      - all
-     - Placement and top-level routing: 2,900 um by 2,900 um, 60 signal
-       pins and the VDD, VSS, IOVDD and IOVSS pins
+     - Placement and top-level routing: the die outline, 60 signal pins
+       and the VDD, VSS, IOVDD and IOVSS pins
    * - Timing model
      - ``abr_chip_slow.lib``, ``abr_chip_typ.lib``, ``abr_chip_fast.lib``
      - ``write_timing_model`` with that corner's SPEF and the functional
@@ -199,61 +185,24 @@ delays.
 
 The timing models carry nominal delays without the 5% OCV that sign-off
 applies, and the board load of 10 pF lies inside their output tables. Apply
-the chip's own derating when you time against them. From release 1.2 on the
-models hold no board driver: their arcs start at the pins, so add your own
-clock and data drivers. The SDC views still give the specification's
-``set_driving_cell sg13g2_buf_4`` on every input, as sign-off reads them.
-The models of release 1.1 carried that driver inside every arc, which put
-0.302 ns (``port_clk``) and 0.361 ns (``spi_sck``) into the clock-to-output
-delays at the slow corner, 0.183 and 0.235 ns at the typical one, and
-shifted input setup and hold by up to 0.11 ns; a chip-level timing that
-added the board's driver again counted it twice.
+the chip's own derating when you time against them. The models hold no
+board driver. Their arcs start at the pins, so add your own clock and data
+drivers. The SDC views give the specification's ``set_driving_cell
+sg13g2_buf_4`` on every input, because sign-off reads them so.
 
-.. list-table:: Release 1.1's layout with and without the board driver in the models (ns, rise and fall)
-   :header-rows: 1
-
-   * - Corner
-     - Arc
-     - With the driver
-     - Without
-   * - slow
-     - ``tx_data[0]`` from ``port_clk``
-     - 8.063, 7.657
-     - 7.761, 7.355
-   * - slow
-     - ``spi_miso`` from ``spi_sck`` falling
-     - 7.120, 6.655
-     - 6.760, 6.294
-   * - slow
-     - ``rx_data[0]`` setup
-     - -0.817, -0.163
-     - -0.871, -0.276
-   * - typical
-     - ``tx_data[0]`` from ``port_clk``
-     - 5.006, 4.561
-     - 4.823, 4.378
-   * - fast
-     - ``tx_data[0]`` from ``port_clk``
-     - 3.436, 3.058
-     - 3.319, 2.942
-
-``make check-views`` holds every arc of the three models (clock to output
-of each UTOPIA and SPI output at 10 pF for each clock edge, setup and hold
-of each data input) to a timing of the final layout made the same way,
-without the driver and without derates (``scripts/views_timing.tcl``). The
-arcs must match one for one and agree within 1 ps. ``rx_clav`` is allowed
-0.12 ns, since ``write_timing_model`` builds each output's load table from
-the pad's data arc while the latest path of ``rx_clav`` enters its
-tri-state pad at the enable: its model is 0.06 to 0.09 ns short. ``make
-check-views-bad`` reads the slow model as the fast one and is rejected on
-every arc of the fast corner alone.
+``make check-views`` holds every arc of the three models to a timing of the
+final layout. The models describe ``rx_clav`` less exactly: where its latest
+path enters the tri-state pad at the enable, its clock-to-output delay can
+be up to about 0.09 ns early or late (views-cause-1), and the check allows
+it 0.12 ns. Keep that margin on both setup and hold when you time
+``rx_clav`` against the models. The check and its bad cases are described
+in the sign-off scripts chapter (Hand-off checks).
 
 Supply
 ------
 
-The core supply takes 50.8 mW on VDD and VSS at the peak workload, 47.0 mA
-at 1.08 V, and the pads take 4.79 mW more (sign-off run signoff-11b on the
-release 1.1 build of eaf0fb6, activity over the bench's line-full window).
-:doc:`ir_em_report` gives the static drop, the electromigration ratios
-and the derating, and is written by ``make ir-em-report``. Budget the I/O
-supply from the pad library, because the grid analysis leaves it out.
+The supply current at the peak workload, the static drop, the
+electromigration ratios and the derating are given, with the run that
+measured them, in :doc:`ir_em_report`, which ``make ir-em-report`` writes.
+Budget the I/O supply from the pad library, because the grid analysis
+leaves it out.

@@ -2,14 +2,16 @@ Sign-off scripts
 ================
 
 The ``signoff`` command judges the design. A few targets of the
-specification lie outside what it measures, and ``make signoff`` runs a
-script of the project for each of them after the command: a scan shift
-simulation through every chain, a four-state simulation after reset, supply
-electromigration, TopMetal2 spacing beside wide lines, clock-net width,
-insertion delay, signal layers and the spare cells. Every script prints its
+specification lie outside what it measures, and the project has a script
+for each of them: a scan shift simulation through every chain, a
+four-state simulation after reset, supply electromigration, TopMetal2
+spacing beside wide lines, clock-net width, insertion delay, signal layers
+and the spare cells. ``make signoff`` runs these scripts beside the
+command, and the three that read its results (``check-em``,
+``ir-em-report`` and its bad case) after it. Every script prints its
 progress and ends on one PASS or FAIL line, and each has a bad input under
 ``tests/cases`` on which it is seen to fail. The SDC sets no limit on
-clock-path slew, so no clock-pin slew script is needed; sign-off's own
+clock-path slew, so no clock-pin slew script is needed. Sign-off's own
 ``clocks`` check holds the clock pins to 150 ps at the typical corner.
 
 Scan shift simulation
@@ -96,13 +98,9 @@ macros, with ``rtl/pvt_monitor.sv`` for the monitor. The script gives every
 flop a clock-to-output delay of 100 ps in its own copy of the standard-cell
 models. The clock tree has no delay in the simulation, and without the
 delay a flop behind more buffers takes the new value of the flop ahead of
-it. On the clock tree database, a run without the delay failed chain 2 by
-one cycle and chain 5 by ten. Verilator is not used because it drives the
-``delayed_`` nets of the kit's models from ``$setuphold`` but not from
-``$recrem``. The flops' ``delayed_RESET_B`` is then left at 0 and every flop
-stays in reset. With that net and the delay patched in, Verilator took five
-minutes to build the netlist and ran no faster than Icarus, which compiles
-it in a few seconds.
+it. Verilator is not used because it drives the ``delayed_`` nets of the
+kit's models from ``$setuphold`` but not from ``$recrem``. The flops'
+``delayed_RESET_B`` is then left at 0 and every flop stays in reset.
 
 Running it
 ~~~~~~~~~~
@@ -112,8 +110,7 @@ You run it with ``make scan-shift``, which reads ``build/flow/final.v``.
 ``make scan-shift SCAN_INPUT=build/flow/cts.odb``. Called directly, the
 script takes the netlist or database as its argument, and without one it
 reads ``build/flow/final.v``, or ``build/flow/place.odb`` while there is no
-final netlist. A run of about 3,800 shift cycles takes one to two minutes.
-The logs (``trace.log``, ``build.log`` and ``sim.log``) go to
+final netlist. The logs (``trace.log``, ``build.log`` and ``sim.log``) go to
 ``build/scan_shift/`` unless ``SCAN_BUILD`` names another folder.
 
 The trace prints one line for each chain with its flops, falling-edge flops,
@@ -122,8 +119,8 @@ line for each chain:
 
 .. code-block:: text
 
-   scan_shift_tb: chain 1 PASS, length 1509, measured 1509, 2294 cycles compared, no mismatch
-   scan_shift_tb: chain 4 FAIL, length 609, measured 609, 252 of 4994 cycles mismatch, first at cycle 3290 (expected 1, seen 0)
+   scan_shift_tb: chain N PASS, length L, measured L, C cycles compared, no mismatch
+   scan_shift_tb: chain N FAIL, length L, measured L, M of C cycles mismatch, first at cycle K (expected 1, seen 0)
 
 A failing chain gives the number of cycles that differ and the first of
 them. The last line is ``SCAN SHIFT PASS`` only when the trace is clean and
@@ -149,62 +146,25 @@ four.
        4, counted from the ``rx_data`` pad
      - Chains 1 and 4 fail in the simulation, and chains 0, 2, 3 and 5 pass
 
-With the swap, chain 1 starts on ``rx_data[4]`` and is 2,409 flops long, and
-chain 4 starts on ``rx_data[1]`` with 609 flops. The trace reports both, and
-the simulation fails both because each chain carries its own random
-sequence.
+With the swap, chain 1 starts on ``rx_data[4]`` and runs through flops 1
+to 1,199 of chain 4 into flop 300 of chain 1, so it is 900 flops longer
+than before. Chain 4 starts on ``rx_data[1]`` and runs through flops 1 to
+299 of chain 1 into flop 1,200 of chain 4, 900 flops shorter. The trace
+reports both, and the simulation fails both because each chain carries its
+own random sequence.
 
 Results
 ~~~~~~~
 
-The final netlist did not exist yet when the script was written, so it ran
-on the placed database and on the clock tree database of the same chains.
-Both passed with the same figures. The clock tree database adds the clock
-buffers and 1,348 hold buffers, 61 of which drive an ``SCD`` pin directly.
+In signoff-14 (release-6's layout) ``scan-shift`` passed on ``final.v``,
+and so did ``scan-shift-bad``, whose simulation failed chains 1 and 4
+alone. The chains of that layout hold 1,521 to 1,525 flops each, with six
+lockup latches (``check-floorplan`` on its placement).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 10 10 10 26 12 12 12
-
-   * - Chain
-     - Flops
-     - Falling edge
-     - Lockup latches
-     - Clocks
-     - Length
-     - Measured
-     - Result
-   * - 0 to 3
-     - 1,509
-     - 0
-     - 1
-     - ``port_clk``, ``core_clk``
-     - 1,509
-     - 1,509
-     - PASS
-   * - 4
-     - 1,509
-     - 0
-     - 2
-     - ``port_clk``, ``core_clk``, ``port_clk``
-     - 1,509
-     - 1,509
-     - PASS
-   * - 5
-     - 1,507
-     - 1
-     - 0
-     - ``port_clk``, ``spi_sck``
-     - 1,506
-     - 1,506
-     - PASS
-
-Note that chain 5 holds 1,507 flops but shifts in 1,506 cycles, because its
-one falling-edge flop follows the last ``port_clk`` flop. A test program
-must use the length from the trace, not the flop count. ``make
-scan-shift-bad`` failed chains 1 and 4 with 252 differing cycles each and
-passed the other four. An earlier placement without lockup latches failed
-the trace on five chains, each at its second flop.
+A chain can shift in fewer cycles than it has flops, for example when a
+falling-edge flop follows its last rising-edge flop (the ``spi_miso`` flop
+on ``spi_sck``). A test program must therefore use the length from the
+trace, not the flop count.
 
 Limits
 ~~~~~~
@@ -226,13 +186,14 @@ instantiates (``sg13g2_slgcp_1`` in the clock gates and ``sg13g2_mux2_1`` in
 the scan muxes). Flops, SRAM words and nets start as X or Z, so any of them
 that reaches an output before a reset has cleared it shows up at the pin.
 
-You run it with ``make xcheck``, which takes about 10 s on the RTL.
-``make xcheck-bad`` runs it on broken copies of the RTL and passes only when
-every copy fails. To check a netlist, which takes about a minute, name it:
+You run it with ``make xcheck`` on the RTL and with ``make xcheck-final``
+on ``build/flow/final.v``. ``make xcheck-bad`` runs it on broken copies of
+the RTL and passes only when every copy fails. To check another netlist,
+name it:
 
 .. code-block:: sh
 
-   scripts/xcheck.sh --netlist build/flow/final.v
+   scripts/xcheck.sh --netlist build/flow/synth.v
 
 For a netlist the script adds the behavioural model of ``pvt_monitor``, which
 the netlist holds as a black box, and an empty model of ``bondpad_70x70``,
@@ -327,82 +288,21 @@ with at least one unknown value reported at a pin.
 
    * - Case
      - Change
-     - Failure seen
+     - Failure expected
    * - ``xcheck_tx_enb_reset``
      - Drops the reset value of ``tx_enb_n`` in ``utopia_tx``
-     - ``tx_enb_n`` is X for 11 port cycles, through the reset and the two
-       cycles after it
+     - ``tx_enb_n`` is X through the reset and the two cycles after it
    * - ``xcheck_tx_phy_reset``
      - Drops the reset value of ``TX_PHY_ADDR`` in ``host_regs``
-     - ``spi_miso`` is X in 118 core cycles of the ``CONTROL`` read, and
-       ``tx_addr`` is X in 81 port cycles, at every poll of the slave
+     - ``spi_miso`` is X in the ``CONTROL`` read, and ``tx_addr`` is X at
+       every poll of the slave
 
 Results
 ~~~~~~~
 
-These runs were made with Icarus Verilog 13.0. Every one checked 5,976 port
-cycles and 13,941 core cycles and saw 27 transmit cells. The netlists were
-copied from the flow's build folder while placement and clock trees were the
-latest stages built. Compiling takes a few seconds more than the simulation
-time given.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Design
-     - Simulation
-     - Unknown
-     - Result
-   * - RTL
-     - 4 s
-     - 0
-     - PASS
-   * - ``build/flow/synth.v``, the synthesized netlist
-     - 39 s
-     - 0
-     - PASS
-   * - Netlist written by ``write_verilog`` from ``build/flow/cts.odb``
-       (scan stitched, clock trees built)
-     - 63 s
-     - 0
-     - PASS
-   * - ``build/flow/final.v``
-     - 
-     - 
-     - Not run, not yet written
-
-.. list-table:: Checks in the RTL run
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Check
-     - Cycles
-     - Unknown
-   * - ``tx_enb_n``, ``tx_soc``, ``tx_addr``
-     - 5,976
-     - 0
-   * - ``tx_data`` in a cell
-     - 729
-     - 0
-   * - ``tx_data`` between cells
-     - 5,247
-     - 0
-   * - ``rx_clav`` after a poll of the chip
-     - 1,967
-     - 0
-   * - ``rx_clav`` floating otherwise
-     - 4,000
-     - 0
-   * - ``spi_miso`` in a frame
-     - 10,534
-     - 0
-   * - ``spi_miso`` between frames
-     - 3,407
-     - 0
-
-Eight polls fell in a port reset and one in the two cycles after a port reset,
-and all nine left ``rx_clav`` floating.
+``make ci`` runs ``xcheck`` and ``xcheck-bad`` on the RTL, and ``make
+signoff`` runs ``xcheck`` and ``xcheck-final``. In signoff-14 (release-6's
+layout) both passed, on the RTL and on ``final.v``.
 
 Icarus accepts every RTL file. It prints a ``sorry`` for each ``ifnone`` path
 in the kit's cell models and for constant part-selects in ``always_comb``,
@@ -432,8 +332,9 @@ width or the cut count of the metal that carries it, which it finds in the
 database that sign-off judged. It runs in OpenROAD's Python, because it
 reads that database with ``odb``.
 
-You run it after ``make signoff`` with ``make check-em``, which writes the
-report to ``build/checks/em.txt``. The same call by hand is:
+``make signoff`` runs it after the sign-off command, and ``make check-em``
+runs it again on a finished sign-off run. It writes the report to
+``build/checks/em.txt``. The same call by hand is:
 
 .. code-block:: sh
 
@@ -576,38 +477,8 @@ from the passing case in the build folder.
      - A TopMetal2 row where the net has no metal
      - FAIL
 
-All seven cases ended as expected. The check has not yet run on sign-off's
-currents, because the routed database does not exist yet. As a trial, the
-solver was run by hand on the clock-tree database, fed at the six bond pads
-of each net, with the power estimate of the Power grid chapter (activity
-0.15, 169 mW with the pads). The script read its 833,212 rows in about two
-minutes and failed on 57 pieces of Metal1, all other layers staying below a
-ratio of 0.31. The failures are estimates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 15 20 20
-
-   * - Place
-     - Pieces
-     - Worst current
-     - Worst ratio
-   * - VDD rail ends between the last TopMetal1 stripe and the east ring
-     - 45
-     - 0.34 mA
-     - 1.59
-   * - VSS rail ends beside the west ring
-     - 6
-     - 0.25 mA
-     - 1.19
-   * - Other VDD pieces in the core, five of them 0.26 um pin fingers
-       beside clock buffers
-     - 6
-     - 0.20 mA
-     - 1.58
-
-The rail ends join the ring to the stripes in parallel with the TopMetal2
-stripes, so they carry grid current as well as the current of their cells.
+``make ci`` runs ``check-em-bad``. On the routed chip the worst ratio is given
+in :doc:`ir_em_report`.
 
 TopMetal2 spacing
 -----------------
@@ -678,11 +549,9 @@ writes the two case layouts from ``tests/cases/tm2_apart.py`` and
      - Two 10 um lines 4 um apart over 60 um
      - FAIL, 1 marker at 4.000 um
 
-Both cases ended as expected. The final GDS does not exist yet. On the power
-grid of the current placement, streamed from its DEF without the cells'
-layouts, the check found no marker, and the closest spacing was 5.000 um,
-between the VDD and VSS rings. The pads, the seal ring and the fill are
-still to be measured on the final GDS.
+``make ci`` runs ``check-tm2-bad``. In signoff-14 ``check-tm2`` passed on
+release-6's final GDS. On release 1.1's final GDS (signoff-11b) it found no
+marker, and the closest spacing was 5.000 um.
 
 Clock net width
 ---------------
@@ -765,7 +634,8 @@ not routed, or any segment is under its limit. The last line is
 ``check_clock_width: PASS`` or ``check_clock_width: FAIL``.
 
 The layout that the check reads has been through the flow's clock-width
-stage (``flow/widen.tcl``, described in ``doc/spec/floorplan.rst``), which
+stage (``flow/widen.tcl``, described in the floorplan chapter, Clock
+trees), which
 draws the router's tapered pin access at the rule's width. That stage judges
 its own result with the router's checker and fails when either of its checks
 holds a marker that the unchanged layout lacks; ``flow/widen.py count``
@@ -810,7 +680,7 @@ SDC puts on the clock ports. The figures contain the 5% late derate of the
 SDC, as sign-off times them.
 
 You run it with ``make check-insertion``. The three sessions run side by
-side and take about a minute without SPEF. ``CHECK_DB`` and ``CHECK_SPEF``
+side. ``CHECK_DB`` and ``CHECK_SPEF``
 name another database or SPEF file. The table has one row for each mode and
 clock, with the number of sinks, the sinks clocked by the falling edge, the
 least and the most delay in ns, the result and the latest sink. A row fails
@@ -853,55 +723,24 @@ hide a case that has no effect.
 Results
 ~~~~~~~
 
-Only the clock tree database (``build/flow/cts.odb``) existed when these
-scripts were written, and it is placed but not routed. The width check
-traced 567 trunk and 1,275 leaf nets on ``core_clk``, 277 and 464 on
-``port_clk``, and 15 and 32 on ``spi_sck``. It failed, as it must, with every
-trunk net reported open. Of the 859 trunk nets, 837 carry the wide rule of
-the clock tree stage. The other 22 drive clock gates or leaf buffers together
-with a flop, an SRAM or the monitor, and will be narrow after routing unless
-they get the rule as well.
-
-The insertion check was run on the same database without a SPEF file, so
-every row failed as ``estimate``. The figures below are placement estimates
-and are the same in all three modes to within 1 ps.
+In signoff-14 ``check-clock-width``, ``check-insertion`` and their bad
+cases passed on release-6's final layout. On release 1.1's final layout
+(signoff-11b) the width check found 782 trunk nets and 0 narrow segments
+of 9,425, and the insertion check gave these most delays at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 11 11 12 12 40
+   :widths: 40 30
 
    * - Clock
-     - Sinks
-     - Falling
-     - Least (ns)
      - Most (ns)
-     - Latest sink
    * - ``core_clk``
-     - 7,040
-     - 1
-     - 1.513
-     - 2.735
-     - ``scan_lockup_5/GATE_N``
+     - 2.888
    * - ``port_clk``
-     - 1,891
-     - 5
-     - 1.512
-     - 2.368
-     - ``scan_lockup_0/GATE_N``
+     - 2.504
    * - ``spi_sck``
-     - 148
-     - 1
-     - 1.000
-     - 1.875
-     - The falling-edge flop of ``spi_miso``
-
-The lockup latches are the latest sinks of ``core_clk`` and ``port_clk``
-because they are measured on the falling edge, which the input pad passes
-about 0.7 ns later than the rising edge at the slow corner (1.053 ns against
-0.350 ns in ``u_pad_port_clk``). With ``clock_slow_trunk.tcl``
-the most delay of ``core_clk`` rose to 5.329 ns, and the check failed with
-``over`` in every mode. The runs on the routed database and its extracted
-SPEF are not made yet.
+     - 1.280
 
 Limits
 ~~~~~~
@@ -929,8 +768,8 @@ not wires and are not counted.
 You run it with ``make check-signal-layers``. ``make
 check-signal-layers-bad`` draws a TopMetal1 stripe on the core clock's pad
 net (``tests/cases/signal_on_topmetal.tcl``) and passes only if the check
-rejects it. On the final database of commit 1f97fe4 the check read 47,785
-signal nets with 847,096 wire shapes and vias and found none above Metal5.
+rejects it. In signoff-14 the check and its bad case passed on release-6's
+final database.
 
 
 SPI input budget
@@ -963,38 +802,40 @@ on anything but a tie net of its own cluster, a spare flop's clock is off the
 ``core_clk`` tree or its scan pins are open, or a cluster lacks part of the
 mix. It also fails when it finds no spare at all. A flop's clock counts as
 on the tree when its net, followed back through the drivers of single-input
-cells, reaches a net named after ``core_clk``; the clock-tree stage moves
-some sinks onto leaf nets of its own (``clknet_sink_*``), whose names do not
-carry the clock's.
+cells, reaches a net named after ``core_clk``. The net's own name is not enough,
+because the clock-tree stage moves some sinks onto leaf nets of its own
+(``clknet_sink_*``), whose names do not carry the clock's.
 
-You run it with ``make check-spares``. ``make check-spares-bad`` runs two
-bad cases and passes only if the check rejects each with its own faults:
+You run it with ``make check-spares``. ``make check-spares-bad`` passes
+only if the check rejects each of its bad cases with that case's own
+faults. Two cases run on every build:
 ``tests/cases/spare_output_used.tcl`` connects the output of
 ``spare_00_nand2_1_0`` to a new net (one fault), and
 ``tests/cases/spare_clock_off_tree.tcl`` clocks ``spare_00_sdfrbpq_1_0``
 from the output of a spare inverter whose input is tied low (two faults:
-the inverter's output in use and the flop's clock off the tree). On the
-placed database of commit 1c63a05 the check found 31 clusters and 806
-cells, 186 of them tie cells, and the first bad case failed with its one
-fault. On the final database of release-3c (9fcba7c) it failed with 714
-faults: 713 spare gates and tie cells had lost ``dont_touch`` in the
-clock-width stage, whose sessions read a DEF, and the flop
-``spare_17_sdfrbpq_1_1`` sat on ``clknet_sink_21``, which the check then
-judged by its name. Since f6d962e the clock-width stage lists the
-``dont_touch`` instances and nets of the ECO database and its saving
-session sets them again, and the check follows the clock back as above.
+the inverter's output in use and the flop's clock off the tree). In
+signoff-14 ``check-spares`` and ``check-spares-bad`` passed on release-6's
+final database. On release 1.1's (signoff-11b) the check found 31 clusters and
+806 cells, 186 of them tie cells.
 
 After a metal-only ECO the check reads the spares that the ECO used from
 the ECO's report (``reports/eco_patch.txt``, or ``SPARES_USED``). Each used
 spare must still be ``FIRM`` and ``dont_touch``, be the master that the
-report lists, and have every listed pin on the listed net; the other
+report lists, and have every listed pin on the listed net. The other
 spares are judged as before, and the check fails when a listed spare is
 not in the database. The third bad case,
 ``tests/cases/spare_used_miswired.tcl``, puts the first input of the first
 used spare back on a tie net of its cluster and must fail with that one
-fault. On the ECO's database of release 1.2 (build ``build/eco``) the check
-listed ``spare_07_inv_1_0`` and ``spare_07_mux2_1_0`` and passed, and all
-three bad cases failed as they must.
+fault.
+
+The used-spare case runs only where a metal-only ECO has written
+``eco_patch.txt``. The full flow uses no spares and writes no such report,
+so in this tree's build ``check-spares-bad`` runs the first two cases only,
+prints that the used-spare case was not run, and passes on the other two.
+The case last ran on the ECO database of release 1.2 (release-5, commit
+0d8139c), where the check listed ``spare_07_inv_1_0`` and
+``spare_07_mux2_1_0`` and passed, and all three bad cases failed as they
+must.
 
 
 Hand-off checks
@@ -1029,49 +870,58 @@ only when the report stops on that file and writes nothing.
 ``scripts/check_views.py`` (``make check-views``) compares every arc of
 the three Liberty views (the clock-to-output delay of each UTOPIA and SPI
 output for each clock edge, and the setup and hold of each data input) with
-a timing of the final layout made the same way, without the board driver:
+a timing of the final layout made the same way, without the board driver.
 ``scripts/views_timing.tcl`` loads the final database, the corner's
 Liberty, the extracted SPEF scaled as the views are, and the functional
 SDC with its driving cells held back, removes the derates as
-``write_timing_model`` does, and writes one table a corner. An output's tables are indexed by the total output net capacitance, so
-each output is looked up at the board load plus the model pin's own
-capacitance, as OpenSTA 3.1 does when it times the model at the chip
-level: 10.2505 pF for ``rx_clav`` at the slow corner of release-7, whose
-tri-state pad has 0.2505 pF on its pad pin (the other output pads have
-none). The set of arcs must match, and each value must agree within 1 ps,
-except the outputs whose latest path enters the tri-state pad at its enable
-(``rx_clav``), which get 0.12 ns: ``write_timing_model`` builds every
-output's load table from the pad's data arc, which put ``rx_clav`` 0.06 to
-0.09 ns short on release 1.1. ``make check-views-bad``
-(``scripts/check_views_bad.sh``) first judges the hand-off models, then two
-bad ones: the slow model read as the fast one
+``write_timing_model`` does, and writes one table a corner. An output's
+tables are indexed by the total output net capacitance, so each output is
+looked up at the board load plus the model pin's own capacitance, as
+OpenSTA 3.1 does when it times the model at the chip level. Only
+``rx_clav``'s tri-state pad has a capacitance of its own on its pad pin
+(about 0.25 pF), and the other output pads have none.
+
+The set of arcs must match, and each value must agree within 1 ps. An
+output whose latest path enters its tri-state pad at the enable
+(``rx_clav``), at the board load or at the pad's own capacitance alone, is
+allowed 0.12 ns. ``write_timing_model`` takes the latest arrival without
+the board load and stretches it along the load axis with the pad's first
+arc, which is the data arc, so such a model is off by the two arcs'
+difference in load dependence (0.063 to 0.094 ns on release 1.1's layout,
+views-1). Either tolerance rejects a model that carries the board driver
+or another corner's delays.
+
+``make check-views-bad`` (``scripts/check_views_bad.sh``) first judges the
+hand-off models, then two bad ones: the slow model read as the fast one
 (``tests/cases/views_swapped_corner.toml``), and a slow model whose
-``rx_clav`` pin has lost its capacitance (written by
-``tests/cases/views_no_pin_capacitance.sed``). It passes only when each bad
-model adds values over their tolerance, and adds them only where it
-differs (the fast corner; ``rx_clav`` at the slow corner), so that a miss
-of the hand-off models neither hides nor fakes a rejection. On release 1.1's layout the views written with
-the driver failed 446 of 462 values of this comparison.
+``rx_clav`` pin carries ten times the pad's capacitance (written by
+``tests/cases/views_wrong_pin_capacitance.sed``). It passes only when each
+bad model adds values over their tolerance, and adds them only where it
+differs (the fast corner, and ``rx_clav`` at the slow corner), so that a
+miss of the hand-off models neither hides nor fakes a rejection.
 
 Layer comparison and repeated GDS
 ---------------------------------
 
-``scripts/compare_gds.py`` compared the GDS of the release 1.2 ECO with
-the GDS of the release 1.1 base, streamed by the same script from the
-committed base DEF (``make compare-gds`` and ``make compare-gds-bad`` at
-commit 0d8139c; the build no longer runs them, since no later release is a
-metal-only ECO). It pairs the cells by name and compares, for every
-layer, each cell's own shapes as exact multisets of polygons and texts and
-each cell's placements by child and transformation; a changed placement
-marks every layer of the placed cell as changed. It writes one line a layer
-with the shapes and placements removed and added and the area of the
-changes, and fails when a layer that ``BASE_LAYERS`` names (the layers
-below Metal1, the pad openings and the seal ring) has changed, or when a
-file cannot be read. ``make compare-gds-bad`` compares the base with
-itself (no change), with a copy in which one top-cell Metal3 shape has
-moved (Metal3 alone), with a copy without one Via2 (Metal2, Via2 and
-Metal3) and with a copy cut short (a read failure), each of which must
-give its result.
+``scripts/compare_gds.py`` compares two GDS files layer by layer. It pairs
+the cells by name and compares, for every layer, each cell's own shapes as
+exact multisets of polygons and texts and each cell's placements by child
+and transformation. A changed placement marks every layer of the placed
+cell as changed. It writes one line a layer with the shapes and placements
+removed and added and the area of the changes, and fails when a layer that
+``BASE_LAYERS`` names (the layers below Metal1, the pad openings and the
+seal ring) has changed, or when a file cannot be read.
+
+The script is kept for a later metal-only fix. This tree's Makefile does
+not run it. The targets ``compare-gds`` and ``compare-gds-bad`` of commit
+0d8139c ran it last, in release-5. There ``compare-gds`` compared the GDS
+of the release 1.2 ECO with the GDS of the release 1.1 base, streamed by
+the same script from the committed base DEF, and found 10 of 59 layers
+changed (Metal1 to Metal4, Via1 to Via3 and the fill of Metal2 to Metal4).
+``compare-gds-bad`` compared the base with itself (no change), with a copy
+in which one top-cell Metal3 shape had moved (Metal3 alone), with a copy
+without one Via2 (Metal2, Via2 and Metal3) and with a copy cut short (a
+read failure), each of which had to give its result.
 
 ``make gds-repeat`` writes the GDS a second time from the same DEF into
 its own folder and fails unless both files have the same bytes. KLayout

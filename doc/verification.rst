@@ -2,8 +2,8 @@ Verification
 ============
 
 The testbench ``abr_tb`` checks ``abr_chip`` at its pins, against the
-reference model in the package ``abr_model``. It was written from
-:doc:`interface`, without the RTL, and does not look inside the design.
+reference model in the package ``abr_model``. It checks only what
+:doc:`interface` specifies and does not look inside the design.
 The bench plays three parts: the segmentation device as master of the
 receive port, the same device as the only slave of the transmit port, and
 the host on SPI. A second PHY device shares the receive port's Clav line,
@@ -30,11 +30,10 @@ leave every flop in reset. In the copy the primitive of the flops with reset
 (scan flops included) becomes an always block, because Verilator lets a
 primitive flop take the new value of the flop ahead of it on the same edge.
 The latches keep their primitives, so the final netlist with its lockup
-latches has not been run this way. On the synthesized netlist the bench
-passed ``bist``, ``registers`` and both starts of ``resets``, in 4 to 22 s a
-run. ``BENCH_BUILD`` names the build folder and ``BENCH_JOBS`` the Verilator
-threads (4 unless set). The plusarg ``+stop_at_error`` ends a run at its
-first error, which keeps a gate-level bad case short.
+latches has not been run this way. ``BENCH_BUILD`` names the build folder
+and ``BENCH_JOBS`` the Verilator threads (4 unless set). The plusarg
+``+stop_at_error`` ends a run at its first error, which keeps a gate-level
+bad case short.
 
 Reference model
 ---------------
@@ -211,9 +210,9 @@ Runs
        slots, and the mean gap is 1,003 to 1,013 slots
      - R1, R8
    * - ``lowrate``
-     - 2,000 connections at 100 cells/s and 48 at 121,472 cells/s, the
-       second review's case. The low-rate releases in 7,168 slots, one visit
-       of each connection, must be within 30% of the model's 245.8. At least
+     - 2,000 connections at 100 cells/s and 48 at 121,472 cells/s (row
+       S1). The low-rate releases in 7,168 slots, one visit of each
+       connection, must be within 30% of the model's 245.8. At least
        99.5% of the slots must release over the second visits of the
        low-rate connections. ``SLOTS`` and ``RELEASES`` are read before
        7,168 slots after the earliest of their first releases and again
@@ -247,7 +246,8 @@ Runs
        ``CONTROL`` must read 0x0000_0007 after ``INIT_DONE``. The core reset
        swept in four-cycle steps across a transmit cell, which must go out
        whole.
-       ``RX_CELLS`` after the last core reset
+       After the last core reset ``RX_CELLS`` must read 0, and 2 once two
+       backward RM cells have been received
      - R3, resets
    * - ``bist``
      - Traffic, ``bist_mode`` raised without a reset (no effect), BIST entered
@@ -451,9 +451,7 @@ which each cell FIFO's clear and the SPI link's reset are asserted at once
 in both domains, and passes only if every place fails on a split while
 every run without one passes.
 
-On that RTL ``make split-reset`` took 101 s (21 s to build, 80 s for 47
-runs) and failed. 14 splits were injected, and 7 runs failed, all with a
-split.
+On the RTL of 03fcef6 the splits below fail (mend-1).
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +487,8 @@ split.
 
 The other split of ``rx`` (``state`` HEADER_1 with ``fifo_word`` 0)
 passes, as does every split of ``utopia_tx.state`` alone while it polls.
-``make split-reset-bad`` passed in 101 s. On the present RTL ``make
-split-reset`` finds nothing to split and passes (40 s of runs). The bench
-reaches inside the design, so it stays out of the runs that sign-off
-judges. ``make ci`` runs ``split-reset``, and ``make signoff`` runs both
+The bench reaches inside the design, so it stays out of the runs that
+sign-off judges. ``make ci`` runs ``split-reset``, and ``make signoff`` runs both
 targets.
 
 Bad cases and mutants
@@ -540,17 +536,15 @@ one run or test and passes only if it fails with the error given here.
        ``build/flow/synth.v``
      - ``resets``: ``tx_enb_n is not high``
 
-``bench-bad`` and ``unit-bad`` run in CI, ``unit-bad`` in 27 s.
-``bench-mutants`` builds the bench twice, which took 12 minutes 21 s.
-``gatesim-bad`` took 7 minutes 12 s, of which 7 minutes 8 s went to
-building the netlist with two threads beside another build and 2.1 s to
-the run, which stops at its first error. CI already takes more than its 20
-minutes, so these two run in ``make signoff`` only.
+``bench-bad`` and ``unit-bad`` run in CI. ``bench-mutants`` builds the
+bench twice, and ``gatesim-bad`` builds it on the synthesized netlist and
+stops at the first error. Both run in ``make signoff`` and are left out of
+CI, which aims at 20 minutes and took 1,077 s without them (ci-15).
 
 Sign-off draws its mutants from the RTL and counts a mutant as caught when
 a run of the top-level bench fails or hangs. ``signoff run
 signoff/abr_chip.toml --only bench,mutants -j 4`` on the bench of commit
-5cd3f14 (mutant group 272 s, on a shared machine) gave:
+5cd3f14 (fn-14) gave:
 
 .. list-table::
    :header-rows: 1
@@ -571,9 +565,8 @@ signoff/abr_chip.toml --only bench,mutants -j 4`` on the bench of commit
        pins), 101 proved equivalent
 
 Mutant 12 of this draw inverts bit 7 of the zero answer that
-``spi_bridge`` gives a request cut off by a core reset. It survived the
-bench of the commit before (96.7%, 29 of 30) and is caught by the
-``resets`` run since its read across a core reset was added.
+``spi_bridge`` gives a request cut off by a core reset. It is caught by the
+``resets`` run's read across a core reset.
 
 Coverage
 --------
@@ -582,7 +575,7 @@ Sign-off measures the line and branch coverage of all runs together on the
 RTL, and each must reach 90%. You get the figures and the list of what was
 not reached with
 ``signoff run signoff/abr_chip.toml --only coverage``. The figures below are
-those of commit 6830023.
+those of cov-14 (commit 6830023).
 
 .. list-table::
    :header-rows: 1
@@ -653,25 +646,15 @@ the readers in the table are split, and only at the anchors swept. A
 core reset during an SPI read, which ``spi_slave`` takes from
 ``ack_rdata``, has no place.
 
-Up to release 1.1, memory BIST could not show a macro whose BIST write
-enable is inverted (mutant 12) or stuck active, and nothing of it reached
-the chip's pins. Every read of the march then has ``A_BIST_WEN`` set as
-well, and the kit's SRAM model writes through on such a read and returns
-the value on its data inputs, which the march drove to the value that it
-expected. ``BIST_RESULT`` therefore read done with no fail. Release 1.2
-drives the complement of the expected value on a read, so such a macro
-returns the complement and is flagged. ``make bist-escape`` holds the
-BIST write enable of ``u_rate1`` (512x64), then of ``u_cal_tail`` (512x32),
-active at the macro's pins through the march, on the RTL bench and the
-final netlist, and requires BIST to flag that macro and no other. On
-release 1.1's RTL and netlist the same four cases flagged nothing
-(``make bist-escape-base`` at commit 0d8139c). The RTL case binds
-``tests/cases/bist_write_on_read.sv`` into the bench, which reaches inside
-the design, so it stays out of the bench runs that sign-off judges. The
-march checker of the unit bench sees the fault at the BIST pins: on the
-case of ``unit-bad`` its ``bist`` test reports 20,480 errors at the BIST
-pins of ``CAL_HEAD`` and ``CAL_TAIL`` with either release's RTL, and with
-release 1.2's ``mem_bist`` also flags those two macros (``bist_fail``
-1100000000, against none with release 1.1's). Sign-off's top-level bench
-does not hold the fault, so a mutant that undid the complement would
-survive its mutant runs; only ``bist-escape`` catches it.
+A read of the memory BIST march drives the complement of the value that it
+expects, so a macro whose BIST write enable is stuck or bridged active
+writes through on every read, returns the complement and is flagged.
+Sign-off's top-level bench cannot hold a BIST write enable active, so a
+mutant that undid the complement would survive its mutant runs. ``make
+bist-escape`` holds the BIST write enable of ``u_rate1`` (512x64), then of
+``u_cal_tail`` (512x32), active at the macro's pins through the march, on
+the RTL bench and on the final netlist, and requires BIST to flag that
+macro and no other. The RTL case binds ``tests/cases/bist_write_on_read.sv``
+into the bench, which reaches inside the design, so it stays out of the
+bench runs that sign-off judges. The march checker of the unit bench sees
+the fault at the BIST pins (``unit-bad``).

@@ -288,3 +288,39 @@ segment as release 1.1, ``ir-em-report`` wrote ``doc/ir_em_report.rst``
 bad case failed as it must. ``make signoff`` exited 0 after 154 minutes;
 the 134 minutes from the sign-off command's start include the release run
 beside it.
+
+Release 1.1's models with and without the board driver (views-1)
+----------------------------------------------------------------
+
+The models of release 1.1 carried ``set_driving_cell sg13g2_buf_4`` inside
+every arc, so a chip-level timing that added the board's own driver counted
+it twice. The arcs below compare them with the models written without the
+driver on the same layout.
+
+.. list-table:: Release 1.1's layout, models with and without the board driver (ns, rise and fall)
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - With the driver
+     - Without
+   * - slow
+     - ``tx_data[0]`` from ``port_clk``
+     - 8.063, 7.657
+     - 7.761, 7.355
+   * - slow
+     - ``spi_miso`` from ``spi_sck`` falling
+     - 7.120, 6.655
+     - 6.760, 6.294
+   * - slow
+     - ``rx_data[0]`` setup
+     - -0.817, -0.163
+     - -0.871, -0.276
+   * - typical
+     - ``tx_data[0]`` from ``port_clk``
+     - 5.006, 4.561
+     - 4.823, 4.378
+   * - fast
+     - ``tx_data[0]`` from ``port_clk``
+     - 3.436, 3.058
+     - 3.319, 2.942
