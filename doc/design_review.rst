@@ -263,8 +263,10 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
      - vdrv-1 and views-1 on release 1.1's layout; ``make check-views``
        and ``make check-views-bad``, passed in release-5. On release-6's
        layout they failed on ``rx_clav`` (signoff-14), before the check
-       added the model pin's own capacitance to the board load. The
-       mended check has not yet passed on a valid layout of this tree
+       added the model pin's own capacitance to the board load and allowed
+       the enable tolerance at either load (views-cause-1, where both
+       passed on release 1.2's views built again). The mended check has
+       not yet run on a valid layout of this tree
    * - F10
      - Memory BIST drove, on every read, the value that the read expects
        onto the macros' data inputs. A macro whose BIST write enable is
