@@ -663,3 +663,39 @@ shifts the slow model by 0.042 ns and is rejected only at the 1 ps
 tolerance; on release 1.2's views it passed. The case now gives the pin
 2.505 pF, ten times the pad's, and is rejected at +0.343 and +0.420 ns
 under either tolerance, and nowhere else.
+
+Clean release run on the next machine (release-8), as far as it went
+--------------------------------------------------------------------
+
+The machine was replaced once more, and release-7b's build with it.
+``scripts/release_run.sh e989c4f /var/cache/release_18`` started a clean
+clone of e989c4f (flow inputs as dcc6aae and d6e9eee) with an empty build
+folder at 14:21 UTC, alone on the machine but for views-cause-1, one
+``signoff run --only power`` of two threads on release 1.2's rebuilt
+layout (15:00 to 15:06) and a local ``.ci/run`` in a clean clone with an
+empty HOME (17:06 to 17:31, passed in 1,496 s). Figures are read from the
+clone's ``make_signoff.log`` and ``build/flow/eco.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Ended (UTC)
+   * - Synthesis to global route
+     - global route -1.668 ns setup, -0.441 ns hold by estimate, as in
+       release-6 and release-7
+     - 14:35
+   * - Detailed routing
+     - 0 markers, about 143 minutes at 12 threads; the first three passes
+       took 15, 13 and 13 minutes and left 28,936, 15,995 and 15,815
+       markers, and the last 21 markers took about 45 minutes
+     - 16:58
+   * - ECO stage, repair round
+     - 1,508 new or resized cells, 2,465 nets rerouted; -0.085 ns setup,
+       -0.249 ns hold, 55 slew and 27 capacitance pins, 0 antenna nets
+     - about 18:30
+   * - ECO stage, timing round 1
+     - 523 cells, 970 nets: -0.012 ns setup, -0.070 ns hold in the
+       stage's own extraction
+     - about 19:15

@@ -40,7 +40,12 @@ Sign-off of release-6's build (signoff-14) passed `crossings` 17 of 17,
 `slack` 57 of 57, LVS 27 of 27 and 19 other checks, with `electrical` and
 `routing` open on the two standing rows, before the session's end stopped
 it ahead of the DRC decks and `record`. Neither build is kept, so the
-first open item below is a complete `make signoff` of this tree. The
+first open item below is a complete `make signoff` of this tree. A third
+clean build, release-8 (a clone of e989c4f, the same flow inputs),
+repeated release-7's figures through the ECO stage's first timing round
+(-0.012 ns setup, -0.070 ns hold in its own extraction) and was still
+running when this text was committed; its record is in
+[runs/mends_1.3.rst](runs/mends_1.3.rst). The
 targets table still gives release 1.2's figures; signoff-14's slack is
 given beside them.
 
@@ -195,7 +200,9 @@ report names commit 0d8139c from the build's stamp.
 
 - A complete `make signoff` of this tree on a clean build, its figures in
   the targets table, `runs/signoff.csv` renewed from it, and the IR and EM
-  report generated from it. A clean build takes about six hours on this
+  report generated from it. Commits after e989c4f change no input of the
+  flow's stages, so release-8's clone can be moved to a later commit and
+  `make signoff` goes on from its last finished stage. A clean build takes about six hours on this
   machine (release-7: 146 minutes of detailed routing, 146 of the ECO
   stage in release-7b) and its sign-off about two more, so the two do not
   fit in one working session (review row F8).
