@@ -699,3 +699,14 @@ clone's ``make_signoff.log`` and ``build/flow/eco.log``.
      - 523 cells, 970 nets: -0.012 ns setup, -0.070 ns hold in the
        stage's own extraction
      - about 19:15
+
+The ``top_layer`` row tried again (tl-3)
+----------------------------------------
+
+``signoff run signoff/abr_chip_eco.toml --only routing`` on release 1.2's
+layout built again (the scratch clone of views-cause-1, signoff 1.6d)
+passed 5 of 6 items in 832 s. ``top_layer`` failed as before: "60 nets
+above Metal5: bist_mode on TopMetal2 at 649.000 105.000 um, core_clk on
+TopMetal2 at 1387.000 105.000 um, ..." These are the signal ports on
+their bond pads. The ``tool:`` row stays, and ``make check-signal-layers``
+stands in for it.

@@ -237,8 +237,9 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
   `tool:` row. It failed the same way with signoff 1.6d in every run from
-  signoff-6 to signoff-15 (60 nets above Metal5, the first `bist_mode` on
-  TopMetal2 at its bond pad). The project's own signal-layer check (`make
+  signoff-6 to signoff-15 and again on 2026-12-30 (tl-3, on release 1.2's
+  layout built again): 60 nets above Metal5, the first `bist_mode` on
+  TopMetal2 at its bond pad. The project's own signal-layer check (`make
   check-signal-layers`) stands in for it and passes.
 
 ## Weaknesses
