@@ -710,3 +710,22 @@ above Metal5: bist_mode on TopMetal2 at 649.000 105.000 um, core_clk on
 TopMetal2 at 1387.000 105.000 um, ..." These are the signal ports on
 their bond pads. The ``tool:`` row stays, and ``make check-signal-layers``
 stands in for it.
+
+release-8 went on after timing round 1: round 2 to -0.020 ns setup and
++0.038 ns hold in the stage's own extraction, 0 router markers, the
+stage ended at 19:53 (175 minutes, beside views-cause-1's routing check
+tl-3); the clock-width stage left 1 marker before and after, none new;
+the final database (20:20) reads +0.170 ns setup and +0.032 ns hold in
+the flow's extraction, and the GDS was written at 20:30, all as
+release-6 and release-7b. By 21:03 its sign-off (signoff-16, ``make
+signoff``) had passed ``design``, ``size``, ``structure``, ``placement``,
+``antenna``, ``grid``, ``crossings`` 17 of 17, ``bench`` 14 of 14,
+``coverage``, ``parasitics``, ``slack`` 57 of 57, ``corners``, ``equiv``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``macros``,
+``gatesim`` 18 of 18, ``power``, ``ir``, ``mutants`` and ``rtl``, with
+``electrical`` (9 items, all ``u_pad_rx_clav/pad`` at 10.24 to 10.25 pF)
+and ``routing`` (``top_layer``) open on the two standing rows. The own
+checks from ``check-floorplan`` to ``check-spares-bad`` had passed, each
+with its bad case. LVS, DRC, ``record`` and the later own checks
+(``check-views`` among them, d6e9eee's version in the clone) had not
+ended when these records were committed, and a session's end stops them.

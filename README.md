@@ -42,9 +42,11 @@ Sign-off of release-6's build (signoff-14) passed `crossings` 17 of 17,
 it ahead of the DRC decks and `record`. Neither build is kept, so the
 first open item below is a complete `make signoff` of this tree. A third
 clean build, release-8 (a clone of e989c4f, the same flow inputs),
-repeated release-7's figures through the ECO stage's first timing round
-(-0.012 ns setup, -0.070 ns hold in its own extraction) and was still
-running when this text was committed; its record is in
+reached the same final database (+0.170 ns setup, +0.032 ns hold in
+the flow's extraction). Its sign-off (signoff-16) had passed `slack` 57
+of 57, `crossings`, `equiv`, `gatesim`, `power`, `ir` and 17 other
+checks, with only the two standing rows open, when this text was
+committed, before LVS, DRC and `record` ended; its record is in
 [runs/mends_1.3.rst](runs/mends_1.3.rst). The
 targets table still gives release 1.2's figures; signoff-14's slack is
 given beside them.
