@@ -145,5 +145,5 @@ of each run are in this folder.
 | signoff-15 | eco-resume-1's layout | `make signoff`'s sign-off run, stopped at 02:08 UTC after LVS: `lvs` 26 of 27 (436 opens, all on clock nets), `routing` 3 of 10 (the same opens, 428 Metal2 and Metal3 minimum-area markers), `parasitics` 0 of 3 (436 nets partly annotated), `slack` 55 of 57 (setup -0.271 ns on `u_mem_bist.background` to `u_param0` `A_BIST_DIN[7]`, func and bist modes); 21 other checks passed, `electrical` open on the standing row; own checks up to `bist-final-bad` passed but `check-views`; the layout is invalid | -0.271 | -3.533 | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | release-7b | release-7's clone (d6e9eee), ECO stage from `route.odb` again | `make signoff` from the ECO stage, 02:09 UTC: ECO 146 minutes, the same figures as release-7 through timing round 1, round 2 61 cells and 119 nets, 0 markers, -0.020 ns setup and +0.038 ns hold in its extraction; clock-width stage 28 minutes, no new marker; final +0.170 ns and +0.032 ns (05:08), as release-6; GDS, views and sign-off running at the session's end | +0.170 | 0 | +0.032 | | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | views-cause-1 | release 1.2's layout built again from 0d8139c in a scratch clone; scripts of facfbf1 | `rx_clav`'s latest paths with and without the board load at each corner: `write_timing_model` anchors the output at the latest arrival with the pad's own 0.2369 pF (fast: 2.2348 ns rising, 2.0803 ns falling, through `c2p_en`, which the model gives to 0.1 ps) and stretches it with the data arc; `check-views` and `check-views-bad` pass on that build's views with the enable tolerance applied at either load | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
-| release-8 | clean clone of e989c4f (release-6's flow inputs) on the next machine | `scripts/release_run.sh`: global route -1.668 ns, route 0 markers (about 143 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction, as release-7; running at the session's end (see the record) | -0.012 (ECO round 1) | | -0.070 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
+| release-8 | clean clone of e989c4f (release-6's flow inputs) on the next machine | `scripts/release_run.sh`: global route -1.668 ns, route 0 markers (about 143 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction, as release-7; round 2 -0.020 ns and +0.038 ns, final +0.170 ns and +0.032 ns, GDS at 20:30; signoff-16 running at the session's end (23 checks passed, only the two standing rows open, LVS and DRC not ended) | +0.170 | 0 | +0.032 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | tl-3 | release 1.2's layout built again from 0d8139c (views-cause-1's scratch clone) | `signoff run signoff/abr_chip_eco.toml --only routing` with signoff 1.6d, 832 s: 5 of 6 items passed, `top_layer` open on its `tool:` row (60 signal ports counted on their bond pads on TopMetal2, the first `bist_mode`) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
