@@ -2327,6 +2327,25 @@ module abr_tb;
                    least);
     end
 
+    // Nrm 256 on connection 255, whose index ends in eight ones: the fill
+    // seeds 255 cells since the last forward RM cell, which takes every bit
+    // of the Nrm 256 mask, so the connection's first cell is a forward RM
+    // cell and one queued cell brings one forward RM cell with its token
+    $display("INFO cells: fill with Nrm 256 on connection 255, then one cell");
+    configure(255, 255, rate_code(5832000.0 / 6.0), rate_code(5832000.0 / 6.0), 16'h0, 16'h0,
+              fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8));
+    table_read(TABLE_PARAM, 255, word);
+    expect_equal("parameter word 255 after the fill", word & ~(64'h7FF << 53),
+                 filled_param(11'd255, fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8)));
+    announce(255, 1);
+    qc_send();
+    rx_wait_idle();
+    wait_slots(20.0);
+    flush_tokens();
+    expect_equal("tokens of connection 255 (Nrm 256)", token_count[255], 1);
+    frm_bounds(1, 255 % nrm_value(3'd7), nrm_value(3'd7), least, most);
+    expect_equal("forward RM cells of connection 255 (Nrm 256)", frm_count[255], least);
+
     // core reset with cells waiting for the slave
     $display("INFO cells: core reset drops the cells not yet started");
     for (int c = 60; c <= 63; c++) announce(c, 300);
