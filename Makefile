@@ -531,7 +531,11 @@ bench-bad:
 	fi
 
 # The bench must fail on each hand-made mutant in tests/cases, in the named run and with the named error
-BENCH_MUTANT_CASES := bench_monitor_time:registers:MONITOR.valid.is.1 bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill bench_nrm256_mask:cells:parameter.word.255.after.the.fill
+BENCH_MUTANT_CASES := bench_monitor_time:registers:MONITOR.valid.is.1 \
+    bench_fill_lost:queues:parameter.word.[0-9]+.after.the.fill \
+    bench_nrm256_mask:cells:parameter.word.255.after.the.fill.with.Nrm.code.7 \
+    bench_nrm32_mask:cells:parameter.word.255.after.the.fill.with.Nrm.code.4 \
+    bench_nrm64_mask:cells:parameter.word.255.after.the.fill.with.Nrm.code.5
 
 bench-mutants:
 	@for entry in $(BENCH_MUTANT_CASES); do \

@@ -262,7 +262,12 @@ Runs
        against ``rx_clav`` 0, all checked in the counters and the rate word.
        A transmit slave that drops ``tx_clav`` at random while four
        connections with Nrm 16, 32, 64 and 128 drain, with their fill words
-       and forward RM counts checked against the model. Then the slave
+       and forward RM counts checked against the model. Connection 255
+       filled with each Nrm code from 0 to 7 in turn and its parameter word
+       read back after each fill, so that the seeded cells-since-FRM count
+       takes every bit of each code's mask; after the last fill (Nrm 256,
+       count 255) it gets one cell, which must bring one forward RM cell
+       with its token. Then the slave
        holds ``tx_clav`` at 0 until ``LOST_SLOTS`` rises, a core reset follows, and no cell may go out in
        the 30 us after it, since the cells not yet started must be dropped
      - Receive errors, Clav sharing, core reset of the transmit FIFO
@@ -525,6 +530,19 @@ one run or test and passes only if it fails with the error given here.
      - ``bench_fill_lost``
      - The fill is granted beside a queue-count message in the same bank
      - ``queues``: ``parameter word ... after the fill``
+   * - ``bench-mutants``
+     - ``bench_nrm256_mask``
+     - The fill seeds cells since the last forward RM cell with the
+       connection number AND 254 rather than 255 for Nrm 256
+     - ``cells``: ``parameter word 255 after the fill with Nrm code 7``
+   * - ``bench-mutants``
+     - ``bench_nrm32_mask``
+     - The same seed masked with 29 rather than 31 for Nrm 32
+     - ``cells``: ``parameter word 255 after the fill with Nrm code 4``
+   * - ``bench-mutants``
+     - ``bench_nrm64_mask``
+     - The same seed masked with 62 rather than 63 for Nrm 64
+     - ``cells``: ``parameter word 255 after the fill with Nrm code 5``
    * - ``split-reset-bad``
      - Commit 03fcef6
      - Release 1.2's RTL, taken from git
@@ -537,7 +555,7 @@ one run or test and passes only if it fails with the error given here.
      - ``resets``: ``tx_enb_n is not high``
 
 ``bench-bad`` and ``unit-bad`` run in CI. ``bench-mutants`` builds the
-bench twice, and ``gatesim-bad`` builds it on the synthesized netlist and
+bench five times, and ``gatesim-bad`` builds it on the synthesized netlist and
 stops at the first error. Both run in ``make signoff`` and are left out of
 CI, which aims at 20 minutes and took 1,077 s without them (ci-15).
 

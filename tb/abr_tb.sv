@@ -2327,16 +2327,19 @@ module abr_tb;
                    least);
     end
 
-    // Nrm 256 on connection 255, whose index ends in eight ones: the fill
-    // seeds 255 cells since the last forward RM cell, which takes every bit
-    // of the Nrm 256 mask, so the connection's first cell is a forward RM
-    // cell and one queued cell brings one forward RM cell with its token
-    $display("INFO cells: fill with Nrm 256 on connection 255, then one cell");
-    configure(255, 255, rate_code(5832000.0 / 6.0), rate_code(5832000.0 / 6.0), 16'h0, 16'h0,
-              fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8));
-    table_read(TABLE_PARAM, 255, word);
-    expect_equal("parameter word 255 after the fill", word & ~(64'h7FF << 53),
-                 filled_param(11'd255, fill_param(3'd7, 4'd1, 4'd1, 3'd0, 8'd8)));
+    // Connection 255, whose number ends in eight ones, filled with each Nrm
+    // code in turn: the seeded cells-since-FRM count takes every bit of the
+    // code's mask. Nrm 256 comes last, so the count of 255 makes the
+    // connection's first cell a forward RM cell, and one queued cell brings
+    // one forward RM cell with its token.
+    $display("INFO cells: fills of connection 255 with Nrm codes 0 to 7, then one cell at Nrm 256");
+    for (int code = 0; code <= 7; code++) begin
+      configure(255, 255, rate_code(5832000.0 / 6.0), rate_code(5832000.0 / 6.0), 16'h0, 16'h0,
+                fill_param(3'(code), 4'd1, 4'd1, 3'd0, 8'd8));
+      table_read(TABLE_PARAM, 255, word);
+      expect_equal($sformatf("parameter word 255 after the fill with Nrm code %0d", code), word & ~(64'h7FF << 53),
+                   filled_param(11'd255, fill_param(3'(code), 4'd1, 4'd1, 3'd0, 8'd8)));
+    end
     announce(255, 1);
     qc_send();
     rx_wait_idle();

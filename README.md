@@ -77,7 +77,14 @@ bit 15 of the rates and lost slots.
 
 The bench passes its nine runs in CI, mutants were caught 30 of 30 and 20 of
 20 (fn-14, 5cd3f14), and coverage was 99.50% of lines and 98.66% of
-branches (cov-14, 6830023).
+branches (cov-14, 6830023). The `cells` run also fills connection 255
+with each Nrm code in turn and reads back its seeded cells-since-FRM
+count, which takes every bit of each code's mask, then checks that one
+cell at Nrm 256 brings one forward RM cell. The hand-made mutants
+`bench_nrm256_mask`, `bench_nrm32_mask` and `bench_nrm64_mask` (one bit
+of the seed's mask for Nrm 256, 32 or 64 cleared) pass the other eight
+runs and fail this one (nrm-1, nrm-2,
+[runs/mends_1.3.rst](runs/mends_1.3.rst)).
 
 ## Targets and results
 
