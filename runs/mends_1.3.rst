@@ -729,3 +729,32 @@ checks from ``check-floorplan`` to ``check-spares-bad`` had passed, each
 with its bad case. LVS, DRC, ``record`` and the later own checks
 (``check-views`` among them, d6e9eee's version in the clone) had not
 ended when these records were committed, and a session's end stops them.
+
+Seed of the cells-since-FRM count at each Nrm (nrm-1, nrm-2)
+------------------------------------------------------------
+
+The fill seeds a connection's cells since the last forward RM cell with
+the connection number masked to Nrm - 1 (``rtl/table_init.sv``). Before
+61ca2de no bench run filled Nrm 256 on an odd connection, and the Nrm 32
+and Nrm 64 fills of the ``cells`` run (connections 61 and 62) leave one
+bit of their masks at 0.
+
+- nrm-1: ``rtl/table_init.sv`` with the Nrm 256 mask at 254 rather than
+  255, built with the bench of 61ca2de. The other eight runs passed; the
+  ``cells`` run failed with ``parameter word 255 after the fill is
+  0x1fdc44047, expected 0x1ffc44047`` and ``forward RM cells of
+  connection 255 (Nrm 256) is 0x0, expected 0x1``. The same run passed on
+  the RTL as it is.
+- nrm-2: the Nrm 32 mask at 29 and the Nrm 64 mask at 62, each on its
+  own, passed all nine runs with the bench of 61ca2de. The ``cells`` run
+  of 41abf5d fills connection 255 with every Nrm code and reads the word
+  back after each fill. ``make bench-mutants`` for the three Nrm cases
+  then ended PASS for each: Nrm 256 with the two errors above (now named
+  ``with Nrm code 7``), Nrm 32 with ``parameter word 255 after the fill
+  with Nrm code 4 is 0x3b044047, expected 0x3f044047``, Nrm 64 with
+  ``... code 5 is 0x7d444047, expected 0x7f444047``. The ``cells`` run
+  of 41abf5d passed on the RTL as it is.
+
+No other mask bit was mutated. Codes 0 to 3 and 6 are read back by the
+same loop, so a change to their masks would show in it as well, but no
+such mutant was run.

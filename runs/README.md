@@ -147,3 +147,4 @@ of each run are in this folder.
 | views-cause-1 | release 1.2's layout built again from 0d8139c in a scratch clone; scripts of facfbf1 | `rx_clav`'s latest paths with and without the board load at each corner: `write_timing_model` anchors the output at the latest arrival with the pad's own 0.2369 pF (fast: 2.2348 ns rising, 2.0803 ns falling, through `c2p_en`, which the model gives to 0.1 ps) and stretches it with the data arc; `check-views` and `check-views-bad` pass on that build's views with the enable tolerance applied at either load | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | release-8 | clean clone of e989c4f (release-6's flow inputs) on the next machine | `scripts/release_run.sh`: global route -1.668 ns, route 0 markers (about 143 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction, as release-7; round 2 -0.020 ns and +0.038 ns, final +0.170 ns and +0.032 ns, GDS at 20:30; signoff-16 running at the session's end (23 checks passed, only the two standing rows open, LVS and DRC not ended) | +0.170 | 0 | +0.032 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | tl-3 | release 1.2's layout built again from 0d8139c (views-cause-1's scratch clone) | `signoff run signoff/abr_chip_eco.toml --only routing` with signoff 1.6d, 832 s: 5 of 6 items passed, `top_layer` open on its `tool:` row (60 signal ports counted on their bond pads on TopMetal2, the first `bist_mode`) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| nrm-1, nrm-2 | 61ca2de, 41abf5d | RTL simulation, bench runs on hand-made mutants of the Nrm seed masks | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
