@@ -749,8 +749,8 @@ bit of their masks at 0.
   own, passed all nine runs with the bench of 61ca2de. The ``cells`` run
   of 41abf5d fills connection 255 with every Nrm code and reads the word
   back after each fill. ``make bench-mutants`` for the three Nrm cases
-  then ended PASS for each: Nrm 256 with the two errors above (now named
-  ``with Nrm code 7``), Nrm 32 with ``parameter word 255 after the fill
+  then ended PASS for each: Nrm 256 with the two errors above, the first now
+  naming ``Nrm code 7``, Nrm 32 with ``parameter word 255 after the fill
   with Nrm code 4 is 0x3b044047, expected 0x3f044047``, Nrm 64 with
   ``... code 5 is 0x7d444047, expected 0x7f444047``. The ``cells`` run
   of 41abf5d passed on the RTL as it is.
