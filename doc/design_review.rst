@@ -74,7 +74,9 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
      - The count is seeded from the connection number; the releaser holds
        its slot when the transmit side is full, and lost slots are counted.
      - ``workload`` (from a template fill; lost slots in the window are
-       printed, not judged)
+       printed, not judged); ``cells`` (the seed of connection 255 read
+       back after a fill at each Nrm code, and its first cell at Nrm 256 a
+       forward RM cell)
    * - R7
      - An ACR below the slowest schedulable rate, including 0 after ER of 0,
        is sent at that floor.
