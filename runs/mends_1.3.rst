@@ -758,3 +758,55 @@ bit of their masks at 0.
 No other mask bit was mutated. Codes 0 to 3 and 6 are read back by the
 same loop, so a change to their masks would show in it as well, but no
 such mutant was run.
+
+Clean release run of the head (release-20, signoff-17, record-5)
+----------------------------------------------------------------
+
+``scripts/release_run.sh ac2c661 /var/cache/release_20`` built a clean
+clone of ac2c661 (flow inputs as dcc6aae) with an empty build folder and
+ran ``make signoff`` to its end in 256 minutes. Stage minutes from the
+script: synthesis 1, placement 3, clock trees 1, global route 2 (-1.668
+ns, 0 overflow), detailed routing 72 (0 markers), ECO 77 (the rounds of
+release-7b and release-8, round 2 at -0.020 ns setup and +0.038 ns hold),
+clock-width stage 14, final database +0.170 ns and +0.032 ns, then GDS
+and views. The sign-off command and the own checks took 79 minutes.
+
+signoff-17, the command's run in that ``make signoff``, ended ``SIGNOFF
+FAIL`` with 26 checks passed, DRC (3 of 3 decks, 4,154 s) and LVS (27 of
+27) among them. ``electrical`` (9 items, all ``u_pad_rx_clav/pad`` at
+10.24 to 10.25 pF) and ``routing`` (``top_layer``, the same 60 nets) were
+open on the two rows of ``signoff/pending``. ``record`` failed alone,
+because ``runs/signoff.csv`` still held release 1.2's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``runs/signoff.csv`` (release 1.2)
+     - signoff-17
+   * - ``synth_cells``
+     - 31,136
+     - 31,864
+   * - ``cell_area_um2``
+     - 1,103,380
+     - 1,130,300
+   * - ``excepted_endpoints``
+     - 1,626
+     - 1,482
+   * - ``power_mw``
+     - 55.60
+     - 60.057
+   * - ``wire_length_um``
+     - 4,521,240
+     - 4,696,900
+
+Every own check and its bad case passed, ``check-views`` included (largest
+difference +0.044 ns, ``rx_clav`` at the fast corner, within 0.12 ns).
+The release check of the script was stopped, because it cannot pass while
+the record fails.
+
+record-5 ran ``signoff run signoff/abr_chip.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record
+-j 4`` on that build in a clone of ac2c661 and wrote 23 figures. Before
+its csv was committed the machine was replaced, and the build and the csv
+went with it. Nothing of these three runs is kept but these notes.

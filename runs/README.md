@@ -148,3 +148,7 @@ of each run are in this folder.
 | release-8 | clean clone of e989c4f (release-6's flow inputs) on the next machine | `scripts/release_run.sh`: global route -1.668 ns, route 0 markers (about 143 minutes), ECO repair round to -0.085 ns setup and -0.249 ns hold, timing round 1 to -0.012 ns and -0.070 ns in its extraction, as release-7; round 2 -0.020 ns and +0.038 ns, final +0.170 ns and +0.032 ns, GDS at 20:30; signoff-16 running at the session's end (23 checks passed, only the two standing rows open, LVS and DRC not ended) | +0.170 | 0 | +0.032 | 0 | 0 | | [mends_1.3.rst](mends_1.3.rst) |
 | tl-3 | release 1.2's layout built again from 0d8139c (views-cause-1's scratch clone) | `signoff run signoff/abr_chip_eco.toml --only routing` with signoff 1.6d, 832 s: 5 of 6 items passed, `top_layer` open on its `tool:` row (60 signal ports counted on their bond pads on TopMetal2, the first `bist_mode`) | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | nrm-1, nrm-2 | 61ca2de, 41abf5d | RTL simulation, bench runs on hand-made mutants of the Nrm seed masks | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| release-20 | clean clone of ac2c661 (release-6's flow inputs), on a machine since replaced | `scripts/release_run.sh`: `make signoff` ended in 256 minutes (route 72, ECO 77, sign-off 79); global route -1.668 ns, 0 overflow; route 0 markers; final +0.170 ns and +0.032 ns in the flow's extraction; build not kept | +0.170 | 0 | +0.032 | 0 | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
+| signoff-17 | ac2c661, release-20's build | `make signoff`'s sign-off run: SIGNOFF FAIL, 26 checks passed (DRC 3 of 3 decks, LVS 27 of 27, `slack` 57 of 57), `electrical` and `routing` open on the two standing rows, `record` failed alone on five figures moved from release 1.2's; every own check and bad case passed, `check-views` +0.044 ns within 0.12 ns | +0.117 | 0 | +0.079 | | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
+| record-5 | ac2c661, release-20's build | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions: 23 figures written; lost with the machine before they were committed | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| ci-21 | clean clone of ac2c661, empty HOME, on a new machine | `.ci/run`, passed in 1,032 s | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
