@@ -156,7 +156,7 @@ own random sequence.
 Results
 ~~~~~~~
 
-In signoff-14 (release-6's layout) ``scan-shift`` passed on ``final.v``,
+In signoff-17 (release-20's layout) ``scan-shift`` passed on ``final.v``,
 and so did ``scan-shift-bad``, whose simulation failed chains 1 and 4
 alone. The chains of that layout hold 1,521 to 1,525 flops each, with six
 lockup latches (``check-floorplan`` on its placement).
@@ -301,7 +301,7 @@ Results
 ~~~~~~~
 
 ``make ci`` runs ``xcheck`` and ``xcheck-bad`` on the RTL, and ``make
-signoff`` runs ``xcheck`` and ``xcheck-final``. In signoff-14 (release-6's
+signoff`` runs ``xcheck`` and ``xcheck-final``. In signoff-17 (release-20's
 layout) both passed, on the RTL and on ``final.v``.
 
 Icarus accepts every RTL file. It prints a ``sorry`` for each ``ifnone`` path
@@ -549,9 +549,8 @@ writes the two case layouts from ``tests/cases/tm2_apart.py`` and
      - Two 10 um lines 4 um apart over 60 um
      - FAIL, 1 marker at 4.000 um
 
-``make ci`` runs ``check-tm2-bad``. In signoff-14 ``check-tm2`` passed on
-release-6's final GDS. On release 1.1's final GDS (signoff-11b) it found no
-marker, and the closest spacing was 5.000 um.
+``make ci`` runs ``check-tm2-bad``. In signoff-17 ``check-tm2`` found no
+marker on release-20's final GDS, and the closest spacing was 5.000 um.
 
 Clock net width
 ---------------
@@ -723,11 +722,10 @@ hide a case that has no effect.
 Results
 ~~~~~~~
 
-In signoff-14 ``check-clock-width``, ``check-insertion`` and their bad
-cases passed on release-6's final layout. On release 1.1's final layout
-(signoff-11b) the width check found 782 trunk nets and 0 narrow segments
-of 9,425, and the insertion check gave these most delays at the slow
-corner.
+In signoff-17 ``check-clock-width``, ``check-insertion`` and their bad
+cases passed on release-20's final layout. The width check found 919 trunk
+nets and 0 narrow segments of 10,391, and the insertion check gave these
+most delays at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -736,11 +734,11 @@ corner.
    * - Clock
      - Most (ns)
    * - ``core_clk``
-     - 2.888
+     - 2.922
    * - ``port_clk``
-     - 2.504
+     - 2.355
    * - ``spi_sck``
-     - 1.280
+     - 1.253
 
 Limits
 ~~~~~~
@@ -768,7 +766,7 @@ not wires and are not counted.
 You run it with ``make check-signal-layers``. ``make
 check-signal-layers-bad`` draws a TopMetal1 stripe on the core clock's pad
 net (``tests/cases/signal_on_topmetal.tcl``) and passes only if the check
-rejects it. In signoff-14 the check and its bad case passed on release-6's
+rejects it. In signoff-17 the check and its bad case passed on release-20's
 final database.
 
 
@@ -814,9 +812,9 @@ faults. Two cases run on every build:
 ``tests/cases/spare_clock_off_tree.tcl`` clocks ``spare_00_sdfrbpq_1_0``
 from the output of a spare inverter whose input is tied low (two faults:
 the inverter's output in use and the flop's clock off the tree). In
-signoff-14 ``check-spares`` and ``check-spares-bad`` passed on release-6's
-final database. On release 1.1's (signoff-11b) the check found 31 clusters and
-806 cells, 186 of them tie cells.
+signoff-17 ``check-spares`` and ``check-spares-bad`` passed on release-20's
+final database, where the check found 32 clusters and 832 cells, 192 of
+them tie cells.
 
 After a metal-only ECO the check reads the spares that the ECO used from
 the ECO's report (``reports/eco_patch.txt``, or ``SPARES_USED``). Each used

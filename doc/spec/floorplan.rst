@@ -31,7 +31,7 @@ Trial synthesis sets the depth of the transmit token buffer
 
 The RTL of the two commits differs in the depth alone, so an entry costs
 about 27 cells. At 68 entries the RTL of this tree gives 31,801 logic cells
-(release-7's synthesis).
+(release-21's synthesis).
 
 Core and die
 ------------
@@ -51,9 +51,9 @@ scan twin before it sums the cell area, so scan is included.
      - 0.159 mm2
    * - ``pvt_monitor`` (428 x 428 um)
      - 0.183 mm2
-   * - Core, at 52% (grt-18, whose floorplan inputs are release-6's)
+   * - Core, at 52% (release-21)
      - 2,138.40 um wide, 566 rows (2,139.48 um) tall
-   * - Die (release-6)
+   * - Die (release-21)
      - 2,900 um square
 
 The core side is the square root of the summed area divided by 0.52, rounded
@@ -249,7 +249,7 @@ not match them.
      - ``port_clk``, then ``spi_sck`` (its one falling-edge flop first)
      - none
 
-In release-6 the chains held 1,521 to 1,525 flip-flops each.
+In release-20 the chains held 1,521 to 1,525 flip-flops each.
 
 Global placement is timing-driven at a target density of 0.62. After it,
 every tied pin gets its own tie cell beside it, because synthesis leaves a

@@ -142,8 +142,8 @@ metals and stand 0.42 um apart, the least fill spacing, because the 800 um
 window that holds the monitor, which has no Metal2 of its own, otherwise
 falls under the 25% minimum. They keep 1.0 um from the wires, because a
 tile squeezed in among the wires takes more room from the gap pass than it
-fills. The density deck has not yet been run on the 0.42 um fill, because
-signoff-14, the sign-off of release-6, stopped before its DRC decks.
+fills. The density deck passed on this fill in signoff-17, on release-20's
+GDS.
 
 The gap pass works on the area that is at least 0.45 um from every drawn
 shape, closed area and earlier fill of its layer. It cuts that area with

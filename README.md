@@ -9,9 +9,9 @@ connection every 20 cycles of the 116.64 MHz core clock, 5.832 M cells/s.
 The host uses SPI. The chip is IHP SG13G2, one flat level with 80 pads and
 ten SRAM macros, and about 31,000 logic cells.
 
-![Layout of this tree's RTL](runs/route_release6.png)
+![Layout of this tree's RTL](runs/route_release20.png)
 
-The layout of this tree's RTL and flow from a clean build (run release-6,
+The layout of this tree from a clean build (run release-20 of ac2c661,
 drawn by `flow/picture.py` from its `final.def`), 2,900 um square: the ten
 SRAM macros (yellow) in the west and east strips of the lower half and on
 the east side, the 428 um monitor keep-out in the northeast corner, and the
@@ -19,9 +19,11 @@ logic (red) above and between them.
 
 ## Status
 
-The design is not signed off. Each release's `make signoff` ended SIGNOFF
-OPEN on the two open rows of [signoff/pending](signoff/pending), with every
-other check of the command and every own check passing:
+The design is not signed off. The last layout whose `make signoff` ended
+SIGNOFF OPEN is release 1.2 (commit 0d8139c, signoff-12), open on the two
+rows of [signoff/pending](signoff/pending) with every other check of the
+command and every own check passing. Its hand-off views carry none of the
+changes listed in the next section, so they are not views of this tree.
 
 | Release | Commit | Layout | Sign-off | Record |
 |---|---|---|---|---|
@@ -29,27 +31,16 @@ other check of the command and every own check passing:
 | 1.1 | eaf0fb6 | full flow, with 620 spare cells | signoff-11b: SIGNOFF OPEN, 27 checks passed | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | 0d8139c | metal-only ECO on the 1.1 layout | signoff-12: SIGNOFF OPEN, 28 checks passed | [runs/release_1.2.rst](runs/release_1.2.rst) |
 
-This tree holds the next release. Its RTL, constraints and flow mend five
-faults of release 1.2 and need a new layout, which has no complete
-sign-off yet. The flow's inputs are the same at this commit as at dcc6aae,
-so the clean builds release-6 (dcc6aae) and release-7b (d6e9eee) are
-layouts of this tree. Both reached the final database at +0.170 ns setup
-and +0.032 ns hold in the flow's extraction, and their ECO stages ended
-with no router marker.
-Sign-off of release-6's build (signoff-14) passed `crossings` 17 of 17,
-`slack` 57 of 57, LVS 27 of 27 and 19 other checks, with `electrical` and
-`routing` open on the two standing rows, before the session's end stopped
-it ahead of the DRC decks and `record`. Neither build is kept, so the
-first open item below is a complete `make signoff` of this tree. A third
-clean build, release-8 (a clone of e989c4f, the same flow inputs),
-reached the same final database (+0.170 ns setup, +0.032 ns hold in
-the flow's extraction). Its sign-off (signoff-16) had passed `slack` 57
-of 57, `crossings`, `equiv`, `gatesim`, `power`, `ir` and 17 other
-checks, with only the two standing rows open, when this text was
-committed, before LVS, DRC and `record` ended; its record is in
-[runs/mends_1.3.rst](runs/mends_1.3.rst). The
-targets table still gives release 1.2's figures; signoff-14's slack is
-given beside them.
+This tree needs a new layout, and no layout of it has a sign-off that
+ended SIGNOFF OPEN or PASS. Two clean builds of its flow inputs ran their
+sign-off, and neither build is kept. signoff-16 (release-8) stopped
+before LVS, DRC and `record` ended. signoff-17 (release-20, ac2c661) ran
+to its end and gave SIGNOFF FAIL on `record` alone, because
+[runs/signoff.csv](runs/signoff.csv) still held release 1.2's figures,
+with every other check passed or open on the two standing rows and every
+own check passing with its bad case
+([runs/mends_1.3.rst](runs/mends_1.3.rst)). The figures below are
+signoff-17's.
 
 ## Changes since release 1.2
 
@@ -88,68 +79,65 @@ runs and fail this one (nrm-1, nrm-2,
 
 ## Targets and results
 
-Figures of release 1.2: signoff-12 and the own checks of release-5's
-`make signoff` (commit 0d8139c). Where release 1.2 gives the same figure
-as release 1.1, the layout or the judged file is unchanged by its ECO.
+Figures of this tree's layout: release-20, a clean build of ac2c661, its
+sign-off run signoff-17 and the own checks of the same `make signoff`.
+Release 1.2's figures (signoff-12, commit 0d8139c) are in
+[runs/release_1.2.rst](runs/release_1.2.rst).
 
-| Target | Specification | Release 1.2 (0d8139c), signoff-12 |
+| Target | Specification | This tree (release-20, ac2c661), signoff-17 |
 |---|---|---|
-| Logic cells | about 31,000 | 31,112 with `TOKEN_DEPTH` 68 (synthesis), and 806 spare cells |
+| Logic cells | about 31,000 | 31,801 with `TOKEN_DEPTH` 68 (synthesis), and 832 spare cells |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill |
-| Utilization | 52% at start | 54.5% placed |
-| Setup per mode and corner | met | met, worst +0.112 ns (`func`, `bist`, slow) |
-| Hold per mode and corner | met | met, worst +0.072 ns (fast) |
+| Monitor keep-out | northeast corner, square, a fifth of core width, Metal1 to Metal5 closed | 428.00 um square on a 2,138.40 um core (0.200), Metal1 to Metal5 obstructed, no cell inside (`check-floorplan`) |
+| Utilization | 52% at start | 54.6% placed |
+| Setup per mode and corner | met | met, worst +0.117 ns (`func`, `bist`, slow) |
+| Hold per mode and corner | met | met, worst +0.079 ns (fast) |
+| SPI input budget | 40 ns each way | `spi_mosi` and `spi_cs_n` launched by the falling edge of `spi_sck` with 40 ns input delay, timed in `slack` (`check-spi-budget`) |
 | Slew and capacitance, slow corner | Liberty limits | `rx_clav` pad only, 10.25 pF against its 10 pF table; no slew miss |
-| Clock-pin slew, typical corner | at most 150 ps | 67.5 ps worst (`spi_miso_core`), 0 of 9,151 pins over |
-| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,520 to 1,525 flops, 6 lockup latches; shift simulation passes on `final.v` |
-| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.888 ns core, 2.504 ns port, 1.280 ns spi (`check-insertion`) |
-| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 782 trunk nets, the pad pins included (0 narrow of 9,425 segments, `check-clock-width`) |
+| Clock-pin slew, typical corner | at most 150 ps | 131.3 ps worst (`u_core.u_clav_reset.sync_n`), 0 of 9,152 pins over |
+| Scan | six chains, balanced, lockup latches, no end on a synchronizer | 1,521 to 1,525 flops, 6 lockup latches; shift simulation passes on `final.v` |
+| Insertion delay from each clock pad, slow corner | at most 3.5 ns | 2.922 ns core, 2.355 ns port, 1.253 ns spi (`check-insertion`) |
+| Clock nets, pad to last level above the leaves | twice minimum width | every piece of the 919 trunk nets, the pad pins included (0 narrow of 10,391 segments, `check-clock-width`) |
 | Global and detailed routing | no overflow, no violation | 0 overflow; sign-off's `routing`: no marker (open on the `top_layer` `tool:` row only); 0 antenna nets |
-| Static IR drop per rail at the workload | at most 1.6% | 0.551% VDD, 0.390% VSS (line-full window) |
-| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.654 of the allowed current (VSS Metal1 at (1641.54, 1250.96) um), `make check-em` |
+| Static IR drop per rail at the workload | at most 1.6% | 0.618% VDD, 0.447% VSS (line-full window) |
+| Supply electromigration at 1.25 times | 60% of the LEF limit | worst ratio 0.717 of the allowed current (VDD Metal1 at (1874.69, 1927.80) um), `make check-em` |
 | TopMetal2 spacing beside wide lines | 5 um | closest 5.000 um, no marker (`check-tm2`) |
 | DRC | clean | every deck without a marker, the kit's extra decks included |
 | LVS | clean | 27 of 27 items |
 | Release rate at the peak workload | at least 5.83 M/s | 5.8317 M/s (registers: 5.8308) |
 | Testbench, gate-level simulation | all runs pass | bench 14 of 14 items; synthesized and final netlists 18 of 18 |
-| Line and branch coverage | 90% | 99.5%, 98.65% |
+| Line and branch coverage | 90% | 99.50%, 98.78% |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% |
 | Equivalence, RTL match, crossings, structure, SDC | pass | pass |
-| Memory BIST on the final netlist | every macro's march passes | all ten macros on the release `final.v`, 2,560 writes and reads each over 512 of 512 words, no error; `BIST_RESULT` 0x00010000 (`bist-final`); a macro held writing on a read is flagged alone (`bist-escape`) |
+| Memory BIST on the final netlist | every macro's march passes | all ten macros on `final.v`, 2,560 writes and reads each over 512 of 512 words, no error; `BIST_RESULT` 0x00010000 (`bist-final`); a macro held writing on a read is flagged alone (`bist-escape`) |
 | Four-state simulation after reset | no unknown control output | passes on the RTL and on `final.v` |
-| Spare cells | about 2% of the logic cells, fixed, tied, unused | 620 logic cells (2.0%) in 31 clusters, 806 with tie cells; 2 used by the ECO, 618 unused (`check-spares`) |
-| Power at the workload, slow corner | | 55.60 mW on the line-full window (pads 4.79 mW) |
+| Reset of one domain in mid-traffic | the other domain goes on | every place of `split-reset` passes, and each fails on release 1.2's RTL (`split-reset-bad`) |
+| Spare cells | about 2% of the logic cells, fixed, tied, unused | 640 logic cells (2.0%) in 32 clusters, 832 with tie cells, none used (`check-spares`) |
+| Hand-off views | timing models agree with the layout | largest difference +0.044 ns (`rx_clav`, fast) within its 0.12 ns (`check-views`) |
+| Power at the workload, slow corner | | 60.06 mW on the line-full window (clock 30.34 mW, pads 4.79 mW) |
 
-Worst setup and hold slack (ns) per mode and corner, release 1.2
-(signoff-12) and this tree's layout (release-6's build of dcc6aae, signoff-14):
+Worst setup and hold slack (ns) per mode and corner, signoff-17:
 
-| Mode | Build | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
-|---|---|---|---|---|
-| `func` | release 1.2 | +0.112, +0.265 | +3.435, +0.161 | +4.130, +0.072 |
-| `func` | release-6 | +0.117, +0.320 | +3.365, +0.159 | +4.127, +0.079 |
-| `shift` | release 1.2 | +4.169, +0.264 | +6.032, +0.161 | +7.082, +0.072 |
-| `shift` | release-6 | +4.315, +0.320 | +6.111, +0.159 | +7.125, +0.079 |
-| `bist` | release 1.2 | +0.112, +0.265 | +3.435, +0.161 | +4.130, +0.072 |
-| `bist` | release-6 | +0.117, +0.320 | +3.365, +0.159 | +4.127, +0.079 |
+| Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
+|---|---|---|---|
+| `func` | +0.117, +0.320 | +3.365, +0.159 | +4.127, +0.079 |
+| `shift` | +4.315, +0.320 | +6.111, +0.159 | +7.125, +0.079 |
+| `bist` | +0.117, +0.320 | +3.365, +0.159 | +4.127, +0.079 |
 
-On release-6's build the synthesis gave 31,801 logic cells (release-7's
-log, same RTL), placement 54.6%, the scan chains 1,521 to 1,525 flops with
-6 lockup latches, and sign-off's power 60.06 mW on the line-full window
-(signoff-14).
-
-From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
-generated by `make ir-em-report` from signoff-12 on release-5's build):
-the peak workload (the bench's `workload` run: all 2,048 connections
-active with the line full, Nrm of 8, the receive port saturated with
-backward RM cells), counted over its line-full window from 527,783 to
-1,262,563 ns, takes 55.60 mW at the slow corner (1.08 V, 125 C), 50.80
-mW of it on the core grid, 47.0 mA on each of VDD and VSS. At 1.25 times
-that load the static drop is 0.689% on VDD and 0.488% on VSS against 2%,
-and the worst electromigration ratio is 0.654 (VSS, Metal1) against the
-check's bar of 1.0: `make check-em` divides 1.25 times each segment's
-current by 60% of its LEF limit, so the worst supply wire carries 39% of
-its LEF limit at 1.25 times the workload, where 60% is allowed. The
-report names commit 0d8139c from the build's stamp.
+From the IR and EM report that `make ir-em-report` wrote in signoff-17 on
+release-20's build (that copy went with the build, and
+[doc/ir_em_report.rst](doc/ir_em_report.rst) still holds release 1.2's
+report): the peak workload (the bench's `workload` run: all 2,048
+connections active with the line full, Nrm of 8, the receive port
+saturated with backward RM cells), counted over its line-full window from
+527,783 to 1,262,563 ns, takes 60.06 mW at the slow corner (1.08 V, 125
+C), 55.30 mW of it on the core grid, 51.2 mA on each of VDD and VSS. At
+1.25 times that load the static drop is 0.772% on VDD and 0.558% on VSS
+against 2%, and the worst electromigration ratio is 0.717 (VDD, Metal1)
+against the check's bar of 1.0: `make check-em` divides 1.25 times each
+segment's current by 60% of its LEF limit, so the worst supply wire
+carries 43% of its LEF limit at 1.25 times the workload, where 60% is
+allowed.
 
 ## What is done
 
@@ -177,11 +165,11 @@ report names commit 0d8139c from the build's stamp.
   extraction reads over its limit, SRAM inputs over their limit buffered at
   the pin, the changed nets routed again among the standing wires, antenna
   rounds, and timing rounds on a fresh extraction
-  ([runs/eco_stage.rst](runs/eco_stage.rst)). On release-7b's build it
+  ([runs/eco_stage.rst](runs/eco_stage.rst)). On release-21's build it
   took setup from -1.358 to -0.020 ns and hold from -0.134 to +0.038 ns in
   its own extraction over a repair round and two timing rounds.
 - The clock-width stage (`make widen`, `flow/widen.tcl`): the router's
-  tapered pin access of the 782 double-width clock nets drawn at the
+  tapered pin access of the double-width clock nets drawn at the
   rule's width, the pieces on pad pins on the pin's Metal3 shape, the nets
   that the wider pieces meet rerouted with the clock nets held and given
   diodes where they break an antenna ratio, judged as sign-off's routing
@@ -189,7 +177,7 @@ report names commit 0d8139c from the build's stamp.
 - Timing in all three modes and corners, with every margin kept (scan
   flops, clock gates, 5% OCV, the specification's uncertainties):
   sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
-  `exceptions` pass on the release builds and on release-6's.
+  `exceptions` pass on the release builds and on release-20's.
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
@@ -203,53 +191,39 @@ report names commit 0d8139c from the build's stamp.
   physical cells, SDC of each mode and the monitor's views
   ([doc/integration.rst](doc/integration.rst)).
 - Complete sign-off runs of the whole design in all three modes, from
-  signoff-2 to signoff-13, each with every miss listed in `runs/`.
+  signoff-2 to signoff-13 and signoff-17, each with every miss listed in
+  `runs/`.
 
 ## What is open
 
-- A complete `make signoff` of this tree on a clean build, its figures in
-  the targets table, `runs/signoff.csv` renewed from it, and the IR and EM
-  report generated from it. Commits after e989c4f change no input of the
-  flow's stages, so release-8's clone can be moved to a later commit and
-  `make signoff` goes on from its last finished stage. A clean build takes about six hours on this
-  machine (release-7: 146 minutes of detailed routing, 146 of the ECO
-  stage in release-7b) and its sign-off about two more, so the two do not
-  fit in one working session (review row F8).
-- `check-views` on this tree's views. `rx_clav`'s model is exact only
-  where its latest path enters the tri-state pad at the data pin both with
-  and without the board load, because `write_timing_model` anchors each
-  output at the latest arrival without the board load and stretches it
-  with the pad's data arc (views-cause-1). Where the enable's path is
-  latest at either load, the model is off by up to about 0.09 ns, and the
-  check allows that output 0.12 ns. On release-7's views the model's fall
-  was 0.028 ns (typical) and 0.044 ns (fast) late for that reason. The
-  check has not yet run on a valid layout of this tree.
+- The two rows of [signoff/pending](signoff/pending), below, which keep
+  the design from SIGNOFF PASS.
+- Power is 60.06 mW on this tree's layout against 55.60 mW on release
+  1.2's (signoff-17, signoff-12). By the IR and EM report's cell groups,
+  4.13 mW of the rise is in the clock group (26.21 to 30.34 mW) and 0.34
+  mW in combinational logic, while the flops stay at 21.87 mW. This
+  layout's clock trees have 919 trunk nets, release 1.2's had 782. Why
+  the tree builder gives the larger tree was not found.
 - The ECO stage counts the router's markers but not opens. Opens show at
   sign-off's `lvs`, `routing` and `parasitics`, and in the stage's own
   extraction as nets with broken RC networks (signoff-15).
 - A stopped ECO stage cannot be continued from the timing round that it
   wrote: a round depends on the router state of its own session
   (eco-resume-1), so the stage is run again from `route.odb`.
-- Power is 60.06 mW on release-6's layout against 55.60 mW on release
-  1.2's (signoff-14, signoff-12). On signoff-13's layout (60.00 mW) the
-  clock tree cells took 29.94 mW and the flops 21.86 mW. Where the 4.4 mW
-  comes from was not found, since release 1.2's instance table was not
-  kept.
 
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
-  corner (signoff-10 to signoff-12): its own 0.25 pF pin capacitance adds
-  to the 10 pF board load, and every tri-state pad of the kit has tables
-  that end at 10 pF. No honest fix was found in the kit: the load is the
-  board's and the pin is the pad's.
+  corner (signoff-17, and every release build before it): its own 0.25 pF
+  pin capacitance adds to the 10 pF board load, and every tri-state pad
+  of the kit has tables that end at 10 pF. No honest fix was found in the
+  kit, because the load is the board's and the pin is the pad's.
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
-  `tool:` row. It failed the same way with signoff 1.6d in every run from
-  signoff-6 to signoff-15 and again on 2026-12-30 (tl-3, on release 1.2's
-  layout built again): 60 nets above Metal5, the first `bist_mode` on
-  TopMetal2 at its bond pad. The project's own signal-layer check (`make
-  check-signal-layers`) stands in for it and passes.
+  `tool:` row. Tried again in signoff-17 with signoff 1.6d, it gave the
+  same 60 nets, the first `bist_mode` on TopMetal2 at its bond pad, as in
+  every sign-off run since signoff-6. The project's own signal-layer check
+  (`make check-signal-layers`) stands in for it and passes.
 
 ## Weaknesses
 
@@ -274,7 +248,7 @@ These are written down, not open rows:
   no reset, and zeroing the pointers takes up to 106 ns of the 200 ns
   minimum reset. The split bench forces splits between whole registers
   only, not within one register's bits.
-- Synthesis gives 31,801 logic cells (release-7), 2.6% over about
+- Synthesis gives 31,801 logic cells (release-21), 2.6% over about
   31,000, and `TOKEN_DEPTH` was not tuned again. The core already has
   the 566 rows that the 2,900 um outline and the keep-out allow, which
   hold up to 0.837 mm2 of standard cells, so more logic needs a larger
@@ -288,7 +262,8 @@ These are written down, not open rows:
   every base net it loads within the fanout limit of 8. Sign-off's key
   `abr_chip:electrical:*` for the `rx_clav` row covers every item of
   `electrical`, so a new miss there shows as open, not failed: read the
-  check's items, not its verdict (runs so-eco-3 and so-eco-4).
+  check's items, not its verdict (runs so-eco-3 and so-eco-4). In
+  signoff-17 all nine open items are `rx_clav`'s.
 - The ECO's session scripts repeat the held-view code of the clock-width
   stage's (`flow/eco_session.tcl`, `flow/widen_session.tcl`), since the
   full flow's scripts stay as released.
@@ -300,13 +275,17 @@ These are written down, not open rows:
   at cumulative ratios of 200.04 to 200.59 (antenna-strict-5, 103
   minutes), the worst the input of `hold30090` on
   `u_core.rate_wdata[79]`. 220 may stand and 200 is the limit, and
-  sign-off's `antenna` check passes all of them.
+  sign-off's `antenna` check passes all of them. The stricter deck was
+  not run on this tree's GDS.
 - A mutant that undid the BIST complement would survive the top-level
   bench, since it may not hold a macro's pins; only `bist-escape` catches
   that (see [doc/verification.rst](doc/verification.rst)).
-- The worst supply wire, a Metal1 rail under the central band, carries
-  39% of its LEF limit at 1.25 times the peak workload (ratio 0.654 of the
-  check's bar of 1.0, release 1.2), where 60% is allowed.
+- The worst supply wire, a VDD Metal1 rail at (1874.69, 1927.80) um,
+  carries 43% of its LEF limit at 1.25 times the peak workload (ratio
+  0.717 of the check's bar of 1.0, signoff-17), where 60% is allowed.
+- The worst clock-pin slew at the typical corner is 131.3 ps, at the
+  flop `u_core.u_clav_reset.sync_n`, against 150 ps (signoff-17;
+  67.5 ps on release 1.2).
 
 ## RTL freeze
 
@@ -340,8 +319,8 @@ through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply pin), the
 floorplan and scan check with its four bad cases, the SPI input budget
 check with its bad case, and `signoff run --early` on the placed database.
-CI took 18 minutes (1,077 s) in a clean clone of dcc6aae with an empty HOME
-(run ci-15).
+CI took 17 minutes (1,032 s) in a clean clone of ac2c661 with an empty HOME
+(run ci-21).
 
 `make signoff` builds the chip from a clean checkout in `build/flow`:
 synthesis, floorplan, power grid, placement, clock trees, global and
