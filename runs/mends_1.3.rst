@@ -789,7 +789,7 @@ because ``runs/signoff.csv`` still held release 1.2's figures:
      - 31,864
    * - ``cell_area_um2``
      - 1,103,380
-     - 1,130,300
+     - 1,130,320
    * - ``excepted_endpoints``
      - 1,626
      - 1,482
