@@ -810,3 +810,96 @@ bench,size,placement,routing,power,slack,constrained,exceptions --record
 -j 4`` on that build in a clone of ac2c661 and wrote 23 figures. Before
 its csv was committed the machine was replaced, and the build and the csv
 went with it. Nothing of these three runs is kept but these notes.
+
+Clean build of the head on the next machine (release-21, record-6, signoff-18)
+-------------------------------------------------------------------------------
+
+The machine was replaced again, and release-20's build with it. A clean
+clone of ac2c661 with an empty build folder ran ``make views`` from 15:24
+UTC, alone on the machine but for a local ``.ci/run`` in another clean
+clone with an empty HOME (ci-21, 15:22 to 15:40, passed in 1,032 s).
+Figures are read from the stage logs and the stamps of their outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Ended (UTC)
+   * - Synthesis to clock trees
+     - 31,801 logic cells; six chains of 1,521 to 1,525 flops; 54.6%
+       placed; 832 spare cells in 32 clusters
+     - 15:30
+   * - Global route
+     - -1.668 ns setup, -0.441 ns hold by estimate; 919 trunk nets at
+       double width
+     - 15:32
+   * - Detailed routing
+     - 0 markers, 77 minutes at 12 threads
+     - 16:49
+   * - ECO stage
+     - from -1.358 ns setup and -0.134 ns hold; repair round 1,508 cells
+       and 2,465 nets to -0.085 ns and -0.249 ns; timing round 1 523
+       cells and 970 nets; round 2 61 cells and 119 nets to -0.020 ns and
+       +0.038 ns in its own extraction; 0 markers, 76 minutes
+     - 18:05
+   * - Clock-width stage
+     - 1 marker before and after, 0 not in the unchanged layout; 0 nets
+       over an antenna ratio
+     - 18:19
+   * - Final database
+     - +0.170 ns setup, +0.032 ns hold (``func``) in the flow's extraction
+     - 18:19
+   * - GDS and views
+     - 146 MB GDS, fill in 255 s; 19 view files
+     - 18:25
+
+Every figure above is the same as release-20's, release-8's and
+release-7b's. The clean build to the views took three hours, where
+release-8's took about six on an earlier machine.
+
+record-6 ran ``signoff run signoff/abr_chip.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record
+-j 8`` on that build from 18:32 to 18:36 and wrote the 23 figures that
+record-5 had written, among them setup +0.117 ns, hold +0.079 ns, 60.057
+mW and 31,864 synthesized cells. ``routing`` was open on its ``top_layer``
+row, and the other seven checks passed. The figures were committed
+(88cd8a4), the clone was moved to that commit, which changes no input of
+any stage, and ``make signoff`` started at 18:42 on the same build.
+
+signoff-18, the command's run in that ``make signoff`` (``-j 8``), ended
+``SIGNOFF OPEN`` with 27 checks passed and ``make signoff`` exited 0 at
+19:56 after 74 minutes:
+
+::
+
+    OPEN  electrical   19 of 28 items passed, 241 s
+    PASS  slack        57 of 57 items passed, 246 s
+    OPEN  routing      5 of 6 items passed, 588 s
+    PASS  lvs          27 of 27 items passed, 1921 s
+    PASS  drc          3 of 3 items passed, 3956 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN abr_chip (not signed off): 27 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The nine ``electrical`` items are all ``u_pad_rx_clav/pad`` at 10.24 to
+10.25 pF, and ``routing`` failed ``top_layer`` alone with the same 60
+nets, the first ``bist_mode`` on TopMetal2 at its bond pad. Both are the
+rows of ``signoff/pending``, so the ``tool:`` row stays after this try.
+Every own check passed with its bad case:
+
+::
+
+    check_views: PASS largest differences -0.00010 ns at slow rx_clav output rise/fall within 0.001 ns, +0.04394 ns at fast rx_clav output rise/fall within 0.12 ns
+    check_em: PASS worst ratio 0.717 on VDD Metal1 at (1874.69, 1927.80) to (1874.90, 1928.13)
+    check_tm2: PASS 0 TM2.bR markers, closest long run beside a wide line 5.000 um
+    check_spares: 32 clusters, 832 cells of which 192 tie cells, 0 used by the ECO
+    bist_final: bench PASS, BIST_RESULT 0x00010000, 0 of 10 macros failed
+    gds-repeat: PASS, both writes give SHA-256 e573338e368ff5f4dc08de3b2b2c470ad166b7c08d333a5be05255e73d2f1cde
+
+``ir-em-report`` wrote ``doc/ir_em_report.rst`` from this run: 60.06 mW,
+static drop 0.618% on VDD and 0.447% on VSS at the workload. The report
+names ac2c661 from the build's stamp, which was written when the build
+started. The command's release run was not started, because it cannot
+pass with an open row. ``make route-picture`` on release-21's
+``final.def`` drew ``runs/route_release21.png``, the same bytes as the
+drawing of release-20's. The build is not kept beyond the session.

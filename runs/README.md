@@ -152,3 +152,6 @@ of each run are in this folder.
 | signoff-17 | ac2c661, release-20's build | `make signoff`'s sign-off run: SIGNOFF FAIL, 26 checks passed (DRC 3 of 3 decks, LVS 27 of 27, `slack` 57 of 57), `electrical` and `routing` open on the two standing rows, `record` failed alone on five figures moved from release 1.2's; every own check and bad case passed, `check-views` +0.044 ns within 0.12 ns | +0.117 | 0 | +0.079 | | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
 | record-5 | ac2c661, release-20's build | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions: 23 figures written; lost with the machine before they were committed | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
 | ci-21 | clean clone of ac2c661, empty HOME, on a new machine | `.ci/run`, passed in 1,032 s | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
+| release-21 | clean clone of ac2c661 on the next machine | `make views` in 181 minutes (route 77, ECO 76): global route -1.668 ns, 0 overflow; route 0 markers; final +0.170 ns and +0.032 ns in the flow's extraction, as release-20 | +0.170 | 0 | +0.032 | 0 | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
+| record-6 | ac2c661, release-21's build | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions, 4 minutes: the 23 figures of record-5, committed in 88cd8a4 | +0.117 | | +0.079 | | | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
+| signoff-18 | 88cd8a4, release-21's build | `make signoff`, exit 0 in 74 minutes: SIGNOFF OPEN, 27 checks passed (DRC 3 of 3 decks in 3,956 s, LVS 27 of 27, `slack` 57 of 57, `record` 25 of 25), `electrical` and `routing` open on the two standing rows alone; every own check and bad case passed | +0.117 | 0 | +0.079 | | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
