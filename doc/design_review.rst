@@ -108,7 +108,7 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
        tables, with the board load as the reason.
      - Sign-off electrical check. It is open on ``rx_clav``, whose
        tri-state pad adds 0.25 pF to the board load (``signoff/pending``,
-       signoff-17)
+       signoff-18)
    * - R11
      - In shift mode the SPI port at 40 ns cannot meet its budgets from a
        falling-edge launch of ``spi_miso``.
@@ -190,8 +190,8 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
        (``signoff/abr_chip.common.toml``) counts activity from the bench's
        ``window_start_ns`` to its ``window_end_ns`` figure.
      - sign-off's ``power`` note of the span counted (pw-1, signoff-11b,
-       signoff-17); ``make check-em`` and ``make ir-em-report`` in
-       signoff-17
+       signoff-18); ``make check-em`` and ``make ir-em-report`` in
+       signoff-18
    * - F3
      - The README gave the electromigration ratio's bar as 0.6, but
        ``scripts/check_em.py`` already divides 1.25 times the current by
@@ -224,7 +224,7 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
        200.04 to 200.59 on other nets of release 1.1 (antenna-strict-5).
      - minor
      - None. The six gate areas stand under the 220 that may stand, and
-       sign-off's ``antenna`` check passes them (signoff-17).
+       sign-off's ``antenna`` check passes them (signoff-18).
      - antenna-strict-5 on the release 1.1 GDS, run by hand (not a make
        target). The stricter deck has not been run on this tree's layout
    * - F7
@@ -237,7 +237,7 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
      - ``make check-spares`` and ``make check-spares-bad`` (two cases on
        unused spares; its case of a used spare runs only after a metal-only
        ECO); sign-off's ``structure``, ``equiv``, ``rtl`` and
-       ``crossings`` (spares-logic-1, signoff-11b, signoff-17)
+       ``crossings`` (spares-logic-1, signoff-11b, signoff-18)
    * - F8
      - A clean ``make signoff`` must fit in one working session. On
        earlier machines a clean build to the GDS took up to six hours
@@ -249,7 +249,9 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
        ``route.odb``, because a timing round depends on its own session's
        router state (eco-resume-1, signoff-15).
      - release-20: a clean ``make signoff`` of ac2c661 ended in 256
-       minutes (detailed routing 72, ECO stage 77, sign-off 79); hx-1 to
+       minutes (detailed routing 72, ECO stage 77, sign-off 79);
+       release-21: a clean build of the same commit to its views in 181
+       minutes and ``make signoff`` on it in 74 (signoff-18); hx-1 to
        hx-4 for the held view; eco-resume-1 and signoff-15 for the
        resumed round (``runs/mends_1.3.rst``)
    * - F9
@@ -267,7 +269,7 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
        layout they failed on ``rx_clav`` (signoff-14), before the check
        added the model pin's own capacitance to the board load and allowed
        the enable tolerance at either load (views-cause-1). Both passed on
-       release-20's views in signoff-17 (largest difference +0.044 ns,
+       release-21's views in signoff-18 (largest difference +0.044 ns,
        ``rx_clav`` at the fast corner)
    * - F10
      - Memory BIST drove, on every read, the value that the read expects
@@ -279,7 +281,7 @@ it. Run names without a number (``workload``) are runs of ``tb/abr_tb.sv``
      - A read drives the complement of the expected value (``mem_bist``).
      - ``make bist-escape`` (the BIST write enable of ``u_rate1``, then of
        ``u_cal_tail``, held active on the RTL bench and the final
-       netlist: that macro alone is flagged), passed in signoff-17;
+       netlist: that macro alone is flagged), passed in signoff-18;
        bist-escape-1 showed the old read missing the fault
    * - F11
      - Two writes of the GDS from the same ``final.def`` gave different

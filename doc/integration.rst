@@ -82,7 +82,7 @@ with the kit's SRAM and cell models, and watches the BIST port of each macro
 in the netlist. A macro passes when its march wrote and read each of its 512
 words five times (2,560 writes and 2,560 reads), every read returned what was
 last written, and its flag in ``BIST_RESULT`` is clear. A macro that the
-march did not reach fails. On release-20's final netlist (signoff-17)
+march did not reach fails. On release-21's final netlist (signoff-18)
 every macro saw its 2,560 writes and reads with no error, and
 ``BIST_RESULT`` read 0x00010000. ``make bist-final-bad`` holds bit 17 of ``u_param2``'s
 read data at 0, and the run must then fail that macro alone.
@@ -95,7 +95,7 @@ In ``shift`` mode six scan chains enter on ``rx_data[5:0]`` and leave on
 ``spi_miso`` is held low. ``scan_mode`` opens every clock gate and hands the
 resets to their pins.
 
-On release-20's layout the chains hold 1,521 to 1,525 flip-flops each, the
+On release-21's layout the chains hold 1,521 to 1,525 flip-flops each, the
 spare flip-flops among them.
 
 Spare cells
@@ -103,7 +103,7 @@ Spare cells
 
 The netlist and the layout hold spare cells named ``spare_<cluster>_<cell>``
 in clusters over the core, for fixes in the metal layers alone. The layout
-holds 832 of them in 32 clusters (``check-spares`` in signoff-17). Their
+holds 832 of them in 32 clusters (``check-spares`` in signoff-18). Their
 gates have every input tied low through the cluster's own tie cells and
 every output open, so a netlist reader can report them as unloaded cells.
 The spare flip-flops are clocked by ``core_clk`` and lie on the scan chains,

@@ -156,7 +156,7 @@ own random sequence.
 Results
 ~~~~~~~
 
-In signoff-17 (release-20's layout) ``scan-shift`` passed on ``final.v``,
+In signoff-18 (release-21's layout) ``scan-shift`` passed on ``final.v``,
 and so did ``scan-shift-bad``, whose simulation failed chains 1 and 4
 alone. The chains of that layout hold 1,521 to 1,525 flops each, with six
 lockup latches (``check-floorplan`` on its placement).
@@ -301,7 +301,7 @@ Results
 ~~~~~~~
 
 ``make ci`` runs ``xcheck`` and ``xcheck-bad`` on the RTL, and ``make
-signoff`` runs ``xcheck`` and ``xcheck-final``. In signoff-17 (release-20's
+signoff`` runs ``xcheck`` and ``xcheck-final``. In signoff-18 (release-21's
 layout) both passed, on the RTL and on ``final.v``.
 
 Icarus accepts every RTL file. It prints a ``sorry`` for each ``ifnone`` path
@@ -549,8 +549,8 @@ writes the two case layouts from ``tests/cases/tm2_apart.py`` and
      - Two 10 um lines 4 um apart over 60 um
      - FAIL, 1 marker at 4.000 um
 
-``make ci`` runs ``check-tm2-bad``. In signoff-17 ``check-tm2`` found no
-marker on release-20's final GDS, and the closest spacing was 5.000 um.
+``make ci`` runs ``check-tm2-bad``. In signoff-18 ``check-tm2`` found no
+marker on release-21's final GDS, and the closest spacing was 5.000 um.
 
 Clock net width
 ---------------
@@ -722,8 +722,8 @@ hide a case that has no effect.
 Results
 ~~~~~~~
 
-In signoff-17 ``check-clock-width``, ``check-insertion`` and their bad
-cases passed on release-20's final layout. The width check found 919 trunk
+In signoff-18 ``check-clock-width``, ``check-insertion`` and their bad
+cases passed on release-21's final layout. The width check found 919 trunk
 nets and 0 narrow segments of 10,391, and the insertion check gave these
 most delays at the slow corner.
 
@@ -766,7 +766,7 @@ not wires and are not counted.
 You run it with ``make check-signal-layers``. ``make
 check-signal-layers-bad`` draws a TopMetal1 stripe on the core clock's pad
 net (``tests/cases/signal_on_topmetal.tcl``) and passes only if the check
-rejects it. In signoff-17 the check and its bad case passed on release-20's
+rejects it. In signoff-18 the check and its bad case passed on release-21's
 final database.
 
 
@@ -812,7 +812,7 @@ faults. Two cases run on every build:
 ``tests/cases/spare_clock_off_tree.tcl`` clocks ``spare_00_sdfrbpq_1_0``
 from the output of a spare inverter whose input is tied low (two faults:
 the inverter's output in use and the flop's clock off the tree). In
-signoff-17 ``check-spares`` and ``check-spares-bad`` passed on release-20's
+signoff-18 ``check-spares`` and ``check-spares-bad`` passed on release-21's
 final database, where the check found 32 clusters and 832 cells, 192 of
 them tie cells.
 

@@ -249,7 +249,7 @@ not match them.
      - ``port_clk``, then ``spi_sck`` (its one falling-edge flop first)
      - none
 
-In release-20 the chains held 1,521 to 1,525 flip-flops each.
+In release-21 the chains held 1,521 to 1,525 flip-flops each.
 
 Global placement is timing-driven at a target density of 0.62. After it,
 every tied pin gets its own tie cell beside it, because synthesis leaves a

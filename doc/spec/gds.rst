@@ -142,7 +142,7 @@ metals and stand 0.42 um apart, the least fill spacing, because the 800 um
 window that holds the monitor, which has no Metal2 of its own, otherwise
 falls under the 25% minimum. They keep 1.0 um from the wires, because a
 tile squeezed in among the wires takes more room from the gap pass than it
-fills. The density deck passed on this fill in signoff-17, on release-20's
+fills. The density deck passed on this fill in signoff-18, on release-21's
 GDS.
 
 The gap pass works on the area that is at least 0.45 um from every drawn

@@ -9,9 +9,9 @@ connection every 20 cycles of the 116.64 MHz core clock, 5.832 M cells/s.
 The host uses SPI. The chip is IHP SG13G2, one flat level with 80 pads and
 ten SRAM macros, and about 31,000 logic cells.
 
-![Layout of this tree's RTL](runs/route_release20.png)
+![Layout of release 1.3](runs/route_release21.png)
 
-The layout of this tree from a clean build (run release-20 of ac2c661,
+The layout of release 1.3 (run release-21, a clean build of ac2c661,
 drawn by `flow/picture.py` from its `final.def`), 2,900 um square: the ten
 SRAM macros (yellow) in the west and east strips of the lower half and on
 the east side, the 428 um monitor keep-out in the northeast corner, and the
@@ -19,28 +19,26 @@ logic (red) above and between them.
 
 ## Status
 
-The design is not signed off. The last layout whose `make signoff` ended
-SIGNOFF OPEN is release 1.2 (commit 0d8139c, signoff-12), open on the two
-rows of [signoff/pending](signoff/pending) with every other check of the
-command and every own check passing. Its hand-off views carry none of the
-changes listed in the next section, so they are not views of this tree.
+The design is not signed off. The layout of this tree, release-21 (a
+clean build of ac2c661, signed off at 88cd8a4, which changes no input of
+the flow), ended its `make signoff` with SIGNOFF OPEN in signoff-18. 27
+checks of the command passed, DRC, LVS and `record` among them, and
+`electrical` and `routing` were open on the two rows of
+[signoff/pending](signoff/pending) alone. Every own check passed with its
+bad case. Its hand-off views (`make views`) carry every change listed in
+the next section, and it is release 1.3.
 
 | Release | Commit | Layout | Sign-off | Record |
 |---|---|---|---|---|
 | 1.0 | 38fb1be | full flow | signoff-10: SIGNOFF OPEN, 27 checks passed | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | eaf0fb6 | full flow, with 620 spare cells | signoff-11b: SIGNOFF OPEN, 27 checks passed | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | 0d8139c | metal-only ECO on the 1.1 layout | signoff-12: SIGNOFF OPEN, 28 checks passed | [runs/release_1.2.rst](runs/release_1.2.rst) |
+| 1.3 | 88cd8a4 | full flow (release-21) | signoff-18: SIGNOFF OPEN, 27 checks passed | [runs/mends_1.3.rst](runs/mends_1.3.rst) |
 
-This tree needs a new layout, and no layout of it has a sign-off that
-ended SIGNOFF OPEN or PASS. Two clean builds of its flow inputs ran their
-sign-off, and neither build is kept. signoff-16 (release-8) stopped
-before LVS, DRC and `record` ended. signoff-17 (release-20, ac2c661) ran
-to its end and gave SIGNOFF FAIL on `record` alone, because
-[runs/signoff.csv](runs/signoff.csv) still held release 1.2's figures,
-with every other check passed or open on the two standing rows and every
-own check passing with its bad case
-([runs/mends_1.3.rst](runs/mends_1.3.rst)). The figures below are
-signoff-17's.
+Two earlier clean builds of the same flow inputs are not kept. signoff-16
+(release-8) stopped before LVS, DRC and `record` ended, and signoff-17
+(release-20) ended SIGNOFF FAIL on `record` alone, because
+[runs/signoff.csv](runs/signoff.csv) still held release 1.2's figures.
 
 ## Changes since release 1.2
 
@@ -79,12 +77,12 @@ runs and fail this one (nrm-1, nrm-2,
 
 ## Targets and results
 
-Figures of this tree's layout: release-20, a clean build of ac2c661, its
-sign-off run signoff-17 and the own checks of the same `make signoff`.
-Release 1.2's figures (signoff-12, commit 0d8139c) are in
+Figures of this tree's layout: release-21, a clean build of ac2c661, its
+sign-off run signoff-18 (at 88cd8a4) and the own checks of the same `make
+signoff`. Release 1.2's figures (signoff-12, commit 0d8139c) are in
 [runs/release_1.2.rst](runs/release_1.2.rst).
 
-| Target | Specification | This tree (release-20, ac2c661), signoff-17 |
+| Target | Specification | Release 1.3 (release-21), signoff-18 |
 |---|---|---|
 | Logic cells | about 31,000 | 31,801 with `TOKEN_DEPTH` 68 (synthesis), and 832 spare cells |
 | Die | square, 80 pads, seal ring and fill, at most 8,410,000 um2 | 2,900 um (8,410,000 um2), 80 pads, kit seal ring, tiled and gap fill |
@@ -116,7 +114,7 @@ Release 1.2's figures (signoff-12, commit 0d8139c) are in
 | Hand-off views | timing models agree with the layout | largest difference +0.044 ns (`rx_clav`, fast) within its 0.12 ns (`check-views`) |
 | Power at the workload, slow corner | | 60.06 mW on the line-full window (clock 30.34 mW, pads 4.79 mW) |
 
-Worst setup and hold slack (ns) per mode and corner, signoff-17:
+Worst setup and hold slack (ns) per mode and corner, signoff-18:
 
 | Mode | Slow: setup, hold | Typical: setup, hold | Fast: setup, hold |
 |---|---|---|---|
@@ -124,10 +122,9 @@ Worst setup and hold slack (ns) per mode and corner, signoff-17:
 | `shift` | +4.315, +0.320 | +6.111, +0.159 | +7.125, +0.079 |
 | `bist` | +0.117, +0.320 | +3.365, +0.159 | +4.127, +0.079 |
 
-From the IR and EM report that `make ir-em-report` wrote in signoff-17 on
-release-20's build (that copy went with the build, and
-[doc/ir_em_report.rst](doc/ir_em_report.rst) still holds release 1.2's
-report): the peak workload (the bench's `workload` run: all 2,048
+From the IR and EM report ([doc/ir_em_report.rst](doc/ir_em_report.rst),
+written by `make ir-em-report` after signoff-18 on release-21's build):
+the peak workload (the bench's `workload` run: all 2,048
 connections active with the line full, Nrm of 8, the receive port
 saturated with backward RM cells), counted over its line-full window from
 527,783 to 1,262,563 ns, takes 60.06 mW at the slow corner (1.08 V, 125
@@ -137,7 +134,8 @@ against 2%, and the worst electromigration ratio is 0.717 (VDD, Metal1)
 against the check's bar of 1.0: `make check-em` divides 1.25 times each
 segment's current by 60% of its LEF limit, so the worst supply wire
 carries 43% of its LEF limit at 1.25 times the workload, where 60% is
-allowed.
+allowed. The report names ac2c661, the commit that built the layout, from
+the build's stamp. The sign-off ran at 88cd8a4 on that build.
 
 ## What is done
 
@@ -177,7 +175,7 @@ allowed.
 - Timing in all three modes and corners, with every margin kept (scan
   flops, clock gates, 5% OCV, the specification's uncertainties):
   sign-off's `slack`, `clocks`, `corners`, `sdc`, `constrained` and
-  `exceptions` pass on the release builds and on release-20's.
+  `exceptions` pass on every release build.
 - The project's own sign-off scripts, each with a bad case
   ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)): scan shift,
   four-state simulation, electromigration, TopMetal2 spacing, clock-net
@@ -191,15 +189,15 @@ allowed.
   physical cells, SDC of each mode and the monitor's views
   ([doc/integration.rst](doc/integration.rst)).
 - Complete sign-off runs of the whole design in all three modes, from
-  signoff-2 to signoff-13 and signoff-17, each with every miss listed in
-  `runs/`.
+  signoff-2 to signoff-13, signoff-17 and signoff-18, each with every miss
+  listed in `runs/`.
 
 ## What is open
 
 - The two rows of [signoff/pending](signoff/pending), below, which keep
   the design from SIGNOFF PASS.
 - Power is 60.06 mW on this tree's layout against 55.60 mW on release
-  1.2's (signoff-17, signoff-12). By the IR and EM report's cell groups,
+  1.2's (signoff-18, signoff-12). By the IR and EM report's cell groups,
   4.13 mW of the rise is in the clock group (26.21 to 30.34 mW) and 0.34
   mW in combinational logic, while the flops stay at 21.87 mW. This
   layout's clock trees have 919 trunk nets, release 1.2's had 782. Why
@@ -214,13 +212,13 @@ allowed.
 Open rows (each with its figure in [signoff/pending](signoff/pending)):
 
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
-  corner (signoff-17, and every release build before it): its own 0.25 pF
+  corner (signoff-18, and every release build before it): its own 0.25 pF
   pin capacitance adds to the 10 pF board load, and every tri-state pad
   of the kit has tables that end at 10 pF. No honest fix was found in the
   kit, because the load is the board's and the pin is the pad's.
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
-  `tool:` row. Tried again in signoff-17 with signoff 1.6d, it gave the
+  `tool:` row. Tried again in signoff-18 with signoff 1.6d, it gave the
   same 60 nets, the first `bist_mode` on TopMetal2 at its bond pad, as in
   every sign-off run since signoff-6. The project's own signal-layer check
   (`make check-signal-layers`) stands in for it and passes.
@@ -263,7 +261,7 @@ These are written down, not open rows:
   `abr_chip:electrical:*` for the `rx_clav` row covers every item of
   `electrical`, so a new miss there shows as open, not failed: read the
   check's items, not its verdict (runs so-eco-3 and so-eco-4). In
-  signoff-17 all nine open items are `rx_clav`'s.
+  signoff-18 all nine open items are `rx_clav`'s.
 - The ECO's session scripts repeat the held-view code of the clock-width
   stage's (`flow/eco_session.tcl`, `flow/widen_session.tcl`), since the
   full flow's scripts stay as released.
@@ -282,9 +280,9 @@ These are written down, not open rows:
   that (see [doc/verification.rst](doc/verification.rst)).
 - The worst supply wire, a VDD Metal1 rail at (1874.69, 1927.80) um,
   carries 43% of its LEF limit at 1.25 times the peak workload (ratio
-  0.717 of the check's bar of 1.0, signoff-17), where 60% is allowed.
+  0.717 of the check's bar of 1.0, signoff-18), where 60% is allowed.
 - The worst clock-pin slew at the typical corner is 131.3 ps, at the
-  flop `u_core.u_clav_reset.sync_n`, against 150 ps (signoff-17;
+  flop `u_core.u_clav_reset.sync_n`, against 150 ps (signoff-18;
   67.5 ps on release 1.2).
 
 ## RTL freeze
