@@ -214,7 +214,7 @@ Open rows (each with its figure in [signoff/pending](signoff/pending)):
 - `u_pad_rx_clav` sees 10.25 pF, above its 10 pF table, in every mode and
   corner (signoff-18, and every release build before it): its own 0.25 pF
   pin capacitance adds to the 10 pF board load, and every tri-state pad
-  of the kit has tables that end at 10 pF. No honest fix was found in the
+  of the kit has tables that end at 10 pF. No fix was found in the
   kit, because the load is the board's and the pin is the pad's.
 - Sign-off's `top_layer` item counts the 60 signal ports on their bond
   pads (TopMetal2) as nets above Metal5, though no signal wire is there; a
