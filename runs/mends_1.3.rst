@@ -903,3 +903,7 @@ started. The command's release run was not started, because it cannot
 pass with an open row. ``make route-picture`` on release-21's
 ``final.def`` drew ``runs/route_release21.png``, the same bytes as the
 drawing of release-20's. The build is not kept beyond the session.
+
+After the records and documents of signoff-18 were committed, ci-21b ran
+``.ci/run`` in a clean clone of 00e11ef with an empty HOME, and it passed
+in 889 s.

@@ -317,8 +317,8 @@ through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply pin), the
 floorplan and scan check with its four bad cases, the SPI input budget
 check with its bad case, and `signoff run --early` on the placed database.
-CI took 17 minutes (1,032 s) in a clean clone of ac2c661 with an empty HOME
-(run ci-21).
+CI took 15 minutes (889 s) in a clean clone of 00e11ef with an empty HOME
+(run ci-21b).
 
 `make signoff` builds the chip from a clean checkout in `build/flow`:
 synthesis, floorplan, power grid, placement, clock trees, global and

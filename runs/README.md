@@ -155,3 +155,4 @@ of each run are in this folder.
 | release-21 | clean clone of ac2c661 on the next machine | `make views` in 181 minutes (route 77, ECO 76): global route -1.668 ns, 0 overflow; route 0 markers; final +0.170 ns and +0.032 ns in the flow's extraction, as release-20 | +0.170 | 0 | +0.032 | 0 | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
 | record-6 | ac2c661, release-21's build | `signoff run --record` on bench, size, placement, routing, power, slack, constrained and exceptions, 4 minutes: the 23 figures of record-5, committed in 88cd8a4 | +0.117 | | +0.079 | | | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
 | signoff-18 | 88cd8a4, release-21's build | `make signoff`, exit 0 in 74 minutes: SIGNOFF OPEN, 27 checks passed (DRC 3 of 3 decks in 3,956 s, LVS 27 of 27, `slack` 57 of 57, `record` 25 of 25), `electrical` and `routing` open on the two standing rows alone; every own check and bad case passed | +0.117 | 0 | +0.079 | | 0 | 1.13 | [mends_1.3.rst](mends_1.3.rst) |
+| ci-21b | clean clone of 00e11ef, empty HOME | `.ci/run`, passed in 889 s | | | | | | | [mends_1.3.rst](mends_1.3.rst) |
